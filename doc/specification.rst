@@ -1,0 +1,419 @@
+Link port slice specification
+=============================
+
+The link port slice connects four 8-lane 8b/10b link ports of the I/O hub to
+the hub's 256-bit host bus. Each port is the hardened partition ``link_port``,
+placed four times (``u_port0`` to ``u_port3``) in the top level ``link_slice``.
+The top holds the 16 two-clock SRAMs of the receive and send buffers, the
+speed matching between 64-bit link words and 256-bit host beats, and the host
+bus arbitration. The kit is ASAP7. Setup is closed at SS (0.63 V, 100 C), hold
+at FF, and power is read at TT.
+
+This document is the plan and the reference for the RTL, the testbench and the
+reference model. Ports and registers are listed in the interface description
+(``doc/interface.rst``).
+
+Data flow
+---------
+
+Receive direction, per port::
+
+  PHY lane L (10-bit symbols on rx_clk L)
+    -> lane_receiver L   polarity, comma alignment, 8b/10b decode     rx_clk L
+    -> elastic_buffer L  SKP drop on write, SKP add on read           rx_clk L -> lclk
+    -> deskew            SKP strip, lane alignment on COM, merge      lclk
+    -> receive_link      packet parse, CRC-32, credits, config        lclk
+    -> receive_buffer    even and odd SRAMs, commit or rewind         lclk -> hclk
+    -> up_merge          rows into 256-bit beats                      hclk
+    -> up_arbiter        round robin per beat onto the host bus       hclk
+
+Send direction, per port::
+
+  host bus -> down_split (beat into two rows) -> send_buffer          hclk -> lclk
+    -> transmit_link     schedule, header fields, CRC-32              lclk
+    -> lane_transmitter  8b/10b encode, registered outputs            lclk
+
+Each direction carries one 64-bit word per lclk cycle per port (8 GB/s). The
+host bus carries one beat per hclk cycle in each direction, 35.2 GB/s against
+the 32 GB/s that four ports need.
+
+Link format
+-----------
+
+Symbols
+~~~~~~~
+
+Lane L carries byte L of each 64-bit link word (bits ``8L+7:8L``). A symbol on
+the PHY interface is the 10-bit code ``abcdeifghj`` of the usual 8b/10b code
+with bit 0 = ``a``, the first bit on the line. K28.5 is ``10'h17C`` at negative
+running disparity and ``10'h283`` at positive. The control symbols used are:
+
+======  ======  =======  ============================================
+name    code    byte     use
+======  ======  =======  ============================================
+COM     K28.5   ``BC``   comma, first word of a skip packet
+SKP     K28.0   ``1C``   skip, added or dropped by the elastic buffers
+TSM     K28.2   ``5C``   training set marker
+IDL     K28.3   ``7C``   idle word
+STP     K27.7   ``FB``   packet start, lane 0 of every header word
+======  ======  =======  ============================================
+
+Every control word except a header word has the same control symbol on all
+eight lanes. A header word has STP on lane 0 and data symbols on lanes 1 to 7.
+
+Note that the packet start rides in the header word. A separate framing word
+would cap data-packet words at 34 of 35 link words for the longest packet
+(97%), below the 99% throughput target.
+
+Packets
+~~~~~~~
+
+=================  ======================================  ==============
+packet             words                                   receive credit
+=================  ======================================  ==============
+data               header, 1 to 32 payload words, CRC      stored words
+credit             header, CRC                             none
+config request     header, 1 payload word, CRC             none
+config response    header, 1 payload word, CRC             none
+skip               COM, then 1 to 5 SKP per lane           none
+=================  ======================================  ==============
+
+Header word fields (bit numbers of the 64-bit word):
+
+==========  ============================================================
+bits        field
+==========  ============================================================
+7:0         ``FB``, sent as the K symbol STP
+11:8        type: 1 data, 2 credit, 3 config request, 4 config response
+15:12       zero
+21:16       payload length in words (data 1 to 32, config 1, credit 0)
+23:22       zero
+31:24       tag, carried end to end for data packets, zero otherwise
+43:32       charged count ``C``: the sender's words charged before this packet
+47:44       zero
+59:48       freed count ``F``: the sender's receive side's freed words
+63:60       zero
+==========  ============================================================
+
+The CRC word is ``{32'h0, ~crc}``, where ``crc`` starts at ``32'hFFFFFFFF``
+and takes the header word (with ``FB`` in bits 7:0) and each payload word,
+bit 63 first, through the polynomial ``04C11DB7`` without reflection
+(``link_pkg::crc_next``). A receiver recomputes it over the same words and
+compares all 64 bits.
+
+A data packet is stored in the receive buffer as its header and payload,
+padded to an even number of words. Its stored size ``S = 2 * ceil((1 + length) / 2)``
+is what it is charged in credits (``link_pkg::stored_words``). A 32-word
+payload is stored as 34 words (17 rows).
+
+Skip packets
+~~~~~~~~~~~~
+
+A skip packet is one COM word followed by SKP symbols on each lane. The
+transmitter sends COM and two SKP words. A receiver accepts 0 to 6 SKP symbols
+per lane after each COM, which covers a far end that sends 1 to 5 per lane to
+match each lane's rate, plus one drop or add by the elastic buffer. Skip
+packets go only between packets, at least once every 1,024 words
+(``SKIP_INTERVAL``); the transmitter starts one when at least 990 words have
+passed since the last, so a 35-word packet can't push the gap past 1,024.
+With two lanes 600 ppm apart, 1,024 words move an elastic buffer by 0.61
+symbol, under the one SKP that a skip packet can add or drop.
+
+Right after each skip packet, the transmitter sends a credit packet if no
+other packet is ready, even when the freed count has not changed. A lost
+credit packet is therefore repaired within one skip interval.
+
+Training
+~~~~~~~~
+
+A link trains after reset, after loss of alignment or framing, and after a
+lane-enable or polarity change. While training, the transmitter repeats a
+16-word training cycle::
+
+  COM, SKP, SKP, 4 x (TS0, TS1, TS2), IDL
+
+=====  =============================================================
+word   content
+=====  =============================================================
+TS0    TSM on all lanes
+TS1    D21.5 (``B5``) on all lanes
+TS2    data: bits 11:0 ``A``, bits 27:16 ``F``, bit 32 ``ack``, others 0
+=====  =============================================================
+
+``A`` and ``F`` are the accounted and freed counts of the sender's receive
+side (see Credits). The receiver checks TS1 on each lane. A lane that receives
+D10.2 (``4A``), which is D21.5 on a swapped pair, has its detected polarity
+inverted. The training steps are:
+
+1. ``down``: the link leaves ``down`` for ``train`` once all eight lanes are
+   enabled and aligned (comma lock, elastic buffer started, deskew locked on a
+   COM seen on every lane).
+2. ``train``: the port sends training cycles with ``ack`` 0. When it has
+   received two consecutive TS sets (TS0, TS1, TS2) with equal TS2 words, it
+   takes the peer's ``A`` and ``F`` (below) and sends ``ack`` 1.
+3. When it has received a TS2 with ``ack`` 1 and has itself sent two whole
+   training cycles with ``ack`` 1, it finishes the current cycle and goes
+   ``up``. ``link_up`` is high only in ``up``.
+4. ``up``: a TS0 word, a deskew alignment error, an elastic buffer overflow or
+   underflow, or a word between packets that is none of header, COM, SKP and
+   IDL takes the link back to ``down``. A packet in progress is dropped.
+
+If the link is not ``up`` within 4,096 lclk cycles (``RETRAIN_TIMEOUT``) of
+leaving ``up`` after a lane-enable or polarity write, the port returns to all
+lanes enabled and the detected polarity, and trains again.
+
+Credits
+-------
+
+Credits are counted in receive-buffer words, cumulative and modulo 4,096
+(12 bits). Each receive side keeps:
+
+* ``A``, accounted: the sender's charged count up to the last packet that was
+  received good or written off.
+* ``F``, freed: words freed in the receive buffer, plus words written off.
+
+Each transmit side keeps its charged count ``C`` and the peer's freed count
+``Fp``. It starts a data packet of stored size ``S`` only if
+``C + S - Fp`` (modulo 4,096, read as signed) is at most the credit limit, and
+then adds ``S`` to ``C``. The limit is the ``CREDIT_LIMIT`` register read as a
+signed 12-bit value and clamped to 0 to 256.
+
+Every header carries ``C`` before the packet and the sender's own ``F``. A
+receiver takes a header's fields only when the packet's CRC passes:
+
+* ``Fp`` becomes the header's ``F``.
+* If the header's ``C`` differs from ``A``, the difference was charged for
+  packets that were lost (bad CRC, corrupted type, framing loss). It is added
+  to ``F`` at once, and ``A`` becomes the header's ``C``.
+* A good data packet then adds ``S`` to ``A``. Its words are added to ``F``
+  when the host has read them out of the receive buffer.
+
+At training, each transmit side sets ``C`` to the peer's TS2 ``A`` and ``Fp``
+to the peer's TS2 ``F``. Words still held in the peer's buffer stay charged,
+and anything in flight is written off. The counts are not reset by a retrain,
+only by the port's reset.
+
+Receive path
+------------
+
+Lane receiver
+~~~~~~~~~~~~~
+
+Each lane receiver runs on its own recovered clock. It inverts the symbol when
+the lane's polarity says so, then finds the comma: it keeps the last two
+symbols as a 20-bit window and looks for K28.5 at each of the ten bit offsets.
+Three commas at the same offset with no other comma between them lock the
+offset, and a comma at another offset while locked counts as a code violation.
+Lock is lost after 16 code violations within 256 symbols, or when
+``phy_rx_valid`` falls. The aligned symbol is decoded with running disparity
+into a byte, a K flag and an error flag (code violation or disparity error).
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The elastic buffer moves decoded symbols from the lane's recovered clock to
+lclk. It is a 16-entry FIFO of 10-bit entries (byte, K, error) with 5-bit Gray
+pointers, each synchronized by ``sync_bits`` into the other clock. It writes
+every rx_clk cycle and reads every lclk cycle, and it never stalls on a
+synchronized pointer. The synchronized pointers only steer the skip decisions:
+
+* Write side: a SKP that follows a COM or SKP is not written when the fill,
+  seen through the synchronized read pointer, is above 9.
+* Read side: after reading a COM or SKP, the read pointer stays and a SKP is
+  output when the fill, seen through the synchronized write pointer, is below 7.
+* At most one drop and one add per skip packet.
+
+The fill target is 8 of 16. A synchronized pointer lags by up to three cycles
+of its new clock, which makes the seen fill up to 3 off, and one adjustment
+per skip packet keeps that lag from turning into repeated adjustments. Drift
+between skips is under one symbol, so the fill stays within 8 +/- 4 and never
+reaches 0 or 16. After reset or lock the read side starts once the seen fill
+reaches 8. A read from an empty buffer or a write to a full one is an overflow
+and takes the link down.
+
+Deskew
+~~~~~~
+
+The deskew stage strips SKP symbols and keeps one FIFO of ``DESKEW_DEPTH``
+entries per lane. It pops all eight FIFOs together when none is empty, and
+the popped symbols form one link word. When any FIFO has COM at its head and
+not all do, only the FIFOs without COM at their heads are popped (their
+symbols are discarded), so that the COMs leave together. A FIFO that fills
+while another lane waits is an alignment error. Realignment happens only on
+COM, so a corrupted symbol elsewhere can't move a lane.
+
+Tolerated skew is ``DESKEW_DEPTH - 4`` symbols: two elastic buffers at the
+extremes of their fill can differ by two symbols, rounding into lclk adds one,
+and the COM entry takes one. ``DESKEW_DEPTH`` is a package constant between 10
+and 16. It is 12, which tolerates 8 ns against the required 6 ns.
+
+Receive link
+~~~~~~~~~~~~
+
+The receive link parses the deskewed words. It checks the CRC of every packet,
+takes credits from headers (see Credits), decodes configuration requests for
+the port registers and hands configuration responses' results to nobody (a
+response is only counted). Data packets are streamed to the receive buffer
+(header and payload, not the CRC word) on ``recv_valid`` and ``recv_data``.
+The stream is delayed so that ``recv_last`` marks the last payload word and
+``recv_drop`` on that same word says that the CRC failed or the packet was
+cut. The CRC-32 state loop is one cycle: the data term of each word is
+computed a stage earlier, so the loop holds only the state term.
+
+A packet that is cut by loss of framing ends with ``recv_last`` and
+``recv_drop`` together.
+
+Transmit path
+-------------
+
+The transmit link sends, in this order of priority, at each packet boundary:
+
+1. a skip packet, when due;
+2. a configuration response, when one is waiting;
+3. a data packet, when its header is at the head of the send stream and the
+   credit check passes;
+4. a credit packet, when ``F`` has changed since the last header that was sent,
+   or right after a skip packet;
+5. an IDL word.
+
+Headers are filled in by the transmit link: ``FB``, type, ``C`` and ``F``.
+For a data packet, the length and tag come from the header word stored in the
+send buffer, whose other fields are ignored. The CRC word follows the last
+payload word. The lane transmitters encode each lane with its own running
+disparity, starting negative, and register the 10-bit outputs. A disabled lane
+sends nothing and holds ``phy_tx_idle`` high.
+
+The send stream from the top (``send_valid``, ``send_data``, ``send_last``)
+pushes one word per cycle. ``send_ready`` is registered in the partition and
+registered again in the top, so the partition keeps an 8-word input FIFO and
+deasserts ``send_ready`` while fewer than five entries are free. The top
+starts a packet on the stream only when the whole packet is in the send
+buffer, and then sends its words back to back while ``send_ready`` is high.
+
+Port registers
+--------------
+
+The registers are written and read only by configuration requests from the
+far end. A request's payload word holds the write flag in bit 63, the address
+in bits 39:32 and the write data in bits 31:0. The response's payload repeats
+the write flag and address and returns the register's value after the write.
+One request is served at a time. A request that arrives while a response is
+still waiting to be sent is dropped and counted.
+
+Lane-enable and polarity writes take effect only after their response has
+left, at a retrain. The link is up only with all eight lanes enabled, so a
+write that disables a lane takes the link down until the retrain timeout
+restores all lanes.
+
+The register map is in the interface description.
+
+Top
+---
+
+Receive buffer
+~~~~~~~~~~~~~~
+
+Each port's receive buffer is two ``fakeregfile_128x64`` SRAMs, the even and
+the odd word of each of 128 rows. The lclk side writes one word per cycle,
+alternating even and odd. At ``recv_last`` it pads an odd packet with one word
+and commits; at ``recv_drop`` it rewinds to the last commit. Row pointers are
+8 bits (128 rows and a wrap bit) and cross as Gray code. The committed row
+pointer is published through a row pointer that steps one row per lclk cycle
+toward the commit point, so the Gray code changes one bit per edge. It always
+catches up, because the lclk side writes only half a row per cycle.
+
+The hclk side reads one row per cycle when its up_merge has room, and returns
+the read row pointer as Gray code to lclk. There it becomes ``recv_freed``:
+twice the synchronized row count, modulo 512, registered once in the top and
+once in the partition.
+
+Up merge and arbiter
+~~~~~~~~~~~~~~~~~~~~
+
+``up_merge`` reads a packet's first row, takes the length from its header
+word, and packs the packet's ``1 + length`` words into beats of four words,
+word 0 in bits 63:0. It holds a two-beat FIFO. ``up_arbiter`` grants one beat
+per cycle, round robin over the ports that have a beat ready, so beats of
+different ports interleave. Every beat carries its port, ``host_up_count``
+(valid words minus one) and ``host_up_last``. Each port fills half a beat per
+hclk cycle, so the bus runs at one beat per cycle when two or more ports are
+busy.
+
+Down split and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+``down_split`` takes a beat for its port into a two-beat buffer and writes it
+to the send buffer as two rows over two hclk cycles, or one row for a last
+beat of one or two words. A packet's last beat commits the send buffer's write
+pointer. ``host_down_ready`` comes from a register and is the same for every
+port: it is low only while the hclk domain is in reset or a down_split buffer
+could overflow.
+
+The adapter holds one credit per beat (two rows). ``down_credit`` counts each
+port's free rows. It adds a row when the lclk side frees it and, when a beat
+took only one row, adds the unused row at once. It sends one strobe
+(``host_down_credit`` with ``host_down_credit_port``) per two free rows, round
+robin over the ports, one strobe per cycle. After reset it returns the whole
+buffer, 64 credits a port.
+
+The adapter's rules are part of the interface: it sends a port at most one
+beat in any two hclk cycles, only against credit, and holds a port's credits
+at zero and ignores its strobes while ``host_port_ready`` is low. The slice
+sends the first strobe for a port no earlier than the cycle after
+``host_port_ready`` rises.
+
+Send stream
+~~~~~~~~~~~
+
+The lclk side of the send buffer reads rows into a prefetch FIFO and streams a
+packet to the partition only when its whole length is written and that write
+pointer has crossed to lclk. Store-and-forward is the only start rule that
+can't underrun without a rate rule for the adapter.
+
+Clocks, resets and test
+-----------------------
+
+Every functional clock is asynchronous to every other. Crossings are Gray
+pointers through ``sync_bits`` (two flops) or single control bits through
+``sync_bits``. Each clock root of a level passes a ``clock_mux`` that selects
+``scan_clk`` when ``test_mode`` is high. Clock gates are the ``clock_gate``
+wrapper (ICGx1 with SE on ``scan_enable``).
+
+Every flop other than a reset synchronizer has a synchronous reset from its
+domain's ``reset_sync``. ``reset_sync`` asserts at once and releases after two
+edges of its clock; with ``test_mode`` high it is held released.
+
+=====================  ============================================================
+reset                  effect
+=====================  ============================================================
+``port<P>_rst_n``      port P: its partition, both sides of its two buffers, its
+                       up_merge, down_split, credit count and arbiter state.
+                       ``host_port_ready[P]`` falls, the link goes down and retrains.
+``host_rst_n``         the hclk domain, and through the top every partition's
+                       ``rst_n`` and every buffer's lclk side: every link retrains.
+=====================  ============================================================
+
+In the hclk domain a port's reset passes its ``reset_sync`` and then two plain
+hclk flops. The port's hclk units and ``host_port_ready[P]`` take their reset
+from the second flop, so the shared arbiter and host registers never see a
+reset edge that is not aligned to hclk. ``host_port_ready[P]`` rises only when
+both sides of P's buffers are out of reset.
+
+While ``host_port_ready[P]`` is low, beats for P are accepted and discarded. A
+packet of P that was leaving on the host bus ends with a beat that has
+``host_up_last`` and ``host_up_error`` high.
+
+Minimum reset length: 20 ns for ``port<P>_rst_n`` and ``host_rst_n``. That is
+20 cycles of the slowest functional clock, enough for the two-edge reset
+synchronizers, the two further hclk flops and every pipeline and handshake to
+clear. Retraining after release takes up to about 200 lclk cycles.
+
+Scan
+~~~~
+
+Full scan in every domain. The partition has 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``), the top 8 of its own; the partitions' chains are top
+ports (``port<P>_scan_in``). In the RTL the scan outputs are tied low;
+replacement and stitching are done on the netlist. Chains are at most about
+600 flops, one clock tree each where possible, with a lockup latch where a
+chain changes tree, and no chain ends on a synchronizer's first stage.
