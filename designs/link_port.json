@@ -1,0 +1,134 @@
+{
+ "top": "link_port",
+ "files": [
+  "rtl/link_pkg.sv",
+  "rtl/common/sync_bits.sv",
+  "rtl/common/reset_sync.sv",
+  "rtl/common/clock_gate.sv",
+  "rtl/common/clock_mux.sv",
+  "rtl/port/decoder_8b10b.sv",
+  "rtl/port/lane_receiver.sv",
+  "rtl/port/elastic_buffer.sv",
+  "rtl/port/deskew.sv",
+  "rtl/port/crc32_word.sv",
+  "rtl/port/receive_link.sv",
+  "rtl/port/port_registers.sv",
+  "rtl/port/link_training.sv",
+  "rtl/port/transmit_link.sv",
+  "rtl/port/encoder_8b10b.sv",
+  "rtl/port/lane_transmitter.sv",
+  "rtl/port/link_port.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "lclk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "phy_rx_clk_0",
+   "period_ns": 0.9997,
+   "target_ns": 0.9997
+  },
+  {
+   "port": "phy_rx_clk_1",
+   "period_ns": 0.9997,
+   "target_ns": 0.9997
+  },
+  {
+   "port": "phy_rx_clk_2",
+   "period_ns": 0.9997,
+   "target_ns": 0.9997
+  },
+  {
+   "port": "phy_rx_clk_3",
+   "period_ns": 0.9997,
+   "target_ns": 0.9997
+  },
+  {
+   "port": "phy_rx_clk_4",
+   "period_ns": 0.9997,
+   "target_ns": 0.9997
+  },
+  {
+   "port": "phy_rx_clk_5",
+   "period_ns": 0.9997,
+   "target_ns": 0.9997
+  },
+  {
+   "port": "phy_rx_clk_6",
+   "period_ns": 0.9997,
+   "target_ns": 0.9997
+  },
+  {
+   "port": "phy_rx_clk_7",
+   "period_ns": 0.9997,
+   "target_ns": 0.9997
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "link_slice_tb",
+  "files": [
+   "rtl/common/buffer_ram.sv",
+   "rtl/slice/receive_buffer.sv",
+   "rtl/slice/send_buffer.sv",
+   "rtl/slice/up_merge.sv",
+   "rtl/slice/up_arbiter.sv",
+   "rtl/slice/down_split.sv",
+   "rtl/slice/down_credit.sv",
+   "rtl/slice/link_slice.sv",
+   "tb/models/fakeregfile_128x64.sv",
+   "tb/line_code.sv",
+   "tb/link_reference.sv",
+   "tb/far_end_port.sv",
+   "tb/host_adapter.sv",
+   "tb/link_slice_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1fs",
+  "plusargs": [
+   "+test=workload",
+   "+test=host_rate",
+   "+test=errors",
+   "+test=port_reset",
+   "+test=host_reset",
+   "+test=registers",
+   "+test=skew_extremes",
+   "+test=credit_loop",
+   "+test=reset_sweep",
+   "+test=scan_clock"
+  ],
+  "instance": "dut.u_port0"
+ },
+ "spec": "doc/specification.rst",
+ "model": "tb/link_reference.sv",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/link_port/config.mk",
+  "sdc": [
+   "constraints/link_port.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
