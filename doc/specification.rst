@@ -145,18 +145,26 @@ side (see Credits). The receiver checks TS1 on each lane. A lane that receives
 D10.2 (``4A``), which is D21.5 on a swapped pair, has its detected polarity
 inverted. The training steps are:
 
-1. ``down``: the link leaves ``down`` for ``train`` once all eight lanes are
-   enabled and aligned (comma lock, elastic buffer started, deskew locked on a
-   COM seen on every lane).
+1. ``down``: the transmitter sends training cycles with ``ack`` 0. The link
+   leaves ``down`` for ``train`` once all eight lanes are enabled and aligned
+   (comma lock, elastic buffer started, deskew locked on a COM seen on every
+   lane).
 2. ``train``: the port sends training cycles with ``ack`` 0. When it has
    received two consecutive TS sets (TS0, TS1, TS2) with equal TS2 words, it
    takes the peer's ``A`` and ``F`` (below) and sends ``ack`` 1.
-3. When it has received a TS2 with ``ack`` 1 and has itself sent two whole
+3. When it has received a TS2 with ``ack`` 1 and has itself sent eight whole
    training cycles with ``ack`` 1, it finishes the current cycle and goes
-   ``up``. ``link_up`` is high only in ``up``.
-4. ``up``: a TS0 word, a deskew alignment error, an elastic buffer overflow or
-   underflow, or a word between packets that is none of header, COM, SKP and
-   IDL takes the link back to ``down``. A packet in progress is dropped.
+   ``up``. ``link_up`` is high only in ``up``. Eight cycles (128 words) cover
+   the round trip through both ends' elastic buffers, deskew and pipelines, so
+   the peer has seen our ``ack`` 1 before we stop sending it.
+4. ``up``: the transmitter sends only IDL, skip and credit packets until the
+   receiver has seen a word other than a TS word from the peer. A peer that is
+   still in ``train`` would lose a data or configuration packet.
+5. In ``up``, TS sets with ``ack`` 1 are the peer's last training cycles and
+   are ignored. A TS set with ``ack`` 0 (the peer restarting), a deskew
+   alignment error, an elastic buffer overflow or underflow, or a word between
+   packets that is none of header, COM, SKP, IDL and TS takes the link back to
+   ``down``. A packet in progress is dropped.
 
 If the link is not ``up`` within 4,096 lclk cycles (``RETRAIN_TIMEOUT``) of
 leaving ``up`` after a lane-enable or polarity write, the port returns to all
@@ -204,8 +212,10 @@ the lane's polarity says so, then finds the comma: it keeps the last two
 symbols as a 20-bit window and looks for K28.5 at each of the ten bit offsets.
 Three commas at the same offset with no other comma between them lock the
 offset, and a comma at another offset while locked counts as a code violation.
-Lock is lost after 16 code violations within 256 symbols, or when
-``phy_rx_valid`` falls. The aligned symbol is decoded with running disparity
+Lock is lost after 16 code violations within one block of 256 locked
+symbols, or when ``phy_rx_valid`` falls. Violations are counted per block, not
+in a sliding window, so up to 30 violations that straddle a block boundary
+keep the lock. The aligned symbol is decoded with running disparity
 into a byte, a K flag and an error flag (code violation or disparity error).
 
 Elastic buffer
@@ -228,8 +238,16 @@ of its new clock, which makes the seen fill up to 3 off, and one adjustment
 per skip packet keeps that lag from turning into repeated adjustments. Drift
 between skips is under one symbol, so the fill stays within 8 +/- 4 and never
 reaches 0 or 16. After reset or lock the read side starts once the seen fill
-reaches 8. A read from an empty buffer or a write to a full one is an overflow
-and takes the link down.
+reaches 8. In normal running the seen fill settles at 9 to 10, because the
+synchronized write pointer lags.
+
+The read side flags overflow at a seen fill of 12 or more and underflow at 0,
+because the seen fill lags the true fill by up to four read cycles and a flag
+at 16 would let overwritten entries out. Either flag pulses ``read_fault``,
+which takes the link down. The buffer then restarts: the read side asks the
+write side to halt, drains to empty one entry per cycle, releases the halt and
+starts again at a seen fill of 8. A loss of lock restarts it the same way
+without a fault pulse.
 
 Deskew
 ~~~~~~
@@ -240,7 +258,9 @@ the popped symbols form one link word. When any FIFO has COM at its head and
 not all do, only the FIFOs without COM at their heads are popped (their
 symbols are discarded), so that the COMs leave together. A FIFO that fills
 while another lane waits is an alignment error. Realignment happens only on
-COM, so a corrupted symbol elsewhere can't move a lane.
+COM, so a corrupted symbol elsewhere can't move a lane. Lanes that drop
+different numbers of SKP symbols add to the skew until the next COM, which is
+why the depth budget counts two symbols for the elastic buffers.
 
 Tolerated skew is ``DESKEW_DEPTH - 4`` symbols: two elastic buffers at the
 extremes of their fill can differ by two symbols, rounding into lclk adds one,
@@ -345,7 +365,8 @@ Down split and credits
 ``down_split`` takes a beat for its port into a two-beat buffer and writes it
 to the send buffer as two rows over two hclk cycles, or one row for a last
 beat of one or two words. A packet's last beat commits the send buffer's write
-pointer. ``host_down_ready`` comes from a register and is the same for every
+pointer, which is published to lclk through a row pointer that steps one row
+per hclk cycle toward the commit point, as on the receive side. ``host_down_ready`` comes from a register and is the same for every
 port: it is low only while the hclk domain is in reset or a down_split buffer
 could overflow.
 

@@ -1,0 +1,142 @@
+// Lane deskew and merge into link words
+//
+// Each lane strips its SKP symbols and pushes the rest into its own FIFO, and
+// all FIFOs pop together into one word when none is empty. When some heads
+// show COM and others do not, only the lanes without COM pop, dropping their
+// symbols, so that the COMs leave in the same word. A FIFO that fills while
+// its lane waits is an alignment error and empties every FIFO.
+module deskew
+  import link_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic [LANES-1:0][7:0] lane_data,
+  input  logic [LANES-1:0]      lane_control,
+  input  logic [LANES-1:0]      lane_error,
+  input  logic [LANES-1:0]      lane_running,
+  input  logic                  restart,
+  output logic                  word_valid,
+  output logic [63:0]           word_data,
+  output logic [7:0]            word_control,
+  output logic                  word_error,
+  output logic                  aligned,
+  output logic                  fault
+);
+
+  localparam int POINTER_BITS = $clog2(DESKEW_DEPTH);
+  localparam int FILL_BITS = $clog2(DESKEW_DEPTH + 1);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DESKEW_DEPTH - 1);
+  localparam logic [FILL_BITS-1:0] FULL = FILL_BITS'(DESKEW_DEPTH);
+
+  // Per-lane FIFO status
+  logic [LANES-1:0]       push;
+  logic [LANES-1:0]       pop;
+  logic [LANES-1:0]       empty;
+  logic [LANES-1:0]       full;
+  logic [LANES-1:0]       head_comma;
+  logic [LANES-1:0]       head_error;
+  logic [LANES-1:0][10:0] head;
+  logic                   clear;
+
+  // Alignment decision
+  logic all_running;
+  logic none_empty;
+  logic any_comma;
+  logic all_comma;
+  logic realign;
+  logic pop_all;
+  logic overflow;
+
+  assign all_running = &lane_running;
+  assign none_empty = ~|empty;
+  assign any_comma = |head_comma;
+  assign all_comma = &head_comma;
+  assign realign = any_comma & ~all_comma;
+  assign pop_all = none_empty & ~realign;
+  assign pop = realign ? (~empty & ~head_comma) : {LANES{pop_all}};
+  assign overflow = |(push & full & ~pop);
+
+  // The FIFO that overflowed has its head written over, so every FIFO is
+  // cleared in the next cycle, before anything else can pop
+  assign clear = restart | ~all_running | fault;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [10:0]             entries [DESKEW_DEPTH];
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [FILL_BITS-1:0]   count;
+    logic                    is_comma;
+    logic                    is_skip;
+
+    // SKP strip
+    assign is_comma = lane_control[lane] & ~lane_error[lane] & (lane_data[lane] == SYMBOL_COM);
+    assign is_skip = lane_control[lane] & ~lane_error[lane] & (lane_data[lane] == SYMBOL_SKP);
+    assign push[lane] = all_running & ~is_skip;
+
+    assign empty[lane] = (count == '0);
+    assign full[lane] = (count == FULL);
+    assign head[lane] = entries[read_pointer];
+    assign head_comma[lane] = ~empty[lane] & head[lane][10];
+    assign head_error[lane] = head[lane][9];
+
+    always_ff @(posedge clk) begin
+      if (reset || clear) begin
+        read_pointer <= '0;
+        write_pointer <= '0;
+        count <= '0;
+      end else begin
+        if (push[lane]) begin
+          write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+        end
+        if (pop[lane]) begin
+          read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+        end
+        if (push[lane] && !pop[lane]) begin
+          count <= count + 1'b1;
+        end else if (pop[lane] && !push[lane]) begin
+          count <= count - 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        for (int index = 0; index < DESKEW_DEPTH; index++) begin
+          entries[index] <= '0;
+        end
+      end else begin
+        for (int index = 0; index < DESKEW_DEPTH; index++) begin
+          if (push[lane] && write_pointer == POINTER_BITS'(index)) begin
+            entries[index] <= {is_comma, lane_error[lane], lane_control[lane], lane_data[lane]};
+          end
+        end
+      end
+    end
+  end
+
+  // Word output
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= 1'b0;
+      word_data <= '0;
+      word_control <= '0;
+      word_error <= 1'b0;
+      aligned <= 1'b0;
+      fault <= 1'b0;
+    end else begin
+      word_valid <= pop_all & (aligned | all_comma) & ~clear;
+      for (int lane = 0; lane < LANES; lane++) begin
+        word_data[8*lane+:8] <= head[lane][7:0];
+        word_control[lane] <= head[lane][8];
+      end
+      word_error <= |head_error;
+      if (clear) begin
+        aligned <= 1'b0;
+      end else if (pop_all && all_comma) begin
+        aligned <= 1'b1;
+      end
+      fault <= overflow & ~clear;
+    end
+  end
+
+endmodule
