@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading only. The
+reviewers worked concrete cases through it (traffic, limits and mode changes,
+resets, area, pins and timing budgets) and kept only the faults that they
+could show with a failing case. A second review of the fixed plan worked
+through the link protocol and the resets again. The table keeps every
+finding with its fix and the run that covers it. Severity is H (breaks
+function or a target), M (breaks a corner case or a margin) or L (costs area,
+time or effort).
+
+Tests are runs of the top-level testbench, named by ``+test=``. None of them
+is built yet, so every test entry below is planned. The Gray assertions are
+bound to every Gray bus of the RTL, and the Murphi models are described in
+*Murphi models*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 6 34 22
+
+   * - failing case
+     - sev
+     - fix or reason for none
+     - covered by
+   * - Each port reads two words (half a beat) per ``hclk`` cycle, and round
+       robin per packet lets one port hold the bus. A 9-beat packet then takes
+       17 cycles, the host bus runs near 53% and each link falls to about
+       57%.
+     - H
+     - Beats of different ports interleave beat by beat in both directions.
+       ``up_merge`` has a two-beat FIFO, the adapter sends a port at most one
+       beat in two cycles and only against credit, and credits count beats.
+       The shortest packet at full rate is derived in the interface
+       description.
+     - ``host_rate``, ``workload`` (not yet built)
+   * - A 34-word commit moves a word pointer by 34, four Gray bits at once, so
+       ``hclk`` can sample 62. Two words a cycle on the ``hclk`` side can be
+       sampled as no move, giving 511 false credits. A SKP dropped by a
+       skipped read moves an elastic pointer by two.
+     - H
+     - Pointers count rows of two words and packets are padded to whole rows.
+       The commit is published through a row pointer that steps one row per
+       ``lclk`` cycle. SKPs are dropped on write and added on read.
+     - Gray assertions, ``pointers`` model, ``workload`` (not yet built)
+   * - With credit packets ahead of data, a 3-word credit packet wins every
+       packet boundary under load and data never goes, while a count of
+       non-idle words still reads 100%.
+     - H
+     - Every header carries the freed count, a credit packet goes only when
+       nothing else is ready, and the link figure counts data-packet words
+       only.
+     - ``workload`` (not yet built)
+   * - A ``host_down_ready`` that depends on the beat's port needs 927 ps
+       against 909 ps before any cell. A registered ready common to all ports
+       would stall every port during one port's reset.
+     - H
+     - ``host_down_ready`` is registered and port-independent, per-port flow
+       control is by credit only, and beats for a port in reset are accepted
+       and discarded.
+     - ``port_reset`` (not yet built), timing runs
+   * - A port reset with a packet open leaves a held beat in ``down_split``
+       that becomes a headerless first word. The adapter keeps its old
+       credits while the slice returns the whole buffer, 296 credits for 256
+       words.
+     - H
+     - The port's ``hclk`` units are in its reset, ``host_port_ready[P]``
+       falls from P's ``hclk`` reset, the adapter zeroes its credits and
+       abandons the packet, and credits return only after the rise.
+     - ``port_reset``, ``reset_sweep`` (not yet built)
+   * - ``host_rst_n`` alone resets the buffers while the links run on. Words
+       are lost with their credits, a headerless packet is committed at
+       release and a send packet is cut.
+     - H
+     - The top combines ``host_rst_n`` into every partition reset and every
+       buffer's ``lclk`` side, so every link retrains.
+     - ``host_reset``, ``reset_sweep`` (not yet built)
+   * - Lanes at opposite ppm, one just before a SKP add and one before a drop,
+       differ by 6 + 2 symbols, plus one for rounding into ``lclk`` and one
+       for the framing entry. That is 10 entries against a depth of 8.
+     - M
+     - Tolerated skew is ``DESKEW_DEPTH - 4``, the depth is 12, and lanes
+       realign only on a COM seen on every lane.
+     - ``skew_extremes`` (not yet built)
+   * - An 8-entry elastic buffer gated on synchronized pointers has a no-stall
+       window of 3.8 to 4.2 symbols once both pointer round trips are
+       counted, while each skip moves the fill by a symbol.
+     - M
+     - The buffer reads and writes every cycle, the synchronized pointers
+       only steer SKP drops and adds, and the specification derives depth 16
+       and target 8 with the synchronizer lag.
+     - ``skew_extremes``, ``workload`` (not yet built), Gray assertions
+   * - A write of ``7F`` to the lane enables takes the link down, so the write
+       that would restore it can never arrive. A swapped pair aligns but reads
+       D21.5 as D10.2, so every packet fails its CRC, the polarity write too.
+       A credit limit below the outstanding count wraps unsigned.
+     - M
+     - Polarity is detected in training with the register as an override,
+       lane and polarity writes apply at a retrain after their response with
+       a timed fall-back, and the credit limit is signed and clamped.
+     - ``registers``, ``errors`` (not yet built)
+   * - A code violation on a framing symbol, or a credit packet that fails its
+       CRC, loses credits with no way back.
+     - M
+     - Cumulative counts in every header, and loss of alignment or framing
+       retrains with the counts carried in TS2.
+     - ``credit`` model, ``errors`` (not yet built)
+   * - The credit loop was counted without the framing word and the
+       metastable miss, about 11 ``lclk`` plus 1 ``hclk`` against 12 plus 1,
+       so the margin is one cycle rather than three.
+     - M
+     - Recounted. No stage may be added on the path, and the framing moved
+       into the header word (last row).
+     - ``credit_loop`` with the ``hclk`` phase swept (not yet built)
+   * - The top's own logic can't reach 52% behind 72 x 116 um partitions. The
+       324 um strip holds 10,886 um2, the SRAMs take 4,494, and 16,000 cells
+       fill 38% of it.
+     - M
+     - Tall partitions of about 62 x 134 um, channels blocked to placement,
+       host registers in the strip's north rows and the strip as short as the
+       SRAMs allow. The target stays 52%.
+     - floorplan check in CI, placement runs
+   * - 24,000 cells fill the planned L at 58% as synthesized, and scan, clock
+       tree and repair add 8 to 24%.
+     - M
+     - The L is sized at the first placement with that allowance, and the
+       deskew sits at the bottom of the upper part.
+     - placement runs
+   * - The partition counts PHY receive hold from its mean register arrival,
+       while the top sees only the partition's clock pin, which hides the
+       lane tree's insertion.
+     - M
+     - Short lane trees (about 100 ps), PHY receive ports timed against the
+       pin in the partition's own constraints, and flat timing at FF.
+     - timing runs, flat timing script
+   * - The 60/40 budget split covers setup only, and the partition's timing
+       model reads hold 23 to 25 ps optimistic at the top.
+     - L
+     - Minimum delays that keep 30 ps of hold margin inside the partition,
+       and views written one corner per session without
+       ``set_driving_cell``.
+     - timing runs, flat timing script
+   * - 50 ps of SRAM hold plus derate on about 80 inputs of each of 16 SRAMs
+       needs about 6,000 delay cells that the top's size leaves out.
+     - L
+     - Counted at the first placement, with room between the facing SRAM
+       pairs, and the planned top size corrected.
+     - placement runs
+   * - A registered ``send_ready`` across two registered boundaries loses or
+       repeats words without a skid buffer. A CRC result 2 to 3 cycles after
+       the CRC word would rewind the next packet's header.
+     - L
+     - An 8-word input FIFO that covers the round trip, and the receive
+       stream delayed so that ``recv_drop`` rides on the last word.
+     - ``workload``, ``errors`` (not yet built)
+   * - M3 straps carry nothing, because M3 and M5 are both vertical in the
+       ASAP7 technology LEF.
+     - L
+     - M1 and M2 rails with M4 and M5 straps in the partition.
+     - power grid and IR runs
+   * - Second review. Lanes at opposite ppm drift apart unless the far end
+       sends a different SKP count on each lane.
+     - M
+     - A receiver accepts 0 to 6 SKPs per lane after each COM, which covers a
+       far end that sends 1 to 5.
+     - ``skew_extremes`` (not yet built)
+   * - Second review. A port reset asserted asynchronously into shared
+       ``hclk`` logic can reach the arbiter and host registers off an
+       ``hclk`` edge.
+     - H
+     - The port's reset passes its ``reset_sync`` and then two plain ``hclk``
+       flops before the port's ``hclk`` units and ``host_port_ready``.
+     - ``port_reset``, ``reset_sweep`` (not yet built)
+   * - Second review. A packet whose type is corrupted is not seen as data,
+       so its charged words are never written off and leak.
+     - H
+     - The charged count ``C`` rides in every CRC-protected header, and a gap
+       between ``C`` and ``A`` is written off at once.
+     - ``credit`` model, ``errors`` (not yet built)
+   * - Second review. Send credits count beats but the buffer frees rows, so
+       every short last beat loses half a credit.
+     - M
+     - The unused row of a short last beat is counted free at once, and one
+       strobe goes per two free rows.
+     - ``host_rate``, ``workload`` (not yet built)
+   * - Second review. The skip packet has no field for the freed count, so it
+       can't repair a lost credit packet.
+     - M
+     - Skip packets carry no count, and a credit packet follows each skip
+       packet when nothing else is ready.
+     - ``credit`` model, ``errors`` (not yet built)
+   * - Second review. A strobe right after ``host_port_ready`` falls leaves
+       the adapter one credit too many after the reset.
+     - M
+     - The adapter ignores strobes while ``host_port_ready`` is low, and the
+       slice sends the first strobe a cycle after the rise.
+     - ``port_reset``, ``reset_sweep`` (not yet built)
+   * - A separate framing word before each packet caps data-packet words at
+       34 of 35 link words (97%) against the 99% target.
+     - H
+     - The packet start (STP) rides in lane 0 of the header word.
+     - ``workload`` (not yet built)
