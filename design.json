@@ -253,6 +253,7 @@
    "tb/models/fakeregfile_128x64.sv",
    "tb/line_code.sv",
    "tb/link_reference.sv",
+   "tb/bench_control.sv",
    "tb/far_end_port.sv",
    "tb/host_adapter.sv",
    "tb/link_slice_tb.sv"
@@ -277,7 +278,8 @@
  "spec": "doc/specification.rst",
  "model": "tb/link_reference.sv",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "link_port"
  ],
  "platform": "asap7",
  "flow": {

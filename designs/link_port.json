@@ -91,6 +91,7 @@
    "tb/models/fakeregfile_128x64.sv",
    "tb/line_code.sv",
    "tb/link_reference.sv",
+   "tb/bench_control.sv",
    "tb/far_end_port.sv",
    "tb/host_adapter.sv",
    "tb/link_slice_tb.sv"

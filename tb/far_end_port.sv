@@ -1,0 +1,679 @@
+`timescale 1ns/1fs
+// Behavioural link partner of one port.
+// Its link layer runs on the port's lclk and pushes symbols into eight lane queues, each drained by that lane's
+// recovered clock. Every skip packet gets a per-lane SKP count that holds the lane's queue, and so its skew, at a
+// target. The receiver decodes the slice's transmit lanes on lclk and checks every packet against the reference.
+module far_end_port
+  import link_pkg::*;
+  import line_code::*;
+  import link_reference::*;
+  import bench_control::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic            lclk,
+  input  logic [7:0]      lane_clk,
+  output logic [7:0][9:0] lane_data,
+  output logic [7:0]      lane_valid,
+  input  logic [7:0][9:0] slice_data,
+  input  logic [7:0]      slice_idle
+);
+
+  localparam int RING = 64;
+  localparam int BASE_FILL = 4;
+  localparam int SKIP_START = 990;
+
+  typedef enum int {
+    SLOT_WORD,
+    SLOT_SKIPS,
+    SLOT_GAP,
+    SLOT_VIOLATION
+  } slot_kind;
+
+  typedef enum int {
+    RECEIVE_BETWEEN,
+    RECEIVE_AFTER_TS0,
+    RECEIVE_AFTER_TS1,
+    RECEIVE_PACKET
+  } receive_state;
+
+  // Lane queues, entries {data-packet word, violation, control, byte}
+  logic [10:0] lane_ring [LANES][RING];
+  int          write_count [LANES];
+  int          read_count [LANES];
+  real         fill_average [LANES];
+  logic [9:0]  bad_symbol;
+
+  initial begin
+    build_table();
+    bad_symbol = violation_symbol();
+    lane_valid = 8'hFF;
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_count[lane] = 0;
+      read_count[lane] = 0;
+      fill_average[lane] = 0.0;
+    end
+  end
+
+  // Lane transmitters
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic       positive = 1'b0;
+    logic [9:0] previous = 10'd0;
+    logic [9:0] symbol_out = 10'd0;
+
+    assign lane_data[lane] = symbol_out;
+
+    always @(posedge lane_clk[lane]) begin
+      logic [10:0] entry;
+      logic [9:0]  symbol;
+      logic [19:0] window;
+
+      // Launch about 100 ps after the edge, inside the PHY's input delay window
+      #0.1;
+      if (read_count[lane] == write_count[lane]) begin
+        if (write_count[lane] != 0) fail($sformatf("port %0d lane %0d: far end lane queue ran empty", PORT, lane));
+        entry = {3'b001, SYMBOL_IDL};
+      end else begin
+        entry = lane_ring[lane][read_count[lane] % RING];
+        read_count[lane] = read_count[lane] + 1;
+      end
+
+      symbol = entry[9] ? bad_symbol : encode(entry[7:0], entry[8], positive);
+      if (lane_inverted[PORT][lane]) symbol = ~symbol;
+      window = {symbol, previous};
+      symbol_out = window[10 - lane_slip[PORT][lane] +: 10];
+      previous = symbol;
+
+      if (lane == 0 && rate_window) begin
+        far_window_slots[PORT]++;
+        if (entry[10]) far_window_data[PORT]++;
+      end
+    end
+  end
+
+  // Planned slots of the sequence being sent
+  logic [63:0] slot_word [48];
+  logic [7:0]  slot_control [48];
+  slot_kind    slot_type [48];
+  logic        slot_data [48];
+  int          slot_total = 0;
+  int          slot_index = 0;
+  int          skip_nominal = 3;
+
+  // Transmit state
+  logic        link_up_state = 1'b0;
+  logic        ack_send = 1'b0;
+  logic        peer_ack = 1'b0;
+  logic        cycle_with_ack = 1'b0;
+  int          ack_cycles = 0;
+  int          words_since_skip = 0;
+  logic        credit_due = 1'b0;
+  logic [11:0] freed_in_header = 12'd0;
+  logic [11:0] freed_sent = 12'd0;
+  logic [31:0] up_sequence = 32'd0;
+  int          packets_sent = 0;
+  logic        sending_data = 1'b0;
+  logic        config_outstanding = 1'b0;
+  logic        config_second_outstanding = 1'b0;
+  logic [63:0] config_expected = 64'd0;
+  int          slice_limit = BUFFER_WORDS;
+  int          slice_limit_old = BUFFER_WORDS;
+  int          limit_grace = 0;
+  longint      cycle = 0;
+
+  // Receive state
+  receive_state rx_state = RECEIVE_BETWEEN;
+  logic        rx_positive [LANES] = '{default: 1'b0};
+  logic [63:0] previous_ts2 = 64'd0;
+  logic        previous_ts2_valid = 1'b0;
+  logic        last_was_ts2 = 1'b0;
+  logic [63:0] rx_words [40];
+  int          rx_count = 0;
+  int          rx_expected = 0;
+  logic [31:0] rx_crc = 32'd0;
+  int          peer_words_since_skip = 0;
+
+  function automatic logic [63:0] control_word(input logic [7:0] symbol);
+    return {8{symbol}};
+  endfunction
+
+  function automatic void add_slot(input logic [63:0] word, input logic [7:0] control, input slot_kind kind,
+                                   input logic data);
+    slot_word[slot_total] = word;
+    slot_control[slot_total] = control;
+    slot_type[slot_total] = kind;
+    slot_data[slot_total] = data;
+    slot_total++;
+  endfunction
+
+  function automatic logic [63:0] make_header(input logic [3:0] kind, input int length, input logic [7:0] tag);
+    return {4'h0, far_freed[PORT], 4'h0, far_charged[PORT], tag, 2'b00, 6'(length), 4'h0, kind, SYMBOL_STP};
+  endfunction
+
+  // Header, payload and CRC; a corrupted type keeps the CRC of the original
+  function automatic void add_packet(input logic [63:0] header, input logic [63:0] payload [32], input int length,
+                                     input logic data, input logic [3:0] sent_type, input logic bad_crc);
+    logic [31:0] crc;
+    logic [63:0] sent_header;
+    crc = crc_next(CRC_INIT, header);
+    for (int i = 0; i < length; i++) crc = crc_next(crc, payload[i]);
+    sent_header = {header[63:12], sent_type, header[7:0]};
+    add_slot(sent_header, 8'h01, SLOT_WORD, data);
+    for (int i = 0; i < length; i++) add_slot(payload[i], 8'h00, SLOT_WORD, data);
+    add_slot({32'h0, ~crc ^ {31'd0, bad_crc}}, 8'h00, SLOT_WORD, data);
+    freed_in_header = far_freed[PORT];
+    if (!bad_crc && sent_type == header[11:8]) freed_sent = far_freed[PORT];
+    credit_due = 1'b0;
+  endfunction
+
+  // Skip part after a COM: one slot that pushes each lane's SKPs, then gaps for the rest of the nominal count
+  function automatic void add_skip_part(input int nominal);
+    skip_nominal = nominal;
+    add_slot(control_word(SYMBOL_SKP), 8'hFF, SLOT_SKIPS, 1'b0);
+    for (int i = 1; i < nominal; i++) add_slot(64'd0, 8'h00, SLOT_GAP, 1'b0);
+  endfunction
+
+  function automatic void plan_training_cycle();
+    logic [63:0] ts2;
+    ts2 = {31'd0, ack_send, 4'd0, far_freed[PORT], 4'd0, far_accounted[PORT]};
+    cycle_with_ack = ack_send;
+    add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
+    add_skip_part(2);
+    for (int set = 0; set < 4; set++) begin
+      add_slot(control_word(SYMBOL_TSM), 8'hFF, SLOT_WORD, 1'b0);
+      add_slot(control_word(SYMBOL_TS1), 8'h00, SLOT_WORD, 1'b0);
+      add_slot(ts2, 8'h00, SLOT_WORD, 1'b0);
+    end
+    add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
+    freed_sent = far_freed[PORT];
+  endfunction
+
+  function automatic void plan_config(input logic [63:0] request, input logic [3:0] sent_type);
+    logic [63:0] payload [32];
+    payload[0] = request;
+    add_packet(make_header(TYPE_CONFIG_REQUEST, 1, 8'h00), payload, 1, 1'b0, sent_type, 1'b0);
+  endfunction
+
+  function automatic void plan_data(input int length, input injection_kind inject);
+    logic [63:0] payload [32];
+    logic [63:0] header;
+    packet_record record;
+    int stored;
+    logic [7:0] tag;
+    tag = up_sequence[7:0];
+    stored = int'(stored_words(6'(length)));
+    header = make_header(TYPE_DATA, length, tag);
+    for (int i = 0; i < length; i++) payload[i] = payload_word(UP, PORT, up_sequence, i + 1);
+
+    // A packet that the slice must drop is charged but not expected
+    if (inject == INJECT_NONE) begin
+      record.serial = up_sequence;
+      record.length = 6'(length);
+      record.header = header;
+      record.lossable = 1'b0;
+      expect_packet(UP, PORT, record);
+    end
+    add_packet(header, payload, length, 1'b1, inject == INJECT_DATA_AS_CONFIG ? TYPE_CONFIG_REQUEST : TYPE_DATA,
+               inject == INJECT_CRC);
+    far_charged[PORT] = far_charged[PORT] + 12'(stored);
+    up_sequence++;
+    packets_sent++;
+    far_sent_packets[PORT]++;
+    sending_data = 1'b1;
+  endfunction
+
+  function automatic int pending_length();
+    if (far_inject[PORT] == INJECT_DATA_AS_CONFIG) return 1;
+    return pick_length(far_lengths[PORT]);
+  endfunction
+
+  int next_length = 32;
+
+  // Choose the next sequence at a packet boundary
+  function automatic void plan_next();
+    int stored;
+    logic credit_ok;
+    slot_total = 0;
+    slot_index = 0;
+    sending_data = 1'b0;
+
+    if (!link_up_state) begin
+      plan_training_cycle();
+      return;
+    end
+
+    if (words_since_skip >= SKIP_START) begin
+      words_since_skip = 0;
+      far_skips[PORT]++;
+      add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
+      add_skip_part(3);
+      credit_due = 1'b1;
+      return;
+    end
+
+    if (!peer_seen_up[PORT]) begin
+      add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
+      return;
+    end
+
+    if (far_inject[PORT] == INJECT_CODE) begin
+      far_inject[PORT] = INJECT_NONE;
+      open_loss_window(UP, PORT);
+      add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_VIOLATION, 1'b0);
+      return;
+    end
+
+    if (far_inject[PORT] == INJECT_CONFIG_AS_DATA) begin
+      far_inject[PORT] = INJECT_NONE;
+      plan_config({1'b0, 23'd0, REG_ID, 32'd0}, TYPE_DATA);
+      return;
+    end
+
+    if (config_request[PORT] && !config_outstanding) begin
+      config_request[PORT] = 1'b0;
+      config_done[PORT] = 1'b0;
+      config_outstanding = 1'b1;
+      config_expected = config_payload[PORT];
+      plan_config(config_payload[PORT], TYPE_CONFIG_REQUEST);
+      if (config_double[PORT]) begin
+        config_double[PORT] = 1'b0;
+        config_second_outstanding = 1'b1;
+        plan_config(config_second_payload[PORT], TYPE_CONFIG_REQUEST);
+      end
+      return;
+    end
+
+    stored = int'(stored_words(6'(next_length)));
+    credit_ok = count_difference(far_charged[PORT] + 12'(stored), peer_freed[PORT]) <= BUFFER_WORDS;
+    far_blocked[PORT] = far_traffic[PORT] && !credit_ok;
+    if (far_inject[PORT] == INJECT_DATA_AS_CONFIG) next_length = 1;
+    if (far_traffic[PORT] && credit_ok && far_packet_limit[PORT] != 0) begin
+      if (far_packet_limit[PORT] > 0) far_packet_limit[PORT]--;
+      plan_data(next_length, far_inject[PORT] == INJECT_CRC || far_inject[PORT] == INJECT_DATA_AS_CONFIG ?
+                far_inject[PORT] : INJECT_NONE);
+      if (far_inject[PORT] == INJECT_CRC || far_inject[PORT] == INJECT_DATA_AS_CONFIG) far_inject[PORT] = INJECT_NONE;
+      next_length = pending_length();
+      return;
+    end
+
+    if (far_freed[PORT] != freed_in_header || credit_due) begin
+      logic [63:0] payload [32];
+      logic lose;
+      lose = far_inject[PORT] == INJECT_LOST_CREDIT && far_freed[PORT] != freed_in_header;
+      if (lose) far_inject[PORT] = INJECT_NONE;
+      add_packet(make_header(TYPE_CREDIT, 0, 8'h00), payload, 0, 1'b0, TYPE_CREDIT, lose);
+      return;
+    end
+
+    add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
+  endfunction
+
+  // SKP count of one lane: nominal, one more or one less to pull its queue back to its target
+  function automatic int lane_skips(input int lane, input int nominal);
+    real error;
+    error = fill_average[lane] - real'(BASE_FILL + lane_skew[PORT][lane]);
+    if (force_pair_adjust[PORT] && (lane == pair_slow_lane || lane == pair_fast_lane)) return nominal;
+    if (error >= 0.75) return nominal - 1;
+    if (error <= -0.75) return nominal + 1;
+    return nominal;
+  endfunction
+
+  function automatic void push_symbol(input int lane, input logic [10:0] entry);
+    if (write_count[lane] - read_count[lane] >= RING) begin
+      fail($sformatf("port %0d lane %0d: far end lane queue overflow", PORT, lane));
+      return;
+    end
+    lane_ring[lane][write_count[lane] % RING] = entry;
+    write_count[lane] = write_count[lane] + 1;
+  endfunction
+
+  // Send one slot into the lane queues
+  function automatic void send_slot();
+    logic [63:0] word;
+    logic [7:0] control;
+    int count [LANES];
+    word = slot_word[slot_index];
+    control = slot_control[slot_index];
+    case (slot_type[slot_index])
+      SLOT_WORD, SLOT_VIOLATION: begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          push_symbol(lane, {slot_data[slot_index], slot_type[slot_index] == SLOT_VIOLATION && lane == 3,
+                             control[lane], word[8 * lane +: 8]});
+        end
+      end
+      SLOT_SKIPS: begin
+        for (int lane = 0; lane < LANES; lane++) count[lane] = lane_skips(lane, skip_nominal);
+
+        // Forced pair: the two lanes take their adjustments together in every third skip packet, about as often
+        // as 300 ppm needs one
+        if (force_pair_adjust[PORT] && skip_nominal == 3 && far_skips[PORT] % 3 == 2) begin
+          count[pair_slow_lane] = skip_nominal - 1;
+          count[pair_fast_lane] = skip_nominal + 1;
+          pair_adjust_count[PORT]++;
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int i = 0; i < count[lane]; i++) push_symbol(lane, {3'b001, SYMBOL_SKP});
+          if (count[lane] != skip_nominal) lane_adjustments[PORT][lane]++;
+          fill_average[lane] = fill_average[lane] + real'(count[lane] - skip_nominal);
+        end
+      end
+      default: ;
+    endcase
+
+    // Queue fill, averaged over plain word slots only
+    if (slot_type[slot_index] == SLOT_WORD) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        fill_average[lane] = fill_average[lane] +
+                             (real'(write_count[lane] - read_count[lane]) - fill_average[lane]) / 16.0;
+      end
+    end
+    slot_index++;
+  endfunction
+
+  // Link state changes
+  function automatic void go_down(input string reason);
+    if (link_up_state && !far_link_loss_allowed[PORT]) begin
+      fail($sformatf("port %0d: far end link lost (%s)", PORT, reason));
+    end
+
+    // A data packet that is cut here can't arrive
+    if (sending_data && slot_index < slot_total && expected_packets[UP][PORT].size() > 0) begin
+      expected_packets[UP][PORT][$].lossable = 1'b1;
+    end
+    if (link_up_state) open_loss_window(DOWN, PORT);
+    link_up_state = 1'b0;
+    far_up[PORT] = 1'b0;
+    peer_seen_up[PORT] = 1'b0;
+    ack_send = 1'b0;
+    peer_ack = 1'b0;
+    ack_cycles = 0;
+    previous_ts2_valid = 1'b0;
+    config_outstanding = 1'b0;
+    config_second_outstanding = 1'b0;
+    slot_total = slot_index;
+    far_trainings[PORT]++;
+  endfunction
+
+  function automatic void check_peer_up();
+    if (link_up_state && !peer_seen_up[PORT]) begin
+      peer_seen_up[PORT] = 1'b1;
+      peer_words_since_skip = 0;
+      close_loss_window(DOWN, PORT);
+    end
+  endfunction
+
+  // Training set word 2 from the slice
+  function automatic void take_ts2(input logic [63:0] word);
+    if (word[63:33] != 31'd0 || word[31:28] != 4'd0 || word[15:12] != 4'd0) begin
+      fail($sformatf("port %0d: TS2 word %016h has bits set outside A, F and ack", PORT, word));
+    end
+    if (!link_up_state) begin
+      if (previous_ts2_valid && previous_ts2 == word && !ack_send) begin
+        far_charged[PORT] = word[11:0];
+        peer_freed[PORT] = word[27:16];
+        ack_send = 1'b1;
+      end
+      if (word[32]) peer_ack = 1'b1;
+    end
+    previous_ts2 = word;
+    previous_ts2_valid = 1'b1;
+  endfunction
+
+  function automatic void check_credit_use(input logic [11:0] charged, input int stored);
+    int outstanding;
+    int limit;
+    limit = limit_grace > 0 && slice_limit_old > slice_limit ? slice_limit_old : slice_limit;
+    outstanding = count_difference(charged + 12'(stored), freed_sent);
+    if (outstanding > limit) begin
+      fail($sformatf("port %0d: slice sent %0d words beyond the freed count it was given (limit %0d)",
+                     PORT, outstanding, limit));
+    end
+  endfunction
+
+  // A whole packet from the slice
+  function automatic void take_packet();
+    logic [63:0] header;
+    logic [3:0]  kind;
+    int          length;
+    logic [31:0] crc;
+    packet_record record;
+    header = rx_words[0];
+    kind = header[11:8];
+    length = int'(header[21:16]);
+    crc = CRC_INIT;
+    for (int i = 0; i <= length; i++) crc = crc_next(crc, rx_words[i]);
+    if (rx_words[length + 1] != {32'h0, ~crc}) begin
+      fail($sformatf("port %0d: slice packet type %0d length %0d has CRC word %016h, expected %016h", PORT, kind,
+                     length, rx_words[length + 1], {32'h0, ~crc}));
+      return;
+    end
+    if (header[15:12] != 0 || header[23:22] != 0 || header[47:44] != 0 || header[63:60] != 0) begin
+      fail($sformatf("port %0d: slice header %016h has reserved bits set", PORT, header));
+    end
+
+    // Credits carried by every header
+    peer_freed[PORT] = header[59:48];
+    peer_charged[PORT] = header[43:32];
+    if (header[43:32] != far_accounted[PORT]) begin
+      if (!far_link_loss_allowed[PORT]) begin
+        fail($sformatf("port %0d: slice header charges %03h, far end accounted %03h with nothing lost", PORT,
+                       header[43:32], far_accounted[PORT]));
+      end
+      far_freed[PORT] = far_freed[PORT] + (header[43:32] - far_accounted[PORT]);
+      far_accounted[PORT] = header[43:32];
+      peer_written_off[PORT]++;
+    end
+
+    case (kind)
+      TYPE_DATA: begin
+        check_credit_use(header[43:32], int'(stored_words(6'(length))));
+        if (match_header(DOWN, PORT, header, 64'h0000_0000_FF3F_0000, record)) begin
+          for (int i = 1; i <= length; i++) begin
+            if (rx_words[i] != payload_word(DOWN, PORT, record.serial, i)) begin
+              fail($sformatf("port %0d down packet %0d word %0d: %016h, expected %016h", PORT, record.serial,
+                             i, rx_words[i], payload_word(DOWN, PORT, record.serial, i)));
+              break;
+            end
+          end
+        end
+        far_accounted[PORT] = far_accounted[PORT] + 12'(stored_words(6'(length)));
+        far_freed[PORT] = far_freed[PORT] + 12'(stored_words(6'(length)));
+      end
+      TYPE_CREDIT: begin
+        if (length != 0 || header[31:24] != 0) fail($sformatf("port %0d: bad credit header %016h", PORT, header));
+        peer_credit_packets[PORT]++;
+      end
+      TYPE_CONFIG_RESPONSE: begin
+        take_response(rx_words[1]);
+      end
+      default: begin
+        fail($sformatf("port %0d: slice sent header %016h of type %0d", PORT, header, kind));
+      end
+    endcase
+  endfunction
+
+  function automatic void take_response(input logic [63:0] payload);
+    if (!config_outstanding) begin
+      fail($sformatf("port %0d: configuration response %016h with no request waiting", PORT, payload));
+      return;
+    end
+    if (payload[63] != config_expected[63] || payload[39:32] != config_expected[39:32] || payload[62:40] != 0) begin
+      fail($sformatf("port %0d: response %016h does not repeat request %016h", PORT, payload, config_expected));
+    end
+    config_outstanding = 1'b0;
+    config_response[PORT] = payload;
+    config_responses[PORT]++;
+    config_done[PORT] = 1'b1;
+    if (config_expected[63]) register_write(PORT, config_expected[39:32], config_expected[31:0]);
+    register_check(PORT, config_expected[39:32], payload[31:0]);
+
+    // A lower credit limit binds packets started after the response
+    if (config_expected[63] && config_expected[39:32] == REG_CREDIT_LIMIT) begin
+      slice_limit_old = slice_limit;
+      slice_limit = clamp_limit(payload[31:0]);
+      limit_grace = 64;
+    end
+  endfunction
+
+  // Receive one word from the slice
+  function automatic void receive_word(input logic [63:0] word, input logic [7:0] control, input logic valid);
+    logic is_com;
+    logic is_skp;
+    logic is_tsm;
+    logic is_idl;
+    logic is_ts1;
+    logic is_header;
+    logic is_data;
+    logic data_word;
+    is_com = valid && control == 8'hFF && word == control_word(SYMBOL_COM);
+    is_skp = valid && control == 8'hFF && word == control_word(SYMBOL_SKP);
+    is_tsm = valid && control == 8'hFF && word == control_word(SYMBOL_TSM);
+    is_idl = valid && control == 8'hFF && word == control_word(SYMBOL_IDL);
+    is_ts1 = valid && control == 8'h00 && word == control_word(SYMBOL_TS1);
+    is_header = valid && control == 8'h01 && word[7:0] == SYMBOL_STP;
+    is_data = valid && control == 8'h00;
+    data_word = 1'b0;
+
+    if (rx_state == RECEIVE_PACKET) begin
+      if (is_data) begin
+        rx_words[rx_count] = word;
+        rx_count++;
+        peer_packet_left[PORT] = rx_expected - rx_count;
+        data_word = rx_words[0][11:8] == TYPE_DATA;
+        if (rx_count == rx_expected) begin
+          rx_state = RECEIVE_BETWEEN;
+          take_packet();
+        end
+        if (rate_window) begin
+          peer_window_slots[PORT]++;
+          if (data_word) peer_window_data[PORT]++;
+        end
+        return;
+      end
+      if (!far_link_loss_allowed[PORT]) fail($sformatf("port %0d: slice packet cut after %0d words", PORT, rx_count));
+      rx_state = RECEIVE_BETWEEN;
+      peer_packet_left[PORT] = 0;
+    end
+
+    if (rate_window) peer_window_slots[PORT]++;
+    if (is_com) begin
+      if (loop_armed[PORT]) loop_disturbed[PORT] = 1'b1;
+      if (link_up_state && peer_seen_up[PORT]) begin
+        peer_skips[PORT]++;
+        peer_words_since_skip = 0;
+      end
+      rx_state = RECEIVE_BETWEEN;
+      last_was_ts2 = 1'b0;
+    end else if (is_skp) begin
+      rx_state = RECEIVE_BETWEEN;
+    end else if (is_idl) begin
+      if (!last_was_ts2) check_peer_up();
+      rx_state = RECEIVE_BETWEEN;
+      last_was_ts2 = 1'b0;
+    end else if (is_tsm) begin
+      if (link_up_state && peer_seen_up[PORT]) go_down("training set from the slice");
+      rx_state = RECEIVE_AFTER_TS0;
+      last_was_ts2 = 1'b0;
+    end else if (is_ts1 && rx_state == RECEIVE_AFTER_TS0) begin
+      rx_state = RECEIVE_AFTER_TS1;
+    end else if (is_data && rx_state == RECEIVE_AFTER_TS1) begin
+      take_ts2(word);
+      rx_state = RECEIVE_BETWEEN;
+      last_was_ts2 = 1'b1;
+    end else if (is_header) begin
+      check_peer_up();
+      last_was_ts2 = 1'b0;
+      previous_ts2_valid = 1'b0;
+      rx_words[0] = word;
+      rx_count = 1;
+      rx_expected = int'(word[21:16]) + 2;
+      if (word[21:16] > 6'(MAX_PAYLOAD)) begin
+        fail($sformatf("port %0d: slice header %016h is longer than a packet", PORT, word));
+        rx_state = RECEIVE_BETWEEN;
+      end else begin
+        rx_state = RECEIVE_PACKET;
+        peer_packet_left[PORT] = rx_expected - 1;
+        if (rate_window && word[11:8] == TYPE_DATA) peer_window_data[PORT]++;
+      end
+    end else begin
+      if (link_up_state && peer_seen_up[PORT]) go_down("word between packets");
+      rx_state = RECEIVE_BETWEEN;
+      last_was_ts2 = 1'b0;
+    end
+  endfunction
+
+  // Link layer on lclk. Slice outputs change on this edge, so the value read here left the pins one cycle earlier.
+  always @(posedge lclk) begin
+    logic [63:0] word;
+    logic [7:0]  control;
+    logic        valid;
+    logic [10:0] decoded;
+    logic [11:0] freed_before;
+
+    // Each lane queue starts at its target fill, which sets the lane's skew
+    if (cycle == 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < BASE_FILL + lane_skew[PORT][lane]; i++) push_symbol(lane, {3'b001, SYMBOL_IDL});
+        fill_average[lane] = real'(BASE_FILL + lane_skew[PORT][lane]);
+      end
+    end
+    cycle++;
+    if (limit_grace > 0) limit_grace--;
+
+    // Receive
+    valid = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic positive;
+      positive = rx_positive[lane];
+      decoded = decode(slice_data[lane], positive);
+      rx_positive[lane] = positive;
+      if (slice_idle[lane] || decoded[10:9] != 2'b00) valid = 1'b0;
+      word[8 * lane +: 8] = decoded[7:0];
+      control[lane] = decoded[8];
+    end
+    freed_before = peer_freed[PORT];
+    receive_word(word, control, valid);
+
+    // Credit loop sample: the first header that shows a new freed count
+    if (loop_armed[PORT] && peer_freed[PORT] != freed_before) begin
+      loop_armed[PORT] = 1'b0;
+      if (!loop_disturbed[PORT]) begin
+        realtime delay;
+        delay = $realtime - 1.0 - loop_start[PORT];
+        loop_samples++;
+        if (delay > loop_worst) begin
+          loop_worst = delay;
+          loop_worst_port = PORT;
+          loop_worst_time = $realtime;
+        end
+        if (delay < loop_best) loop_best = delay;
+      end
+    end
+
+    if (link_up_state && peer_seen_up[PORT]) begin
+      peer_words_since_skip++;
+      if (peer_words_since_skip == SKIP_INTERVAL + 1) begin
+        fail($sformatf("port %0d: slice sent no skip packet in %0d words", PORT, SKIP_INTERVAL));
+      end
+    end
+
+    // Transmit
+    if (slot_index >= slot_total) begin
+      if (!link_up_state && slot_total > 0 && slot_type[0] == SLOT_WORD && slot_word[0] == control_word(SYMBOL_COM)) begin
+        if (cycle_with_ack) ack_cycles++;
+
+        // Up after two whole cycles with ack, once the slice has acked
+        if (peer_ack && ack_cycles >= 2) begin
+          link_up_state = 1'b1;
+          far_up[PORT] = 1'b1;
+          words_since_skip = 0;
+        end
+      end
+      plan_next();
+    end
+    send_slot();
+    words_since_skip++;
+  end
+
+endmodule

@@ -1,0 +1,1041 @@
+`timescale 1ns/1fs
+// Self-checking testbench of the link port slice
+module link_slice_tb;
+  import link_pkg::*;
+  import link_reference::*;
+  import bench_control::*;
+
+  // Clocks
+  logic       rx_clk [PORTS][LANES];
+  logic [3:0] lclk = 4'd0;
+  logic       hclk = 1'b0;
+  logic       scan_clk = 1'b0;
+  real        rx_period [PORTS][LANES];
+  real        rx_phase [PORTS][LANES];
+  real        lclk_phase [PORTS] = '{0.0, 0.13, 0.37, 0.61};
+  real        hclk_phase = 0.29;
+  logic       clocks_set = 1'b0;
+  logic       scan_clock_on = 1'b0;
+
+  // Resets, PHY and test pins
+  logic            port_rst_n [PORTS] = '{default: 1'b0};
+  logic            host_rst_n = 1'b0;
+  logic [7:0][9:0] rx_data [PORTS];
+  logic [7:0]      rx_valid [PORTS];
+  logic [9:0]      tx_data [PORTS][LANES];
+  logic            tx_idle [PORTS][LANES];
+  logic [15:0]     port_scan_out [PORTS];
+  logic [7:0]      scan_out;
+
+  // Host bus
+  logic         host_up_valid;
+  logic         host_up_ready;
+  logic [255:0] host_up_data;
+  logic [1:0]   host_up_port;
+  logic         host_up_last;
+  logic [1:0]   host_up_count;
+  logic         host_up_error;
+  logic         host_down_valid;
+  logic         host_down_ready;
+  logic [255:0] host_down_data;
+  logic [1:0]   host_down_port;
+  logic         host_down_last;
+  logic [1:0]   host_down_count;
+  logic         host_down_credit;
+  logic [1:0]   host_down_credit_port;
+  logic [3:0]   host_port_ready;
+  logic [3:0]   host_link_up;
+
+  link_slice dut (
+    .port0_phy_rx_clk_0   (rx_clk[0][0]),
+    .port0_phy_rx_data_0  (rx_data[0][0]),
+    .port0_phy_rx_valid_0 (rx_valid[0][0]),
+    .port0_phy_rx_clk_1   (rx_clk[0][1]),
+    .port0_phy_rx_data_1  (rx_data[0][1]),
+    .port0_phy_rx_valid_1 (rx_valid[0][1]),
+    .port0_phy_rx_clk_2   (rx_clk[0][2]),
+    .port0_phy_rx_data_2  (rx_data[0][2]),
+    .port0_phy_rx_valid_2 (rx_valid[0][2]),
+    .port0_phy_rx_clk_3   (rx_clk[0][3]),
+    .port0_phy_rx_data_3  (rx_data[0][3]),
+    .port0_phy_rx_valid_3 (rx_valid[0][3]),
+    .port0_phy_rx_clk_4   (rx_clk[0][4]),
+    .port0_phy_rx_data_4  (rx_data[0][4]),
+    .port0_phy_rx_valid_4 (rx_valid[0][4]),
+    .port0_phy_rx_clk_5   (rx_clk[0][5]),
+    .port0_phy_rx_data_5  (rx_data[0][5]),
+    .port0_phy_rx_valid_5 (rx_valid[0][5]),
+    .port0_phy_rx_clk_6   (rx_clk[0][6]),
+    .port0_phy_rx_data_6  (rx_data[0][6]),
+    .port0_phy_rx_valid_6 (rx_valid[0][6]),
+    .port0_phy_rx_clk_7   (rx_clk[0][7]),
+    .port0_phy_rx_data_7  (rx_data[0][7]),
+    .port0_phy_rx_valid_7 (rx_valid[0][7]),
+    .port0_phy_tx_data_0  (tx_data[0][0]),
+    .port0_phy_tx_idle_0  (tx_idle[0][0]),
+    .port0_phy_tx_data_1  (tx_data[0][1]),
+    .port0_phy_tx_idle_1  (tx_idle[0][1]),
+    .port0_phy_tx_data_2  (tx_data[0][2]),
+    .port0_phy_tx_idle_2  (tx_idle[0][2]),
+    .port0_phy_tx_data_3  (tx_data[0][3]),
+    .port0_phy_tx_idle_3  (tx_idle[0][3]),
+    .port0_phy_tx_data_4  (tx_data[0][4]),
+    .port0_phy_tx_idle_4  (tx_idle[0][4]),
+    .port0_phy_tx_data_5  (tx_data[0][5]),
+    .port0_phy_tx_idle_5  (tx_idle[0][5]),
+    .port0_phy_tx_data_6  (tx_data[0][6]),
+    .port0_phy_tx_idle_6  (tx_idle[0][6]),
+    .port0_phy_tx_data_7  (tx_data[0][7]),
+    .port0_phy_tx_idle_7  (tx_idle[0][7]),
+    .port0_lclk           (lclk[0]),
+    .port0_rst_n          (port_rst_n[0]),
+    .port0_scan_in        (16'd0),
+    .port0_scan_out       (port_scan_out[0]),
+
+    .port1_phy_rx_clk_0   (rx_clk[1][0]),
+    .port1_phy_rx_data_0  (rx_data[1][0]),
+    .port1_phy_rx_valid_0 (rx_valid[1][0]),
+    .port1_phy_rx_clk_1   (rx_clk[1][1]),
+    .port1_phy_rx_data_1  (rx_data[1][1]),
+    .port1_phy_rx_valid_1 (rx_valid[1][1]),
+    .port1_phy_rx_clk_2   (rx_clk[1][2]),
+    .port1_phy_rx_data_2  (rx_data[1][2]),
+    .port1_phy_rx_valid_2 (rx_valid[1][2]),
+    .port1_phy_rx_clk_3   (rx_clk[1][3]),
+    .port1_phy_rx_data_3  (rx_data[1][3]),
+    .port1_phy_rx_valid_3 (rx_valid[1][3]),
+    .port1_phy_rx_clk_4   (rx_clk[1][4]),
+    .port1_phy_rx_data_4  (rx_data[1][4]),
+    .port1_phy_rx_valid_4 (rx_valid[1][4]),
+    .port1_phy_rx_clk_5   (rx_clk[1][5]),
+    .port1_phy_rx_data_5  (rx_data[1][5]),
+    .port1_phy_rx_valid_5 (rx_valid[1][5]),
+    .port1_phy_rx_clk_6   (rx_clk[1][6]),
+    .port1_phy_rx_data_6  (rx_data[1][6]),
+    .port1_phy_rx_valid_6 (rx_valid[1][6]),
+    .port1_phy_rx_clk_7   (rx_clk[1][7]),
+    .port1_phy_rx_data_7  (rx_data[1][7]),
+    .port1_phy_rx_valid_7 (rx_valid[1][7]),
+    .port1_phy_tx_data_0  (tx_data[1][0]),
+    .port1_phy_tx_idle_0  (tx_idle[1][0]),
+    .port1_phy_tx_data_1  (tx_data[1][1]),
+    .port1_phy_tx_idle_1  (tx_idle[1][1]),
+    .port1_phy_tx_data_2  (tx_data[1][2]),
+    .port1_phy_tx_idle_2  (tx_idle[1][2]),
+    .port1_phy_tx_data_3  (tx_data[1][3]),
+    .port1_phy_tx_idle_3  (tx_idle[1][3]),
+    .port1_phy_tx_data_4  (tx_data[1][4]),
+    .port1_phy_tx_idle_4  (tx_idle[1][4]),
+    .port1_phy_tx_data_5  (tx_data[1][5]),
+    .port1_phy_tx_idle_5  (tx_idle[1][5]),
+    .port1_phy_tx_data_6  (tx_data[1][6]),
+    .port1_phy_tx_idle_6  (tx_idle[1][6]),
+    .port1_phy_tx_data_7  (tx_data[1][7]),
+    .port1_phy_tx_idle_7  (tx_idle[1][7]),
+    .port1_lclk           (lclk[1]),
+    .port1_rst_n          (port_rst_n[1]),
+    .port1_scan_in        (16'd0),
+    .port1_scan_out       (port_scan_out[1]),
+
+    .port2_phy_rx_clk_0   (rx_clk[2][0]),
+    .port2_phy_rx_data_0  (rx_data[2][0]),
+    .port2_phy_rx_valid_0 (rx_valid[2][0]),
+    .port2_phy_rx_clk_1   (rx_clk[2][1]),
+    .port2_phy_rx_data_1  (rx_data[2][1]),
+    .port2_phy_rx_valid_1 (rx_valid[2][1]),
+    .port2_phy_rx_clk_2   (rx_clk[2][2]),
+    .port2_phy_rx_data_2  (rx_data[2][2]),
+    .port2_phy_rx_valid_2 (rx_valid[2][2]),
+    .port2_phy_rx_clk_3   (rx_clk[2][3]),
+    .port2_phy_rx_data_3  (rx_data[2][3]),
+    .port2_phy_rx_valid_3 (rx_valid[2][3]),
+    .port2_phy_rx_clk_4   (rx_clk[2][4]),
+    .port2_phy_rx_data_4  (rx_data[2][4]),
+    .port2_phy_rx_valid_4 (rx_valid[2][4]),
+    .port2_phy_rx_clk_5   (rx_clk[2][5]),
+    .port2_phy_rx_data_5  (rx_data[2][5]),
+    .port2_phy_rx_valid_5 (rx_valid[2][5]),
+    .port2_phy_rx_clk_6   (rx_clk[2][6]),
+    .port2_phy_rx_data_6  (rx_data[2][6]),
+    .port2_phy_rx_valid_6 (rx_valid[2][6]),
+    .port2_phy_rx_clk_7   (rx_clk[2][7]),
+    .port2_phy_rx_data_7  (rx_data[2][7]),
+    .port2_phy_rx_valid_7 (rx_valid[2][7]),
+    .port2_phy_tx_data_0  (tx_data[2][0]),
+    .port2_phy_tx_idle_0  (tx_idle[2][0]),
+    .port2_phy_tx_data_1  (tx_data[2][1]),
+    .port2_phy_tx_idle_1  (tx_idle[2][1]),
+    .port2_phy_tx_data_2  (tx_data[2][2]),
+    .port2_phy_tx_idle_2  (tx_idle[2][2]),
+    .port2_phy_tx_data_3  (tx_data[2][3]),
+    .port2_phy_tx_idle_3  (tx_idle[2][3]),
+    .port2_phy_tx_data_4  (tx_data[2][4]),
+    .port2_phy_tx_idle_4  (tx_idle[2][4]),
+    .port2_phy_tx_data_5  (tx_data[2][5]),
+    .port2_phy_tx_idle_5  (tx_idle[2][5]),
+    .port2_phy_tx_data_6  (tx_data[2][6]),
+    .port2_phy_tx_idle_6  (tx_idle[2][6]),
+    .port2_phy_tx_data_7  (tx_data[2][7]),
+    .port2_phy_tx_idle_7  (tx_idle[2][7]),
+    .port2_lclk           (lclk[2]),
+    .port2_rst_n          (port_rst_n[2]),
+    .port2_scan_in        (16'd0),
+    .port2_scan_out       (port_scan_out[2]),
+
+    .port3_phy_rx_clk_0   (rx_clk[3][0]),
+    .port3_phy_rx_data_0  (rx_data[3][0]),
+    .port3_phy_rx_valid_0 (rx_valid[3][0]),
+    .port3_phy_rx_clk_1   (rx_clk[3][1]),
+    .port3_phy_rx_data_1  (rx_data[3][1]),
+    .port3_phy_rx_valid_1 (rx_valid[3][1]),
+    .port3_phy_rx_clk_2   (rx_clk[3][2]),
+    .port3_phy_rx_data_2  (rx_data[3][2]),
+    .port3_phy_rx_valid_2 (rx_valid[3][2]),
+    .port3_phy_rx_clk_3   (rx_clk[3][3]),
+    .port3_phy_rx_data_3  (rx_data[3][3]),
+    .port3_phy_rx_valid_3 (rx_valid[3][3]),
+    .port3_phy_rx_clk_4   (rx_clk[3][4]),
+    .port3_phy_rx_data_4  (rx_data[3][4]),
+    .port3_phy_rx_valid_4 (rx_valid[3][4]),
+    .port3_phy_rx_clk_5   (rx_clk[3][5]),
+    .port3_phy_rx_data_5  (rx_data[3][5]),
+    .port3_phy_rx_valid_5 (rx_valid[3][5]),
+    .port3_phy_rx_clk_6   (rx_clk[3][6]),
+    .port3_phy_rx_data_6  (rx_data[3][6]),
+    .port3_phy_rx_valid_6 (rx_valid[3][6]),
+    .port3_phy_rx_clk_7   (rx_clk[3][7]),
+    .port3_phy_rx_data_7  (rx_data[3][7]),
+    .port3_phy_rx_valid_7 (rx_valid[3][7]),
+    .port3_phy_tx_data_0  (tx_data[3][0]),
+    .port3_phy_tx_idle_0  (tx_idle[3][0]),
+    .port3_phy_tx_data_1  (tx_data[3][1]),
+    .port3_phy_tx_idle_1  (tx_idle[3][1]),
+    .port3_phy_tx_data_2  (tx_data[3][2]),
+    .port3_phy_tx_idle_2  (tx_idle[3][2]),
+    .port3_phy_tx_data_3  (tx_data[3][3]),
+    .port3_phy_tx_idle_3  (tx_idle[3][3]),
+    .port3_phy_tx_data_4  (tx_data[3][4]),
+    .port3_phy_tx_idle_4  (tx_idle[3][4]),
+    .port3_phy_tx_data_5  (tx_data[3][5]),
+    .port3_phy_tx_idle_5  (tx_idle[3][5]),
+    .port3_phy_tx_data_6  (tx_data[3][6]),
+    .port3_phy_tx_idle_6  (tx_idle[3][6]),
+    .port3_phy_tx_data_7  (tx_data[3][7]),
+    .port3_phy_tx_idle_7  (tx_idle[3][7]),
+    .port3_lclk           (lclk[3]),
+    .port3_rst_n          (port_rst_n[3]),
+    .port3_scan_in        (16'd0),
+    .port3_scan_out       (port_scan_out[3]),
+
+    .hclk                  (hclk),
+    .host_rst_n            (host_rst_n),
+    .host_up_valid         (host_up_valid),
+    .host_up_ready         (host_up_ready),
+    .host_up_data          (host_up_data),
+    .host_up_port          (host_up_port),
+    .host_up_last          (host_up_last),
+    .host_up_count         (host_up_count),
+    .host_up_error         (host_up_error),
+    .host_down_valid       (host_down_valid),
+    .host_down_ready       (host_down_ready),
+    .host_down_data        (host_down_data),
+    .host_down_port        (host_down_port),
+    .host_down_last        (host_down_last),
+    .host_down_count       (host_down_count),
+    .host_down_credit      (host_down_credit),
+    .host_down_credit_port (host_down_credit_port),
+    .host_port_ready       (host_port_ready),
+    .host_link_up          (host_link_up),
+    .scan_clk              (scan_clk),
+    .scan_enable           (1'b0),
+    .test_mode             (1'b0),
+    .scan_in               (8'd0),
+    .scan_out              (scan_out)
+  );
+
+  // Far ends
+  for (genvar p = 0; p < PORTS; p++) begin : g_far
+    logic [7:0]      lane_clk;
+    logic [7:0][9:0] slice_data;
+    logic [7:0]      slice_idle;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign lane_clk[l] = rx_clk[p][l];
+      assign slice_data[l] = tx_data[p][l];
+      assign slice_idle[l] = tx_idle[p][l];
+    end
+
+    far_end_port #(
+      .PORT(p)
+    ) u_far (
+      .lclk      (lclk[p]),
+      .lane_clk  (lane_clk),
+      .lane_data (rx_data[p]),
+      .lane_valid(rx_valid[p]),
+      .slice_data(slice_data),
+      .slice_idle(slice_idle)
+    );
+  end
+
+  host_adapter u_host (
+    .hclk                 (hclk),
+    .host_rst_n           (host_rst_n),
+    .host_port_ready      (host_port_ready),
+    .host_up_valid        (host_up_valid),
+    .host_up_ready        (host_up_ready),
+    .host_up_data         (host_up_data),
+    .host_up_port         (host_up_port),
+    .host_up_last         (host_up_last),
+    .host_up_count        (host_up_count),
+    .host_up_error        (host_up_error),
+    .host_down_valid      (host_down_valid),
+    .host_down_ready      (host_down_ready),
+    .host_down_data       (host_down_data),
+    .host_down_port       (host_down_port),
+    .host_down_last       (host_down_last),
+    .host_down_count      (host_down_count),
+    .host_down_credit     (host_down_credit),
+    .host_down_credit_port(host_down_credit_port)
+  );
+
+  // Clock generators
+  for (genvar p = 0; p < PORTS; p++) begin : g_clock
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      initial begin
+        rx_clk[p][l] = 1'b0;
+        wait (clocks_set);
+        #(rx_phase[p][l]);
+        forever #(rx_period[p][l] / 2.0) rx_clk[p][l] = ~rx_clk[p][l];
+      end
+    end
+
+    initial begin
+      wait (clocks_set);
+      #(lclk_phase[p]);
+      forever #0.5 lclk[p] = ~lclk[p];
+    end
+  end
+
+  initial begin
+    wait (clocks_set);
+    #(hclk_phase);
+    forever #0.4545 hclk = ~hclk;
+  end
+
+  initial begin
+    wait (scan_clock_on);
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // Monitors
+  logic       outputs_checked = 1'b0;
+  logic [3:0] link_up_before = 4'd0;
+  logic       unknown_reported = 1'b0;
+
+  always @(posedge hclk) begin
+    if (outputs_checked) begin
+      if (!unknown_reported && $isunknown({host_up_valid, host_down_ready, host_down_credit, host_port_ready,
+                                          host_link_up, host_up_port, host_up_last, host_up_count, host_up_error,
+                                          host_down_credit_port})) begin
+        fail("host bus control output unknown after reset");
+        unknown_reported = 1'b1;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (link_up_before[p] && !host_link_up[p] && !far_link_loss_allowed[p]) begin
+          fail($sformatf("port %0d: host_link_up fell with no reason", p));
+        end
+      end
+    end
+    link_up_before <= host_link_up;
+  end
+
+  // Common steps
+  string test_name = "workload";
+  real   watchdog_ns = 40000.0;
+
+  task automatic finish_run();
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: up %0d packets (%0d lost), down %0d packets (%0d lost), far trainings %0d, written off %0d",
+               p, delivered_packets[UP][p], lost_packets[UP][p], delivered_packets[DOWN][p], lost_packets[DOWN][p],
+               far_trainings[p], peer_written_off[p]);
+    end
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures);
+    $finish(0);
+  endtask
+
+  function automatic real lane_period(input int ppm);
+    return 1.0 / (1.0 + real'(ppm) * 1.0e-6);
+  endfunction
+
+  // Every lane at its own offset and skew, with a random comma bit offset. Outside the workload, lane L of every
+  // port shares one clock: each distinct clock edge costs the simulator more than the logic it clocks.
+  task automatic set_lanes(input int max_ppm, input int max_skew, input logic shared = 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (shared && p > 0) begin
+          rx_period[p][l] = rx_period[0][l];
+          rx_phase[p][l] = rx_phase[0][l];
+        end else begin
+          rx_period[p][l] = lane_period(int'($urandom_range(2 * max_ppm, 0)) - max_ppm);
+          rx_phase[p][l] = real'($urandom_range(999, 0)) / 1000.0;
+        end
+        lane_skew[p][l] = int'($urandom_range(max_skew, 0));
+        lane_slip[p][l] = int'($urandom_range(9, 0));
+      end
+    end
+  endtask
+
+  task automatic set_extreme_pair(input int p, input int slow, input int fast, input int slow_skew, input int fast_skew);
+    rx_period[p][slow] = lane_period(-300);
+    rx_period[p][fast] = lane_period(300);
+    lane_skew[p][slow] = slow_skew;
+    lane_skew[p][fast] = fast_skew;
+  endtask
+
+  task automatic reset_all();
+    host_rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) port_rst_n[p] = 1'b0;
+    clocks_set = 1'b1;
+    #30.0;
+    host_rst_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      port_rst_n[p] = 1'b1;
+      reset_registers(p);
+    end
+  endtask
+
+  function automatic logic port_up(input int p);
+    return far_up[p] && peer_seen_up[p] && host_link_up[p] && host_port_ready[p];
+  endfunction
+
+  task automatic wait_port(input int p, input real timeout_ns, input string what);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (!port_up(p)) begin
+      @(posedge hclk);
+      if ($realtime > limit) begin
+        fail($sformatf("port %0d: link not up %0s within %0.0f ns (far end %0b, slice seen %0b, host_link_up %0b, host_port_ready %0b)",
+                       p, what, timeout_ns, far_up[p], peer_seen_up[p], host_link_up[p], host_port_ready[p]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_links(input real timeout_ns, input string what);
+    for (int p = 0; p < PORTS; p++) wait_port(p, timeout_ns, what);
+    outputs_checked = 1'b1;
+  endtask
+
+  task automatic traffic(input logic on);
+    for (int p = 0; p < PORTS; p++) begin
+      far_traffic[p] = on;
+      down_traffic[p] = on;
+    end
+  endtask
+
+  // Losses are allowed on a port from a disturbance until its link is back and settled
+  task automatic allow_loss(input int p);
+    far_link_loss_allowed[p] = 1'b1;
+    open_loss_window(UP, p);
+    open_loss_window(DOWN, p);
+  endtask
+
+  task automatic settle_port(input int p, input real timeout_ns, input string what);
+    wait_port(p, timeout_ns, what);
+    close_loss_window(UP, p);
+    #200.0;
+    far_link_loss_allowed[p] = 1'b0;
+  endtask
+
+  function automatic logic only_lossable(input int direction, input int p);
+    foreach (expected_packets[direction][p][i]) begin
+      if (!expected_packets[direction][p][i].lossable) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic drained();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!only_lossable(UP, p) || !only_lossable(DOWN, p) || host_credits[p] != BEAT_CREDITS ||
+          peer_freed[p] != far_charged[p] || u_host.down_open[p]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Stop the sources, let every packet arrive and every credit come back
+  task automatic drain_and_check(input real timeout_ns);
+    realtime limit;
+    traffic(1'b0);
+    up_ready_percent = 100;
+    limit = $realtime + timeout_ns;
+    while (!drained() && $realtime < limit) @(posedge hclk);
+    #100.0;
+    for (int p = 0; p < PORTS; p++) begin
+      check_drained(UP, p);
+      check_drained(DOWN, p);
+      if (host_credits[p] != BEAT_CREDITS) begin
+        fail($sformatf("port %0d: adapter holds %0d credits after traffic stopped, expected %0d", p,
+                       host_credits[p], BEAT_CREDITS));
+      end
+      if (peer_freed[p] != far_charged[p]) begin
+        fail($sformatf("port %0d: slice freed count %03h, far end charged %03h after traffic stopped", p,
+                       peer_freed[p], far_charged[p]));
+      end
+    end
+  endtask
+
+  // Configuration request from a far end, and its response
+  task automatic configure(input int p, input logic write, input logic [7:0] address, input logic [31:0] data,
+                           output logic [31:0] value);
+    realtime limit;
+    config_payload[p] = {write, 23'd0, address, data};
+    config_done[p] = 1'b0;
+    config_request[p] = 1'b1;
+    limit = $realtime + 3000.0;
+    while (!config_done[p] && $realtime < limit) @(posedge lclk[p]);
+    if (!config_done[p]) begin
+      fail($sformatf("port %0d: no response to %0s of register %02h", p, write ? "write" : "read", address));
+      config_request[p] = 1'b0;
+    end
+    value = config_response[p][31:0];
+  endtask
+
+  task automatic wait_all_blocked(input real timeout_ns);
+    realtime limit;
+    logic all_blocked;
+    limit = $realtime + timeout_ns;
+    do begin
+      @(posedge hclk);
+      all_blocked = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (!far_blocked[p]) all_blocked = 1'b0;
+    end while (!all_blocked && $realtime < limit);
+    if (!all_blocked) fail("receive buffers did not fill with host_up_ready low");
+  endtask
+
+  // Host windows: down while every port has credit and data, up after the buffers filled behind a low ready
+  task automatic host_windows();
+    up_ready_percent = 0;
+    for (int p = 0; p < PORTS; p++) down_lengths[p] = LENGTH_LONGEST;
+    traffic(1'b1);
+    down_window_open = 1'b1;
+    wait_all_blocked(3000.0);
+    down_window_open = 1'b0;
+    up_ready_percent = 100;
+    repeat (3) @(posedge hclk);
+    up_window_open = 1'b1;
+    repeat (256) @(posedge hclk);
+    up_window_open = 1'b0;
+  endtask
+
+  task automatic print_host_figure();
+    real up_pct;
+    real down_pct;
+    if (up_window_cycles == 0 || down_window_cycles == 0) begin
+      fail($sformatf("host windows empty (up %0d, down %0d cycles)", up_window_cycles, down_window_cycles));
+      return;
+    end
+    up_pct = 100.0 * real'(up_window_beats) / real'(up_window_cycles);
+    down_pct = 100.0 * real'(down_window_beats) / real'(down_window_cycles);
+    $display("host windows: up %0d beats in %0d cycles, down %0d beats in %0d cycles", up_window_beats,
+             up_window_cycles, down_window_beats, down_window_cycles);
+    $display("FIGURE host_beats_pct %0.2f", up_pct < down_pct ? up_pct : down_pct);
+  endtask
+
+  task automatic print_link_figure();
+    real lowest;
+    lowest = 100.0;
+    for (int p = 0; p < PORTS; p++) begin
+      real far_pct;
+      real slice_pct;
+      far_pct = far_window_slots[p] == 0 ? 0.0 : 100.0 * real'(far_window_data[p]) / real'(far_window_slots[p]);
+      slice_pct = peer_window_slots[p] == 0 ? 0.0 : 100.0 * real'(peer_window_data[p]) / real'(peer_window_slots[p]);
+      $display("port %0d link words: far end %0.2f%% of %0d, slice %0.2f%% of %0d", p, far_pct, far_window_slots[p],
+               slice_pct, peer_window_slots[p]);
+      if (far_pct < lowest) lowest = far_pct;
+      if (slice_pct < lowest) lowest = slice_pct;
+    end
+    $display("FIGURE link_words_pct %0.2f", lowest);
+  endtask
+
+  // Sustained traffic on all ports both ways
+  task automatic run_workload();
+    set_lanes(300, 6, 1'b0);
+    set_extreme_pair(1, 7, 0, 6, 0);
+    set_extreme_pair(2, 3, 4, 0, 6);
+    reset_all();
+    wait_links(5000.0, "after reset");
+    host_windows();
+    print_host_figure();
+
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_WEIGHTED;
+      down_lengths[p] = LENGTH_WEIGHTED;
+    end
+    #1000.0;
+    rate_window = 1'b1;
+    #3000.0;
+    rate_window = 1'b0;
+    print_link_figure();
+    drain_and_check(4000.0);
+  endtask
+
+  // Host bus windows, then random lengths behind a busy ready
+  task automatic run_host_rate();
+    set_lanes(300, 3);
+    reset_all();
+    wait_links(5000.0, "after reset");
+    host_windows();
+    print_host_figure();
+
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_ANY;
+      down_lengths[p] = LENGTH_ANY;
+    end
+    up_ready_percent = 40;
+    #1500.0;
+    up_ready_percent = 85;
+    #1000.0;
+    drain_and_check(4000.0);
+  endtask
+
+  task automatic wait_injected(input int p);
+    realtime limit;
+    limit = $realtime + 3000.0;
+    while (far_inject[p] != INJECT_NONE && $realtime < limit) @(posedge lclk[p]);
+    if (far_inject[p] != INJECT_NONE) fail($sformatf("port %0d: injection %0s never sent", p, far_inject[p].name()));
+  endtask
+
+  task automatic check_counter(input int p, input logic [7:0] address, input int at_least, input string name);
+    logic [31:0] value;
+    configure(p, 1'b0, address, 32'd0, value);
+    $display("port %0d %0s counter reads %0d", p, name, value);
+    if (value < 32'(at_least)) fail($sformatf("port %0d: %0s counter reads %0d, expected at least %0d", p, name,
+                                               value, at_least));
+  endtask
+
+  // CRC error, code violation, lost credit packet and corrupted packet types
+  task automatic run_errors();
+    logic [31:0] value;
+    int trainings;
+    realtime limit;
+    set_lanes(200, 4);
+    reset_all();
+    wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_ANY;
+      down_lengths[p] = LENGTH_ANY;
+    end
+    up_ready_percent = 90;
+    traffic(1'b1);
+    #400.0;
+
+    // Data packet with a bad CRC, dropped alone
+    far_inject[0] = INJECT_CRC;
+    wait_injected(0);
+
+    // Data turned into a configuration request of the same length, and the reverse
+    far_inject[3] = INJECT_DATA_AS_CONFIG;
+    wait_injected(3);
+    #300.0;
+    far_inject[3] = INJECT_CONFIG_AS_DATA;
+    wait_injected(3);
+
+    // Code violation between packets takes the link down
+    trainings = far_trainings[1];
+    far_link_loss_allowed[1] = 1'b1;
+    far_inject[1] = INJECT_CODE;
+    wait_injected(1);
+    limit = $realtime + 2000.0;
+    while (far_trainings[1] == trainings && $realtime < limit) @(posedge lclk[1]);
+    if (far_trainings[1] == trainings) fail("port 1: code violation between packets did not take the link down");
+    settle_port(1, 5000.0, "after a code violation");
+
+    // Lost credit packet with no later change of the freed count: only the credit after a skip repairs it
+    far_traffic[2] = 1'b0;
+    down_traffic[2] = 1'b0;
+    #600.0;
+    configure(2, 1'b1, REG_CREDIT_LIMIT, 32'd34, value);
+    down_lengths[2] = LENGTH_LONGEST;
+    down_packet_limit[2] = 2;
+    far_inject[2] = INJECT_LOST_CREDIT;
+    down_traffic[2] = 1'b1;
+    wait_injected(2);
+    limit = $realtime + 2500.0;
+    while ((down_packet_limit[2] != 0 || u_host.down_open[2] || expected_packets[DOWN][2].size() != 0) &&
+           $realtime < limit) @(posedge lclk[2]);
+    if (expected_packets[DOWN][2].size() != 0) fail("port 2: lost credit packet was not repaired after a skip");
+    configure(2, 1'b1, REG_CREDIT_LIMIT, 32'(BUFFER_WORDS), value);
+    down_packet_limit[2] = -1;
+    down_lengths[2] = LENGTH_ANY;
+    far_traffic[2] = 1'b1;
+    #500.0;
+
+    drain_and_check(4000.0);
+    check_counter(0, REG_CRC_ERRORS, 1, "CRC error");
+    check_counter(3, REG_CRC_ERRORS, 2, "CRC error");
+    check_counter(2, REG_CRC_ERRORS, 1, "CRC error");
+    check_counter(1, REG_CODE_ERRORS, 1, "code error");
+  endtask
+
+  task automatic wait_ready_rise(input int p, input real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (!host_port_ready[p] && $realtime < limit) @(posedge hclk);
+    if (!host_port_ready[p]) fail($sformatf("port %0d: host_port_ready did not rise after reset", p));
+  endtask
+
+  // After a reset the slice returns exactly the whole send buffer
+  task automatic check_full_credit(input int p);
+    realtime limit;
+    limit = $realtime + 1000.0;
+    while (host_credits[p] < BEAT_CREDITS && $realtime < limit) @(posedge hclk);
+    repeat (100) @(posedge hclk);
+    if (host_credits[p] != BEAT_CREDITS) begin
+      fail($sformatf("port %0d: %0d credits returned after reset, expected %0d", p, host_credits[p], BEAT_CREDITS));
+    end
+  endtask
+
+  // Port reset at its minimum length with the host packet open after each beat
+  task automatic run_port_reset();
+    set_lanes(300, 6);
+    reset_all();
+    wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_WEIGHTED;
+      down_lengths[p] = LENGTH_LONGEST;
+    end
+    up_ready_percent = 95;
+    traffic(1'b1);
+    #300.0;
+
+    for (int position = 1; position <= 8; position++) begin
+      int p;
+      realtime limit;
+      p = position % PORTS;
+      limit = $realtime + 2000.0;
+      while (down_open_beats[p] != position && $realtime < limit) @(posedge hclk);
+      if (down_open_beats[p] != position) fail($sformatf("port %0d: no packet open after %0d beats", p, position));
+      allow_loss(p);
+      port_rst_n[p] = 1'b0;
+      #20.0;
+      port_rst_n[p] = 1'b1;
+      reset_registers(p);
+
+      // Every other time, hold the port's traffic until the whole credit is back
+      if (position % 2 == 0) down_traffic[p] = 1'b0;
+      while (host_port_ready[p]) @(posedge hclk);
+      wait_ready_rise(p, 2000.0);
+      if (position % 2 == 0) begin
+        check_full_credit(p);
+        down_traffic[p] = 1'b1;
+      end
+      settle_port(p, 5000.0, "after a port reset");
+    end
+    drain_and_check(4000.0);
+  endtask
+
+  task automatic allow_loss_all();
+    for (int p = 0; p < PORTS; p++) allow_loss(p);
+  endtask
+
+  task automatic settle_all(input string what);
+    for (int p = 0; p < PORTS; p++) wait_port(p, 6000.0, what);
+    for (int p = 0; p < PORTS; p++) close_loss_window(UP, p);
+    #200.0;
+    for (int p = 0; p < PORTS; p++) far_link_loss_allowed[p] = 1'b0;
+  endtask
+
+  // Host reset alone in each direction mid-packet, and with the port resets released in each order
+  task automatic run_host_reset();
+    realtime limit;
+    set_lanes(300, 5);
+    reset_all();
+    wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_LONGEST;
+      down_lengths[p] = LENGTH_LONGEST;
+    end
+    up_ready_percent = 100;
+    traffic(1'b1);
+    #500.0;
+
+    // Up packet open on the host bus
+    limit = $realtime + 1000.0;
+    while (!(host_up_valid && host_up_ready && !host_up_last) && $realtime < limit) @(posedge hclk);
+    allow_loss_all();
+    host_rst_n = 1'b0;
+    #20.0;
+    host_rst_n = 1'b1;
+    settle_all("after a host reset in the up direction");
+    #300.0;
+
+    // Down packet open at the adapter
+    limit = $realtime + 1000.0;
+    while (!(down_open_beats[1] == 2) && $realtime < limit) @(posedge hclk);
+    allow_loss_all();
+    host_rst_n = 1'b0;
+    #20.0;
+    host_rst_n = 1'b1;
+    settle_all("after a host reset in the down direction");
+    #300.0;
+
+    // Both resets, host released first
+    allow_loss_all();
+    host_rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) port_rst_n[p] = 1'b0;
+    #20.0;
+    host_rst_n = 1'b1;
+    #7.3;
+    for (int p = 0; p < PORTS; p++) begin
+      port_rst_n[p] = 1'b1;
+      reset_registers(p);
+    end
+    settle_all("after both resets, host first");
+    #300.0;
+
+    // Both resets, ports released first
+    allow_loss_all();
+    host_rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) port_rst_n[p] = 1'b0;
+    #20.0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_rst_n[p] = 1'b1;
+      reset_registers(p);
+    end
+    #7.3;
+    host_rst_n = 1'b1;
+    settle_all("after both resets, ports first");
+    #500.0;
+    drain_and_check(4000.0);
+  endtask
+
+  // Register writes under traffic, a swapped pair, the retrain timeout and a dropped second request
+  task automatic run_registers();
+    logic [31:0] value;
+    int responses;
+    realtime limit;
+    logic lane_went_idle;
+    set_lanes(300, 4);
+    lane_inverted[0][2] = 1'b1;
+    lane_inverted[0][5] = 1'b1;
+    reset_all();
+    wait_links(5000.0, "after reset with swapped pairs");
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_WEIGHTED;
+      down_lengths[p] = LENGTH_LONGEST;
+    end
+    up_ready_percent = 100;
+    traffic(1'b1);
+    #300.0;
+
+    // Reads
+    configure(1, 1'b0, REG_ID, 32'd0, value);
+    configure(1, 1'b0, REG_LANE_ENABLE, 32'd0, value);
+    configure(1, 1'b0, REG_CREDIT_LIMIT, 32'd0, value);
+    $display("port 1 credit limit after reset: %03h", value);
+    configure(1, 1'b1, REG_ID, 32'h1234_5678, value);
+
+    // Credit limit under traffic: low, negative (no data at all), and back
+    configure(1, 1'b1, REG_CREDIT_LIMIT, 32'd40, value);
+    #1000.0;
+    configure(1, 1'b1, REG_CREDIT_LIMIT, 32'h0000_0FFF, value);
+    #800.0;
+    configure(1, 1'b1, REG_CREDIT_LIMIT, 32'h0000_0FF0, value);
+    #300.0;
+    configure(1, 1'b1, REG_CREDIT_LIMIT, 32'(BUFFER_WORDS), value);
+    #300.0;
+
+    // Second request while the first response waits behind a long packet
+    responses = config_responses[2];
+    limit = $realtime + 1000.0;
+    while (peer_packet_left[2] < 30 && $realtime < limit) @(posedge lclk[2]);
+    config_second_payload[2] = {1'b0, 23'd0, REG_LANE_ENABLE, 32'd0};
+    config_double[2] = 1'b1;
+    configure(2, 1'b0, REG_ID, 32'd0, value);
+    #500.0;
+    if (config_responses[2] != responses + 1) begin
+      fail($sformatf("port 2: %0d responses to two requests in a row, expected 1", config_responses[2] - responses));
+    end
+    check_counter(2, REG_DROPPED_REQUESTS, 1, "dropped request");
+
+    // Lane-enable write on port 1 and polarity write on port 3: both retrain
+    far_link_loss_allowed[1] = 1'b1;
+    far_link_loss_allowed[3] = 1'b1;
+    open_loss_window(UP, 1);
+    open_loss_window(UP, 3);
+    configure(3, 1'b1, REG_POLARITY, 32'h0000_0001, value);
+    register_known[3][REG_POLARITY[4:2]] = 1'b0;
+    configure(1, 1'b1, REG_LANE_ENABLE, 32'h0000_007F, value);
+    lane_went_idle = 1'b0;
+    limit = $realtime + 1000.0;
+    while (!lane_went_idle && $realtime < limit) begin
+      @(posedge lclk[1]);
+      if (tx_idle[1][7]) lane_went_idle = 1'b1;
+    end
+    if (!lane_went_idle) fail("port 1: lane 7 did not go idle after it was disabled");
+    settle_port(3, 8000.0, "after a polarity write");
+    settle_port(1, 8000.0, "after the retrain timeout");
+    register_write(1, REG_LANE_ENABLE, 32'h0000_00FF);
+    configure(1, 1'b0, REG_LANE_ENABLE, 32'd0, value);
+    #300.0;
+    drain_and_check(4000.0);
+  endtask
+
+  // Opposite-ppm lanes at the skew extremes, adjusted in the same skip packet
+  task automatic run_skew_extremes();
+    set_lanes(300, 6);
+    set_extreme_pair(0, 0, 5, 6, 0);
+    set_extreme_pair(1, 3, 6, 0, 6);
+    pair_slow_lane = 0;
+    pair_fast_lane = 5;
+    force_pair_adjust[0] = 1'b1;
+    reset_all();
+    wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_BURSTS;
+      down_lengths[p] = LENGTH_BURSTS;
+    end
+    up_ready_percent = 100;
+    traffic(1'b1);
+    #4500.0;
+    $display("port 0 lanes %0d and %0d adjusted together %0d times", pair_slow_lane, pair_fast_lane,
+             pair_adjust_count[0]);
+    if (pair_adjust_count[0] == 0) fail("port 0: the paired lanes never adjusted in the same skip packet");
+    drain_and_check(4000.0);
+  endtask
+
+  // Worst delay from a host take to the new freed count at the transmit pins
+  task automatic run_credit_loop();
+    real limit_ns;
+    set_lanes(300, 3);
+    reset_all();
+    wait_links(5000.0, "after reset");
+    loop_mode = 1'b1;
+    for (int p = 0; p < PORTS; p++) far_lengths[p] = LENGTH_LONGEST;
+
+    for (int round = 0; round < 8; round++) begin
+      int p;
+      p = round % PORTS;
+      far_packet_limit[p] = 1;
+      far_traffic[p] = 1'b1;
+      #150.0;
+      for (int beat = 0; beat < 9; beat++) begin
+        realtime limit;
+        #(real'($urandom_range(1817, 0)) / 1000.0);
+        loop_take[p] = 1'b1;
+        limit = $realtime + 200.0;
+        while (loop_take[p] && $realtime < limit) @(posedge hclk);
+        #60.0;
+        loop_armed[p] = 1'b0;
+      end
+      far_traffic[p] = 1'b0;
+    end
+    loop_mode = 1'b0;
+
+    limit_ns = 12.0 * 1.0 + 0.909;
+    $display("credit loop: %0d samples, best %0.3f ns, worst on port %0d seen at %0.3f ns", loop_samples, loop_best,
+             loop_worst_port, loop_worst_time);
+    $display("FIGURE credit_loop_ps %0.0f", loop_worst * 1000.0);
+    if (loop_samples < 8) fail($sformatf("credit loop measured only %0d times", loop_samples));
+    if (loop_worst > limit_ns) fail($sformatf("credit loop %0.3f ns, limit %0.3f ns", loop_worst, limit_ns));
+    drain_and_check(3000.0);
+  endtask
+
+  // Each reset at its minimum length, alone and together, at each cycle of a crossing
+  task automatic run_reset_sweep();
+    set_lanes(300, 4);
+    reset_all();
+    wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_ANY;
+      down_lengths[p] = LENGTH_ANY;
+    end
+    up_ready_percent = 80;
+    traffic(1'b1);
+
+    for (int i = 0; i < 9; i++) begin
+      int p;
+      int kind;
+      int offset;
+      p = i % PORTS;
+      kind = i % 3;
+      offset = i % 6;
+      #(real'($urandom_range(300, 100)));
+
+      // Start from a down beat, then step the reset through the cycles of its crossing to lclk
+      while (!(host_down_valid && host_down_ready && int'(host_down_port) == p)) @(posedge hclk);
+      repeat (offset) @(posedge hclk);
+      #(real'(i) * 0.1);
+      if (kind == 0) begin
+        allow_loss(p);
+        port_rst_n[p] = 1'b0;
+        #20.0;
+        port_rst_n[p] = 1'b1;
+        reset_registers(p);
+        settle_port(p, 5000.0, "after a port reset");
+      end else if (kind == 1) begin
+        allow_loss_all();
+        host_rst_n = 1'b0;
+        #20.0;
+        host_rst_n = 1'b1;
+        settle_all("after a host reset");
+      end else begin
+        allow_loss_all();
+        host_rst_n = 1'b0;
+        for (int q = 0; q < PORTS; q++) port_rst_n[q] = 1'b0;
+        #20.0;
+        host_rst_n = 1'b1;
+        for (int q = 0; q < PORTS; q++) begin
+          port_rst_n[q] = 1'b1;
+          reset_registers(q);
+        end
+        settle_all("after all resets");
+      end
+    end
+    drain_and_check(4000.0);
+  endtask
+
+  // Scan clock running at its period in functional mode, with light traffic
+  task automatic run_scan_clock();
+    scan_clock_on = 1'b1;
+    set_lanes(300, 6);
+    reset_all();
+    wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      far_packet_limit[p] = 12;
+      down_packet_limit[p] = 12;
+      far_lengths[p] = LENGTH_ANY;
+      down_lengths[p] = LENGTH_ANY;
+    end
+    traffic(1'b1);
+    #1000.0;
+    drain_and_check(3000.0);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %0s", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "host_rate": run_host_rate();
+      "errors": run_errors();
+      "port_reset": run_port_reset();
+      "host_reset": run_host_reset();
+      "registers": run_registers();
+      "skew_extremes": run_skew_extremes();
+      "credit_loop": run_credit_loop();
+      "reset_sweep": run_reset_sweep();
+      "scan_clock": run_scan_clock();
+      default: fail($sformatf("unknown test %0s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+endmodule
