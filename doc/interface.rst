@@ -193,6 +193,10 @@ ends with a beat that has ``host_up_last`` and ``host_up_error`` high. That
 beat's data and count are undefined. No other beat has ``host_up_error``
 high.
 
+While ``host_rst_n`` is low the adapter takes no up beat and sends no down
+beat. The slice's pin registers clear on the first ``hclk`` edge after the
+reset asserts, so ``host_up_valid`` can still be high at that edge.
+
 Registers
 ---------
 

@@ -265,7 +265,9 @@ why the depth budget counts two symbols for the elastic buffers.
 Tolerated skew is ``DESKEW_DEPTH - 4`` symbols: two elastic buffers at the
 extremes of their fill can differ by two symbols, rounding into lclk adds one,
 and the COM entry takes one. ``DESKEW_DEPTH`` is a package constant between 10
-and 16. It is 12, which tolerates 8 ns against the required 6 ns.
+and 16. It is 10, which tolerates exactly the required 6 ns. The first synthesis gave
+38,000 cells a partition at a depth of 12, well above the 24,000 estimate, so
+the depth was set to the least that meets the requirement.
 
 Receive link
 ~~~~~~~~~~~~
@@ -362,13 +364,15 @@ busy.
 Down split and credits
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``down_split`` takes a beat for its port into a two-beat buffer and writes it
-to the send buffer as two rows over two hclk cycles, or one row for a last
-beat of one or two words. A packet's last beat commits the send buffer's write
-pointer, which is published to lclk through a row pointer that steps one row
-per hclk cycle toward the commit point, as on the receive side. ``host_down_ready`` comes from a register and is the same for every
-port: it is low only while the hclk domain is in reset or a down_split buffer
-could overflow.
+``down_split`` writes a beat for its port to the send buffer as two rows over
+two hclk cycles, or one row for a last beat of one or two words. Words 0 and 1
+go to the SRAMs straight from the shared host input register, and words 2 and
+3 from a held row one cycle later. The adapter's rule of one beat per port in
+any two hclk cycles is what makes one held row per port enough. A packet's
+last beat commits the send buffer's write pointer, which is published to lclk
+through a row pointer that steps one row per hclk cycle toward the commit
+point, as on the receive side. ``host_down_ready`` comes from a register and
+is the same for every port. It is low only while the hclk domain is in reset.
 
 The adapter holds one credit per beat (two rows). ``down_credit`` counts each
 port's free rows. It adds a row when the lclk side frees it and, when a beat

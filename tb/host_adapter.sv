@@ -243,8 +243,8 @@ module host_adapter
       end
     end
 
-    // Up beats
-    if (host_up_valid && up_ready) begin
+    // Up beats, none while the host reset is asserted
+    if (host_up_valid && up_ready && host_rst_n) begin
       up_beats_taken[int'(host_up_port)]++;
       take_up_beat();
       if (loop_mode) begin
