@@ -273,9 +273,9 @@ Receive link
 ~~~~~~~~~~~~
 
 The receive link parses the deskewed words. It checks the CRC of every packet,
-takes credits from headers (see Credits), decodes configuration requests for
-the port registers and hands configuration responses' results to nobody (a
-response is only counted). Data packets are streamed to the receive buffer
+takes credits from headers (see Credits), and decodes configuration requests
+for the port registers. A configuration response from the far end is checked
+and its header's credit fields are taken, and it is then dropped. Data packets are streamed to the receive buffer
 (header and payload, not the CRC word) on ``recv_valid`` and ``recv_data``.
 The stream is delayed so that ``recv_last`` marks the last payload word and
 ``recv_drop`` on that same word says that the CRC failed or the packet was

@@ -2,7 +2,7 @@
 package link_pkg;
 
   // Size lever, set after the first synthesis (tolerated lane skew is DESKEW_DEPTH - 4 symbols)
-  localparam int DESKEW_DEPTH = 12;
+  localparam int DESKEW_DEPTH = 10;
 
   // Lane and word shape
   localparam int LANES = 8;

@@ -22,6 +22,7 @@ module far_end_port
   localparam int RING = 64;
   localparam int BASE_FILL = 4;
   localparam int SKIP_START = 990;
+  localparam int ACK_CYCLES = 8;
 
   typedef enum int {
     SLOT_WORD,
@@ -127,6 +128,9 @@ module far_end_port
   logic [63:0] previous_ts2 = 64'd0;
   logic        previous_ts2_valid = 1'b0;
   logic        last_was_ts2 = 1'b0;
+  int          train_position = 0;
+  int          cycle_acks = 0;
+  int          slice_ack_cycles = 0;
   logic [63:0] rx_words [40];
   int          rx_count = 0;
   int          rx_expected = 0;
@@ -229,6 +233,18 @@ module far_end_port
 
   int next_length = 32;
 
+  function automatic void plan_credit_or_idle();
+    if (far_freed[PORT] != freed_in_header || credit_due) begin
+      logic [63:0] payload [32];
+      logic lose;
+      lose = far_inject[PORT] == INJECT_LOST_CREDIT && far_freed[PORT] != freed_in_header;
+      if (lose) far_inject[PORT] = INJECT_NONE;
+      add_packet(make_header(TYPE_CREDIT, 0, 8'h00), payload, 0, 1'b0, TYPE_CREDIT, lose);
+      return;
+    end
+    add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
+  endfunction
+
   // Choose the next sequence at a packet boundary
   function automatic void plan_next();
     int stored;
@@ -251,8 +267,9 @@ module far_end_port
       return;
     end
 
+    // Until the slice is seen up, it may still be training and would lose anything but credit packets
     if (!peer_seen_up[PORT]) begin
-      add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
+      plan_credit_or_idle();
       return;
     end
 
@@ -296,16 +313,7 @@ module far_end_port
       return;
     end
 
-    if (far_freed[PORT] != freed_in_header || credit_due) begin
-      logic [63:0] payload [32];
-      logic lose;
-      lose = far_inject[PORT] == INJECT_LOST_CREDIT && far_freed[PORT] != freed_in_header;
-      if (lose) far_inject[PORT] = INJECT_NONE;
-      add_packet(make_header(TYPE_CREDIT, 0, 8'h00), payload, 0, 1'b0, TYPE_CREDIT, lose);
-      return;
-    end
-
-    add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
+    plan_credit_or_idle();
   endfunction
 
   // SKP count of one lane: nominal, one more or one less to pull its queue back to its target
@@ -388,6 +396,7 @@ module far_end_port
     ack_send = 1'b0;
     peer_ack = 1'b0;
     ack_cycles = 0;
+    cycle_with_ack = 1'b0;
     previous_ts2_valid = 1'b0;
     config_outstanding = 1'b0;
     config_second_outstanding = 1'b0;
@@ -397,6 +406,11 @@ module far_end_port
 
   function automatic void check_peer_up();
     if (link_up_state && !peer_seen_up[PORT]) begin
+      if (slice_ack_cycles < ACK_CYCLES) begin
+        fail($sformatf("port %0d: slice went up after %0d whole training cycles with ack 1, expected at least %0d",
+                       PORT, slice_ack_cycles, ACK_CYCLES));
+      end
+      slice_ack_cycles = 0;
       peer_seen_up[PORT] = 1'b1;
       peer_words_since_skip = 0;
       close_loss_window(DOWN, PORT);
@@ -408,7 +422,16 @@ module far_end_port
     if (word[63:33] != 31'd0 || word[31:28] != 4'd0 || word[15:12] != 4'd0) begin
       fail($sformatf("port %0d: TS2 word %016h has bits set outside A, F and ack", PORT, word));
     end
-    if (!link_up_state) begin
+    if (!word[32]) slice_ack_cycles = 0;
+
+    // While up, a set with ack 1 is the slice's last training and one with ack 0 is a restart
+    if (link_up_state) begin
+      if (!word[32]) begin
+        go_down("training set with ack 0 from the slice");
+      end else if (peer_seen_up[PORT]) begin
+        fail($sformatf("port %0d: slice sent a training set with ack 1 after it went up", PORT));
+      end
+    end else begin
       if (previous_ts2_valid && previous_ts2 == word && !ack_send) begin
         far_charged[PORT] = word[11:0];
         peer_freed[PORT] = word[27:16];
@@ -418,6 +441,18 @@ module far_end_port
     end
     previous_ts2 = word;
     previous_ts2_valid = 1'b1;
+  endfunction
+
+  // Shape of the slice's training cycles: train_position counts the words of the cycle received so far
+  function automatic void training_word(input logic fits, input string word_name);
+    if (fits) begin
+      train_position++;
+      return;
+    end
+    if (train_position >= 4 && !far_link_loss_allowed[PORT]) begin
+      fail($sformatf("port %0d: slice training cycle broken by %0s as word %0d", PORT, word_name, train_position + 1));
+    end
+    train_position = 0;
   endfunction
 
   function automatic void check_credit_use(input logic [11:0] charged, input int stored);
@@ -450,6 +485,14 @@ module far_end_port
     end
     if (header[15:12] != 0 || header[23:22] != 0 || header[47:44] != 0 || header[63:60] != 0) begin
       fail($sformatf("port %0d: slice header %016h has reserved bits set", PORT, header));
+    end
+
+    // A far end in training loses data packets and responses, which the slice must not send it
+    if (!link_up_state && (kind == TYPE_DATA || kind == TYPE_CONFIG_RESPONSE)) begin
+      if (!far_link_loss_allowed[PORT]) begin
+        fail($sformatf("port %0d: slice sent a packet of type %0d while the far end was training", PORT, kind));
+      end
+      return;
     end
 
     // Credits carried by every header
@@ -563,25 +606,42 @@ module far_end_port
         peer_skips[PORT]++;
         peer_words_since_skip = 0;
       end
+      training_word(1'b0, "COM");
+      train_position = 1;
       rx_state = RECEIVE_BETWEEN;
       last_was_ts2 = 1'b0;
     end else if (is_skp) begin
+      training_word(train_position == 1 || train_position == 2, "SKP");
       rx_state = RECEIVE_BETWEEN;
     end else if (is_idl) begin
+      if (train_position == 15) begin
+        if (cycle_acks == 4) slice_ack_cycles++;
+        train_position = 0;
+      end else begin
+        training_word(1'b0, "IDL");
+      end
       if (!last_was_ts2) check_peer_up();
       rx_state = RECEIVE_BETWEEN;
       last_was_ts2 = 1'b0;
     end else if (is_tsm) begin
-      if (link_up_state && peer_seen_up[PORT]) go_down("training set from the slice");
+      if (train_position == 3) cycle_acks = 0;
+      if (train_position < 3 && !far_link_loss_allowed[PORT]) begin
+        fail($sformatf("port %0d: slice sent a training set outside a training cycle", PORT));
+      end
+      training_word(train_position == 3 || train_position == 6 || train_position == 9 || train_position == 12, "TS0");
       rx_state = RECEIVE_AFTER_TS0;
       last_was_ts2 = 1'b0;
     end else if (is_ts1 && rx_state == RECEIVE_AFTER_TS0) begin
+      training_word(train_position == 4 || train_position == 7 || train_position == 10 || train_position == 13, "TS1");
       rx_state = RECEIVE_AFTER_TS1;
     end else if (is_data && rx_state == RECEIVE_AFTER_TS1) begin
+      training_word(train_position == 5 || train_position == 8 || train_position == 11 || train_position == 14, "TS2");
+      if (word[32]) cycle_acks++;
       take_ts2(word);
       rx_state = RECEIVE_BETWEEN;
       last_was_ts2 = 1'b1;
     end else if (is_header) begin
+      training_word(1'b0, "a header");
       check_peer_up();
       last_was_ts2 = 1'b0;
       previous_ts2_valid = 1'b0;
@@ -597,7 +657,8 @@ module far_end_port
         if (rate_window && word[11:8] == TYPE_DATA) peer_window_data[PORT]++;
       end
     end else begin
-      if (link_up_state && peer_seen_up[PORT]) go_down("word between packets");
+      training_word(1'b0, valid ? "a data word" : "an invalid word");
+      if (link_up_state) go_down("word between packets");
       rx_state = RECEIVE_BETWEEN;
       last_was_ts2 = 1'b0;
     end
@@ -663,8 +724,8 @@ module far_end_port
       if (!link_up_state && slot_total > 0 && slot_type[0] == SLOT_WORD && slot_word[0] == control_word(SYMBOL_COM)) begin
         if (cycle_with_ack) ack_cycles++;
 
-        // Up after two whole cycles with ack, once the slice has acked
-        if (peer_ack && ack_cycles >= 2) begin
+        // Up after eight whole cycles with ack, once the slice has acked
+        if (peer_ack && ack_cycles >= ACK_CYCLES) begin
           link_up_state = 1'b1;
           far_up[PORT] = 1'b1;
           words_since_skip = 0;
