@@ -1,0 +1,46 @@
+# link_port on ORFS, asap7; PROJECT_DIR is the repository root, set by the Makefile
+
+export DESIGN_NAME = link_port
+export DESIGN_NICKNAME = link_port
+export PLATFORM = asap7
+
+# Synthesis
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(*json.load(open('$(PROJECT_DIR)/designs/link_port.json'))['files'])"))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Timing, at SS for setup and FF for hold
+export SDC_FILE = $(PROJECT_DIR)/constraints/link_port.flow.sdc
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/scripts/wire_rc.tcl
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+
+# Floorplan: the L, three quarters of a 72.1 x 155.8 um core (8,430 um2), holds
+# the 4,740 to 4,890 um2 of synthesized cells at 56 to 58%
+export DIE_AREA = 0 0 73.872 157.95
+export CORE_AREA = 0.864 1.08 73.008 156.87
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/link_port_floorplan.tcl
+export PDN_TCL = $(PROJECT_DIR)/scripts/link_port_pdn.tcl
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_port_pins.tcl
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_LIST = $(PROJECT_DIR)/build/flow/link_port/scan_chains.txt
+
+# Clock tree, with the SDC read again once the tree is built
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/scripts/post_cts.tcl
+export LINK_FLOW_SDC = $(SDC_FILE)

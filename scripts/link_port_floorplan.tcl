@@ -1,0 +1,35 @@
+# link_port floorplan: an L, with the south-east quarter of the bounding box
+# left to the PHY's calibration logic
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# Rows: those that reach into the notch end at its west side
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $notch_y || [$box xMax] <= $notch_x} {
+        continue
+    }
+    set site [$row getSite]
+    set origin [$row getOrigin]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set site_count [expr {($notch_x - [lindex $origin 0]) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $site_count [$site getWidth]
+}
+
+# Placement and routing blockages over the notch
+odb::dbBlockage_create $block $notch_x [$die yMin] [$die xMax] $notch_y
+set top_layer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_layer} {
+        odb::dbObstruction_create $block $layer $notch_x [$die yMin] [$die xMax] $notch_y
+    }
+}
+puts "link_port floorplan: notch from ([ord::dbu_to_microns $notch_x], 0) to the south-east corner"
+
+source $::env(PROJECT_DIR)/scripts/scan_replace.tcl
