@@ -102,6 +102,10 @@ package bench_control;
   logic        loop_mode = 1'b0;
   logic        loop_take [PORTS] = '{default: 1'b0};
 
+  // One beat for a port that is not ready, presented in the next cycle and held until it moves
+  int          stray_port = -1;
+  int          stray_taken = 0;
+
   // Weighted packet lengths: mostly the longest, so that the rate is measured with full packets
   function automatic int pick_length(input length_mix mix);
     int roll;

@@ -51,6 +51,7 @@ module host_adapter
   logic [1:0]   beat_port = 2'd0;
   logic         beat_last = 1'b0;
   logic [1:0]   beat_count = 2'd0;
+  logic         beat_stray = 1'b0;
   logic         up_ready = 1'b0;
 
   initial begin
@@ -98,6 +99,18 @@ module host_adapter
     for (int w = 0; w < 4; w++) begin
       beat_data[64 * w +: 64] = w < remaining ? down_word(port, down_index[port] + w) : 64'd0;
     end
+  endfunction
+
+  // A beat that the slice must take and discard: a whole two-word packet whose payload matches no packet
+  function automatic void present_stray(input int port);
+    beat_valid = 1'b1;
+    beat_stray = 1'b1;
+    beat_port = 2'(port);
+    beat_count = 2'd1;
+    beat_last = 1'b1;
+    beat_data = '0;
+    beat_data[63:0] = {$urandom(), 8'($urandom()), 2'b00, 6'd1, 16'($urandom())};
+    beat_data[127:64] = {$urandom(), $urandom()};
   endfunction
 
   // Up beat checks
@@ -177,7 +190,10 @@ module host_adapter
       down_window_cycles++;
       if (transfer) down_window_beats++;
     end
-    if (transfer && host_port_ready[sent_port] && down_open[sent_port]) begin
+    if (transfer && beat_stray) begin
+      if (host_port_ready[sent_port]) fail($sformatf("port %0d down: stray beat moved after host_port_ready rose", sent_port));
+      stray_taken++;
+    end else if (transfer && host_port_ready[sent_port] && down_open[sent_port]) begin
       if (host_credits[sent_port] == 0) fail($sformatf("port %0d down: beat sent without credit", sent_port));
       host_credits[sent_port]--;
       down_beats_sent[sent_port]++;
@@ -227,8 +243,15 @@ module host_adapter
     end
     ready_before = host_port_ready;
 
-    // Next down beat, round robin, never the port that just sent
-    if (transfer || !beat_valid || !host_port_ready[int'(beat_port)] || !down_open[int'(beat_port)]) begin
+    // Next down beat, round robin, never the port that just sent. A stray beat is held until it moves.
+    if (transfer) beat_stray = 1'b0;
+    if (beat_stray) begin
+      beat_valid = 1'b1;
+    end else if (stray_port >= 0 && !(transfer && stray_port == sent_port) &&
+                 (transfer || !beat_valid || !host_port_ready[int'(beat_port)] || !down_open[int'(beat_port)])) begin
+      present_stray(stray_port);
+      stray_port = -1;
+    end else if (transfer || !beat_valid || !host_port_ready[int'(beat_port)] || !down_open[int'(beat_port)]) begin
       beat_valid = 1'b0;
       for (int step = 0; step < PORTS; step++) begin
         int port;

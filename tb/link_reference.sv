@@ -127,6 +127,10 @@ package link_reference;
     register_known[port][REG_ID[4:2]] = 1'b1;
     register_value[port][REG_LANE_ENABLE[4:2]] = 32'h0000_00FF;
     register_known[port][REG_LANE_ENABLE[4:2]] = 1'b1;
+    register_value[port][REG_POLARITY[4:2]] = 32'h0000_0000;
+    register_known[port][REG_POLARITY[4:2]] = 1'b1;
+    register_value[port][REG_CREDIT_LIMIT[4:2]] = 32'h0000_0100;
+    register_known[port][REG_CREDIT_LIMIT[4:2]] = 1'b1;
   endfunction
 
   // Writable registers read back what was written; the ID register ignores writes

@@ -350,8 +350,11 @@ module link_slice_tb;
   end
 
   // Common steps
+  localparam real RESET_NS = 20.0;
   string test_name = "workload";
   real   watchdog_ns = 40000.0;
+  int    strays_offered = 0;
+  int    trainings_before [PORTS];
 
   task automatic finish_run();
     for (int p = 0; p < PORTS; p++) begin
@@ -393,11 +396,11 @@ module link_slice_tb;
     lane_skew[p][fast] = fast_skew;
   endtask
 
-  task automatic reset_all();
+  task automatic reset_all(input real length_ns = 30.0);
     host_rst_n = 1'b0;
     for (int p = 0; p < PORTS; p++) port_rst_n[p] = 1'b0;
     clocks_set = 1'b1;
-    #30.0;
+    #(length_ns);
     host_rst_n = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       port_rst_n[p] = 1'b1;
@@ -471,6 +474,9 @@ module link_slice_tb;
     limit = $realtime + timeout_ns;
     while (!drained() && $realtime < limit) @(posedge hclk);
     #100.0;
+    if (stray_taken != strays_offered) begin
+      fail($sformatf("%0d beats offered to ports in reset, %0d taken", strays_offered, stray_taken));
+    end
     for (int p = 0; p < PORTS; p++) begin
       check_drained(UP, p);
       check_drained(DOWN, p);
@@ -696,8 +702,74 @@ module link_slice_tb;
     end
   endtask
 
-  // Port reset at its minimum length with the host packet open after each beat
+  // Resets at their minimum length, for the ports in the mask and the host. Each reset port must show
+  // host_port_ready low by the third hclk edge and host_link_up low at the release. In the first hclk cycle after
+  // the release, the adapter offers one of those ports a beat that the slice must take and drop.
+  task automatic pulse_resets(input logic [3:0] ports, input logic host);
+    logic [3:0] affected;
+    realtime start;
+    int stray;
+    affected = host ? 4'hF : ports;
+    for (int p = 0; p < PORTS; p++) begin
+      if (affected[p]) begin
+        allow_loss(p);
+        trainings_before[p] = far_trainings[p];
+      end
+    end
+
+    start = $realtime;
+    if (host) host_rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) if (ports[p]) port_rst_n[p] = 1'b0;
+    repeat (3) @(posedge hclk);
+    #0.05;
+    if ((host_port_ready & affected) != 4'd0) begin
+      fail($sformatf("host_port_ready %04b three hclk edges into a reset of ports %04b", host_port_ready, affected));
+    end
+    #(start + RESET_NS - $realtime);
+    if ((host_link_up & affected) != 4'd0) begin
+      fail($sformatf("host_link_up %04b at the end of a reset of ports %04b", host_link_up, affected));
+    end
+
+    if (host) host_rst_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) port_rst_n[p] = 1'b1;
+      if (affected[p]) reset_registers(p);
+    end
+    do stray = int'($urandom_range(PORTS - 1, 0)); while (!affected[stray]);
+    stray_port = stray;
+    strays_offered++;
+  endtask
+
+  // Every reset port retrains: its far end saw the link go down
+  task automatic check_retrained(input logic [3:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && far_trainings[p] == trainings_before[p]) fail($sformatf("port %0d: link did not retrain after its reset", p));
+    end
+  endtask
+
+  // Registers after a reset, read by the first request that the far end sends once the link is back
+  task automatic read_after_reset(input int p);
+    logic [31:0] value;
+    realtime limit;
+    limit = $realtime + 2000.0;
+    while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
+    configure(p, 1'b0, REG_CREDIT_LIMIT, 32'd0, value);
+    check_status(p);
+  endtask
+
+  task automatic check_status(input int p);
+    logic [31:0] value;
+    logic [31:0] expected;
+    expected = 32'h00FF_0003;
+    for (int l = 0; l < LANES; l++) expected[8 + l] = lane_inverted[p][l];
+    configure(p, 1'b0, REG_STATUS, 32'd0, value);
+    if (value != expected) fail($sformatf("port %0d: STATUS reads %08h, expected %08h", p, value, expected));
+  endtask
+
+  // Port reset mid-traffic: with the host's down packet open after each of its beats, then with an up packet
+  // leaving on the host bus. A raised credit limit must read back at its reset value.
   task automatic run_port_reset();
+    logic [31:0] value;
     set_lanes(300, 6);
     reset_all();
     wait_links(5000.0, "after reset");
@@ -707,30 +779,34 @@ module link_slice_tb;
     end
     up_ready_percent = 95;
     traffic(1'b1);
+    configure(1, 1'b1, REG_CREDIT_LIMIT, 32'h0000_07FF, value);
+    configure(2, 1'b1, REG_CREDIT_LIMIT, 32'h0000_07FF, value);
     #300.0;
 
-    for (int position = 1; position <= 8; position++) begin
+    for (int position = 1; position <= 12; position++) begin
       int p;
       realtime limit;
       p = position % PORTS;
       limit = $realtime + 2000.0;
-      while (down_open_beats[p] != position && $realtime < limit) @(posedge hclk);
-      if (down_open_beats[p] != position) fail($sformatf("port %0d: no packet open after %0d beats", p, position));
-      allow_loss(p);
-      port_rst_n[p] = 1'b0;
-      #20.0;
-      port_rst_n[p] = 1'b1;
-      reset_registers(p);
+      if (position <= 8) begin
+        while (down_open_beats[p] != position && $realtime < limit) @(posedge hclk);
+        if (down_open_beats[p] != position) fail($sformatf("port %0d: no packet open after %0d beats", p, position));
+      end else begin
+        while (!(u_host.up_open[p] && u_host.up_index[p] >= 4 * (position - 8)) && $realtime < limit) @(posedge hclk);
+        if (!u_host.up_open[p]) fail($sformatf("port %0d: no up packet open on the host bus", p));
+      end
+      pulse_resets(4'(1 << p), 1'b0);
 
       // Every other time, hold the port's traffic until the whole credit is back
       if (position % 2 == 0) down_traffic[p] = 1'b0;
-      while (host_port_ready[p]) @(posedge hclk);
+      if (position == 5 || position == 10) read_after_reset(p);
       wait_ready_rise(p, 2000.0);
       if (position % 2 == 0) begin
         check_full_credit(p);
         down_traffic[p] = 1'b1;
       end
       settle_port(p, 5000.0, "after a port reset");
+      check_retrained(4'(1 << p));
     end
     drain_and_check(4000.0);
   endtask
@@ -763,34 +839,33 @@ module link_slice_tb;
     // Up packet open on the host bus
     limit = $realtime + 1000.0;
     while (!(host_up_valid && host_up_ready && !host_up_last) && $realtime < limit) @(posedge hclk);
-    allow_loss_all();
-    host_rst_n = 1'b0;
-    #20.0;
-    host_rst_n = 1'b1;
+    pulse_resets(4'h0, 1'b1);
+    read_after_reset(1);
     settle_all("after a host reset in the up direction");
+    check_retrained(4'hF);
     #300.0;
 
     // Down packet open at the adapter
     limit = $realtime + 1000.0;
     while (!(down_open_beats[1] == 2) && $realtime < limit) @(posedge hclk);
-    allow_loss_all();
-    host_rst_n = 1'b0;
-    #20.0;
-    host_rst_n = 1'b1;
+    pulse_resets(4'h0, 1'b1);
     settle_all("after a host reset in the down direction");
+    check_retrained(4'hF);
     #300.0;
 
     // Both resets, host released first
     allow_loss_all();
     host_rst_n = 1'b0;
     for (int p = 0; p < PORTS; p++) port_rst_n[p] = 1'b0;
-    #20.0;
+    #(RESET_NS);
     host_rst_n = 1'b1;
     #7.3;
     for (int p = 0; p < PORTS; p++) begin
       port_rst_n[p] = 1'b1;
       reset_registers(p);
     end
+    stray_port = 2;
+    strays_offered++;
     settle_all("after both resets, host first");
     #300.0;
 
@@ -798,13 +873,15 @@ module link_slice_tb;
     allow_loss_all();
     host_rst_n = 1'b0;
     for (int p = 0; p < PORTS; p++) port_rst_n[p] = 1'b0;
-    #20.0;
+    #(RESET_NS);
     for (int p = 0; p < PORTS; p++) begin
       port_rst_n[p] = 1'b1;
       reset_registers(p);
     end
     #7.3;
     host_rst_n = 1'b1;
+    stray_port = 3;
+    strays_offered++;
     settle_all("after both resets, ports first");
     #500.0;
     drain_and_check(4000.0);
@@ -834,6 +911,7 @@ module link_slice_tb;
     configure(1, 1'b0, REG_LANE_ENABLE, 32'd0, value);
     configure(1, 1'b0, REG_CREDIT_LIMIT, 32'd0, value);
     $display("port 1 credit limit after reset: %03h", value);
+    check_status(0);
     configure(1, 1'b1, REG_ID, 32'h1234_5678, value);
 
     // Credit limit under traffic: low, negative (no data at all), and back
@@ -942,11 +1020,14 @@ module link_slice_tb;
     drain_and_check(3000.0);
   endtask
 
-  // Each reset at its minimum length, alone and together, at each cycle of a crossing
+  // Each reset at its minimum length, alone and together, in each hclk cycle after a down beat while its rows
+  // cross to lclk. The clocks start at random phases and the first reset is also at its minimum length.
   task automatic run_reset_sweep();
+    for (int p = 0; p < PORTS; p++) lclk_phase[p] = real'($urandom_range(999, 0)) / 1000.0;
+    hclk_phase = real'($urandom_range(908, 0)) / 1000.0;
     set_lanes(300, 4);
-    reset_all();
-    wait_links(5000.0, "after reset");
+    reset_all(RESET_NS);
+    wait_links(5000.0, "after a reset of minimum length");
     for (int p = 0; p < PORTS; p++) begin
       far_lengths[p] = LENGTH_ANY;
       down_lengths[p] = LENGTH_ANY;
@@ -954,43 +1035,25 @@ module link_slice_tb;
     up_ready_percent = 80;
     traffic(1'b1);
 
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 18; i++) begin
       int p;
       int kind;
       int offset;
       p = i % PORTS;
       kind = i % 3;
-      offset = i % 6;
-      #(real'($urandom_range(300, 100)));
-
-      // Start from a down beat, then step the reset through the cycles of its crossing to lclk
+      offset = i / 3;
+      #(real'($urandom_range(120, 40)));
       while (!(host_down_valid && host_down_ready && int'(host_down_port) == p)) @(posedge hclk);
       repeat (offset) @(posedge hclk);
-      #(real'(i) * 0.1);
+      #(0.05 + real'((7 * i) % 9) * 0.1);
       if (kind == 0) begin
-        allow_loss(p);
-        port_rst_n[p] = 1'b0;
-        #20.0;
-        port_rst_n[p] = 1'b1;
-        reset_registers(p);
+        pulse_resets(4'(1 << p), 1'b0);
         settle_port(p, 5000.0, "after a port reset");
-      end else if (kind == 1) begin
-        allow_loss_all();
-        host_rst_n = 1'b0;
-        #20.0;
-        host_rst_n = 1'b1;
-        settle_all("after a host reset");
+        check_retrained(4'(1 << p));
       end else begin
-        allow_loss_all();
-        host_rst_n = 1'b0;
-        for (int q = 0; q < PORTS; q++) port_rst_n[q] = 1'b0;
-        #20.0;
-        host_rst_n = 1'b1;
-        for (int q = 0; q < PORTS; q++) begin
-          port_rst_n[q] = 1'b1;
-          reset_registers(q);
-        end
-        settle_all("after all resets");
+        pulse_resets(kind == 2 ? 4'hF : 4'h0, 1'b1);
+        settle_all(kind == 2 ? "after all resets" : "after a host reset");
+        check_retrained(4'hF);
       end
     end
     drain_and_check(4000.0);

@@ -4,6 +4,8 @@
 // loop holds only the state term and one XOR with the registered data term.
 // A word marked first starts from the initial value, whose state term is a
 // constant. Both matrices are derived from link_pkg::crc_next at elaboration.
+// Neither the term nor the state takes a reset, because a packet's first word
+// replaces the state and the result is read only after it.
 module crc32_word
   import link_pkg::*;
 (
@@ -61,12 +63,14 @@ module crc32_word
   end
 
   always_ff @(posedge clk) begin
+    term <= data_term;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      term <= '0;
       term_valid <= 1'b0;
       term_first <= 1'b0;
     end else begin
-      term <= data_term;
       term_valid <= word_valid;
       term_first <= word_first;
     end
@@ -80,9 +84,7 @@ module crc32_word
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      crc <= CRC_INIT;
-    end else if (term_valid) begin
+    if (term_valid) begin
       crc <= (term_first ? INIT_TERM : state_term) ^ term;
     end
   end

@@ -36,6 +36,8 @@ module deskew
   logic [LANES-1:0]       head_comma;
   logic [LANES-1:0]       head_error;
   logic [LANES-1:0][10:0] head;
+  logic [63:0]            head_data;
+  logic [7:0]             head_control;
   logic                   clear;
 
   // Alignment decision
@@ -78,6 +80,8 @@ module deskew
     assign head[lane] = entries[read_pointer];
     assign head_comma[lane] = ~empty[lane] & head[lane][10];
     assign head_error[lane] = head[lane][9];
+    assign head_control[lane] = head[lane][8];
+    assign head_data[8*lane+:8] = head[lane][7:0];
 
     always_ff @(posedge clk) begin
       if (reset || clear) begin
@@ -99,37 +103,30 @@ module deskew
       end
     end
 
+    // Entries are never read before they are written, so they take no reset
     always_ff @(posedge clk) begin
-      if (reset) begin
-        for (int index = 0; index < DESKEW_DEPTH; index++) begin
-          entries[index] <= '0;
-        end
-      end else begin
-        for (int index = 0; index < DESKEW_DEPTH; index++) begin
-          if (push[lane] && write_pointer == POINTER_BITS'(index)) begin
-            entries[index] <= {is_comma, lane_error[lane], lane_control[lane], lane_data[lane]};
-          end
+      for (int index = 0; index < DESKEW_DEPTH; index++) begin
+        if (push[lane] && write_pointer == POINTER_BITS'(index)) begin
+          entries[index] <= {is_comma, lane_error[lane], lane_control[lane], lane_data[lane]};
         end
       end
     end
   end
 
-  // Word output
+  // Word output, the word itself valid only with word_valid
+  always_ff @(posedge clk) begin
+    word_data <= head_data;
+    word_control <= head_control;
+    word_error <= |head_error;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       word_valid <= 1'b0;
-      word_data <= '0;
-      word_control <= '0;
-      word_error <= 1'b0;
       aligned <= 1'b0;
       fault <= 1'b0;
     end else begin
       word_valid <= pop_all & (aligned | all_comma) & ~clear;
-      for (int lane = 0; lane < LANES; lane++) begin
-        word_data[8*lane+:8] <= head[lane][7:0];
-        word_control[lane] <= head[lane][8];
-      end
-      word_error <= |head_error;
       if (clear) begin
         aligned <= 1'b0;
       end else if (pop_all && all_comma) begin

@@ -125,12 +125,9 @@ module elastic_buffer
     end
   end
 
+  // Ring entries take no reset, because the read side starts only at a seen fill of 8
   always_ff @(posedge write_clk) begin
-    if (write_reset) begin
-      for (int index = 0; index < ELASTIC_DEPTH; index++) begin
-        entries[index] <= '0;
-      end
-    end else if (write_enable) begin
+    if (write_enable) begin
       entries[write_pointer[ADDRESS_BITS-1:0]] <= {write_error, write_control, write_data};
     end
   end
@@ -272,22 +269,22 @@ module elastic_buffer
     end
   end
 
-  // Read outputs
+  // Read outputs, the symbol valid only with read_running
   always_ff @(posedge read_clk) begin
     if (read_reset) begin
-      read_data <= '0;
-      read_control <= 1'b0;
-      read_error <= 1'b0;
       read_running <= 1'b0;
     end else begin
       read_running <= reading;
-      if (add) begin
-        read_data <= SYMBOL_SKP;
-        read_control <= 1'b1;
-        read_error <= 1'b0;
-      end else if (reading) begin
-        {read_error, read_control, read_data} <= entries[read_pointer[ADDRESS_BITS-1:0]];
-      end
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (add) begin
+      read_data <= SYMBOL_SKP;
+      read_control <= 1'b1;
+      read_error <= 1'b0;
+    end else if (reading) begin
+      {read_error, read_control, read_data} <= entries[read_pointer[ADDRESS_BITS-1:0]];
     end
   end
 

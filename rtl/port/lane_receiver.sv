@@ -21,6 +21,8 @@ module lane_receiver
 );
 
   // Input and symbol history
+  // The symbol pipeline takes no reset, because the lock and its delay line
+  // hold the lane off until real symbols have passed through it.
   logic [9:0] current;
   logic [9:0] previous;
   logic [9:0] older;
@@ -28,17 +30,16 @@ module lane_receiver
   logic       current_valid;
 
   always_ff @(posedge clk) begin
+    current <= phy_data ^ {10{invert}};
+    previous <= current;
+    older <= previous;
+    oldest <= older;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      current <= '0;
-      previous <= '0;
-      older <= '0;
-      oldest <= '0;
       current_valid <= 1'b0;
     end else begin
-      current <= phy_data ^ {10{invert}};
-      previous <= current;
-      older <= previous;
-      oldest <= older;
       current_valid <= phy_valid;
     end
   end
@@ -57,11 +58,13 @@ module lane_receiver
   end
 
   always_ff @(posedge clk) begin
+    hits <= comma_at;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      hits <= '0;
       hits_valid <= 1'b0;
     end else begin
-      hits <= comma_at;
       hits_valid <= current_valid;
     end
   end
@@ -137,11 +140,7 @@ module lane_receiver
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      aligned <= '0;
-    end else begin
-      aligned <= aligned_next;
-    end
+    aligned <= aligned_next;
   end
 
   // Decode
@@ -163,13 +162,15 @@ module lane_receiver
   );
 
   always_ff @(posedge clk) begin
+    symbol_data <= decoded_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      symbol_data <= '0;
       symbol_control <= 1'b0;
       symbol_error <= 1'b0;
       disparity <= 1'b0;
     end else begin
-      symbol_data <= decoded_data;
       symbol_control <= decoded_control;
       symbol_error <= code_error | disparity_error;
       disparity <= disparity_next;

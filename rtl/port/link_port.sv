@@ -124,6 +124,8 @@ module link_port
   logic             stage_error;
   logic             stage_training_marker;
   logic             framing_error;
+  logic             training_word;
+  logic             peer_up;
   logic             link_training;
   logic [11:0]      accounted;
   logic [11:0]      freed;
@@ -341,7 +343,9 @@ module link_port
     .stage_control        (stage_control),
     .stage_error          (stage_error),
     .stage_training_marker(stage_training_marker),
+    .training_word        (training_word),
     .framing_error        (framing_error),
+    .peer_up              (peer_up),
     .recv_valid           (recv_valid),
     .recv_data            (recv_data),
     .recv_last            (recv_last),
@@ -376,6 +380,7 @@ module link_port
     .word_error          (stage_error),
     .word_training_marker(stage_training_marker),
     .framing_error       (framing_error),
+    .training_word       (training_word),
     .cycle_end           (cycle_end),
     .cycle_ack           (cycle_ack),
     .ack                 (training_ack),
@@ -397,6 +402,7 @@ module link_port
     .send_last         (send_last),
     .send_ready        (send_ready),
     .link_up           (link_up),
+    .peer_up           (peer_up),
     .training_ack      (training_ack),
     .training_load     (training_load),
     .training_accounted(training_accounted),

@@ -3,9 +3,11 @@
 // In train we look for two consecutive TS sets with equal TS2 words, take the
 // peer's accounted and freed counts from them and start sending ack. The link
 // goes up at the end of a training cycle once the peer's ack has been seen
-// and two whole cycles with ack have been sent. TS1 words also set the
-// detected polarity of each lane, and a timer restores all lanes and the
-// detected polarity when a register-forced retrain does not come up in time.
+// and eight whole cycles with ack have been sent. In up the TS sets are still
+// followed, so that the peer's last cycles with ack pass the framing check and
+// a set with ack 0 takes the link down. TS1 words also set the detected
+// polarity of each lane, and a timer restores all lanes and the detected
+// polarity when a register-forced retrain does not come up in time.
 module link_training
   import link_pkg::*;
 (
@@ -28,6 +30,7 @@ module link_training
   input  logic        word_error,
   input  logic        word_training_marker,
   input  logic        framing_error,
+  output logic        training_word,
 
   // Transmit side
   input  logic        cycle_end,
@@ -58,6 +61,9 @@ module link_training
     EXPECT_TS2
   } step_t;
 
+  // Eight cycles cover the round trip, so the peer has seen our ack before we stop sending it
+  localparam int ACK_CYCLES = 8;
+
   state_t      state;
   state_t      state_next;
   step_t       step;
@@ -69,9 +75,12 @@ module link_training
   logic [24:0] previous_fields;
   logic [24:0] fields;
   logic        fields_reserved_zero;
+  logic        good_ts1;
+  logic        good_ts2;
+  logic        peer_restart;
   logic        match;
   logic        peer_ack;
-  logic [1:0]  ack_cycles;
+  logic [3:0]  ack_cycles;
   logic [5:0]  polarity_hold;
   logic [7:0]  lane_inverted;
   logic        timer_armed;
@@ -92,12 +101,12 @@ module link_training
       STATE_TRAIN: begin
         if (lost) begin
           state_next = STATE_DOWN;
-        end else if (cycle_end && cycle_ack && peer_ack && ack_cycles != 2'd0) begin
+        end else if (cycle_end && cycle_ack && peer_ack && ack_cycles >= 4'(ACK_CYCLES - 1)) begin
           state_next = STATE_UP;
         end
       end
       default: begin
-        if (lost || framing_error) begin
+        if (lost || framing_error || peer_restart) begin
           state_next = STATE_DOWN;
         end
       end
@@ -130,17 +139,20 @@ module link_training
   assign fields_reserved_zero = word_data[63:33] == '0 && word_data[31:28] == '0 && word_data[15:12] == '0;
   assign match = previous_valid && fields == previous_fields;
 
+  // TS words in their places, for the framing check and the restart in up
+  assign good_ts1 = step == EXPECT_TS1 && word_control == 8'h00 && !word_error;
+  assign good_ts2 = step == EXPECT_TS2 && word_control == 8'h00 && !word_error && fields_reserved_zero;
+  assign training_word = word_training_marker || good_ts1 || good_ts2;
+  assign peer_restart = state == STATE_UP && word_valid && good_ts2 && !word_data[32];
+
   // TS set tracking
   always_ff @(posedge clk) begin
-    if (reset || state != STATE_TRAIN) begin
+    if (reset || state == STATE_DOWN) begin
       step <= EXPECT_TS0;
       previous_valid <= 1'b0;
-      previous_fields <= '0;
       peer_ack <= 1'b0;
       ack <= 1'b0;
       peer_load <= 1'b0;
-      peer_accounted <= '0;
-      peer_freed <= '0;
     end else begin
       peer_load <= 1'b0;
       if (word_valid) begin
@@ -150,24 +162,21 @@ module link_training
           step <= EXPECT_TS0;
           case (step)
             EXPECT_TS1: begin
-              if (word_control == 8'h00 && !word_error) begin
+              if (good_ts1) begin
                 step <= EXPECT_TS2;
               end else begin
                 previous_valid <= 1'b0;
               end
             end
             EXPECT_TS2: begin
-              if (word_control == 8'h00 && !word_error && fields_reserved_zero) begin
+              if (good_ts2) begin
                 previous_valid <= 1'b1;
-                previous_fields <= fields;
                 if (word_data[32]) begin
                   peer_ack <= 1'b1;
                 end
-                if (match && !ack) begin
+                if (state == STATE_TRAIN && match && !ack) begin
                   ack <= 1'b1;
                   peer_load <= 1'b1;
-                  peer_accounted <= word_data[11:0];
-                  peer_freed <= word_data[27:16];
                 end
               end else begin
                 previous_valid <= 1'b0;
@@ -181,12 +190,21 @@ module link_training
     end
   end
 
+  // TS2 fields, used only under previous_valid and peer_load
+  always_ff @(posedge clk) begin
+    if (word_valid && good_ts2) begin
+      previous_fields <= fields;
+      peer_accounted <= word_data[11:0];
+      peer_freed <= word_data[27:16];
+    end
+  end
+
   // Whole training cycles sent with ack
   always_ff @(posedge clk) begin
     if (reset || state != STATE_TRAIN) begin
-      ack_cycles <= 2'd0;
-    end else if (cycle_end && cycle_ack && ack_cycles != 2'd2) begin
-      ack_cycles <= ack_cycles + 2'd1;
+      ack_cycles <= 4'd0;
+    end else if (cycle_end && cycle_ack && ack_cycles != 4'(ACK_CYCLES)) begin
+      ack_cycles <= ack_cycles + 4'd1;
     end
   end
 

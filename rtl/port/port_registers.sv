@@ -102,20 +102,22 @@ module port_registers
     end
   end
 
-  // Response
+  // Response, its fields used only while response_valid
   always_ff @(posedge clk) begin
     if (reset) begin
       response_valid <= 1'b0;
-      response_write <= 1'b0;
-      response_address <= '0;
-      response_value <= '0;
     end else if (accept) begin
       response_valid <= 1'b1;
+    end else if (response_done) begin
+      response_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
       response_write <= request_write;
       response_address <= request_address;
       response_value <= written_value;
-    end else if (response_done) begin
-      response_valid <= 1'b0;
     end
   end
 
@@ -124,7 +126,6 @@ module port_registers
     if (reset) begin
       pending_lane_enable <= 1'b0;
       pending_polarity <= 1'b0;
-      pending_value <= '0;
       lane_enable <= 8'hFF;
       polarity_value <= 8'h00;
       polarity_override <= 1'b0;
@@ -134,7 +135,6 @@ module port_registers
       if (write_lane_enable || write_polarity) begin
         pending_lane_enable <= write_lane_enable;
         pending_polarity <= write_polarity;
-        pending_value <= request_data[8:0];
       end else if (response_done) begin
         pending_lane_enable <= 1'b0;
         pending_polarity <= 1'b0;
@@ -153,6 +153,13 @@ module port_registers
         end
         retrain <= pending_lane_enable || pending_polarity;
       end
+    end
+  end
+
+  // Pending value, used only under its pending flags
+  always_ff @(posedge clk) begin
+    if (write_lane_enable || write_polarity) begin
+      pending_value <= request_data[8:0];
     end
   end
 

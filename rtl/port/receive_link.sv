@@ -5,7 +5,9 @@
 // cycles after its CRC word, and data packet words reach the receive buffer
 // four cycles after the stage register, so that the result rides on the last
 // payload word. Credit fields and configuration requests are taken only from
-// packets whose CRC passes.
+// packets whose CRC passes. In up, every word between packets must be a
+// header, COM, SKP, IDL or a word of a TS set, and the peer counts as up once
+// it sends a header or an IDL that does not close a training cycle.
 module receive_link
   import link_pkg::*;
 (
@@ -28,7 +30,9 @@ module receive_link
   output logic [7:0]  stage_control,
   output logic        stage_error,
   output logic        stage_training_marker,
+  input  logic        training_word,
   output logic        framing_error,
+  output logic        peer_up,
 
   // Receive buffer
   output logic        recv_valid,
@@ -72,8 +76,7 @@ module receive_link
 
   // Parser
   logic        parse;
-  logic        peer_up;
-  logic        checks;
+  logic        after_training_word;
   logic        in_packet;
   logic [5:0]  remaining;
   logic        packet_data;
@@ -124,18 +127,20 @@ module receive_link
   logic        written_off_changed;
 
   // Stage register
+  // Data words and the packet fields below take no reset, because every use
+  // is qualified by a valid flag or a packet phase that is reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= 1'b0;
-      stage_data <= '0;
-      stage_control <= '0;
-      stage_error <= 1'b0;
     end else begin
       stage_valid <= word_valid;
-      stage_data <= word_data;
-      stage_control <= word_control;
-      stage_error <= word_error;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_data <= word_data;
+    stage_control <= word_control;
+    stage_error <= word_error;
   end
 
   // Classify
@@ -170,11 +175,9 @@ module receive_link
     end
   end
 
-  // Parse in train as well, because the peer goes up first and starts sending.
-  // Framing checks wait for the peer's first header, because its training
-  // words keep arriving for a while after we go up.
+  // Parse in train as well, because the peer may go up first and send credit
+  // packets, and we must not take up in the middle of one
   assign parse = link_up || link_training;
-  assign checks = link_up && peer_up;
 
   assign header_start = parse && stage_valid && !in_packet && is_header && header_length_ok;
   assign payload_word = parse && stage_valid && in_packet && remaining != 6'd0;
@@ -183,32 +186,50 @@ module receive_link
 
   always_comb begin
     boundary_error = 1'b0;
-    if (stage_valid && stage_training_marker) begin
-      boundary_error = 1'b1;
-    end else if (in_packet) begin
-      boundary_error = !stage_valid;
+    if (in_packet) begin
+      boundary_error = !stage_valid || stage_training_marker;
     end else if (stage_valid) begin
-      boundary_error = !(header_start || is_comma || is_skip || is_idle);
+      boundary_error = !(header_start || is_comma || is_skip || is_idle || training_word);
     end
   end
 
   // A gap or a framing error inside a data packet cuts it with an extra last word.
   // Once the last payload word has gone, its missing result drops it instead.
-  assign cut = in_packet && packet_data && remaining != 6'd0 && (!parse || (checks && boundary_error) || !stage_valid);
+  assign cut = in_packet && packet_data && remaining != 6'd0 && (!parse || (link_up && boundary_error) || !stage_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       framing_error <= 1'b0;
       code_error <= 1'b0;
-      peer_up <= 1'b0;
     end else begin
-      framing_error <= checks && boundary_error;
+      framing_error <= link_up && boundary_error;
       code_error <= parse && stage_valid && stage_error;
-      if (!parse) begin
-        peer_up <= 1'b0;
-      end else if (header_start) begin
-        peer_up <= 1'b1;
-      end
+    end
+  end
+
+  // Peer seen up: the IDL that closes a training cycle follows its last TS2.
+  // The word before is followed in train too, because we may go up between the two.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      after_training_word <= 1'b0;
+    end else if (stage_valid) begin
+      after_training_word <= training_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !link_up) begin
+      peer_up <= 1'b0;
+    end else if (stage_valid && (header_start || (is_idle && !after_training_word))) begin
+      peer_up <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_start) begin
+      packet_charged <= header_charged(stage_data);
+      packet_freed <= header_freed(stage_data);
+      packet_size <= stored_words(header_length(stage_data));
     end
   end
 
@@ -219,10 +240,7 @@ module receive_link
       packet_data <= 1'b0;
       packet_request <= 1'b0;
       packet_bad <= 1'b0;
-      packet_charged <= '0;
-      packet_freed <= '0;
-      packet_size <= '0;
-    end else if (!parse || (in_packet && (!stage_valid || (checks && boundary_error)))) begin
+    end else if (!parse || (in_packet && (!stage_valid || (link_up && boundary_error)))) begin
       in_packet <= 1'b0;
     end else if (header_start) begin
       in_packet <= 1'b1;
@@ -230,9 +248,6 @@ module receive_link
       packet_data <= header_type_data;
       packet_request <= header_type_request;
       packet_bad <= 1'b0;
-      packet_charged <= header_charged(stage_data);
-      packet_freed <= header_freed(stage_data);
-      packet_size <= stored_words(header_length(stage_data));
     end else if (payload_word) begin
       remaining <= remaining - 6'd1;
       packet_bad <= packet_bad || word_bad;
@@ -245,11 +260,7 @@ module receive_link
   // The register is read by port_registers one cycle after the result, and the
   // next request's payload can't be written before that edge.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_data <= '0;
-    end else if (payload_word && packet_request) begin
+    if (payload_word && packet_request) begin
       request_write <= stage_data[63];
       request_address <= stage_data[39:32];
       request_data <= stage_data[11:0];
@@ -267,25 +278,26 @@ module receive_link
   );
 
   always_ff @(posedge clk) begin
+    delayed_data <= stage_data;
+    if (crc_word) begin
+      check_charged <= packet_charged;
+      check_freed <= packet_freed;
+      check_size <= packet_size;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      delayed_data <= '0;
       check_valid <= 1'b0;
       check_bad <= 1'b0;
       check_data <= 1'b0;
       check_request <= 1'b0;
-      check_charged <= '0;
-      check_freed <= '0;
-      check_size <= '0;
     end else begin
-      delayed_data <= stage_data;
       check_valid <= crc_word;
       if (crc_word) begin
         check_bad <= packet_bad || word_bad;
         check_data <= packet_data;
         check_request <= packet_request;
-        check_charged <= packet_charged;
-        check_freed <= packet_freed;
-        check_size <= packet_size;
       end
     end
   end
@@ -312,7 +324,6 @@ module receive_link
       written_off <= '0;
       written_off_changed <= 1'b0;
       peer_freed_valid <= 1'b0;
-      peer_freed <= '0;
     end else begin
       written_off_changed <= 1'b0;
       peer_freed_valid <= 1'b0;
@@ -321,8 +332,13 @@ module receive_link
         written_off <= written_off + check_charged - accounted;
         written_off_changed <= check_charged != accounted;
         peer_freed_valid <= 1'b1;
-        peer_freed <= check_freed;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      peer_freed <= check_freed;
     end
   end
 
@@ -354,13 +370,10 @@ module receive_link
       second_valid <= 1'b0;
       second_last <= 1'b0;
       second_cut <= 1'b0;
-      second_data <= '0;
       third_valid <= 1'b0;
       third_last <= 1'b0;
       third_cut <= 1'b0;
-      third_data <= '0;
       recv_valid <= 1'b0;
-      recv_data <= '0;
       recv_last <= 1'b0;
       recv_drop <= 1'b0;
     end else begin
@@ -370,16 +383,19 @@ module receive_link
       second_valid <= first_valid;
       second_last <= first_last;
       second_cut <= first_cut;
-      second_data <= delayed_data;
       third_valid <= second_valid;
       third_last <= second_last;
       third_cut <= second_cut;
-      third_data <= second_data;
       recv_valid <= third_valid;
-      recv_data <= third_data;
       recv_last <= third_last;
       recv_drop <= third_last && (third_cut || !(result_valid && result_good));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    second_data <= delayed_data;
+    third_data <= second_data;
+    recv_data <= third_data;
   end
 
 endmodule

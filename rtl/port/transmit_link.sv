@@ -2,7 +2,9 @@
 //
 // At each packet boundary one word source is chosen by priority: skip packet,
 // configuration response, data packet, credit packet, then idle, or a whole
-// training cycle while the link is not up. The chosen word goes through two
+// training cycle while the link is not up. Until the peer is seen up, only
+// skip, credit and idle are sent, because a peer still in train would lose a
+// data packet or a response. The chosen word goes through two
 // more registers while its CRC is computed, so that the CRC word can be
 // inserted behind the last payload word. The send stream enters an 8-word FIFO
 // whose head may also be taken straight from the input register.
@@ -20,6 +22,7 @@ module transmit_link
 
   // Link state and training
   input  logic        link_up,
+  input  logic        peer_up,
   input  logic        training_ack,
   input  logic        training_load,
   input  logic [11:0] training_accounted,
@@ -106,6 +109,7 @@ module transmit_link
   logic        start_response;
   logic        start_data;
   logic        start_credit;
+  logic        data_ready;
   logic        header_sent;
   logic        comma_sent;
   logic        response_packet;
@@ -133,16 +137,19 @@ module transmit_link
   logic [31:0] crc;
 
   // Input register and header tracking
+  // Words, FIFO entries, training fields and the word pipeline take no reset,
+  // because each is used only under a valid flag, a count or a phase that is reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       input_valid <= 1'b0;
-      input_data <= '0;
-      input_last <= 1'b0;
     end else begin
       input_valid <= send_valid;
-      input_data <= send_data;
-      input_last <= send_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data <= send_data;
+    input_last <= send_last;
   end
 
   always_ff @(posedge clk) begin
@@ -175,21 +182,22 @@ module transmit_link
   assign count_next = count + {3'd0, input_valid} - {3'd0, pop};
 
   always_ff @(posedge clk) begin
+    if (input_valid) begin
+      entry_data[write_pointer] <= input_data;
+      entry_last[write_pointer] <= input_last;
+      entry_header[write_pointer] <= header_expected;
+      entry_size[write_pointer] <= stored_words(header_length(input_data));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      entry_data <= '0;
-      entry_last <= '0;
-      entry_header <= '0;
-      entry_size <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
       send_ready <= 1'b0;
     end else begin
       if (input_valid) begin
-        entry_data[write_pointer] <= input_data;
-        entry_last[write_pointer] <= input_last;
-        entry_header[write_pointer] <= header_expected;
-        entry_size[write_pointer] <= stored_words(header_length(input_data));
         write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
@@ -205,15 +213,9 @@ module transmit_link
   // of the packet before it. The second compare covers a sum that wraps past
   // 2047, which reads as negative and passes, as the signed rule says.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      outstanding <= '0;
-      room <= '0;
-      headroom <= '0;
-    end else begin
-      outstanding <= charged - peer_freed_count;
-      room <= $signed({4'd0, credit_limit}) - $signed({outstanding[11], outstanding});
-      headroom <= 13'sd2048 - $signed({outstanding[11], outstanding});
-    end
+    outstanding <= charged - peer_freed_count;
+    room <= $signed({4'd0, credit_limit}) - $signed({outstanding[11], outstanding});
+    headroom <= 13'sd2048 - $signed({outstanding[11], outstanding});
   end
 
   assign credit_ok = $signed({6'd0, head_size}) <= room || $signed({6'd0, head_size}) >= headroom;
@@ -270,9 +272,10 @@ module transmit_link
   // Packet boundary choice
   assign start_training = phase == PHASE_BOUNDARY && !link_up;
   assign start_skip = phase == PHASE_BOUNDARY && link_up && skip_due;
-  assign start_response = phase == PHASE_BOUNDARY && link_up && !skip_due && response_valid && !response_taken;
-  assign start_data = phase == PHASE_BOUNDARY && link_up && !skip_due && !start_response && head_valid && head_header && credit_ok;
-  assign start_credit = phase == PHASE_BOUNDARY && link_up && !skip_due && !start_response && !(head_valid && head_header && credit_ok) && credit_wanted;
+  assign data_ready = peer_up && head_valid && head_header && credit_ok;
+  assign start_response = phase == PHASE_BOUNDARY && link_up && peer_up && !skip_due && response_valid && !response_taken;
+  assign start_data = phase == PHASE_BOUNDARY && link_up && !skip_due && !start_response && data_ready;
+  assign start_credit = phase == PHASE_BOUNDARY && link_up && !skip_due && !start_response && !data_ready && credit_wanted;
   assign header_sent = start_response || start_data || start_credit;
   assign comma_sent = start_training || start_skip;
   assign cycle_end = phase == PHASE_TRAINING && training_index == 4'd15;
@@ -392,52 +395,56 @@ module transmit_link
       phase <= PHASE_BOUNDARY;
       training_index <= '0;
       cycle_ack <= 1'b0;
-      cycle_accounted <= '0;
-      cycle_freed <= '0;
     end else begin
       phase <= phase_next;
       if (start_training) begin
         training_index <= 4'd1;
         cycle_ack <= training_ack;
-        cycle_accounted <= accounted;
-        cycle_freed <= freed;
       end else if (phase == PHASE_TRAINING) begin
         training_index <= training_index + 4'd1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (start_training) begin
+      cycle_accounted <= accounted;
+      cycle_freed <= freed;
+    end
+  end
+
   // Chosen word, then CRC data term, then CRC word insertion
   always_ff @(posedge clk) begin
     if (reset) begin
-      chosen_data <= '0;
       chosen_control <= '0;
       chosen_packet <= 1'b0;
       chosen_first <= 1'b0;
       chosen_crc <= 1'b0;
       chosen_response <= 1'b0;
-      delayed_data <= '0;
       delayed_control <= '0;
       delayed_crc <= 1'b0;
       delayed_response <= 1'b0;
-      symbol_data <= '0;
       symbol_control <= '0;
       response_done <= 1'b0;
     end else begin
-      chosen_data <= next_data;
       chosen_control <= next_control;
       chosen_packet <= next_packet;
       chosen_first <= next_first;
       chosen_crc <= next_crc;
       chosen_response <= next_response;
-      delayed_data <= chosen_data;
       delayed_control <= chosen_control;
       delayed_crc <= chosen_crc;
       delayed_response <= chosen_response;
-      symbol_data <= delayed_crc ? {32'd0, ~crc} : delayed_data;
       symbol_control <= delayed_control;
       response_done <= delayed_response;
     end
+  end
+
+  // The word pipeline is flushed with defined words while the reset is held
+  always_ff @(posedge clk) begin
+    chosen_data <= next_data;
+    delayed_data <= chosen_data;
+    symbol_data <= delayed_crc ? {32'd0, ~crc} : delayed_data;
   end
 
   crc32_word u_crc (

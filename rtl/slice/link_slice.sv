@@ -700,8 +700,9 @@ module link_slice
       down_second_row <= 1'b0;
     end else begin
       host_down_ready <= 1'b1;
+      // A beat for a port whose host_port_ready is low is taken and discarded
       for (int port = 0; port < PORTS; port++) begin
-        down_valid[port] <= host_down_valid && host_down_ready && (host_down_port == 2'(port));
+        down_valid[port] <= host_down_valid && host_down_ready && host_port_ready[port] && (host_down_port == 2'(port));
       end
       down_data <= host_down_data;
       down_last <= host_down_last;
