@@ -41,12 +41,78 @@ cts-port:
 timing-port:
 	$(PORT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing STAGE_ODB=3_place.odb
 
-# From the RTL through global placement, then the constraint, macro and supply checks
+# From the RTL through placement, then the constraint, macro and supply checks.
+# Detailed placement is included because global placement leaves a few cells
+# straddling the notch, which only legalization clears.
 ci-flow: synth-port
-	$(PORT_FLOW) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(PORT_FLOW) do-floorplan do-place
 	rm -f $(PORT_WORK)/logs/asap7/link_port/base/flow_check.log
-	$(PORT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/flow_check.tcl RUN_LOG_NAME_STEM=flow_check STAGE_ODB=3_3_place_gp.odb
+	$(PORT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/flow_check.tcl RUN_LOG_NAME_STEM=flow_check STAGE_ODB=3_place.odb
 	grep -q "^flow check: pass" $(PORT_WORK)/logs/asap7/link_port/base/flow_check.log
 
 clean-port:
 	rm -rf $(PORT_WORK)
+
+# Project checks
+
+TARGETS_STAGE ?= 3_place.odb
+TARGETS_LOG = $(PORT_WORK)/logs/asap7/link_port/base/check_targets.log
+
+.PHONY: ci-targets four-state scan-shift
+
+# Floorplan and scan targets on the database of ci-flow
+ci-targets:
+	rm -f $(TARGETS_LOG)
+	$(PORT_FLOW) NUM_CORES=4 run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets STAGE_ODB=$(TARGETS_STAGE)
+	grep -q "^check targets: pass" $(TARGETS_LOG)
+
+CHECK_BUILD ?= $(PROJECT_DIR)/build/checks
+SLICE_RTL = $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
+
+# The whole slice in four-state simulation: no output unknown after the minimum reset
+four-state:
+	mkdir -p $(CHECK_BUILD)/four_state
+	iverilog -g2012 -gsupported-assertions -o $(CHECK_BUILD)/four_state/four_state.vvp -s four_state_tb \
+		tb/kit_cells.sv tb/models/fakeregfile_128x64.sv $(SLICE_RTL) tests/four_state/four_state_tb.sv
+	vvp -n $(CHECK_BUILD)/four_state/four_state.vvp $(FOUR_STATE_ARGS) | tee $(CHECK_BUILD)/four_state/four_state.log
+	grep -q "^four state: pass" $(CHECK_BUILD)/four_state/four_state.log
+
+# Scan shift through every chain of the partition's stitched netlist. The kit
+# ships Verilog models of its RVT cells only, and the other flavours share
+# their function, so the netlist is simulated with every cell renamed to RVT.
+SHIFT_STAGE ?= 3_place.odb
+SHIFT_ODB ?= $(PORT_RESULTS)/$(SHIFT_STAGE)
+SHIFT_DIR = $(CHECK_BUILD)/scan_shift
+KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+scan-shift:
+	mkdir -p $(SHIFT_DIR)
+	SHIFT_ODB=$(SHIFT_ODB) SHIFT_NETLIST=$(SHIFT_DIR)/link_port.v \
+		openroad -no_init -no_splash -exit tests/scan_shift/write_netlist.tcl
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SHIFT_DIR)/link_port.v > $(SHIFT_DIR)/link_port_rvt.v
+	list=$$($(PORT_FLOW) print-SCAN_CHAIN_LIST | sed -n 's/^SCAN_CHAIN_LIST: //p') && test -r "$$list" && \
+		awk '/^chain/ {printf "%x\n", $$5}' $$list > $(SHIFT_DIR)/chain_lengths.hex
+	iverilog -g2012 -o $(SHIFT_DIR)/scan_shift.vvp -s scan_shift_tb \
+		$(KIT_MODELS) $(SHIFT_DIR)/link_port_rvt.v tests/scan_shift/scan_shift_tb.sv
+	vvp -n $(SHIFT_DIR)/scan_shift.vvp +chains=$(or $(SHIFT_LENGTHS),$(SHIFT_DIR)/chain_lengths.hex) | tee $(SHIFT_DIR)/scan_shift.log
+	grep -q "^scan shift: pass" $(SHIFT_DIR)/scan_shift.log
+
+# Landing checks: early sign-off of both levels
+
+SLICE_WORK ?= $(FLOW_BUILD)/link_slice
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/link_slice/config.mk WORK_HOME=$(SLICE_WORK) NUM_CORES=8
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/link_slice/base
+
+.PHONY: synth-slice ci-early-port ci-early-slice
+
+synth-slice: FLOW_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_SL
+synth-slice:
+	$(SLICE_FLOW) synth
+
+# The partition on its placed database, the top on its synthesized netlist
+ci-early-port:
+	signoff run signoff/link_port.toml --early $(PORT_RESULTS)/3_place.odb
+
+ci-early-slice: synth-slice
+	signoff run signoff/link_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v

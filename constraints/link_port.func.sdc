@@ -8,8 +8,7 @@ set_case_analysis 0 [get_ports scan_enable]
 source constraints/link_port.functional.sdc
 
 # Scan ports carry data only in shift mode, and test_mode blocks scan_clk at
-# every clock_mux. scan_clk and scan_out get delays so that check_setup sees them.
-set_input_delay -clock lclk 0 [get_ports scan_clk]
+# every clock_mux. scan_out gets a delay so that check_setup sees it.
 set_output_delay -clock lclk 0 [get_ports scan_out*]
 # scan_in reaches only SI pins, which scan_enable at 0 deselects; chains run on
 # every clock, so the input is bounded like an asynchronous one

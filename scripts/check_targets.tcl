@@ -75,7 +75,7 @@ proc x_span {pins} {
     return [list [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$east]]
 }
 
-# Pin and routing layers, at both levels
+# Pin and routing layers: M5 in the partition, M7 at the top as its flow sets
 set top_level [[$tech findLayer M5] getRoutingLevel]
 if {$design eq "link_slice"} {
     set top_level [[$tech findLayer M7] getRoutingLevel]
@@ -140,6 +140,9 @@ if {$design eq "link_port"} {
     # so we allow two points over the 58% planned for the cells as synthesized.
     set core [$block getCoreArea]
     set l_area [expr {double([$core dx]) * [$core dy] - [overlap_area $core $notch]}]
+    if {$l_area <= 0} {
+        error "check targets: no core area in the L"
+    }
     set cell_area [standard_cell_area $block]
     set utilization [expr {100.0 * $cell_area / $l_area}]
     puts [format "check targets: utilization %.1f%% (%s of %s um2)" $utilization [um2 $cell_area] [um2 $l_area]]
@@ -179,6 +182,7 @@ if {$design eq "link_port"} {
             fail "pin [lindex $pin 0] is not on the north edge"
         }
     }
+    puts "check targets: [llength [pin_boxes $block phy_*]] PHY pins in [dict size $lanes] lanes, [llength [pin_boxes $block *]] signal pins in all"
     set receive [x_span [pin_boxes $block recv_*]]
     set send [x_span [pin_boxes $block send_*]]
     if {[lindex $receive 1] >= [lindex $send 0]} {
@@ -229,7 +233,7 @@ if {$design eq "link_slice"} {
         }
     }
 
-    # Utilization of the strip around the macros, against the planned 52%
+    # Utilization of the strip outside the macros and blocked channels, against the planned 52%
     set core [$block getCoreArea]
     set free_area [expr {double([$core dx]) * [$core dy]}]
     foreach inst [$block getInsts] {
@@ -237,10 +241,18 @@ if {$design eq "link_slice"} {
             set free_area [expr {$free_area - [overlap_area [$inst getBBox] $core]}]
         }
     }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set free_area [expr {$free_area - [overlap_area [$blockage getBBox] $core]}]
+        }
+    }
+    if {$free_area <= 0} {
+        error "check targets: no core area outside the macros"
+    }
     set utilization [expr {100.0 * [standard_cell_area $block] / $free_area}]
-    puts [format "check targets: utilization %.1f%% outside the macros" $utilization]
+    puts [format "check targets: utilization %.1f%% outside the macros and channels" $utilization]
     if {$utilization > 52.0 + 2.0} {
-        fail [format "utilization outside the macros is %.1f%%, above 54.0%%" $utilization]
+        fail [format "utilization outside the macros and channels is %.1f%%, above 54.0%%" $utilization]
     }
 }
 
@@ -286,6 +298,13 @@ proc scan_source {net} {
 set chain_target [expr {$design eq "link_port" ? 16 : 8}]
 set chains {}
 set chain -1
+if {![info exists ::env(SCAN_CHAIN_LIST)] || ![file readable $::env(SCAN_CHAIN_LIST)]} {
+    fail "no chain list (SCAN_CHAIN_LIST)"
+    set ::env(SCAN_CHAIN_LIST) /dev/null
+}
+if {![info exists ::env(SCAN_CHAINS)]} {
+    set ::env(SCAN_CHAINS) 0
+}
 set list_file [open $::env(SCAN_CHAIN_LIST)]
 foreach line [split [read $list_file] "\n"] {
     if {[regexp {^chain (\d+) (\S+) (\S+) (\d+) (\d+)$} $line -> chain scan_in scan_out length latches]} {
@@ -371,10 +390,17 @@ dict for {chain fields} $chains {
     puts "check targets: chain $chain $flops flops on [join $roots {, }]"
 }
 
+set unchained 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
-        fail "scan flop [$inst getName] is in no chain"
+        incr unchained
+        if {$unchained <= 5} {
+            fail "scan flop [$inst getName] is in no chain"
+        }
     }
+}
+if {$unchained > 5} {
+    fail "[expr {$unchained - 5}] more scan flops are in no chain"
 }
 dict for {name count} $seen {
     if {$count > 1} {

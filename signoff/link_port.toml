@@ -47,12 +47,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the netlist after synthesis"
 
-# Scan clock as a data input in functional mode, where test_mode deselects it
-[[timing.port]]
-name = ["scan_clk"]
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
 # Shift mode: the tester drives and reads every port on scan_clk
 [[timing.port]]
 name = ["*"]

@@ -37,7 +37,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_port_pins.tcl
 export SCAN_CHAINS = 16
-export SCAN_CHAIN_LIST = $(PROJECT_DIR)/build/flow/link_port/scan_chains.txt
+export SCAN_CHAIN_LIST = $(WORK_HOME)/scan_chains.txt
 
 # Clock tree, with the SDC read again once the tree is built
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
