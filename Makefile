@@ -116,3 +116,11 @@ ci-early-port:
 
 ci-early-slice: synth-slice
 	signoff run signoff/link_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v
+
+# Layout picture of the placed partition for the README (needs ImageMagick's convert)
+.PHONY: picture-port
+picture-port:
+	mkdir -p $(FLOW_BUILD)/pictures
+	PICTURE_ODB=$(PORT_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_BUILD)/pictures/link_port_placed.png PROJECT_DIR=$(PROJECT_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_picture.tcl
+	convert $(FLOW_BUILD)/pictures/link_port_placed.png -resize 160x -colors 64 doc/images/link_port_placed.png

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS for setup and FF for
+hold, from the flow's own timing with ideal clocks and placement parasitics
+unless the row says otherwise. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells / area (um2)
+     - record
+   * - depth 12, first synthesis
+     - link_port
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 37,990 / 4,889
+     - port_synth_depth
+   * - depth 10
+     - link_port
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 36,212 / 4,736
+     - port_synth_depth
+   * - first placement
+     - link_port
+     - detailed placement
+     - 0 (worst +116)
+     - 0
+     - -17.7 (before the tree)
+     - not routed
+     - not routed
+     - 35,574 instances / 5,027
+     - port_placement
+   * - storage resets removed, training to the specification
+     - link_port
+     - detailed placement
+     - 0 (worst +101)
+     - 0
+     - -30.3 (before the tree)
+     - not routed
+     - not routed
+     - 33,793 synthesized / 4,784 placed
+     - port_placement
