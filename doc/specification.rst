@@ -395,6 +395,48 @@ packet to the partition only when its whole length is written and that write
 pointer has crossed to lclk. Store-and-forward is the only start rule that
 can't underrun without a rate rule for the adapter.
 
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+``link_port`` is an L. Its bounding box is 73.9 x 158.0 um (core 72.1 x
+155.8 um), and the south-east quarter of the box is a notch that holds the
+PHY's calibration logic. The notch has no rows, a hard placement blockage and
+routing obstructions on M1 to M5. The L's core is 8,430 um2.
+
+The size follows from the synthesized area. At a deskew depth of 10 the
+partition synthesizes to 33,793 cells and 4,434 um2, which fills 52.6% of the
+L. The scan swap adds about 5 points (5,944 flops at 0.073 um2 more each), so
+the placed partition holds 56.8% of the L, near the 58% target. The clock
+trees and timing repair are expected to add 5 to 10 points more.
+
+The PHY pins (184 of them) sit on the 36 um of south edge that the notch
+leaves, lane 0 at the west end and lane 7 next to the notch, each lane's
+receive clock, data, valid, transmit data and idle together. On M5 at a
+0.048 um pitch that is about four tracks a pin. The lane receivers and
+transmitters fill the lower arm above their pins, the deskew sits at the
+bottom of the full-width upper part, and the link layers above it. The pins
+toward the top are on the north edge: receive words to the west, then clock,
+reset and test, then send words to the east.
+
+The grid has M1 and M2 rails and M5 straps at a 5.4 um pitch, with the supply
+pins on M5. M3 runs the same way as M5 and would only cost tracks. M4 straps
+were planned, but they run parallel to the rails and pdngen refused every
+arrangement of them (PDN-0179), so the M5 straps join the rails through via
+stacks. Routing is M1 to M5.
+
+Clocking
+~~~~~~~~
+
+Each lane's recovered clock passes its ``clock_mux`` and a ``clock_gate`` and
+drives only its lane receiver and the write side of its elastic buffer, about
+310 flops. Those trees are short (about 100 ps of insertion at SS) because
+the PHY receive ports are timed against the clock pin. ``lclk`` drives the
+rest of the partition, about 3,450 flops, with at most 330 ps of insertion
+from its pin. The top gets the remaining 265 ps of the 595 ps lclk budget.
+
 Clocks, resets and test
 -----------------------
 

@@ -8,6 +8,7 @@ package bench_control;
     INJECT_NONE,
     INJECT_CRC,
     INJECT_CODE,
+    INJECT_CODE_BURST,
     INJECT_LOST_CREDIT,
     INJECT_DATA_AS_CONFIG,
     INJECT_CONFIG_AS_DATA
@@ -29,6 +30,8 @@ package bench_control;
   int          far_packet_limit [PORTS] = '{default: -1};
   injection_kind far_inject [PORTS] = '{default: INJECT_NONE};
   logic        far_link_loss_allowed [PORTS] = '{default: 1'b0};
+  int          far_skip_start [PORTS] = '{default: 990};
+  logic        far_training_faults [PORTS] = '{default: 1'b0};
 
   // Skip adjustment forced on a pair of lanes: one lane gets fewer SKPs and the other more in one skip packet
   logic        force_pair_adjust [PORTS] = '{default: 1'b0};

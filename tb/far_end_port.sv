@@ -21,7 +21,6 @@ module far_end_port
 
   localparam int RING = 64;
   localparam int BASE_FILL = 4;
-  localparam int SKIP_START = 990;
   localparam int ACK_CYCLES = 8;
 
   typedef enum int {
@@ -183,10 +182,15 @@ module far_end_port
     cycle_with_ack = ack_send;
     add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
     add_skip_part(2);
+
+    // Before our ack, the second set can carry a reserved bit and the third lose its TS1, as line errors would
     for (int set = 0; set < 4; set++) begin
+      logic faulty;
+      faulty = far_training_faults[PORT] && !ack_send;
       add_slot(control_word(SYMBOL_TSM), 8'hFF, SLOT_WORD, 1'b0);
-      add_slot(control_word(SYMBOL_TS1), 8'h00, SLOT_WORD, 1'b0);
-      add_slot(ts2, 8'h00, SLOT_WORD, 1'b0);
+      if (faulty && set == 2) add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
+      else add_slot(control_word(SYMBOL_TS1), 8'h00, SLOT_WORD, 1'b0);
+      add_slot(faulty && set == 1 ? ts2 | 64'h0000_0100_0000_0000 : ts2, 8'h00, SLOT_WORD, 1'b0);
     end
     add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
     freed_sent = far_freed[PORT];
@@ -233,6 +237,13 @@ module far_end_port
 
   int next_length = 32;
 
+  // More violations on one lane than a block of 256 symbols can hold while keeping the lock
+  function automatic void plan_code_burst();
+    far_inject[PORT] = INJECT_NONE;
+    open_loss_window(UP, PORT);
+    for (int i = 0; i < 40; i++) add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_VIOLATION, 1'b0);
+  endfunction
+
   function automatic void plan_credit_or_idle();
     if (far_freed[PORT] != freed_in_header || credit_due) begin
       logic [63:0] payload [32];
@@ -253,12 +264,17 @@ module far_end_port
     slot_index = 0;
     sending_data = 1'b0;
 
+    if (far_inject[PORT] == INJECT_CODE_BURST) begin
+      plan_code_burst();
+      return;
+    end
+
     if (!link_up_state) begin
       plan_training_cycle();
       return;
     end
 
-    if (words_since_skip >= SKIP_START) begin
+    if (words_since_skip >= far_skip_start[PORT]) begin
       words_since_skip = 0;
       far_skips[PORT]++;
       add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
@@ -279,6 +295,7 @@ module far_end_port
       add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_VIOLATION, 1'b0);
       return;
     end
+
 
     if (far_inject[PORT] == INJECT_CONFIG_AS_DATA) begin
       far_inject[PORT] = INJECT_NONE;
@@ -400,7 +417,7 @@ module far_end_port
     previous_ts2_valid = 1'b0;
     config_outstanding = 1'b0;
     config_second_outstanding = 1'b0;
-    slot_total = slot_index;
+    if (slot_index >= slot_total || slot_type[slot_index] != SLOT_VIOLATION) slot_total = slot_index;
     far_trainings[PORT]++;
   endfunction
 

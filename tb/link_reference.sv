@@ -142,6 +142,9 @@ package link_reference;
   endfunction
 
   function automatic void register_check(input int port, input logic [7:0] address, input logic [31:0] value);
+    if ((address[1:0] != 2'd0 || address >= 8'h20) && value != 32'd0) begin
+      fail($sformatf("port %0d unlisted register %02h reads %08h, expected 0", port, address, value));
+    end
     if (address[1:0] == 2'd0 && address < 8'h20 && register_known[port][address[4:2]] &&
         register_value[port][address[4:2]] != value) begin
       fail($sformatf("port %0d register %02h reads %08h, expected %08h", port, address, value,

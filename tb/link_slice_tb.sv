@@ -507,6 +507,24 @@ module link_slice_tb;
     value = config_response[p][31:0];
   endtask
 
+  // The same write from every far end at once
+  task automatic configure_all(input logic [7:0] address, input logic [31:0] data);
+    realtime limit;
+    logic all_done;
+    for (int p = 0; p < PORTS; p++) begin
+      config_payload[p] = {1'b1, 23'd0, address, data};
+      config_done[p] = 1'b0;
+      config_request[p] = 1'b1;
+    end
+    limit = $realtime + 3000.0;
+    do begin
+      @(posedge hclk);
+      all_done = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (!config_done[p]) all_done = 1'b0;
+    end while (!all_done && $realtime < limit);
+    if (!all_done) fail($sformatf("no response from every port to a write of register %02h", address));
+  endtask
+
   task automatic wait_all_blocked(input real timeout_ns);
     realtime limit;
     logic all_blocked;
@@ -626,6 +644,12 @@ module link_slice_tb;
     int trainings;
     realtime limit;
     set_lanes(200, 4);
+
+    // Skip packets ten times as often as needed: each one may move an elastic buffer by one symbol at most
+    for (int p = 0; p < PORTS; p++) begin
+      far_skip_start[p] = 99;
+      far_training_faults[p] = 1'b1;
+    end
     reset_all();
     wait_links(5000.0, "after reset");
     for (int p = 0; p < PORTS; p++) begin
@@ -639,6 +663,20 @@ module link_slice_tb;
     // Data packet with a bad CRC, dropped alone
     far_inject[0] = INJECT_CRC;
     wait_injected(0);
+
+    // A burst of violations on one lane loses its lock, and the link retrains. A second burst lands while the
+    // slice trains again.
+    allow_loss(0);
+    trainings_before[0] = far_trainings[0];
+    far_inject[0] = INJECT_CODE_BURST;
+    wait_injected(0);
+    limit = $realtime + 1000.0;
+    while (far_trainings[0] == trainings_before[0] && $realtime < limit) @(posedge lclk[0]);
+    #150.0;
+    far_inject[0] = INJECT_CODE_BURST;
+    wait_injected(0);
+    settle_port(0, 5000.0, "after two bursts of code violations");
+    check_retrained(4'b0001);
 
     // Data turned into a configuration request of the same length, and the reverse
     far_inject[3] = INJECT_DATA_AS_CONFIG;
@@ -682,6 +720,20 @@ module link_slice_tb;
     check_counter(3, REG_CRC_ERRORS, 2, "CRC error");
     check_counter(2, REG_CRC_ERRORS, 1, "CRC error");
     check_counter(1, REG_CODE_ERRORS, 1, "code error");
+    check_counter(0, REG_CODE_ERRORS, 1, "code error");
+
+    // Any write clears a counter
+    clear_counter(0, REG_CRC_ERRORS);
+    clear_counter(0, REG_CODE_ERRORS);
+    clear_counter(3, REG_CRC_ERRORS);
+  endtask
+
+  task automatic clear_counter(input int p, input logic [7:0] address);
+    logic [31:0] value;
+    configure(p, 1'b1, address, 32'h0000_5A5A, value);
+    if (value != 32'd0) fail($sformatf("port %0d: write to counter %02h returned %08h", p, address, value));
+    configure(p, 1'b0, address, 32'd0, value);
+    if (value != 32'd0) fail($sformatf("port %0d: counter %02h reads %08h after a write", p, address, value));
   endtask
 
   task automatic wait_ready_rise(input int p, input real timeout_ns);
@@ -754,7 +806,21 @@ module link_slice_tb;
     limit = $realtime + 2000.0;
     while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
     configure(p, 1'b0, REG_CREDIT_LIMIT, 32'd0, value);
+    configure(p, 1'b0, REG_POLARITY, 32'd0, value);
     check_status(p);
+  endtask
+
+  // A lane-enable or polarity write that keeps the link working still retrains it
+  task automatic write_and_retrain(input int p, input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    realtime limit;
+    allow_loss(p);
+    trainings_before[p] = far_trainings[p];
+    configure(p, 1'b1, address, data, value);
+    limit = $realtime + 2000.0;
+    while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
+    if (far_trainings[p] == trainings_before[p]) fail($sformatf("port %0d: no retrain after a write to %02h", p, address));
+    settle_port(p, 5000.0, "after a register write");
   endtask
 
   task automatic check_status(input int p);
@@ -781,6 +847,7 @@ module link_slice_tb;
     traffic(1'b1);
     configure(1, 1'b1, REG_CREDIT_LIMIT, 32'h0000_07FF, value);
     configure(2, 1'b1, REG_CREDIT_LIMIT, 32'h0000_07FF, value);
+    write_and_retrain(2, REG_POLARITY, 32'h0000_0100);
     #300.0;
 
     for (int position = 1; position <= 12; position++) begin
@@ -914,6 +981,12 @@ module link_slice_tb;
     check_status(0);
     configure(1, 1'b1, REG_ID, 32'h1234_5678, value);
 
+    // Writes next to the writable registers and past the map must change nothing
+    configure_all(REG_LANE_ENABLE + 8'd1, 32'd0);
+    configure_all(REG_POLARITY + 8'd1, 32'h0000_01FF);
+    configure_all(REG_CREDIT_LIMIT + 8'd2, 32'd0);
+    configure_all(8'h24, 32'h0000_00FF);
+
     // Credit limit under traffic: low, negative (no data at all), and back
     configure(1, 1'b1, REG_CREDIT_LIMIT, 32'd40, value);
     #1000.0;
@@ -936,14 +1009,19 @@ module link_slice_tb;
       fail($sformatf("port 2: %0d responses to two requests in a row, expected 1", config_responses[2] - responses));
     end
     check_counter(2, REG_DROPPED_REQUESTS, 1, "dropped request");
+    clear_counter(2, REG_DROPPED_REQUESTS);
 
-    // Lane-enable write on port 1 and polarity write on port 3: both retrain
-    far_link_loss_allowed[1] = 1'b1;
-    far_link_loss_allowed[3] = 1'b1;
-    open_loss_window(UP, 1);
-    open_loss_window(UP, 3);
-    configure(3, 1'b1, REG_POLARITY, 32'h0000_0001, value);
-    register_known[3][REG_POLARITY[4:2]] = 1'b0;
+    // A polarity override that matches the lanes retrains and works
+    write_and_retrain(1, REG_POLARITY, 32'h0000_0100);
+
+    // Lane-enable writes on ports 1 and 3: neither link can train, and both return to all lanes and the detected
+    // polarity at the retrain timeout
+    for (int p = 1; p < PORTS; p += 2) begin
+      far_link_loss_allowed[p] = 1'b1;
+      open_loss_window(UP, p);
+      trainings_before[p] = far_trainings[p];
+    end
+    configure(3, 1'b1, REG_LANE_ENABLE, 32'h0000_00BF, value);
     configure(1, 1'b1, REG_LANE_ENABLE, 32'h0000_007F, value);
     lane_went_idle = 1'b0;
     limit = $realtime + 1000.0;
@@ -952,10 +1030,17 @@ module link_slice_tb;
       if (tx_idle[1][7]) lane_went_idle = 1'b1;
     end
     if (!lane_went_idle) fail("port 1: lane 7 did not go idle after it was disabled");
-    settle_port(3, 8000.0, "after a polarity write");
+    limit = $realtime + 1000.0;
+    while (far_trainings[3] == trainings_before[3] && $realtime < limit) @(posedge lclk[3]);
+    settle_port(3, 8000.0, "after the retrain timeout");
     settle_port(1, 8000.0, "after the retrain timeout");
-    register_write(1, REG_LANE_ENABLE, 32'h0000_00FF);
-    configure(1, 1'b0, REG_LANE_ENABLE, 32'd0, value);
+    for (int p = 1; p < PORTS; p += 2) begin
+      register_write(p, REG_LANE_ENABLE, 32'h0000_00FF);
+      configure(p, 1'b0, REG_LANE_ENABLE, 32'd0, value);
+    end
+    register_known[1][REG_POLARITY[4:2]] = 1'b0;
+    configure(1, 1'b0, REG_POLARITY, 32'd0, value);
+    if (value[8]) fail($sformatf("port 1: POLARITY reads %03h after the retrain timeout, override still on", value));
     #300.0;
     drain_and_check(4000.0);
   endtask
