@@ -10,8 +10,10 @@ finding with its fix and the run that covers it. Severity is H (breaks
 function or a target), M (breaks a corner case or a margin) or L (costs area,
 time or effort).
 
-Tests are runs of the top-level testbench, named by ``+test=``. None of them
-is built yet, so every test entry below is planned. The Gray assertions are
+Tests are runs of the top-level testbench, named by ``+test=``. All ten runs
+exist and pass. Entries named "timing runs", "flat timing script", "power
+grid and IR runs" and "placement runs" beyond the partition's placement are
+not run yet, because neither level has been routed. The Gray assertions are
 bound to every Gray bus of the RTL, and the Murphi models are described in
 *Murphi models*.
 
@@ -33,7 +35,7 @@ bound to every Gray bus of the RTL, and the Murphi models are described in
        beat in two cycles and only against credit, and credits count beats.
        The shortest packet at full rate is derived in the interface
        description.
-     - ``host_rate``, ``workload`` (not yet built)
+     - ``host_rate``, ``workload``
    * - A 34-word commit moves a word pointer by 34, four Gray bits at once, so
        ``hclk`` can sample 62. Two words a cycle on the ``hclk`` side can be
        sampled as no move, giving 511 false credits. A SKP dropped by a
@@ -42,7 +44,7 @@ bound to every Gray bus of the RTL, and the Murphi models are described in
      - Pointers count rows of two words and packets are padded to whole rows.
        The commit is published through a row pointer that steps one row per
        ``lclk`` cycle. SKPs are dropped on write and added on read.
-     - Gray assertions, ``pointers`` model, ``workload`` (not yet built)
+     - Gray assertions, ``pointers`` model, ``workload``
    * - With credit packets ahead of data, a 3-word credit packet wins every
        packet boundary under load and data never goes, while a count of
        non-idle words still reads 100%.
@@ -50,7 +52,7 @@ bound to every Gray bus of the RTL, and the Murphi models are described in
      - Every header carries the freed count, a credit packet goes only when
        nothing else is ready, and the link figure counts data-packet words
        only.
-     - ``workload`` (not yet built)
+     - ``workload``
    * - A ``host_down_ready`` that depends on the beat's port needs 927 ps
        against 909 ps before any cell. A registered ready common to all ports
        would stall every port during one port's reset.
@@ -58,7 +60,7 @@ bound to every Gray bus of the RTL, and the Murphi models are described in
      - ``host_down_ready`` is registered and port-independent, per-port flow
        control is by credit only, and beats for a port in reset are accepted
        and discarded.
-     - ``port_reset`` (not yet built), timing runs
+     - ``port_reset``, timing runs
    * - A port reset with a packet open leaves a held beat in ``down_split``
        that becomes a headerless first word. The adapter keeps its old
        credits while the slice returns the whole buffer, 296 credits for 256
@@ -67,21 +69,21 @@ bound to every Gray bus of the RTL, and the Murphi models are described in
      - The port's ``hclk`` units are in its reset, ``host_port_ready[P]``
        falls from P's ``hclk`` reset, the adapter zeroes its credits and
        abandons the packet, and credits return only after the rise.
-     - ``port_reset``, ``reset_sweep`` (not yet built)
+     - ``port_reset``, ``reset_sweep``
    * - ``host_rst_n`` alone resets the buffers while the links run on. Words
        are lost with their credits, a headerless packet is committed at
        release and a send packet is cut.
      - H
      - The top combines ``host_rst_n`` into every partition reset and every
        buffer's ``lclk`` side, so every link retrains.
-     - ``host_reset``, ``reset_sweep`` (not yet built)
+     - ``host_reset``, ``reset_sweep``
    * - Lanes at opposite ppm, one just before a SKP add and one before a drop,
        differ by 6 + 2 symbols, plus one for rounding into ``lclk`` and one
        for the framing entry. That is 10 entries against a depth of 8.
      - M
-     - Tolerated skew is ``DESKEW_DEPTH - 4``, the depth is 12, and lanes
+     - Tolerated skew is ``DESKEW_DEPTH - 4``, the depth is 10, and lanes
        realign only on a COM seen on every lane.
-     - ``skew_extremes`` (not yet built)
+     - ``skew_extremes``
    * - An 8-entry elastic buffer gated on synchronized pointers has a no-stall
        window of 3.8 to 4.2 symbols once both pointer round trips are
        counted, while each skip moves the fill by a symbol.
@@ -89,7 +91,7 @@ bound to every Gray bus of the RTL, and the Murphi models are described in
      - The buffer reads and writes every cycle, the synchronized pointers
        only steer SKP drops and adds, and the specification derives depth 16
        and target 8 with the synchronizer lag.
-     - ``skew_extremes``, ``workload`` (not yet built), Gray assertions
+     - ``skew_extremes``, ``workload``, Gray assertions
    * - A write of ``7F`` to the lane enables takes the link down, so the write
        that would restore it can never arrive. A swapped pair aligns but reads
        D21.5 as D10.2, so every packet fails its CRC, the polarity write too.
@@ -98,20 +100,20 @@ bound to every Gray bus of the RTL, and the Murphi models are described in
      - Polarity is detected in training with the register as an override,
        lane and polarity writes apply at a retrain after their response with
        a timed fall-back, and the credit limit is signed and clamped.
-     - ``registers``, ``errors`` (not yet built)
+     - ``registers``, ``errors``
    * - A code violation on a framing symbol, or a credit packet that fails its
        CRC, loses credits with no way back.
      - M
      - Cumulative counts in every header, and loss of alignment or framing
        retrains with the counts carried in TS2.
-     - ``credit`` model, ``errors`` (not yet built)
+     - ``credit`` model, ``errors``
    * - The credit loop was counted without the framing word and the
        metastable miss, about 11 ``lclk`` plus 1 ``hclk`` against 12 plus 1,
        so the margin is one cycle rather than three.
      - M
      - Recounted. No stage may be added on the path, and the framing moved
        into the header word (last row).
-     - ``credit_loop`` with the ``hclk`` phase swept (not yet built)
+     - ``credit_loop`` with the ``hclk`` phase swept
    * - The top's own logic can't reach 52% behind 72 x 116 um partitions. The
        324 um strip holds 10,886 um2, the SRAMs take 4,494, and 16,000 cells
        fill 38% of it.
@@ -152,7 +154,7 @@ bound to every Gray bus of the RTL, and the Murphi models are described in
      - L
      - An 8-word input FIFO that covers the round trip, and the receive
        stream delayed so that ``recv_drop`` rides on the last word.
-     - ``workload``, ``errors`` (not yet built)
+     - ``workload``, ``errors``
    * - M3 straps carry nothing, because M3 and M5 are both vertical in the
        ASAP7 technology LEF.
      - L
@@ -163,40 +165,42 @@ bound to every Gray bus of the RTL, and the Murphi models are described in
      - M
      - A receiver accepts 0 to 6 SKPs per lane after each COM, which covers a
        far end that sends 1 to 5.
-     - ``skew_extremes`` (not yet built)
+     - ``skew_extremes``
    * - Second review. A port reset asserted asynchronously into shared
        ``hclk`` logic can reach the arbiter and host registers off an
        ``hclk`` edge.
      - H
      - The port's reset passes its ``reset_sync`` and then two plain ``hclk``
        flops before the port's ``hclk`` units and ``host_port_ready``.
-     - ``port_reset``, ``reset_sweep`` (not yet built)
+     - By construction. The bench runs show the function only, since RTL
+       simulation has no metastability. The sign-off crossings check is
+       not run yet.
    * - Second review. A packet whose type is corrupted is not seen as data,
        so its charged words are never written off and leak.
      - H
      - The charged count ``C`` rides in every CRC-protected header, and a gap
        between ``C`` and ``A`` is written off at once.
-     - ``credit`` model, ``errors`` (not yet built)
+     - ``credit`` model, ``errors``
    * - Second review. Send credits count beats but the buffer frees rows, so
        every short last beat loses half a credit.
      - M
      - The unused row of a short last beat is counted free at once, and one
        strobe goes per two free rows.
-     - ``host_rate``, ``workload`` (not yet built)
+     - ``host_rate``, ``workload``
    * - Second review. The skip packet has no field for the freed count, so it
        can't repair a lost credit packet.
      - M
      - Skip packets carry no count, and a credit packet follows each skip
        packet when nothing else is ready.
-     - ``credit`` model, ``errors`` (not yet built)
+     - ``credit`` model, ``errors``
    * - Second review. A strobe right after ``host_port_ready`` falls leaves
        the adapter one credit too many after the reset.
      - M
      - The adapter ignores strobes while ``host_port_ready`` is low, and the
        slice sends the first strobe a cycle after the rise.
-     - ``port_reset``, ``reset_sweep`` (not yet built)
+     - ``port_reset``, ``reset_sweep``
    * - A separate framing word before each packet caps data-packet words at
        34 of 35 link words (97%) against the 99% target.
      - H
      - The packet start (STP) rides in lane 0 of the header word.
-     - ``workload`` (not yet built)
+     - ``workload``
