@@ -114,7 +114,10 @@ synth-slice:
 ci-early-port:
 	signoff run signoff/link_port.toml --early $(PORT_RESULTS)/3_place.odb
 
-ci-early-slice: synth-slice
+# The top's netlist alone: the partition views that 1_synth.odb reads are not built in CI
+ci-early-slice: FLOW_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_SL
+ci-early-slice:
+	$(SLICE_FLOW) $(SLICE_RESULTS)/1_2_yosys.v
 	signoff run signoff/link_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v
 
 # Layout picture of the placed partition for the README (needs ImageMagick's convert)
@@ -124,3 +127,30 @@ picture-port:
 	PICTURE_ODB=$(PORT_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_BUILD)/pictures/link_port_placed.png PROJECT_DIR=$(PROJECT_DIR) \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_picture.tcl
 	convert $(FLOW_BUILD)/pictures/link_port_placed.png -resize 160x -colors 64 doc/images/link_port_placed.png
+
+# Top level: partition views, floorplan and placement
+
+VIEWS = $(PROJECT_DIR)/build/views
+
+.PHONY: views-port floorplan-slice place-slice
+
+# One corner a session, so that each view keeps its own clock-to-output
+views-port:
+	for corner in slow typical fast; do \
+		$(PORT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(PROJECT_DIR)/constraints/link_port.views.sdc || exit 1; \
+	done
+
+floorplan-slice:
+	$(SLICE_FLOW) do-floorplan
+
+place-slice:
+	$(SLICE_FLOW) do-place
+
+# Layout picture of the placed top for the README
+.PHONY: picture-slice
+picture-slice:
+	mkdir -p $(FLOW_BUILD)/pictures
+	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_BUILD)/pictures/link_slice_placed.png PROJECT_DIR=$(PROJECT_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_picture.tcl
+	convert $(FLOW_BUILD)/pictures/link_slice_placed.png -resize 400x -colors 64 doc/images/link_slice_placed.png

@@ -8,10 +8,9 @@ set_case_analysis 0 [get_ports scan_enable]
 source constraints/link_slice.functional.sdc
 
 # Scan ports carry data only in shift mode, and test_mode blocks scan_clk at
-# every clock_mux. scan_clk and the scan outputs get delays so that check_setup sees them.
+# every clock_mux. The scan outputs get delays so that check_setup sees them.
 set scan_inputs [get_ports {scan_in* port*_scan_in*}]
 set scan_outputs [get_ports {scan_out* port*_scan_out*}]
-set_input_delay -clock hclk 0 [get_ports scan_clk]
 set_output_delay -clock hclk 0 $scan_outputs
 # Scan inputs reach only SI pins, which scan_enable at 0 deselects; chains run on
 # every clock, so the inputs are bounded like asynchronous ones

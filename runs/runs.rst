@@ -58,3 +58,13 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed
      - 33,793 synthesized / 4,784 placed
      - port_placement
+   * - first top placement, placed partition views
+     - link_slice
+     - detailed placement
+     - -51.4 (-14.3 with scan held)
+     - -1,653
+     - -36.8 (before the tree)
+     - not routed
+     - not routed
+     - 32,244 / 4,837 (own cells)
+     - slice_placement

@@ -26,6 +26,13 @@ lef = "build/flow/link_port/results/asap7/link_port/base/link_port.lef"
 gds = "build/flow/link_port/results/asap7/link_port/base/6_final.gds"
 lib = { slow = "build/views/link_port_slow.lib", typical = "build/views/link_port_typical.lib", fast = "build/views/link_port_fast.lib" }
 
+# Shift mode: the tester drives and reads every port on scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_out*", "port*_scan_out*"]

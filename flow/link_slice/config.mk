@@ -21,8 +21,6 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Macros: the SRAM has a typical view only, which serves every corner
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PORT_RESULTS)/link_port.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_VIEWS)/link_port_typical.lib
 export ADDITIONAL_GDS = $(PORT_RESULTS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -43,3 +41,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/scripts/post_cts.tcl
 export LINK_FLOW_SDC = $(SDC_FILE)
+
+# Floorplan, placement and views
+include $(PROJECT_DIR)/flow/link_slice/floorplan.mk
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/scripts/link_slice_synth.tcl

@@ -1,0 +1,26 @@
+# link_slice floorplan, placement and partition views, included from config.mk
+
+# Partition views from build/views (write_views.tcl, one corner a session)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PORT_VIEWS)/link_port.lef
+
+# Synthesis takes the partition from SYNTH_BLACKBOXES alone. Its Liberty cell
+# beside the RTL black box stops yosys-slang (link_port has no parameter named
+# 'lane'), and the corners read the views from SLOW_LIB_FILES and FAST_LIB_FILES.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Floorplan: die and core follow from the partition's size, channels of at
+# most 12 um and the top's own cells at 52% of the strip's free area
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/link_slice_floorplan.tcl
+export SLICE_CHANNEL_MAX = 12
+export SLICE_UTILIZATION = 52
+export SLICE_HOST_ROWS_MIN = 8
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_slice_macros.tcl
+export PDN_TCL = $(PROJECT_DIR)/scripts/link_slice_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_slice_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_LIST = $(WORK_HOME)/scan_chains.txt

@@ -1,0 +1,120 @@
+# link_slice macros: the partitions in a row on the south edge of the core,
+# their SRAMs behind them as facing pairs, and the channels between the
+# partitions fenced for the lclk roots
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc place_fixed {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Partitions, unrotated, flush with the core's south, west and east edges
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "link_port" && [regexp {u_port(\d)$} [$inst getName] -> port]} {
+        dict set partitions $port $inst
+    } elseif {$master eq "fakeregfile_128x64"} {
+        if {![regexp {g_port\W*(\d)\W.*u_(receive|send)\W+u_(even|odd)\W} [$inst getName] -> port side word]} {
+            error "link_slice macros: SRAM [$inst getName] belongs to no port buffer"
+        }
+        dict set srams $port $side $word $inst
+    }
+}
+if {[dict size $partitions] != 4 || [llength [dict keys $srams]] != 4} {
+    error "link_slice macros: expected 4 partitions and 4 ports of SRAMs"
+}
+
+set port_master [$db findMaster link_port]
+set port_width [$port_master getWidth]
+set port_height [$port_master getHeight]
+set channel [expr {([$core dx] - 4 * $port_width) / 3}]
+dict for {port inst} $partitions {
+    place_fixed $inst [expr {[$core xMin] + $port * ($port_width + $channel)}] [$core yMin] R0
+}
+
+# SRAMs. Every pin is on the west edge, so each pair faces across the gap
+# that holds its buffer logic, the west one mirrored. The receive pair stands
+# behind the partition's receive pins, the send pair behind its send pins, and
+# the pairs meet back to back. A column takes half of each channel beside it.
+set sram_master [$db findMaster fakeregfile_128x64]
+set sram_width [$sram_master getWidth]
+set site_width [[lindex [$block getRows] 0] getSite]
+set site_width [$site_width getWidth]
+set strip_bottom [expr {[$core yMin] + $port_height}]
+dict for {port inst} $partitions {
+    set column_west [[$inst getBBox] xMin]
+    set column_east [[$inst getBBox] xMax]
+    if {$port > 0} {
+        set column_west [expr {$column_west - $channel / 2}]
+    }
+    if {$port < 3} {
+        set column_east [expr {$column_east + $channel / 2}]
+    }
+    set gap [expr {($column_east - $column_west - 4 * $sram_width) / 2 / $site_width * $site_width}]
+    set middle [expr {$column_west + 2 * $sram_width + $gap}]
+    place_fixed [dict get $srams $port receive even] $column_west $strip_bottom MY
+    place_fixed [dict get $srams $port receive odd] [expr {$middle - $sram_width}] $strip_bottom R0
+    place_fixed [dict get $srams $port send even] $middle $strip_bottom MY
+    place_fixed [dict get $srams $port send odd] [expr {$column_east - $sram_width}] $strip_bottom R0
+    puts "link_slice macros: port $port SRAM gaps [microns $gap] and [microns [expr {$column_east - $sram_width - $middle - $sram_width}]] um"
+}
+
+# Rows: cut around the macros before the taps go in. cut_rows left eight rows
+# inside u_port0, under the gap between two SRAM halos, so rows that still
+# fall within a macro's halo are removed.
+set row_halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+set row_halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+set removed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set keep_out [$inst getBBox]
+    set west [expr {[$keep_out xMin] - $row_halo_x}]
+    set south [expr {[$keep_out yMin] - $row_halo_y}]
+    set east [expr {[$keep_out xMax] + $row_halo_x}]
+    set north [expr {[$keep_out yMax] + $row_halo_y}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $west || [$box xMin] >= $east || [$box yMax] <= $south || [$box yMin] >= $north} {
+            continue
+        }
+        if {[$box xMin] < $west || [$box xMax] > $east} {
+            error "link_slice macros: row [$row getName] runs partly into [$inst getName]"
+        }
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "link_slice macros: $removed rows left by cut_rows within a macro's halo removed"
+
+# Channels: routing and the lclk roots only. Ports 0 to 2 take the channel
+# east of their partition, port 3 shares the one west of it.
+set lclk_roots {}
+foreach inst [$block getInsts] {
+    if {[regexp {g_port\W*(\d)\W.*u_lclk_mux\W} [$inst getName] -> port]} {
+        dict lappend lclk_roots [expr {min($port, 2)}] $inst
+    }
+}
+foreach channel_index {0 1 2} {
+    set west [[[dict get $partitions $channel_index] getBBox] xMax]
+    set east [[[dict get $partitions [expr {$channel_index + 1}]] getBBox] xMin]
+    set region [odb::dbRegion_create $block channel_$channel_index]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $west [$core yMin] $east $strip_bottom
+    set group [odb::dbGroup_create $region channel_$channel_index]
+    foreach inst [dict get $lclk_roots $channel_index] {
+        $group addInst $inst
+    }
+    puts "link_slice macros: channel $channel_index holds [llength [dict get $lclk_roots $channel_index]] lclk root cells"
+}
