@@ -154,3 +154,8 @@ picture-slice:
 	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_BUILD)/pictures/link_slice_placed.png PROJECT_DIR=$(PROJECT_DIR) \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_picture.tcl
 	convert $(FLOW_BUILD)/pictures/link_slice_placed.png -resize 400x -colors 64 doc/images/link_slice_placed.png
+
+# Murphi models of the credit protocol and the buffer pointers, outside CI (Debian package rumur)
+.PHONY: model
+model:
+	$(MAKE) -C model BUILD=$(abspath build/model)

@@ -9,7 +9,9 @@ receive and send buffers, the 64-to-256-bit speed matching and the host bus
 arbitration. Link clock 1.0 GHz, host clock 1.1 GHz, one 64-bit word per link
 clock per port each way.
 
-LAYOUT_PICTURE
+![link_slice after placement: four link_port partitions on the south edge, 16 SRAMs behind them, host logic on top](doc/images/link_slice_placed.png)
+
+*The top after detailed placement (run record runs/slice_placement.rst). Pink: the four partitions as hardened blocks; green: the SRAMs.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -17,7 +19,28 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-RESULTS_TABLE
+The design is **not signed off**. Both levels are placed at full size; no
+level has a clock tree, routing, GDS or a full `signoff run` yet.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| data-packet words on the link (`link_words_pct`) | at least 99% | 99.57% | bench `+test=workload`, commit 4300b42 |
+| host beats per hclk (`host_beats_pct`) | at least 99% | 99.65% | bench `+test=workload` and `host_rate`, commit 4300b42 |
+| credit loop, freed word to new credit at the pins | 12 lclk + 1 hclk (12.909 ns) | 11.82 ns worst | bench `+test=credit_loop`, commit 4300b42 |
+| tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10) | bench `+test=skew_extremes` |
+| partition cells | 24,000 estimated, 48,000 ceiling | 33,793 synthesized | runs/port_synth_depth.rst |
+| partition utilization of the L | 58% | 56.8% after placement | runs/port_placement.rst |
+| partition setup at SS after placement | within about 5% of 1.0 ns | +101 ps (ideal clocks) | runs/port_placement.rst |
+| top own utilization of the strip | 52% | 49.0% after placement | runs/slice_placement.rst |
+| top setup at SS after placement | within about 5% of 0.909 ns | -14 ps on hclk, -51 ps with the scan enable unbuffered | runs/slice_placement.rst (estimate: placed partition views) |
+| channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
+| SLVT cells | at most 32% per level | 0% (synthesis excludes SLVT) | flow synthesis |
+| Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
+| sign-off | SIGNOFF PASS at both levels in both modes | not run | |
+
+Open items stand in `signoff/pending`. What was run for each figure, and what
+was not, is in `runs/`.
+
 
 ## Required tools
 
@@ -41,4 +64,10 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 |---|---|
 | `make synth-port`, `floorplan-port`, `place-port` | partition flow stages, each saving its database |
 | `make ci-flow` | partition through global placement with the constraint, macro and supply checks |
+| `make ci-early-port`, `ci-early-slice` | early sign-off of the placed partition and of the top's netlist |
+| `make ci-targets` | floorplan and scan targets on the placed partition |
+| `make four-state` | four-state Icarus run: no control output unknown after reset |
+| `make scan-shift` | shift through every chain of the stitched partition |
+| `make synth-slice`, `views-port`, `floorplan-slice`, `place-slice` | top flow with the partition's views |
+| `make picture-port`, `picture-slice` | the layout pictures in doc/images |
 | `make model` | the two Murphi models (outside CI) |
