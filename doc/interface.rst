@@ -193,6 +193,10 @@ ends with a beat that has ``host_up_last`` and ``host_up_error`` high. That
 beat's data and count are undefined. No other beat has ``host_up_error``
 high.
 
+``CODE_ERRORS`` counts words only while the deskew is aligned and the link
+is parsed. A burst of violations that takes a lane out of lock brings the
+link down, so it counts only the words before that.
+
 While ``host_rst_n`` is low the adapter takes no up beat and sends no down
 beat. The slice's pin registers clear on the first ``hclk`` edge after the
 reset asserts, so ``host_up_valid`` can still be high at that edge.
@@ -214,7 +218,7 @@ address  name                   kind  reset            fields
 ``0C``   ``CREDIT_LIMIT``       RW    ``100``          [11:0] send credit limit in words, signed
 ``10``   ``STATUS``             RO    ``0``            [0] link up, [1] aligned, [15:8] detected polarity,
                                                        [23:16] lanes locked
-``14``   ``CODE_ERRORS``        RC    ``0``            [15:0] code violations and disparity errors, all lanes
+``14``   ``CODE_ERRORS``        RC    ``0``            [15:0] deskewed words with a code violation or disparity error on any lane
 ``18``   ``CRC_ERRORS``         RC    ``0``            [15:0] packets that failed their CRC
 ``1C``   ``DROPPED_REQUESTS``   RC    ``0``            [15:0] configuration requests dropped
 =======  =====================  ====  ===============  ===========================================================

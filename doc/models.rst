@@ -7,7 +7,7 @@ package ``rumur``). ``make -C model`` generates each verifier with four
 threads, compiles it with ``-O2 -mcx16`` and fails if a model reports an error
 or runs past five minutes. The runs are kept out of CI.
 
-==========.. list-table::
+.. list-table::
    :header-rows: 1
    :widths: 10 70 20
 

@@ -158,7 +158,8 @@ inverted. The training steps are:
    the round trip through both ends' elastic buffers, deskew and pipelines, so
    the peer has seen our ``ack`` 1 before we stop sending it.
 4. ``up``: the transmitter sends only IDL, skip and credit packets until the
-   receiver has seen a word other than a TS word from the peer. A peer that is
+   receiver has seen a header, or an IDL that does not close a training
+cycle, from the peer. A peer that is
    still in ``train`` would lose a data or configuration packet.
 5. In ``up``, TS sets with ``ack`` 1 are the peer's last training cycles and
    are ignored. A TS set with ``ack`` 0 (the peer restarting), a deskew

@@ -32,6 +32,8 @@ package bench_control;
   logic        far_link_loss_allowed [PORTS] = '{default: 1'b0};
   int          far_skip_start [PORTS] = '{default: 990};
   logic        far_training_faults [PORTS] = '{default: 1'b0};
+  int          far_skip_swing [PORTS] = '{default: 0};
+  int          far_violation_lane [PORTS] = '{default: 3};
 
   // Skip adjustment forced on a pair of lanes: one lane gets fewer SKPs and the other more in one skip packet
   logic        force_pair_adjust [PORTS] = '{default: 1'b0};

@@ -99,6 +99,8 @@ module far_end_port
   int          slot_total = 0;
   int          slot_index = 0;
   int          skip_nominal = 3;
+  int          swing_level = 0;
+  int          swing_step = 1;
 
   // Transmit state
   logic        link_up_state = 1'b0;
@@ -336,7 +338,7 @@ module far_end_port
   // SKP count of one lane: nominal, one more or one less to pull its queue back to its target
   function automatic int lane_skips(input int lane, input int nominal);
     real error;
-    error = fill_average[lane] - real'(BASE_FILL + lane_skew[PORT][lane]);
+    error = fill_average[lane] - real'(BASE_FILL + lane_skew[PORT][lane] + swing_level);
     if (force_pair_adjust[PORT] && (lane == pair_slow_lane || lane == pair_fast_lane)) return nominal;
     if (error >= 0.75) return nominal - 1;
     if (error <= -0.75) return nominal + 1;
@@ -362,11 +364,17 @@ module far_end_port
     case (slot_type[slot_index])
       SLOT_WORD, SLOT_VIOLATION: begin
         for (int lane = 0; lane < LANES; lane++) begin
-          push_symbol(lane, {slot_data[slot_index], slot_type[slot_index] == SLOT_VIOLATION && lane == 3,
+          push_symbol(lane, {slot_data[slot_index], slot_type[slot_index] == SLOT_VIOLATION && lane == far_violation_lane[PORT],
                              control[lane], word[8 * lane +: 8]});
         end
       end
       SLOT_SKIPS: begin
+        // Swing: every lane's queue target climbs and falls one symbol per skip packet, so the far end sends one
+        // SKP more or less on all lanes in runs of several packets
+        if (far_skip_swing[PORT] > 0) begin
+          if (swing_level + swing_step < 0 || swing_level + swing_step > far_skip_swing[PORT]) swing_step = -swing_step;
+          swing_level = swing_level + swing_step;
+        end
         for (int lane = 0; lane < LANES; lane++) count[lane] = lane_skips(lane, skip_nominal);
 
         // Forced pair: the two lanes take their adjustments together in every third skip packet, about as often

@@ -1,7 +1,8 @@
 `timescale 1ns/1fs
 // Behavioural memory bus adapter on the host bus.
 // Down, it sends each port at most one beat in two hclk cycles, only against the port's credit, and holds
-// that credit at zero while host_port_ready is low. Up, it drives a ready pattern and checks every beat.
+// that credit at zero while host_port_ready is low. On request it offers one beat to a port in reset, which the
+// slice must take and drop. Up, it drives a ready pattern and checks every beat.
 module host_adapter
   import link_pkg::*;
   import link_reference::*;
@@ -191,7 +192,9 @@ module host_adapter
       if (transfer) down_window_beats++;
     end
     if (transfer && beat_stray) begin
-      if (host_port_ready[sent_port]) fail($sformatf("port %0d down: stray beat moved after host_port_ready rose", sent_port));
+      if (host_port_ready[sent_port]) begin
+        fail($sformatf("port %0d down: stray beat moved after host_port_ready rose", sent_port));
+      end
       stray_taken++;
     end else if (transfer && host_port_ready[sent_port] && down_open[sent_port]) begin
       if (host_credits[sent_port] == 0) fail($sformatf("port %0d down: beat sent without credit", sent_port));

@@ -640,14 +640,17 @@ module link_slice_tb;
 
   // CRC error, code violation, lost credit packet and corrupted packet types
   task automatic run_errors();
+    int burst_lane [PORTS] = '{3, 7, 2, 1};
     logic [31:0] value;
     int trainings;
     realtime limit;
     set_lanes(200, 4);
 
-    // Skip packets ten times as often as needed: each one may move an elastic buffer by one symbol at most
+    // Skip packets ten times as often as needed, with SKP counts that swing in runs of three packets, because an
+    // elastic buffer may move by one symbol at most in each. Damaged training sets before the far ends acknowledge.
     for (int p = 0; p < PORTS; p++) begin
       far_skip_start[p] = 99;
+      far_skip_swing[p] = 3;
       far_training_faults[p] = 1'b1;
     end
     reset_all();
@@ -664,19 +667,23 @@ module link_slice_tb;
     far_inject[0] = INJECT_CRC;
     wait_injected(0);
 
-    // A burst of violations on one lane loses its lock, and the link retrains. A second burst lands while the
-    // slice trains again.
-    allow_loss(0);
-    trainings_before[0] = far_trainings[0];
-    far_inject[0] = INJECT_CODE_BURST;
-    wait_injected(0);
+    // A burst of violations on one lane of each port loses its lock, and the links retrain. A second burst lands
+    // while the slices train again.
+    for (int p = 0; p < PORTS; p++) begin
+      allow_loss(p);
+      trainings_before[p] = far_trainings[p];
+      far_violation_lane[p] = burst_lane[p];
+      far_inject[p] = INJECT_CODE_BURST;
+    end
+    for (int p = 0; p < PORTS; p++) wait_injected(p);
     limit = $realtime + 1000.0;
-    while (far_trainings[0] == trainings_before[0] && $realtime < limit) @(posedge lclk[0]);
+    while (far_trainings[3] == trainings_before[3] && $realtime < limit) @(posedge lclk[3]);
     #150.0;
-    far_inject[0] = INJECT_CODE_BURST;
-    wait_injected(0);
-    settle_port(0, 5000.0, "after two bursts of code violations");
-    check_retrained(4'b0001);
+    for (int p = 0; p < PORTS; p++) far_inject[p] = INJECT_CODE_BURST;
+    for (int p = 0; p < PORTS; p++) wait_injected(p);
+    settle_all("after two bursts of code violations");
+    check_retrained(4'hF);
+    for (int p = 0; p < PORTS; p++) far_violation_lane[p] = 3;
 
     // Data turned into a configuration request of the same length, and the reverse
     far_inject[3] = INJECT_DATA_AS_CONFIG;
@@ -795,7 +802,9 @@ module link_slice_tb;
   // Every reset port retrains: its far end saw the link go down
   task automatic check_retrained(input logic [3:0] ports);
     for (int p = 0; p < PORTS; p++) begin
-      if (ports[p] && far_trainings[p] == trainings_before[p]) fail($sformatf("port %0d: link did not retrain after its reset", p));
+      if (ports[p] && far_trainings[p] == trainings_before[p]) begin
+        fail($sformatf("port %0d: link did not retrain after its reset", p));
+      end
     end
   endtask
 
@@ -819,7 +828,9 @@ module link_slice_tb;
     configure(p, 1'b1, address, data, value);
     limit = $realtime + 2000.0;
     while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
-    if (far_trainings[p] == trainings_before[p]) fail($sformatf("port %0d: no retrain after a write to %02h", p, address));
+    if (far_trainings[p] == trainings_before[p]) begin
+      fail($sformatf("port %0d: no retrain after a write to %02h", p, address));
+    end
     settle_port(p, 5000.0, "after a register write");
   endtask
 
