@@ -159,8 +159,8 @@ inverted. The training steps are:
    the peer has seen our ``ack`` 1 before we stop sending it.
 4. ``up``: the transmitter sends only IDL, skip and credit packets until the
    receiver has seen a header, or an IDL that does not close a training
-cycle, from the peer. A peer that is
-   still in ``train`` would lose a data or configuration packet.
+   cycle, from the peer. A peer that is still in ``train`` would lose a data
+   or configuration packet.
 5. In ``up``, TS sets with ``ack`` 1 are the peer's last training cycles and
    are ignored. A TS set with ``ack`` 0 (the peer restarting), a deskew
    alignment error, an elastic buffer overflow or underflow, or a word between
