@@ -5,10 +5,13 @@ module link_slice_tb;
   import link_reference::*;
   import bench_control::*;
 
-  // Clocks
+  // Clocks: the generators drive the pins, and in test mode the far ends and the host adapter follow scan_clk
+  logic       pin_rx_clk [PORTS][LANES];
+  logic [3:0] pin_lclk = 4'd0;
+  logic       pin_hclk = 1'b0;
   logic       rx_clk [PORTS][LANES];
-  logic [3:0] lclk = 4'd0;
-  logic       hclk = 1'b0;
+  logic [3:0] lclk;
+  logic       hclk;
   logic       scan_clk = 1'b0;
   real        rx_period [PORTS][LANES];
   real        rx_phase [PORTS][LANES];
@@ -16,6 +19,8 @@ module link_slice_tb;
   real        hclk_phase = 0.29;
   logic       clocks_set = 1'b0;
   logic       scan_clock_on = 1'b0;
+  logic       clocks_stopped = 1'b0;
+  logic       test_mode = 1'b0;
 
   // Resets, PHY and test pins
   logic            port_rst_n [PORTS] = '{default: 1'b0};
@@ -47,28 +52,28 @@ module link_slice_tb;
   logic [3:0]   host_link_up;
 
   link_slice dut (
-    .port0_phy_rx_clk_0   (rx_clk[0][0]),
+    .port0_phy_rx_clk_0   (pin_rx_clk[0][0]),
     .port0_phy_rx_data_0  (rx_data[0][0]),
     .port0_phy_rx_valid_0 (rx_valid[0][0]),
-    .port0_phy_rx_clk_1   (rx_clk[0][1]),
+    .port0_phy_rx_clk_1   (pin_rx_clk[0][1]),
     .port0_phy_rx_data_1  (rx_data[0][1]),
     .port0_phy_rx_valid_1 (rx_valid[0][1]),
-    .port0_phy_rx_clk_2   (rx_clk[0][2]),
+    .port0_phy_rx_clk_2   (pin_rx_clk[0][2]),
     .port0_phy_rx_data_2  (rx_data[0][2]),
     .port0_phy_rx_valid_2 (rx_valid[0][2]),
-    .port0_phy_rx_clk_3   (rx_clk[0][3]),
+    .port0_phy_rx_clk_3   (pin_rx_clk[0][3]),
     .port0_phy_rx_data_3  (rx_data[0][3]),
     .port0_phy_rx_valid_3 (rx_valid[0][3]),
-    .port0_phy_rx_clk_4   (rx_clk[0][4]),
+    .port0_phy_rx_clk_4   (pin_rx_clk[0][4]),
     .port0_phy_rx_data_4  (rx_data[0][4]),
     .port0_phy_rx_valid_4 (rx_valid[0][4]),
-    .port0_phy_rx_clk_5   (rx_clk[0][5]),
+    .port0_phy_rx_clk_5   (pin_rx_clk[0][5]),
     .port0_phy_rx_data_5  (rx_data[0][5]),
     .port0_phy_rx_valid_5 (rx_valid[0][5]),
-    .port0_phy_rx_clk_6   (rx_clk[0][6]),
+    .port0_phy_rx_clk_6   (pin_rx_clk[0][6]),
     .port0_phy_rx_data_6  (rx_data[0][6]),
     .port0_phy_rx_valid_6 (rx_valid[0][6]),
-    .port0_phy_rx_clk_7   (rx_clk[0][7]),
+    .port0_phy_rx_clk_7   (pin_rx_clk[0][7]),
     .port0_phy_rx_data_7  (rx_data[0][7]),
     .port0_phy_rx_valid_7 (rx_valid[0][7]),
     .port0_phy_tx_data_0  (tx_data[0][0]),
@@ -87,33 +92,33 @@ module link_slice_tb;
     .port0_phy_tx_idle_6  (tx_idle[0][6]),
     .port0_phy_tx_data_7  (tx_data[0][7]),
     .port0_phy_tx_idle_7  (tx_idle[0][7]),
-    .port0_lclk           (lclk[0]),
+    .port0_lclk           (pin_lclk[0]),
     .port0_rst_n          (port_rst_n[0]),
     .port0_scan_in        (16'd0),
     .port0_scan_out       (port_scan_out[0]),
 
-    .port1_phy_rx_clk_0   (rx_clk[1][0]),
+    .port1_phy_rx_clk_0   (pin_rx_clk[1][0]),
     .port1_phy_rx_data_0  (rx_data[1][0]),
     .port1_phy_rx_valid_0 (rx_valid[1][0]),
-    .port1_phy_rx_clk_1   (rx_clk[1][1]),
+    .port1_phy_rx_clk_1   (pin_rx_clk[1][1]),
     .port1_phy_rx_data_1  (rx_data[1][1]),
     .port1_phy_rx_valid_1 (rx_valid[1][1]),
-    .port1_phy_rx_clk_2   (rx_clk[1][2]),
+    .port1_phy_rx_clk_2   (pin_rx_clk[1][2]),
     .port1_phy_rx_data_2  (rx_data[1][2]),
     .port1_phy_rx_valid_2 (rx_valid[1][2]),
-    .port1_phy_rx_clk_3   (rx_clk[1][3]),
+    .port1_phy_rx_clk_3   (pin_rx_clk[1][3]),
     .port1_phy_rx_data_3  (rx_data[1][3]),
     .port1_phy_rx_valid_3 (rx_valid[1][3]),
-    .port1_phy_rx_clk_4   (rx_clk[1][4]),
+    .port1_phy_rx_clk_4   (pin_rx_clk[1][4]),
     .port1_phy_rx_data_4  (rx_data[1][4]),
     .port1_phy_rx_valid_4 (rx_valid[1][4]),
-    .port1_phy_rx_clk_5   (rx_clk[1][5]),
+    .port1_phy_rx_clk_5   (pin_rx_clk[1][5]),
     .port1_phy_rx_data_5  (rx_data[1][5]),
     .port1_phy_rx_valid_5 (rx_valid[1][5]),
-    .port1_phy_rx_clk_6   (rx_clk[1][6]),
+    .port1_phy_rx_clk_6   (pin_rx_clk[1][6]),
     .port1_phy_rx_data_6  (rx_data[1][6]),
     .port1_phy_rx_valid_6 (rx_valid[1][6]),
-    .port1_phy_rx_clk_7   (rx_clk[1][7]),
+    .port1_phy_rx_clk_7   (pin_rx_clk[1][7]),
     .port1_phy_rx_data_7  (rx_data[1][7]),
     .port1_phy_rx_valid_7 (rx_valid[1][7]),
     .port1_phy_tx_data_0  (tx_data[1][0]),
@@ -132,33 +137,33 @@ module link_slice_tb;
     .port1_phy_tx_idle_6  (tx_idle[1][6]),
     .port1_phy_tx_data_7  (tx_data[1][7]),
     .port1_phy_tx_idle_7  (tx_idle[1][7]),
-    .port1_lclk           (lclk[1]),
+    .port1_lclk           (pin_lclk[1]),
     .port1_rst_n          (port_rst_n[1]),
     .port1_scan_in        (16'd0),
     .port1_scan_out       (port_scan_out[1]),
 
-    .port2_phy_rx_clk_0   (rx_clk[2][0]),
+    .port2_phy_rx_clk_0   (pin_rx_clk[2][0]),
     .port2_phy_rx_data_0  (rx_data[2][0]),
     .port2_phy_rx_valid_0 (rx_valid[2][0]),
-    .port2_phy_rx_clk_1   (rx_clk[2][1]),
+    .port2_phy_rx_clk_1   (pin_rx_clk[2][1]),
     .port2_phy_rx_data_1  (rx_data[2][1]),
     .port2_phy_rx_valid_1 (rx_valid[2][1]),
-    .port2_phy_rx_clk_2   (rx_clk[2][2]),
+    .port2_phy_rx_clk_2   (pin_rx_clk[2][2]),
     .port2_phy_rx_data_2  (rx_data[2][2]),
     .port2_phy_rx_valid_2 (rx_valid[2][2]),
-    .port2_phy_rx_clk_3   (rx_clk[2][3]),
+    .port2_phy_rx_clk_3   (pin_rx_clk[2][3]),
     .port2_phy_rx_data_3  (rx_data[2][3]),
     .port2_phy_rx_valid_3 (rx_valid[2][3]),
-    .port2_phy_rx_clk_4   (rx_clk[2][4]),
+    .port2_phy_rx_clk_4   (pin_rx_clk[2][4]),
     .port2_phy_rx_data_4  (rx_data[2][4]),
     .port2_phy_rx_valid_4 (rx_valid[2][4]),
-    .port2_phy_rx_clk_5   (rx_clk[2][5]),
+    .port2_phy_rx_clk_5   (pin_rx_clk[2][5]),
     .port2_phy_rx_data_5  (rx_data[2][5]),
     .port2_phy_rx_valid_5 (rx_valid[2][5]),
-    .port2_phy_rx_clk_6   (rx_clk[2][6]),
+    .port2_phy_rx_clk_6   (pin_rx_clk[2][6]),
     .port2_phy_rx_data_6  (rx_data[2][6]),
     .port2_phy_rx_valid_6 (rx_valid[2][6]),
-    .port2_phy_rx_clk_7   (rx_clk[2][7]),
+    .port2_phy_rx_clk_7   (pin_rx_clk[2][7]),
     .port2_phy_rx_data_7  (rx_data[2][7]),
     .port2_phy_rx_valid_7 (rx_valid[2][7]),
     .port2_phy_tx_data_0  (tx_data[2][0]),
@@ -177,33 +182,33 @@ module link_slice_tb;
     .port2_phy_tx_idle_6  (tx_idle[2][6]),
     .port2_phy_tx_data_7  (tx_data[2][7]),
     .port2_phy_tx_idle_7  (tx_idle[2][7]),
-    .port2_lclk           (lclk[2]),
+    .port2_lclk           (pin_lclk[2]),
     .port2_rst_n          (port_rst_n[2]),
     .port2_scan_in        (16'd0),
     .port2_scan_out       (port_scan_out[2]),
 
-    .port3_phy_rx_clk_0   (rx_clk[3][0]),
+    .port3_phy_rx_clk_0   (pin_rx_clk[3][0]),
     .port3_phy_rx_data_0  (rx_data[3][0]),
     .port3_phy_rx_valid_0 (rx_valid[3][0]),
-    .port3_phy_rx_clk_1   (rx_clk[3][1]),
+    .port3_phy_rx_clk_1   (pin_rx_clk[3][1]),
     .port3_phy_rx_data_1  (rx_data[3][1]),
     .port3_phy_rx_valid_1 (rx_valid[3][1]),
-    .port3_phy_rx_clk_2   (rx_clk[3][2]),
+    .port3_phy_rx_clk_2   (pin_rx_clk[3][2]),
     .port3_phy_rx_data_2  (rx_data[3][2]),
     .port3_phy_rx_valid_2 (rx_valid[3][2]),
-    .port3_phy_rx_clk_3   (rx_clk[3][3]),
+    .port3_phy_rx_clk_3   (pin_rx_clk[3][3]),
     .port3_phy_rx_data_3  (rx_data[3][3]),
     .port3_phy_rx_valid_3 (rx_valid[3][3]),
-    .port3_phy_rx_clk_4   (rx_clk[3][4]),
+    .port3_phy_rx_clk_4   (pin_rx_clk[3][4]),
     .port3_phy_rx_data_4  (rx_data[3][4]),
     .port3_phy_rx_valid_4 (rx_valid[3][4]),
-    .port3_phy_rx_clk_5   (rx_clk[3][5]),
+    .port3_phy_rx_clk_5   (pin_rx_clk[3][5]),
     .port3_phy_rx_data_5  (rx_data[3][5]),
     .port3_phy_rx_valid_5 (rx_valid[3][5]),
-    .port3_phy_rx_clk_6   (rx_clk[3][6]),
+    .port3_phy_rx_clk_6   (pin_rx_clk[3][6]),
     .port3_phy_rx_data_6  (rx_data[3][6]),
     .port3_phy_rx_valid_6 (rx_valid[3][6]),
-    .port3_phy_rx_clk_7   (rx_clk[3][7]),
+    .port3_phy_rx_clk_7   (pin_rx_clk[3][7]),
     .port3_phy_rx_data_7  (rx_data[3][7]),
     .port3_phy_rx_valid_7 (rx_valid[3][7]),
     .port3_phy_tx_data_0  (tx_data[3][0]),
@@ -222,12 +227,12 @@ module link_slice_tb;
     .port3_phy_tx_idle_6  (tx_idle[3][6]),
     .port3_phy_tx_data_7  (tx_data[3][7]),
     .port3_phy_tx_idle_7  (tx_idle[3][7]),
-    .port3_lclk           (lclk[3]),
+    .port3_lclk           (pin_lclk[3]),
     .port3_rst_n          (port_rst_n[3]),
     .port3_scan_in        (16'd0),
     .port3_scan_out       (port_scan_out[3]),
 
-    .hclk                  (hclk),
+    .hclk                  (pin_hclk),
     .host_rst_n            (host_rst_n),
     .host_up_valid         (host_up_valid),
     .host_up_ready         (host_up_ready),
@@ -248,7 +253,7 @@ module link_slice_tb;
     .host_link_up          (host_link_up),
     .scan_clk              (scan_clk),
     .scan_enable           (1'b0),
-    .test_mode             (1'b0),
+    .test_mode             (test_mode),
     .scan_in               (8'd0),
     .scan_out              (scan_out)
   );
@@ -277,9 +282,10 @@ module link_slice_tb;
     );
   end
 
+  // In test mode the host reset reaches no flop, so the adapter must not drop beats on it
   host_adapter u_host (
     .hclk                 (hclk),
-    .host_rst_n           (host_rst_n),
+    .host_rst_n           (host_rst_n || test_mode),
     .host_port_ready      (host_port_ready),
     .host_up_valid        (host_up_valid),
     .host_up_ready        (host_up_ready),
@@ -298,29 +304,44 @@ module link_slice_tb;
     .host_down_credit_port(host_down_credit_port)
   );
 
-  // Clock generators
+  // Clock generators. Once clocks_stopped is set, each clock stops at its next low phase.
   for (genvar p = 0; p < PORTS; p++) begin : g_clock
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       initial begin
-        rx_clk[p][l] = 1'b0;
+        pin_rx_clk[p][l] = 1'b0;
         wait (clocks_set);
         #(rx_phase[p][l]);
-        forever #(rx_period[p][l] / 2.0) rx_clk[p][l] = ~rx_clk[p][l];
+        forever begin
+          #(rx_period[p][l] / 2.0);
+          if (!clocks_stopped || pin_rx_clk[p][l]) pin_rx_clk[p][l] = ~pin_rx_clk[p][l];
+        end
       end
+
+      assign rx_clk[p][l] = test_mode ? scan_clk : pin_rx_clk[p][l];
     end
 
     initial begin
       wait (clocks_set);
       #(lclk_phase[p]);
-      forever #0.5 lclk[p] = ~lclk[p];
+      forever begin
+        #0.5;
+        if (!clocks_stopped || pin_lclk[p]) pin_lclk[p] = ~pin_lclk[p];
+      end
     end
+
+    assign lclk[p] = test_mode ? scan_clk : pin_lclk[p];
   end
 
   initial begin
     wait (clocks_set);
     #(hclk_phase);
-    forever #0.4545 hclk = ~hclk;
+    forever begin
+      #0.4545;
+      if (!clocks_stopped || pin_hclk) pin_hclk = ~pin_hclk;
+    end
   end
+
+  assign hclk = test_mode ? scan_clk : pin_hclk;
 
   initial begin
     wait (scan_clock_on);
@@ -1155,7 +1176,9 @@ module link_slice_tb;
     drain_and_check(4000.0);
   endtask
 
-  // Scan clock running at its period in functional mode, with light traffic
+  // Scan clock running at its period in functional mode, with light traffic. Then test mode with scan_enable low:
+  // every clock root takes scan_clk and every reset_sync is held released, so the trained links must stay up
+  // and carry traffic on scan_clk while every reset pin is held asserted.
   task automatic run_scan_clock();
     scan_clock_on = 1'b1;
     set_lanes(300, 6);
@@ -1170,6 +1193,50 @@ module link_slice_tb;
     traffic(1'b1);
     #1000.0;
     drain_and_check(3000.0);
+    run_test_mode();
+  endtask
+
+  task automatic run_test_mode();
+    int delivered_before [2][PORTS];
+    delivered_before = delivered_packets;
+    for (int p = 0; p < PORTS; p++) trainings_before[p] = far_trainings[p];
+
+    // Stop the functional clocks low, and switch while scan_clk is low too
+    clocks_stopped = 1'b1;
+    #3.0;
+    @(negedge scan_clk);
+    #1.0;
+    test_mode = 1'b1;
+    repeat (4) @(posedge scan_clk);
+
+    #1.0;
+    host_rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) port_rst_n[p] = 1'b0;
+    repeat (8) @(posedge scan_clk);
+    #1.0;
+    if (host_port_ready != 4'hF || host_link_up != 4'hF || !host_down_ready) begin
+      fail($sformatf("test mode with the resets asserted: host_port_ready %04b, host_link_up %04b, host_down_ready %0b",
+                     host_port_ready, host_link_up, host_down_ready));
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      far_packet_limit[p] = 6;
+      down_packet_limit[p] = 6;
+    end
+    traffic(1'b1);
+    #2000.0;
+    drain_and_check(20000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!port_up(p) || far_trainings[p] != trainings_before[p]) begin
+        fail($sformatf("port %0d: link went down in test mode with the resets asserted", p));
+      end
+      if (delivered_packets[UP][p] - delivered_before[UP][p] != 6 ||
+          delivered_packets[DOWN][p] - delivered_before[DOWN][p] != 6) begin
+        fail($sformatf("port %0d: %0d up and %0d down packets delivered in test mode, expected 6 each", p,
+                       delivered_packets[UP][p] - delivered_before[UP][p],
+                       delivered_packets[DOWN][p] - delivered_before[DOWN][p]));
+      end
+    end
   endtask
 
   initial begin

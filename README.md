@@ -55,7 +55,7 @@ was not, is in `runs/`.
 
 It runs the sign-off tool's lock, design, bench and mutant checks on
 `link_slice`, its design and bench checks on `link_port`, the partition's flow
-through global placement, early sign-off of both levels, and the floorplan and
+through detailed placement, early sign-off of both levels, and the floorplan and
 scan targets. It prints `N passed, N failed` and fails on any failed step.
 
 ## Make targets
@@ -63,7 +63,7 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 | target | what it does |
 |---|---|
 | `make synth-port`, `floorplan-port`, `place-port` | partition flow stages, each saving its database |
-| `make ci-flow` | partition through global placement with the constraint, macro and supply checks |
+| `make ci-flow` | partition through detailed placement with the constraint, macro and supply checks |
 | `make ci-early-port`, `ci-early-slice` | early sign-off of the placed partition and of the top's netlist |
 | `make ci-targets` | floorplan and scan targets on the placed partition |
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
