@@ -35,6 +35,8 @@ level has a clock tree, routing, GDS or a full `signoff run` yet.
 | top setup at SS after placement | within about 5% of 0.909 ns | -14 ps on hclk, -51 ps with the scan enable unbuffered | runs/slice_placement.rst (estimate: placed partition views) |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
 | SLVT cells | at most 32% per level | 0% (synthesis excludes SLVT) | flow synthesis |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 14 of 20 | `signoff run --only mutants` on link_slice |
+| coverage of lines and branches | 90% each | 99.4% and 98.8% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
 | sign-off | SIGNOFF PASS at both levels in both modes | not run | |
 
