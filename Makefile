@@ -38,8 +38,10 @@ place-port:
 cts-port:
 	$(PORT_FLOW) do-cts
 
+TIMING_STAGE ?= 3_place.odb
+
 timing-port:
-	$(PORT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing STAGE_ODB=3_place.odb
+	$(PORT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing STAGE_ODB=$(TIMING_STAGE)
 
 # From the RTL through placement, then the constraint, macro and supply checks.
 # Detailed placement is included because global placement leaves a few cells

@@ -38,4 +38,21 @@ through detailed placement and the check reads that database. The early
 sign-off of the second run's database passes its constraint, exception and
 tap checks.
 
-Not run yet: clock tree, routing, extraction and the full sign-off.
+The second run was then taken through the clock tree (``make cts-port``),
+with the SDC read again once the tree is built and timing repaired after it.
+The tree step's own report shows the slack from before that repair
+(``wns max -218.37``, ``tns max -9897.69``). Timed again on the saved
+database (``make timing-port TIMING_STAGE=4_cts.odb``) with placement
+parasitics::
+
+  tns max 0.00
+  wns max 0.00
+  worst slack max 32.33
+  worst slack min 14.88
+
+Repair resized 77 cells, most of them to a faster Vt, and inserted 2,950 hold
+buffers (4.3% of the area), so the placed area rose from 4,784 to
+4,993 um2, 59.2% of the L. Insertion and skew against the budgets were not
+measured.
+
+Not run yet: routing, extraction and the full sign-off.

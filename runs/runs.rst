@@ -68,3 +68,13 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed
      - 32,244 / 4,837 (own cells)
      - slice_placement
+   * - partition clock tree and repair
+     - link_port
+     - clock tree
+     - 0 (worst +32)
+     - 0
+     - +14.9
+     - not routed
+     - not routed
+     - 4,993 placed, 2,950 hold buffers
+     - port_placement
