@@ -19,8 +19,9 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size; no
-level has a clock tree, routing, GDS or a full `signoff run` yet.
+The design is **not signed off**. Both levels are placed at full size and the
+partition has a clock tree; no level is routed, and neither has a GDS or a
+full `signoff run` yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,6 +32,7 @@ level has a clock tree, routing, GDS or a full `signoff run` yet.
 | partition cells | 24,000 estimated, 48,000 ceiling | 33,793 synthesized | runs/port_synth_depth.rst |
 | partition utilization of the L | 58% | 56.8% after placement | runs/port_placement.rst |
 | partition setup at SS after placement | within about 5% of 1.0 ns | +101 ps (ideal clocks) | runs/port_placement.rst |
+| partition after the clock tree and repair | setup and hold met | +32 ps setup at SS, +15 ps hold at FF (placement parasitics) | runs/port_placement.rst |
 | top own utilization of the strip | 52% | 49.0% after placement | runs/slice_placement.rst |
 | top setup at SS after placement | within about 5% of 0.909 ns | -14 ps on hclk, -51 ps with the scan enable unbuffered | runs/slice_placement.rst (estimate: placed partition views) |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
