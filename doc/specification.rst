@@ -447,9 +447,13 @@ pointers through ``sync_bits`` (two flops) or single control bits through
 ``scan_clk`` when ``test_mode`` is high. Clock gates are the ``clock_gate``
 wrapper (ICGx1 with SE on ``scan_enable``).
 
-Every flop other than a reset synchronizer has a synchronous reset from its
-domain's ``reset_sync``. ``reset_sync`` asserts at once and releases after two
-edges of its clock; with ``test_mode`` high it is held released.
+Every control flop (valid flags, pointers, counters, state machines and
+control outputs) has a synchronous reset from its domain's ``reset_sync``,
+because no ASAP7 scan flop has an asynchronous reset. Storage entries and data
+words that a reset valid flag guards have no reset. Their contents are defined
+after the first few clocks of a reset, which the minimum reset length covers.
+``reset_sync`` asserts at once and releases after two edges of its clock;
+with ``test_mode`` high it is held released.
 
 =====================  ============================================================
 reset                  effect
