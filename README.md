@@ -42,8 +42,22 @@ full `signoff run` yet.
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
 | sign-off | SIGNOFF PASS at both levels in both modes | not run | |
 
-Open items stand in `signoff/pending`. What was run for each figure, and what
-was not, is in `runs/`.
+Known open points, besides everything from the clock tree of the top on:
+
+- Gate-level simulation does not pass yet: from a random start the Gray
+  assertions of the elastic buffers fire before the lane reset is clocked in,
+  because their reset comes through a flop.
+- The top's own logic synthesizes to 35,920 cells against the plan's 32,000
+  ceiling, and all levels to 171,100 against the 112,000 of the requirements
+  (runs/port_synth_depth.rst).
+- The partition's views are written from the functional constraints, so the
+  partitions' scan outputs have no arcs at the top in shift mode.
+- The partition grid has no M4 straps (see the specification, section
+  Floorplan).
+
+Open items of a sign-off run stand in `signoff/pending` (none yet, since no
+full run has been made). What was run for each figure, and what was not, is
+in `runs/`.
 
 
 ## Required tools
