@@ -15,10 +15,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # link_port
 PORT_WORK ?= $(FLOW_BUILD)/link_port
-PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/link_port/config.mk WORK_HOME=$(PORT_WORK) NUM_CORES=8
+PORT_CORES ?= 8
+PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/link_port/config.mk WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_CORES)
 PORT_RESULTS = $(PORT_WORK)/results/asap7/link_port/base
 
-.PHONY: synth-port floorplan-port place-port cts-port timing-port ci-flow clean-port
+.PHONY: synth-port floorplan-port place-port cts-port route-port finish-port timing-port ci-flow clean-port
 
 # Synthesis maps to LVT and RVT only, which kept SLVT from a third of the
 # cells. Repair from the floorplan on may still swap cells to SLVT.
@@ -37,6 +38,13 @@ place-port:
 
 cts-port:
 	$(PORT_FLOW) do-cts
+
+# Global and detailed routing, fill, the final report and the GDS
+route-port:
+	$(PORT_FLOW) do-route
+
+finish-port:
+	$(PORT_FLOW) do-finish do-gds
 
 TIMING_STAGE ?= 3_place.odb
 
@@ -103,7 +111,8 @@ scan-shift:
 # Landing checks: early sign-off of both levels
 
 SLICE_WORK ?= $(FLOW_BUILD)/link_slice
-SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/link_slice/config.mk WORK_HOME=$(SLICE_WORK) NUM_CORES=8
+SLICE_CORES ?= 8
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/link_slice/config.mk WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_CORES)
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/link_slice/base
 
 .PHONY: synth-slice ci-early-port ci-early-slice
@@ -134,7 +143,7 @@ picture-port:
 
 VIEWS = $(PROJECT_DIR)/build/views
 
-.PHONY: views-port floorplan-slice place-slice
+.PHONY: views-port floorplan-slice place-slice cts-slice route-slice finish-slice
 
 # One corner a session, so that each view keeps its own clock-to-output
 views-port:
@@ -148,6 +157,15 @@ floorplan-slice:
 
 place-slice:
 	$(SLICE_FLOW) do-place
+
+cts-slice:
+	$(SLICE_FLOW) do-cts
+
+route-slice:
+	$(SLICE_FLOW) do-route
+
+finish-slice:
+	$(SLICE_FLOW) do-finish do-gds
 
 # Layout picture of the placed top for the README
 .PHONY: picture-slice

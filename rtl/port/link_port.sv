@@ -259,13 +259,13 @@ module link_port
 
     elastic_buffer u_elastic (
       .write_clk    (lane_clk[lane]),
-      .write_reset  (lane_off),
+      .write_reset  (lane_reset[lane] || lane_off),
       .write_data   (lane_symbol_data[lane]),
       .write_control(lane_symbol_control[lane]),
       .write_error  (lane_symbol_error[lane]),
       .write_locked (lane_locked[lane]),
       .read_clk     (lclk_root),
-      .read_reset   (lane_read_reset[lane]),
+      .read_reset   (reset || lane_read_reset[lane]),
       .read_data    (lane_data[lane]),
       .read_control (lane_control[lane]),
       .read_error   (lane_error[lane]),

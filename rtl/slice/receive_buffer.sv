@@ -181,8 +181,9 @@ module receive_buffer (
 
   assign row_available = commit_row_hclk != read_row;
 
-  // Gray buses
+  // Gray buses. The hclk reset comes through plain flops, random for two
+  // edges from power-up, so the hclk check also rests while lclk is in reset.
   assert property (@(posedge lclk) disable iff (lclk_reset) $countones(publish_gray ^ $past(publish_gray)) <= 1);
-  assert property (@(posedge hclk) disable iff (hclk_reset) $countones(read_gray ^ $past(read_gray)) <= 1);
+  assert property (@(posedge hclk) disable iff (hclk_reset || lclk_reset) $countones(read_gray ^ $past(read_gray)) <= 1);
 
 endmodule
