@@ -54,3 +54,28 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_elastic.write_gray", "g_lane[*].u_elastic.write_pointer", "g_lane[*].u_elastic.read_gray", "g_lane[*].u_elastic.halt_request", "g_lane[*].u_elastic.halt_acknowledge", "g_lane[*].u_elastic.locked_launch", "g_lane[*].u_receiver.locked", "u_port_registers.lane_enable", "u_port_registers.polarity"]
+reason = "Gray pointers that change one bit per edge (asserted in the bench) and single-bit levels, each through sync_bits; synthesis merges the top bit of the binary write pointer with its Gray code"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously and released through a reset_sync in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_elastic.entries"]
+to = ["g_lane[*].u_elastic.read_data", "g_lane[*].u_elastic.read_control", "g_lane[*].u_elastic.read_error"]
+reason = "ring entries are taken only while the read side runs, which follows the synchronized write pointer and lock flag; the read pointer trails the write pointer by the fill target"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out follows the last flop of a chain and is read by the tester only in shift mode, on scan_clk"

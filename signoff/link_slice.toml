@@ -38,3 +38,9 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_out*", "port*_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the netlist after synthesis"
+
+# Credit loop: 12 lclk cycles and one hclk cycle, from a freed receive-buffer
+# word to the new credit at the transmit pins, worst over the swept hclk phase
+[[goal]]
+figure = "bench_credit_loop_ps"
+max = 12909
