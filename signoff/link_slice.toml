@@ -44,3 +44,42 @@ reason = "scan flops are swapped in and stitched on the netlist after synthesis"
 [[goal]]
 figure = "bench_credit_loop_ps"
 max = 12909
+
+# The down path stores whole rows of two words, so only the second-row bit of
+# the beat count is read; a packet's odd last word is padded
+[[allow]]
+what = "unread_input"
+names = ["host_down_count[0]"]
+reason = "only bit 1 of the word count (second row used) steers the down split"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_receive.publish_gray", "g_port[*].u_receive.publish_row", "g_port[*].u_receive.read_gray", "g_port[*].u_receive.read_row", "g_port[*].u_send.publish_gray", "g_port[*].u_send.publish_row", "g_port[*].u_send.read_gray", "g_port[*].u_send.read_row", "g_port[*].lclk_running", "u_port*.link_up"]
+reason = "Gray row pointers that change one bit per edge (asserted in the bench) and single-bit levels, each through sync_bits; synthesis merges the top bit of a binary row pointer with its Gray code"
+
+[[crossing]]
+scheme = "other"
+from = ["host_rst_n", "port*_rst_n"]
+to = ["u_port*.rst_n"]
+reason = "a partition's rst_n reaches only its own reset_sync cells, which the partition's crossings check covers"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n", "port*_rst_n"]
+reason = "asserted asynchronously and released through a reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["port*_scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "the partitions' scan inputs reach only SI pins, which scan_enable deselects in functional mode"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out", "port*_scan_out"]
+modes = ["func"]
+reason = "scan outputs follow the last flop of a chain and are read by the tester only in shift mode, on scan_clk"
