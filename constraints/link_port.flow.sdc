@@ -7,5 +7,9 @@ source constraints/link_port.scan.sdc
 # scan_clk and the functional clocks meet only at the clock_mux cells
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {phy_rx_clk_* lclk}]
 
-# Test controls, static in either mode
-set_input_delay {*}[at_mean_arrival lclk] 0 [get_ports {test_mode scan_enable}]
+# Test controls, static in either mode and changed only by the tester between
+# shifts, so they get the tester's budget on scan_clk. Timed on a functional
+# clock, scan_enable's thousands of SE pins drew cloned buffers whose input
+# slew broke the fast corner's limit.
+set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports {test_mode scan_enable}]
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {test_mode scan_enable}]

@@ -39,3 +39,23 @@ set control_east [expr {$receive_east + $usable * [llength $control] / $total}]
 set_io_pin_constraint -region top:$edge_margin-$receive_east -pin_names $receive
 set_io_pin_constraint -region top:$receive_east-$control_east -pin_names $control
 set_io_pin_constraint -region top:$control_east-[expr {$width - $edge_margin}] -pin_names $send
+
+# Keep pins off the M5 supply straps, which run to the north and south edges.
+# The pin placer does not see special wires, and a pin on a strap shorts to it.
+set block [ord::get_db_block]
+set strap_clearance 0.1
+set excludes {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            set west [expr {[ord::dbu_to_microns [$shape xMin]] - $strap_clearance}]
+            set east [expr {[ord::dbu_to_microns [$shape xMax]] + $strap_clearance}]
+            lappend excludes -exclude top:$west-$east -exclude bottom:$west-$east
+        }
+    }
+}
+set ::env(PLACE_PINS_ARGS) [concat [expr {[info exists ::env(PLACE_PINS_ARGS)] ? $::env(PLACE_PINS_ARGS) : ""}] $excludes]
+puts "link_port pins: [expr {[llength $excludes] / 4}] strap ranges kept free of pins"

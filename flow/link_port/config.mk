@@ -44,3 +44,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/scripts/post_cts.tcl
 export LINK_FLOW_SDC = $(SDC_FILE)
+
+# Reports: test_mode selects every clock ahead of the port budgets' reference
+# pins, and the stock metrics' report_checks -from then never ends (over ten
+# minutes at global route). Timing is read by scripts/report_timing.tcl.
+export SKIP_REPORT_METRICS = 1
