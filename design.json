@@ -272,7 +272,8 @@
    "+test=skew_extremes",
    "+test=credit_loop",
    "+test=reset_sweep",
-   "+test=scan_clock"
+   "+test=scan_clock",
+   "+test=framing"
   ]
  },
  "spec": "doc/specification.rst",

@@ -110,7 +110,8 @@
    "+test=skew_extremes",
    "+test=credit_loop",
    "+test=reset_sweep",
-   "+test=scan_clock"
+   "+test=scan_clock",
+   "+test=framing"
   ],
   "instance": "dut.u_port0"
  },

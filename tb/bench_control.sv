@@ -11,7 +11,10 @@ package bench_control;
     INJECT_CODE_BURST,
     INJECT_LOST_CREDIT,
     INJECT_DATA_AS_CONFIG,
-    INJECT_CONFIG_AS_DATA
+    INJECT_CONFIG_AS_DATA,
+    INJECT_ALTERNATE_PLUS,
+    INJECT_ALTERNATE_MINUS,
+    INJECT_STRAY_WORD
   } injection_kind;
 
   typedef enum int {
@@ -34,6 +37,9 @@ package bench_control;
   logic        far_training_faults [PORTS] = '{default: 1'b0};
   int          far_skip_swing [PORTS] = '{default: 0};
   int          far_violation_lane [PORTS] = '{default: 3};
+  int          far_stray_skips [PORTS] = '{default: 3};
+  int          far_valid_lane [PORTS] = '{default: 0};
+  int          far_valid_delay [PORTS] = '{default: -1};
 
   // Skip adjustment forced on a pair of lanes: one lane gets fewer SKPs and the other more in one skip packet
   logic        force_pair_adjust [PORTS] = '{default: 1'b0};

@@ -16,7 +16,8 @@ module far_end_port
   output logic [7:0][9:0] lane_data,
   output logic [7:0]      lane_valid,
   input  logic [7:0][9:0] slice_data,
-  input  logic [7:0]      slice_idle
+  input  logic [7:0]      slice_idle,
+  input  logic            slice_reset
 );
 
   localparam int RING = 64;
@@ -30,6 +31,12 @@ module far_end_port
     SLOT_VIOLATION
   } slot_kind;
 
+  // Symbol replacing a lane's code word
+  localparam logic [1:0] FORM_NONE = 2'd0;
+  localparam logic [1:0] FORM_VIOLATION = 2'd1;
+  localparam logic [1:0] FORM_ALTERNATE_PLUS = 2'd2;
+  localparam logic [1:0] FORM_ALTERNATE_MINUS = 2'd3;
+
   typedef enum int {
     RECEIVE_BETWEEN,
     RECEIVE_AFTER_TS0,
@@ -37,8 +44,8 @@ module far_end_port
     RECEIVE_PACKET
   } receive_state;
 
-  // Lane queues, entries {data-packet word, violation, control, byte}
-  logic [10:0] lane_ring [LANES][RING];
+  // Lane queues, entries {data-packet word, violation form, control, byte}
+  logic [11:0] lane_ring [LANES][RING];
   int          write_count [LANES];
   int          read_count [LANES];
   real         fill_average [LANES];
@@ -47,7 +54,6 @@ module far_end_port
   initial begin
     build_table();
     bad_symbol = violation_symbol();
-    lane_valid = 8'hFF;
     for (int lane = 0; lane < LANES; lane++) begin
       write_count[lane] = 0;
       read_count[lane] = 0;
@@ -60,11 +66,15 @@ module far_end_port
     logic       positive = 1'b0;
     logic [9:0] previous = 10'd0;
     logic [9:0] symbol_out = 10'd0;
+    logic       valid_out = 1'b1;
+    int         valid_step = 0;
+    int         valid_count = 0;
 
     assign lane_data[lane] = symbol_out;
+    assign lane_valid[lane] = valid_out;
 
     always @(posedge lane_clk[lane]) begin
-      logic [10:0] entry;
+      logic [11:0] entry;
       logic [9:0]  symbol;
       logic [19:0] window;
 
@@ -72,13 +82,18 @@ module far_end_port
       #0.1;
       if (read_count[lane] == write_count[lane]) begin
         if (write_count[lane] != 0) fail($sformatf("port %0d lane %0d: far end lane queue ran empty", PORT, lane));
-        entry = {3'b001, SYMBOL_IDL};
+        entry = {4'b0001, SYMBOL_IDL};
       end else begin
         entry = lane_ring[lane][read_count[lane] % RING];
         read_count[lane] = read_count[lane] + 1;
       end
 
-      symbol = entry[9] ? bad_symbol : encode(entry[7:0], entry[8], positive);
+      case (entry[10:9])
+        FORM_VIOLATION: symbol = bad_symbol;
+        FORM_ALTERNATE_PLUS: symbol = misused_alternate(1'b1, positive);
+        FORM_ALTERNATE_MINUS: symbol = misused_alternate(1'b0, positive);
+        default: symbol = encode(entry[7:0], entry[8], positive);
+      endcase
       if (lane_inverted[PORT][lane]) symbol = ~symbol;
       window = {symbol, previous};
       symbol_out = window[10 - lane_slip[PORT][lane] +: 10];
@@ -86,8 +101,46 @@ module far_end_port
 
       if (lane == 0 && rate_window) begin
         far_window_slots[PORT]++;
-        if (entry[10]) far_window_data[PORT]++;
+        if (entry[11]) far_window_data[PORT]++;
       end
+
+      // Valid drop: low for a while, high again until the third comma and then the given number of symbols more,
+      // low once more, and high
+      case (valid_step)
+        0: begin
+          if (lane == far_valid_lane[PORT] && far_valid_delay[PORT] >= 0) begin
+            valid_step = 1;
+            valid_count = 0;
+          end
+        end
+        1, 4: begin
+          valid_out = 1'b0;
+          valid_count++;
+          if (valid_count == 20) begin
+            valid_out = 1'b1;
+            valid_count = 0;
+            valid_step++;
+          end
+        end
+        2: begin
+          if (entry[8] && entry[7:0] == SYMBOL_COM) valid_count++;
+          if (valid_count == 3) begin
+            valid_count = 0;
+            valid_step = 3;
+          end
+        end
+        3: begin
+          valid_count++;
+          if (valid_count == far_valid_delay[PORT]) begin
+            valid_count = 0;
+            valid_step = 4;
+          end
+        end
+        default: begin
+          far_valid_delay[PORT] = -1;
+          valid_step = 0;
+        end
+      endcase
     end
   end
 
@@ -96,6 +149,8 @@ module far_end_port
   logic [7:0]  slot_control [48];
   slot_kind    slot_type [48];
   logic        slot_data [48];
+  logic [1:0]  slot_form [48];
+  int          slot_lane [48];
   int          slot_total = 0;
   int          slot_index = 0;
   int          skip_nominal = 3;
@@ -126,6 +181,8 @@ module far_end_port
   // Receive state
   receive_state rx_state = RECEIVE_BETWEEN;
   logic        rx_positive [LANES] = '{default: 1'b0};
+  logic        reset_applied = 1'b0;
+  logic        judging = 1'b0;
   logic [63:0] previous_ts2 = 64'd0;
   logic        previous_ts2_valid = 1'b0;
   logic        last_was_ts2 = 1'b0;
@@ -148,6 +205,8 @@ module far_end_port
     slot_control[slot_total] = control;
     slot_type[slot_total] = kind;
     slot_data[slot_total] = data;
+    slot_form[slot_total] = kind == SLOT_VIOLATION ? FORM_VIOLATION : FORM_NONE;
+    slot_lane[slot_total] = far_violation_lane[PORT];
     slot_total++;
   endfunction
 
@@ -155,9 +214,11 @@ module far_end_port
     return {4'h0, far_freed[PORT], 4'h0, far_charged[PORT], tag, 2'b00, 6'(length), 4'h0, kind, SYMBOL_STP};
   endfunction
 
-  // Header, payload and CRC; a corrupted type keeps the CRC of the original
+  // Header, payload and CRC; a corrupted type keeps the CRC of the original. The form replaces one symbol of the
+  // first payload word.
   function automatic void add_packet(input logic [63:0] header, input logic [63:0] payload [32], input int length,
-                                     input logic data, input logic [3:0] sent_type, input logic bad_crc);
+                                     input logic data, input logic [3:0] sent_type, input logic bad_crc,
+                                     input logic [1:0] form = FORM_NONE);
     logic [31:0] crc;
     logic [63:0] sent_header;
     crc = crc_next(CRC_INIT, header);
@@ -165,6 +226,7 @@ module far_end_port
     sent_header = {header[63:12], sent_type, header[7:0]};
     add_slot(sent_header, 8'h01, SLOT_WORD, data);
     for (int i = 0; i < length; i++) add_slot(payload[i], 8'h00, SLOT_WORD, data);
+    if (length > 0) slot_form[slot_total - length] = form;
     add_slot({32'h0, ~crc ^ {31'd0, bad_crc}}, 8'h00, SLOT_WORD, data);
     freed_in_header = far_freed[PORT];
     if (!bad_crc && sent_type == header[11:8]) freed_sent = far_freed[PORT];
@@ -204,7 +266,13 @@ module far_end_port
     add_packet(make_header(TYPE_CONFIG_REQUEST, 1, 8'h00), payload, 1, 1'b0, sent_type, 1'b0);
   endfunction
 
+  function automatic logic dropped_injection(input injection_kind inject);
+    return inject == INJECT_CRC || inject == INJECT_DATA_AS_CONFIG || inject == INJECT_ALTERNATE_PLUS ||
+           inject == INJECT_ALTERNATE_MINUS;
+  endfunction
+
   function automatic void plan_data(input int length, input injection_kind inject);
+    logic [1:0] form;
     logic [63:0] payload [32];
     logic [63:0] header;
     packet_record record;
@@ -223,8 +291,10 @@ module far_end_port
       record.lossable = 1'b0;
       expect_packet(UP, PORT, record);
     end
+    form = inject == INJECT_ALTERNATE_PLUS ? FORM_ALTERNATE_PLUS :
+           inject == INJECT_ALTERNATE_MINUS ? FORM_ALTERNATE_MINUS : FORM_NONE;
     add_packet(header, payload, length, 1'b1, inject == INJECT_DATA_AS_CONFIG ? TYPE_CONFIG_REQUEST : TYPE_DATA,
-               inject == INJECT_CRC);
+               inject == INJECT_CRC, form);
     far_charged[PORT] = far_charged[PORT] + 12'(stored);
     up_sequence++;
     packets_sent++;
@@ -285,6 +355,18 @@ module far_end_port
       return;
     end
 
+    // A data word straight after a skip packet, which no packet frames
+    if (far_inject[PORT] == INJECT_STRAY_WORD && peer_seen_up[PORT]) begin
+      far_inject[PORT] = INJECT_NONE;
+      open_loss_window(UP, PORT);
+      words_since_skip = 0;
+      far_skips[PORT]++;
+      add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
+      add_skip_part(far_stray_skips[PORT]);
+      add_slot(payload_word(UP, PORT, 32'hFFFF_FFFF, far_skips[PORT]), 8'h00, SLOT_WORD, 1'b0);
+      return;
+    end
+
     // Until the slice is seen up, it may still be training and would lose anything but credit packets
     if (!peer_seen_up[PORT]) begin
       plan_credit_or_idle();
@@ -325,9 +407,8 @@ module far_end_port
     if (far_inject[PORT] == INJECT_DATA_AS_CONFIG) next_length = 1;
     if (far_traffic[PORT] && credit_ok && far_packet_limit[PORT] != 0) begin
       if (far_packet_limit[PORT] > 0) far_packet_limit[PORT]--;
-      plan_data(next_length, far_inject[PORT] == INJECT_CRC || far_inject[PORT] == INJECT_DATA_AS_CONFIG ?
-                far_inject[PORT] : INJECT_NONE);
-      if (far_inject[PORT] == INJECT_CRC || far_inject[PORT] == INJECT_DATA_AS_CONFIG) far_inject[PORT] = INJECT_NONE;
+      plan_data(next_length, dropped_injection(far_inject[PORT]) ? far_inject[PORT] : INJECT_NONE);
+      if (dropped_injection(far_inject[PORT])) far_inject[PORT] = INJECT_NONE;
       next_length = pending_length();
       return;
     end
@@ -345,7 +426,7 @@ module far_end_port
     return nominal;
   endfunction
 
-  function automatic void push_symbol(input int lane, input logic [10:0] entry);
+  function automatic void push_symbol(input int lane, input logic [11:0] entry);
     if (write_count[lane] - read_count[lane] >= RING) begin
       fail($sformatf("port %0d lane %0d: far end lane queue overflow", PORT, lane));
       return;
@@ -364,7 +445,7 @@ module far_end_port
     case (slot_type[slot_index])
       SLOT_WORD, SLOT_VIOLATION: begin
         for (int lane = 0; lane < LANES; lane++) begin
-          push_symbol(lane, {slot_data[slot_index], slot_type[slot_index] == SLOT_VIOLATION && lane == far_violation_lane[PORT],
+          push_symbol(lane, {slot_data[slot_index], lane == slot_lane[slot_index] ? slot_form[slot_index] : FORM_NONE,
                              control[lane], word[8 * lane +: 8]});
         end
       end
@@ -386,7 +467,7 @@ module far_end_port
         end
 
         for (int lane = 0; lane < LANES; lane++) begin
-          for (int i = 0; i < count[lane]; i++) push_symbol(lane, {3'b001, SYMBOL_SKP});
+          for (int i = 0; i < count[lane]; i++) push_symbol(lane, {4'b0001, SYMBOL_SKP});
           if (count[lane] != skip_nominal) lane_adjustments[PORT][lane]++;
           fill_average[lane] = fill_average[lane] + real'(count[lane] - skip_nominal);
         end
@@ -700,26 +781,29 @@ module far_end_port
     // Each lane queue starts at its target fill, which sets the lane's skew
     if (cycle == 0) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int i = 0; i < BASE_FILL + lane_skew[PORT][lane]; i++) push_symbol(lane, {3'b001, SYMBOL_IDL});
+        for (int i = 0; i < BASE_FILL + lane_skew[PORT][lane]; i++) push_symbol(lane, {4'b0001, SYMBOL_IDL});
         fill_average[lane] = real'(BASE_FILL + lane_skew[PORT][lane]);
       end
     end
     cycle++;
     if (limit_grace > 0) limit_grace--;
 
-    // Receive
+    // Receive. Nothing is decoded or judged before the first release of the port's reset, because until its reset
+    // acts the slice drives random symbols, which would also move the running disparity.
     valid = 1'b1;
+    if (slice_reset) reset_applied = 1'b1;
+    else if (reset_applied) judging = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       logic positive;
       positive = rx_positive[lane];
       decoded = decode(slice_data[lane], positive);
-      rx_positive[lane] = positive;
+      if (judging) rx_positive[lane] = positive;
       if (slice_idle[lane] || decoded[10:9] != 2'b00) valid = 1'b0;
       word[8 * lane +: 8] = decoded[7:0];
       control[lane] = decoded[8];
     end
     freed_before = peer_freed[PORT];
-    receive_word(word, control, valid);
+    if (judging) receive_word(word, control, valid);
 
     // Credit loop sample: the first header that shows a new freed count
     if (loop_armed[PORT] && peer_freed[PORT] != freed_before) begin

@@ -38,6 +38,7 @@ module host_adapter
   logic [31:0]  down_sequence [PORTS] = '{default: 32'd0};
   logic [63:0]  down_header [PORTS] = '{default: 64'd0};
   logic [3:0]   ready_before = 4'd0;
+  int           reset_edges = 0;
   int           next_port = 0;
 
   // Up packets being reassembled
@@ -176,6 +177,9 @@ module host_adapter
     int   sent_port;
     logic window_cycle;
 
+    // Strobes count from the fourth hclk edge of the first reset, once host_port_ready has fallen
+    if (!host_rst_n && reset_edges < 4) reset_edges++;
+
     // Down window: every port has credit and data
     window_cycle = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
@@ -210,7 +214,7 @@ module host_adapter
     end
 
     // Credit strobes, ignored while the port is not ready
-    if (host_down_credit) begin
+    if (host_down_credit && reset_edges >= 4) begin
       int port;
       port = int'(host_down_credit_port);
       if (!host_port_ready[port] || !ready_before[port]) begin

@@ -161,4 +161,21 @@ package line_code;
     return 10'h000;
   endfunction
 
+  // An alternate .7 sub-block after a 6-bit block that may not take it, with each sub-block at the disparity it
+  // expects. The 1000 form follows a block that leaves the disparity positive, the 0111 form one that leaves it
+  // negative. The running disparity after the symbol follows its last sub-block.
+  function automatic logic [9:0] misused_alternate(input logic plus_form, inout logic positive);
+    logic [5:0] first;
+    logic [3:0] second;
+    if (plus_form) begin
+      first = positive ? 6'b100101 : 6'b111001;
+      second = 4'b1000;
+    end else begin
+      first = positive ? 6'b000110 : 6'b100101;
+      second = 4'b0111;
+    end
+    positive = !plus_form;
+    return {line_order4(second), line_order6(first)};
+  endfunction
+
 endpackage

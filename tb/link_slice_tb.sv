@@ -273,12 +273,13 @@ module link_slice_tb;
     far_end_port #(
       .PORT(p)
     ) u_far (
-      .lclk      (lclk[p]),
-      .lane_clk  (lane_clk),
-      .lane_data (rx_data[p]),
-      .lane_valid(rx_valid[p]),
-      .slice_data(slice_data),
-      .slice_idle(slice_idle)
+      .lclk       (lclk[p]),
+      .lane_clk   (lane_clk),
+      .lane_data  (rx_data[p]),
+      .lane_valid (rx_valid[p]),
+      .slice_data (slice_data),
+      .slice_idle (slice_idle),
+      .slice_reset(!test_mode && (!port_rst_n[p] || !host_rst_n))
     );
   end
 
@@ -659,7 +660,30 @@ module link_slice_tb;
                                                value, at_least));
   endtask
 
-  // CRC error, code violation, lost credit packet and corrupted packet types
+  // Misused alternate .7 codes in data packets, on every lane of every port, each count once as a code error
+  task automatic check_alternate_codes();
+    logic [31:0] value;
+    for (int p = 0; p < PORTS; p++) clear_counter(p, REG_CODE_ERRORS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int form = 0; form < 2; form++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          far_violation_lane[p] = lane;
+          far_inject[p] = form == 0 ? INJECT_ALTERNATE_PLUS : INJECT_ALTERNATE_MINUS;
+        end
+        for (int p = 0; p < PORTS; p++) wait_injected(p);
+      end
+    end
+    #200.0;
+    for (int p = 0; p < PORTS; p++) begin
+      configure(p, 1'b0, REG_CODE_ERRORS, 32'd0, value);
+      $display("port %0d code error counter reads %0d after %0d misused alternate codes", p, value, 2 * LANES);
+      if (value != 32'(2 * LANES)) begin
+        fail($sformatf("port %0d: code error counter reads %0d, expected %0d", p, value, 2 * LANES));
+      end
+    end
+  endtask
+
+  // CRC error, misused alternate codes, code violations, lost credit packet and corrupted packet types
   task automatic run_errors();
     int burst_lane [PORTS] = '{3, 7, 2, 1};
     logic [31:0] value;
@@ -683,6 +707,7 @@ module link_slice_tb;
     up_ready_percent = 90;
     traffic(1'b1);
     #400.0;
+    check_alternate_codes();
 
     // Data packet with a bad CRC, dropped alone
     far_inject[0] = INJECT_CRC;
@@ -742,6 +767,21 @@ module link_slice_tb;
     down_lengths[2] = LENGTH_ANY;
     far_traffic[2] = 1'b1;
     #500.0;
+
+    // phy_rx_valid falls on lane 2 of every port, and once more a few symbols after the lane has locked again
+    for (int p = 0; p < PORTS; p++) begin
+      allow_loss(p);
+      trainings_before[p] = far_trainings[p];
+      far_valid_lane[p] = 2;
+      far_valid_delay[p] = 3 + 2 * p;
+    end
+    limit = $realtime + 3000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      while (far_valid_delay[p] >= 0 && $realtime < limit) @(posedge lclk[p]);
+      if (far_valid_delay[p] >= 0) fail($sformatf("port %0d: lane 2 never locked again after phy_rx_valid fell", p));
+    end
+    settle_all("after phy_rx_valid fell");
+    check_retrained(4'hF);
 
     drain_and_check(4000.0);
     check_counter(0, REG_CRC_ERRORS, 1, "CRC error");
@@ -1077,11 +1117,15 @@ module link_slice_tb;
     drain_and_check(4000.0);
   endtask
 
-  // Opposite-ppm lanes at the skew extremes, adjusted in the same skip packet
+  // Opposite-ppm lanes at the skew extremes. On port 0 the late lane is the slow one and both adjust in the same
+  // skip packet. On the other ports the fast lane, whose elastic buffer sits highest, is also the latest lane by
+  // the whole tolerated skew.
   task automatic run_skew_extremes();
     set_lanes(300, 6);
     set_extreme_pair(0, 0, 5, 6, 0);
-    set_extreme_pair(1, 3, 6, 0, 6);
+    set_extreme_pair(1, 3, 7, 0, 6);
+    set_extreme_pair(2, 5, 2, 0, 6);
+    set_extreme_pair(3, 1, 4, 0, 6);
     pair_slow_lane = 0;
     pair_fast_lane = 5;
     force_pair_adjust[0] = 1'b1;
@@ -1176,6 +1220,40 @@ module link_slice_tb;
     drain_and_check(4000.0);
   endtask
 
+  // A data word straight after skip packets of three and of two SKPs must take every link down
+  task automatic run_framing();
+    set_lanes(300, 4);
+    reset_all();
+    wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_ANY;
+      down_lengths[p] = LENGTH_ANY;
+    end
+    up_ready_percent = 100;
+    traffic(1'b1);
+    #300.0;
+
+    for (int skips = 3; skips >= 2; skips--) begin
+      realtime limit;
+      for (int p = 0; p < PORTS; p++) begin
+        allow_loss(p);
+        trainings_before[p] = far_trainings[p];
+        far_stray_skips[p] = skips;
+        far_inject[p] = INJECT_STRAY_WORD;
+      end
+      for (int p = 0; p < PORTS; p++) wait_injected(p);
+      limit = $realtime + 1000.0;
+      for (int p = 0; p < PORTS; p++) begin
+        while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
+        if (far_trainings[p] == trainings_before[p]) begin
+          fail($sformatf("port %0d: data word after a skip packet of %0d SKPs did not take the link down", p, skips));
+        end
+      end
+      settle_all("after a stray data word");
+    end
+    drain_and_check(4000.0);
+  endtask
+
   // Scan clock running at its period in functional mode, with light traffic. Then test mode with scan_enable low:
   // every clock root takes scan_clk and every reset_sync is held released, so the trained links must stay up
   // and carry traffic on scan_clk while every reset pin is held asserted.
@@ -1253,6 +1331,7 @@ module link_slice_tb;
       "credit_loop": run_credit_loop();
       "reset_sweep": run_reset_sweep();
       "scan_clock": run_scan_clock();
+      "framing": run_framing();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     finish_run();

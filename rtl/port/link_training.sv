@@ -145,9 +145,11 @@ module link_training
   assign training_word = word_training_marker || good_ts1 || good_ts2;
   assign peer_restart = state == STATE_UP && word_valid && good_ts2 && !word_data[32];
 
-  // TS set tracking
+  // TS set tracking. Cleared already on the edge that enters down, because the
+  // transmit link may start a training cycle in the first cycle of down and
+  // must not send it with ack 1.
   always_ff @(posedge clk) begin
-    if (reset || state == STATE_DOWN) begin
+    if (reset || state == STATE_DOWN || state_next == STATE_DOWN) begin
       step <= EXPECT_TS0;
       previous_valid <= 1'b0;
       peer_ack <= 1'b0;

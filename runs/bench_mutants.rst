@@ -1,0 +1,174 @@
+Bench against the surviving mutants
+===================================
+
+The sign-off mutant draw of ``link_slice`` (default seed, 30 mutants over all
+modules and 20 more in control logic) left ten survivors after the elastic
+buffer reset change, the same ten as before it. We read each mutated line,
+worked out which output it can move and when, and sharpened the bench where a
+test can show it. The new checks also found a fault in link training, which
+is described below and is now fixed in the RTL.
+
+=================  ==============  ==============  =====
+draw               before          after           bar
+=================  ==============  ==============  =====
+all modules        26 of 30        29 of 30        26
+control logic      14 of 20        16 of 20        14
+=================  ==============  ==============  =====
+
+The "after" column comes from ``signoff run signoff/link_slice.toml --only
+mutants`` on a copy of the project with the one-line training fix below and
+``+test=framing`` in the bench's run list, both of which are now in the
+repository. Mutants 8 and 97 were replaced as proved in both runs.
+
+Survivors
+---------
+
+========  ============================================  ===========================================  ==========================
+mutant    mutated line                                  what it changes                              now
+========  ============================================  ===========================================  ==========================
+3         ``link_training`` 89, ``lanes_locked[2]``     The link drops about two lclk cycles later   survives
+          stuck at 1 (port 2)                           after lane 2 loses lock, because the
+                                                        elastic buffer stops on the same lock
+                                                        signal. No latency is specified for that
+                                                        drop.
+7         ``elastic_buffer`` 205, add condition stuck   An added SKP in every skip packet lifts the  ``skew_extremes``
+          at 1 (port 1, lane 7)                         lane's fill by about one symbol. Only the
+                                                        deskew margin can see it.
+11        ``link_port`` 278, ``tx_off_delayed`` loses   From an all-ones start lane 2's transmit     ``framing`` (all-ones
+          its reset (port 3, lane 2)                    gate stays shut through the reset, so its    start)
+                                                        transmitter is never reset and starts at
+                                                        positive disparity.
+26        ``link_training`` 159, ``step[0]`` toggles    After a skip packet with an odd number of    ``framing``
+          in cycles without a word (port 3)             SKP cycles the tracker expects TS1, so a
+                                                        stray data word passes as a training word.
+90, 107   ``decoder_8b10b`` 140, ``k_seven_plus``       A misused alternate .7 code (``fghj`` 1000)  ``errors``
+          (port 3, lanes 6 and 1)                       decodes as a K code without an error.
+92        ``link_port`` 221, lane gate delay held at    The receive gate stays open while the lane   survives, proof
+          zero outside reset (port 3, lane 1)           is disabled. Power only.
+93        ``link_port`` 287, transmit gate enable       The transmit gate never closes. Power only.  survives, proof
+          stuck open (port 1, lane 1)
+101       ``elastic_buffer`` 255, ``read_gray`` held    By our estimate the write side drops a SKP   survives
+          while the read side advances (port 3, lane    in most skip packets and the read side adds
+          1)                                            one back. Only a lane at -300 ppm drifts,
+                                                        by 0.3 symbol a skip interval, which takes
+                                                        about 20 us to reach an underflow.
+105       ``elastic_buffer`` 230, ``RELEASE`` coded     The read side skips the wait for the         survives, proof
+          as an unused state (port 3, lane 1)           acknowledge to fall. The fill wait that
+                                                        follows outlasts it, and no run shows a
+                                                        difference.
+========  ============================================  ===========================================  ==========================
+
+The proof gave up on every survivor within its time limit. We expect 92, 93
+and 105 to change no output and leave them to it. Mutants 3 and 101 do change
+outputs, but only as a two-cycle latency and as a drift that needs some 20 us
+of traffic on a slow lane, longer than the bench can spend.
+
+New checks
+----------
+
+``errors`` now starts by clearing ``CODE_ERRORS`` on every port and sending
+16 data packets per port, each with one misused alternate .7 code in its first
+payload word: the 1000 form and the 0111 form on each of the eight lanes, at
+whichever running disparity the lane has at that moment. The far end keeps its
+disparity as the receiver will see it, so each packet adds exactly one errored
+word, and the counter must read exactly 16. Mutants 90 and 107 read 15.
+
+``errors`` also drops ``phy_rx_valid`` on lane 2 of every port, and drops it
+again 3, 5, 7 or 9 symbols after the lane has seen its third comma. The link
+must retrain and carry traffic afterwards.
+
+``framing`` is a new run. The far end sends a data word straight after a skip
+packet of three SKPs, then after one of two, and every link must go down each
+time (*Link port slice specification*, Training, step 5).
+
+``skew_extremes`` now gives ports 1 to 3 a fast lane that is also the latest
+lane by the whole tolerated skew of 6 symbols, against a slow lane with none.
+The fast lane's elastic buffer sits highest, so this is the worst case for the
+deskew FIFOs. Port 1's fast lane is lane 7, where mutant 7 then overflows the
+deskew.
+
+All 11 runs take 16.1 s one after another on one thread.
+
+Training fault
+--------------
+
+When the link drops from ``up``, ``link_training`` clears ``ack`` one lclk
+cycle after ``state`` becomes ``STATE_DOWN``. If the transmit link is at a
+packet boundary in that cycle, it starts a training cycle and latches
+``cycle_ack`` as 1. The specification asks for ack 0 in ``down`` (Training,
+step 1). A peer that is still up ignores the cycle, so it learns of the drop 16
+words late. A peer in ``train`` takes the ack and can go up against a port
+that is down.
+
+The far end reports it as "slice sent a training set with ack 1 after it went
+up". With seed 1, ``+test=errors`` shows it on port 3: the cycle starts at the
+lclk edge at 2139.110 ns, after the code burst on lane 1, and the far end sees
+its TS2 words from 2148.110 ns. The synthesized netlist shows it in ``errors``
+from seeds 1 and 2 and the all-ones start, and in ``framing`` from seed 2
+(port 2, 604.870 ns).
+
+Adding ``state_next == STATE_DOWN`` to the reset condition of the TS set
+tracking block clears ``ack`` on the same edge. On a copy of the RTL with that
+change, all 11 runs pass with seeds 1, 2 and 3. The fix is in the RTL, and
+``signoff run signoff/link_slice.toml --only design,bench`` passes all 51
+items with it.
+
+Gate level from a random start
+------------------------------
+
+The first gate-level run on the synthesized netlist failed every run from
+every start. Both causes were in the bench:
+
+======================================================  ==============================================
+failure                                                 cause and fix
+======================================================  ==============================================
+credit strobe without ``host_port_ready`` at 0.745 ns   The adapter judged strobes before the reset had
+                                                        acted. It now counts them from the fourth hclk
+                                                        edge of the first host reset.
+training set outside a training cycle, 29 to 40 ns      Random symbols before the reset moved the far
+                                                        end's running disparity, so the first COM after
+                                                        the reset decoded with a disparity error. The
+                                                        far end now decodes and judges nothing before
+                                                        its port's reset is first released.
+======================================================  ==============================================
+
+After the fix, all runs pass on the synthesized netlist from seeds 1, 2 and 3
+and from all ones, except the runs listed above under the training fault.
+
+Coverage
+--------
+
+``signoff run signoff/link_slice.toml --only coverage`` (on the same copy):
+
+==========  =====================  =====================
+            before                 after
+==========  =====================  =====================
+lines       99.28 % (1241/1250)    99.44 % (1243/1250)
+branches    98.58 % (557/565)      98.76 % (558/565)
+==========  =====================  =====================
+
+The second ``phy_rx_valid`` drop reaches the elastic buffer's halt from
+``WAIT_FILL`` on three ports. No test that keeps to the specification can
+reach the seven points left:
+
+* ``elastic_buffer`` 238, the default arm of the read state (unused codes).
+* ``encoder_8b10b`` 77, 80 and 82, K28.1, K28.4 and K28.6, which the link never
+  sends.
+* ``transmit_link`` 265, the saturation of ``words_since_skip``, because a
+  comma always goes out within about 35 words of a skip falling due.
+* ``transmit_link`` 357, an underrun inside a data packet, which store and
+  forward rules out.
+* ``receive_buffer`` 97, a full buffer, which takes a far end that ignores
+  its credit. The specification does not say what the slice does then.
+
+Not run or not checked
+----------------------
+
+* Gate level on the final netlist, which does not exist yet.
+* The mutant and coverage figures on the repository as it stands. There the
+  ``errors`` run fails with no mutant on, so the mutant check can't count.
+* ``signoff`` with ``--seed`` other than the default.
+* The far end and the host adapter read the slice's outputs on the same edge
+  that updates them, and rely on the simulator giving the value from before
+  the edge. A version of the far end that sampled mid-cycle no longer saw an
+  output flop clocked on the wrong edge (mutant 5), so we kept the edge.
