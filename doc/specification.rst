@@ -239,8 +239,11 @@ of its new clock, which makes the seen fill up to 3 off, and one adjustment
 per skip packet keeps that lag from turning into repeated adjustments. Drift
 between skips is under one symbol, so the fill stays within 8 +/- 4 and never
 reaches 0 or 16. After reset or lock the read side starts once the seen fill
-reaches 8. In normal running the seen fill settles at 9 to 10, because the
-synchronized write pointer lags.
+reaches 8, so the true fill is then 8 to 11. Each side sees the fill through
+a lagging pointer: the read side sees it up to 3 low and the write side up to
+3 high. In normal running both sides are therefore often near their
+thresholds, and a skip packet commonly gets one drop at the write side and one
+add at the read side, which cancel.
 
 The read side flags overflow at a seen fill of 12 or more and underflow at 0,
 because the seen fill lags the true fill by up to four read cycles and a flag
