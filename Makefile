@@ -68,7 +68,7 @@ clean-port:
 TARGETS_STAGE ?= 3_place.odb
 TARGETS_LOG = $(PORT_WORK)/logs/asap7/link_port/base/check_targets.log
 
-.PHONY: ci-targets four-state scan-shift
+.PHONY: ci-targets four-state
 
 # Floorplan and scan targets on the database of ci-flow
 ci-targets:
@@ -87,26 +87,6 @@ four-state:
 	vvp -n $(CHECK_BUILD)/four_state/four_state.vvp $(FOUR_STATE_ARGS) | tee $(CHECK_BUILD)/four_state/four_state.log
 	grep -q "^four state: pass" $(CHECK_BUILD)/four_state/four_state.log
 
-# Scan shift through every chain of the partition's stitched netlist. The kit
-# ships Verilog models of its RVT cells only, and the other flavours share
-# their function, so the netlist is simulated with every cell renamed to RVT.
-SHIFT_STAGE ?= 3_place.odb
-SHIFT_ODB ?= $(PORT_RESULTS)/$(SHIFT_STAGE)
-SHIFT_DIR = $(CHECK_BUILD)/scan_shift
-KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
-	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
-
-scan-shift:
-	mkdir -p $(SHIFT_DIR)
-	SHIFT_ODB=$(SHIFT_ODB) SHIFT_NETLIST=$(SHIFT_DIR)/link_port.v \
-		openroad -no_init -no_splash -exit tests/scan_shift/write_netlist.tcl
-	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SHIFT_DIR)/link_port.v > $(SHIFT_DIR)/link_port_rvt.v
-	list=$$($(PORT_FLOW) print-SCAN_CHAIN_LIST | sed -n 's/^SCAN_CHAIN_LIST: //p') && test -r "$$list" && \
-		awk '/^chain/ {printf "%x\n", $$5}' $$list > $(SHIFT_DIR)/chain_lengths.hex
-	iverilog -g2012 -o $(SHIFT_DIR)/scan_shift.vvp -s scan_shift_tb \
-		$(KIT_MODELS) $(SHIFT_DIR)/link_port_rvt.v tests/scan_shift/scan_shift_tb.sv
-	vvp -n $(SHIFT_DIR)/scan_shift.vvp +chains=$(or $(SHIFT_LENGTHS),$(SHIFT_DIR)/chain_lengths.hex) | tee $(SHIFT_DIR)/scan_shift.log
-	grep -q "^scan shift: pass" $(SHIFT_DIR)/scan_shift.log
 
 # Landing checks: early sign-off of both levels
 
@@ -179,3 +159,13 @@ picture-slice:
 .PHONY: model
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)
+
+# Own checks on the final layouts: floorplan targets, scan shift and IR of
+# both levels, flat timing, Gray buses and clock budgets
+include make/targets.mk
+
+# Full sign-off from the checkout: both levels to GDS, the sign-off command
+# on each and the own checks above. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh

@@ -54,8 +54,8 @@ name                         dir   width  clock         meaning
 ``scan_clk``                 in    1      own           scan shift clock, 100 MHz
 ``scan_enable``              in    1      ``scan_clk``  shift enable of every chain
 ``test_mode``                in    1      static        every clock root takes ``scan_clk``, reset synchronizers held released
-``scan_in``                  in    8      ``scan_clk``  scan chain inputs of the top
-``scan_out``                 out   8      ``scan_clk``  scan chain outputs of the top
+``scan_in``                  in    12     ``scan_clk``  scan chain inputs of the top
+``scan_out``                 out   12     ``scan_clk``  scan chain outputs of the top
 ===========================  ====  =====  ============  ==========================================================
 
 Partition ports

@@ -405,25 +405,30 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-``link_port`` is an L. Its bounding box is 73.9 x 158.0 um (core 72.1 x
+``link_port`` is an L. Its bounding box is 81.6 x 158.0 um (core 79.9 x
 155.8 um), and the south-east quarter of the box is a notch that holds the
 PHY's calibration logic. The notch has no rows, a hard placement blockage and
-routing obstructions on M1 to M5. The L's core is 8,430 um2.
+routing obstructions on M1 to M5. The L's core is 9,340 um2.
 
-The size follows from the synthesized area. At a deskew depth of 10 the
-partition synthesizes to 33,793 cells and 4,434 um2, which fills 52.6% of the
-L. The scan swap adds about 5 points (5,944 flops at 0.073 um2 more each), so
-the placed partition holds 56.8% of the L, near the 58% target. The clock
-trees and timing repair are expected to add 5 to 10 points more.
+The size follows from the routed area. At a deskew depth of 10 the partition
+synthesizes to about 33,700 cells and 4,430 um2. The scan swap adds about 430
+um2 (5,944 flops at 0.073 um2 more each), and the clock trees, hold buffers
+and timing repair about 300 um2 more. The first routed run, on a 72.1 um wide
+core, ended at 61.9% of its L (runs/port_route.rst), so the core was widened
+to 79.9 um, which puts the same cells at about 56% of the L, under the 58%
+target. Widening rather than lengthening also widens the strip behind the
+partitions, where the top's own logic sits.
 
-The PHY pins (184 of them) sit on the 36 um of south edge that the notch
+The PHY pins (184 of them) sit on the 40 um of south edge that the notch
 leaves, lane 0 at the west end and lane 7 next to the notch, each lane's
-receive clock, data, valid, transmit data and idle together. On M5 at a
-0.048 um pitch that is about four tracks a pin. The lane receivers and
-transmitters fill the lower arm above their pins, the deskew sits at the
-bottom of the full-width upper part, and the link layers above it. The pins
-toward the top are on the north edge: receive words to the west, then clock,
-reset and test, then send words to the east.
+receive clock, data, valid, transmit data and idle together. On M5 at a 0.048
+um pitch that is about four tracks a pin. No pin sits on an M5 supply strap:
+the pin placer does not see the straps, so the pin script keeps their x ranges
+free on both edges. The lane receivers and transmitters fill the lower arm
+above their pins, the deskew sits at the bottom of the full-width upper part,
+and the link layers above it. The pins toward the top are on the north edge:
+receive words to the west, then clock, reset and test, then send words to the
+east.
 
 The grid has M1 and M2 rails and M5 straps at a 5.4 um pitch, with the supply
 pins on M5. M3 runs the same way as M5 and would only cost tracks. M4 straps
@@ -487,7 +492,8 @@ Scan
 ~~~~
 
 Full scan in every domain. The partition has 16 chains (``scan_in[15:0]``,
-``scan_out[15:0]``), the top 8 of its own; the partitions' chains are top
+``scan_out[15:0]``), the top 12 of its own (6,548 flops, about 550 a chain);
+the partitions' chains are top
 ports (``port<P>_scan_in``). In the RTL the scan outputs are tied low;
 replacement and stitching are done on the netlist. Chains are at most about
 600 flops, one clock tree each where possible, with a lockup latch where a

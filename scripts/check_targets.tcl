@@ -1,4 +1,5 @@
-# Floorplan and scan targets on a placed database. The last line says pass or fail.
+# Floorplan and scan targets of link_port or link_slice on a database of any
+# stage from placement on. The last line says pass or fail.
 
 if {[info exists ::env(TARGETS_ODB)]} {
     read_db $::env(TARGETS_ODB)
@@ -9,10 +10,23 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set design [$block getName]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set failures {}
+if {$design ni {link_port link_slice}} {
+    error "check targets: unknown design $design"
+}
 
 proc fail {message} {
     lappend ::failures $message
+}
+
+# The first five failures of a kind, then their number
+set repeats {}
+proc fail_repeated {kind message} {
+    dict incr ::repeats $kind
+    if {[dict get $::repeats $kind] <= 5} {
+        fail $message
+    }
 }
 
 proc um {dbu} {
@@ -37,15 +51,26 @@ proc covers {outer inner} {
                   [$outer xMax] >= [$inner xMax] && [$outer yMax] >= [$inner yMax]}]
 }
 
-proc standard_cell_area {block} {
-    set area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock]} {
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+proc rect {x_min y_min x_max y_max} {
+    set box [odb::Rect]
+    $box init $x_min $y_min $x_max $y_max
+    return $box
+}
+
+# Fill and decap cells are CORE SPACER in the kit's LEF, taps CORE WELLTAP
+proc cell_kind {master} {
+    if {[$master isBlock]} {
+        return macro
+    }
+    switch [$master getType] {
+        CORE_SPACER {
+            return fill
+        }
+        CORE_WELLTAP {
+            return tap
         }
     }
-    return $area
+    return logic
 }
 
 # Pins of the signal ports that match a pattern, as {name box} pairs
@@ -72,35 +97,156 @@ proc x_span {pins} {
         lappend west [$box xMin]
         lappend east [$box xMax]
     }
+    if {![llength $west]} {
+        return {0 0}
+    }
     return [list [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$east]]
 }
 
-# Pin and routing layers: M5 in the partition, M7 at the top as its flow sets
-set top_level [[$tech findLayer M5] getRoutingLevel]
-if {$design eq "link_slice"} {
-    set top_level [[$tech findLayer M7] getRoutingLevel]
+# Groups of pins in a row from west to east, as {label pins} pairs
+proc check_order {groups} {
+    foreach west [lrange $groups 0 end-1] east [lrange $groups 1 end] {
+        lassign $west west_label west_pins
+        lassign $east east_label east_pins
+        if {![llength $west_pins] || ![llength $east_pins]} {
+            fail "no pins of $west_label or $east_label"
+            continue
+        }
+        set reach [lindex [x_span $west_pins] 1]
+        set start [lindex [x_span $east_pins] 0]
+        if {$reach >= $start} {
+            fail "the east end of $west_label at [um $reach] um lies past the west end of $east_label at [um $start] um"
+        }
+    }
 }
+
+# PHY pins of one port by lane, in a dict, from pins named PREFIXphy_*_LANE
+proc phy_lanes {block prefix} {
+    set lanes {}
+    foreach pin [pin_boxes $block ${prefix}phy_*] {
+        set name [lindex $pin 0]
+        if {![regexp "^${prefix}phy_\[a-z_\]+_(\[0-7\])(\\\[\\d+\\\])?\$" $name -> lane]} {
+            fail "PHY pin $name belongs to no lane"
+            continue
+        }
+        dict lappend lanes $lane $pin
+    }
+    return $lanes
+}
+
+# Cells by kind
+set counts [dict create logic 0 tap 0 fill 0 macro 0]
+set slvt [dict create logic 0 tap 0 fill 0]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kind [cell_kind $master]
+    dict incr counts $kind
+    if {$kind ne "macro" && [string match *_ASAP7_75t_SL [$master getName]]} {
+        dict incr slvt $kind
+    }
+    if {$kind in {logic tap}} {
+        set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+puts "check targets: $design, [dict get $counts logic] logic cells, [dict get $counts tap] taps, [dict get $counts fill] fill and decap cells, [dict get $counts macro] macros"
+
+# SLVT share of the logic cells. Fill and taps serve no path and would only
+# dilute the share, so they are counted apart.
+set logic_count [dict get $counts logic]
+if {!$logic_count} {
+    error "check targets: no logic cells"
+}
+set slvt_share [expr {100.0 * [dict get $slvt logic] / $logic_count}]
+set all_count [expr {$logic_count + [dict get $counts tap] + [dict get $counts fill]}]
+set all_share [expr {100.0 * ([dict get $slvt logic] + [dict get $slvt tap] + [dict get $slvt fill]) / $all_count}]
+puts [format "check targets: SLVT %.1f%% of the logic cells (%d), %.1f%% with taps and fill" $slvt_share [dict get $slvt logic] $all_share]
+if {$slvt_share > 32.0} {
+    fail [format "SLVT cells are %.1f%% of the logic cells, above 32%%" $slvt_share]
+}
+
+# Routing layers: M5 in the partition, M7 at the top
+set top_name [expr {$design eq "link_port" ? "M5" : "M7"}]
+set top_level [[$tech findLayer $top_name] getRoutingLevel]
 set flow_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 if {$flow_level > $top_level || [$block getMaxRoutingLayer] > $top_level} {
-    fail "routing reaches above level $top_level: MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), database level [$block getMaxRoutingLayer]"
+    fail "routing reaches above $top_name: MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), database level [$block getMaxRoutingLayer]"
 }
 foreach port [$block getBTerms] {
     foreach pin [$port getBPins] {
         foreach box [$pin getBoxes] {
             set layer [$box getTechLayer]
             if {[$layer getRoutingLevel] > $top_level} {
-                fail "pin [$port getName] on [$layer getName]"
+                fail_repeated "pins above $top_name" "pin [$port getName] on [$layer getName]"
             }
         }
     }
 }
 
+# Wires of a routed database, signal and supply
+proc layer_level {layer} {
+    if {$layer eq "NULL"} {
+        return 0
+    }
+    return [$layer getRoutingLevel]
+}
+
+set decoder [odb::dbWireDecoder]
+set routed 0
+set high_nets 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr routed
+    set highest 0
+    $decoder begin $wire
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set level [layer_level [[$decoder getTechVia] getTopLayer]]
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            set level [layer_level [[$decoder getVia] getTopLayer]]
+        } else {
+            set level [layer_level [$decoder getLayer]]
+        }
+        set highest [expr {max($highest, $level)}]
+    }
+    if {$highest > $top_level} {
+        incr high_nets
+        fail_repeated "nets routed above $top_name" "net [$net getName] is routed above $top_name"
+    }
+}
+set supply_level 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set level [layer_level [$via getTopLayer]]
+            } else {
+                set level [layer_level [$box getTechLayer]]
+            }
+            if {$level > $top_level} {
+                fail "supply net [$net getName] has a shape on level $level, above $top_name"
+                break
+            }
+            set supply_level [expr {max($supply_level, $level)}]
+        }
+    }
+}
+puts "check targets: $routed routed nets, $high_nets of them above $top_name, supply up to level $supply_level"
+
 if {$design eq "link_port"} {
     # Notch: the south-east quarter of the bounding box
-    set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
-    set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
-    set notch [odb::Rect]
-    $notch init $notch_x [$die yMin] [$die xMax] $notch_y
+    set notch [rect [expr {([$die xMin] + [$die xMax]) / 2}] [$die yMin] [$die xMax] [expr {([$die yMin] + [$die yMax]) / 2}]]
 
     set blocked 0
     foreach blockage [$block getBlockages] {
@@ -123,76 +269,55 @@ if {$design eq "link_port"} {
             fail "no $layer_name obstruction covers the notch"
         }
     }
-    set inside 0
     foreach inst [$block getInsts] {
         if {[overlap_area [$inst getBBox] $notch] > 0} {
-            incr inside
-            if {$inside <= 5} {
-                fail "instance [$inst getName] lies in the notch"
-            }
+            fail_repeated "instances in the notch" "instance [$inst getName] lies in the notch"
         }
     }
-    if {$inside > 5} {
-        fail "[expr {$inside - 5}] more instances lie in the notch"
-    }
 
-    # Utilization of the L. Global placement resizes and buffers for timing,
-    # so we allow two points over the 58% planned for the cells as synthesized.
-    set core [$block getCoreArea]
+    # Utilization of the L: logic and taps over the core outside the notch
     set l_area [expr {double([$core dx]) * [$core dy] - [overlap_area $core $notch]}]
     if {$l_area <= 0} {
         error "check targets: no core area in the L"
     }
-    set cell_area [standard_cell_area $block]
-    set utilization [expr {100.0 * $cell_area / $l_area}]
-    puts [format "check targets: utilization %.1f%% (%s of %s um2)" $utilization [um2 $cell_area] [um2 $l_area]]
-    if {$utilization > 58.0 + 2.0} {
-        fail [format "utilization of the L is %.1f%%, above 60.0%%" $utilization]
+    set utilization [expr {100.0 * $placed_area / $l_area}]
+    puts [format "check targets: utilization %.1f%% of the L (%s of %s um2)" $utilization [um2 $placed_area] [um2 $l_area]]
+    if {$utilization > 58.0} {
+        fail [format "utilization of the L is %.1f%%, above 58%%" $utilization]
     }
 
     # PHY pins on the south edge, lane by lane from west to east
-    set lanes {}
     foreach pin [pin_boxes $block phy_*] {
-        lassign $pin name box
-        if {[$box yMin] != [$die yMin]} {
-            fail "PHY pin $name is not on the south edge"
-        }
-        if {![regexp {^phy_[a-z_]+_([0-7])(\[\d+\])?$} $name -> lane]} {
-            fail "PHY pin $name belongs to no lane"
-            continue
-        }
-        dict lappend lanes $lane $pin
-    }
-    foreach lane {0 1 2 3 4 5 6} {
-        set next [expr {$lane + 1}]
-        if {![dict exists $lanes $lane] || ![dict exists $lanes $next]} {
-            fail "no PHY pin of lane $lane or $next"
-            continue
-        }
-        set east [lindex [x_span [dict get $lanes $lane]] 1]
-        set west [lindex [x_span [dict get $lanes $next]] 0]
-        if {$east >= $west} {
-            fail "lane $lane reaches [um $east] um, east of lane $next at [um $west] um"
+        if {[[lindex $pin 1] yMin] != [$die yMin]} {
+            fail_repeated "PHY pins off the south edge" "PHY pin [lindex $pin 0] is not on the south edge"
         }
     }
+    set lanes [phy_lanes $block ""]
+    set groups {}
+    foreach lane {0 1 2 3 4 5 6 7} {
+        lappend groups [list "lane $lane" [expr {[dict exists $lanes $lane] ? [dict get $lanes $lane] : {}}]]
+    }
+    check_order $groups
 
-    # Every other signal pin on the north edge, receive words west of send words
+    # Every other signal pin on the north edge: receive words west, then
+    # clock, reset and test, then send words east
     foreach pin [pin_boxes $block *] {
         if {![string match phy_* [lindex $pin 0]] && [[lindex $pin 1] yMax] != [$die yMax]} {
-            fail "pin [lindex $pin 0] is not on the north edge"
+            fail_repeated "pins off the north edge" "pin [lindex $pin 0] is not on the north edge"
         }
     }
-    puts "check targets: [llength [pin_boxes $block phy_*]] PHY pins in [dict size $lanes] lanes, [llength [pin_boxes $block *]] signal pins in all"
-    set receive [x_span [pin_boxes $block recv_*]]
-    set send [x_span [pin_boxes $block send_*]]
-    if {[lindex $receive 1] >= [lindex $send 0]} {
-        fail "receive pins reach [um [lindex $receive 1]] um, east of the send pins at [um [lindex $send 0]] um"
+    set control {}
+    foreach pattern {lclk rst_n link_up scan_clk scan_enable test_mode scan_in* scan_out*} {
+        lappend control {*}[pin_boxes $block $pattern]
     }
+    check_order [list [list "receive pins" [pin_boxes $block recv_*]] [list "control pins" $control] [list "send pins" [pin_boxes $block send_*]]]
+    puts "check targets: [llength [pin_boxes $block phy_*]] PHY pins in [dict size $lanes] lanes, [llength [pin_boxes $block *]] signal pins in all"
 }
 
 if {$design eq "link_slice"} {
     # Partitions unturned, so their lane order and edges hold at the top, and
     # SRAMs at most mirrored
+    set partitions {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![[$inst getMaster] isBlock]} {
@@ -205,55 +330,149 @@ if {$design eq "link_slice"} {
         } elseif {[$inst getOrient] ni {R0 MX MY R180}} {
             fail "macro [$inst getName] is turned ([$inst getOrient])"
         }
+        if {$master eq "link_port"} {
+            if {![regexp {^u_port([0-3])$} [$inst getName] -> port]} {
+                fail "partition [$inst getName] has no port number"
+                continue
+            }
+            dict set partitions $port $inst
+        }
+    }
+    if {[dict size $partitions] != 4} {
+        error "check targets: [dict size $partitions] partitions, not 4"
     }
 
-    # Channels between partitions side by side blocked to placement
-    set partitions {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "link_port"} {
-            lappend partitions [list [[$inst getBBox] xMin] $inst]
+    # Partitions in port order on the core's south edge, at most 12 um apart
+    dict for {port inst} $partitions {
+        if {[[$inst getBBox] yMin] != [$core yMin]} {
+            fail "partition [$inst getName] is not on the south edge of the core"
         }
     }
-    set partitions [lmap item [lsort -integer -index 0 $partitions] {lindex $item 1}]
-    foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
-        set channel [odb::Rect]
-        $channel init [[$west getBBox] xMax] [expr {max([[$west getBBox] yMin], [[$east getBBox] yMin])}] \
-            [[$east getBBox] xMin] [expr {min([[$west getBBox] yMax], [[$east getBBox] yMax])}]
-        if {[$channel dx] <= 0 || [$channel dy] <= 0} {
-            continue
+    set channels {}
+    foreach port {0 1 2} {
+        set west [[dict get $partitions $port] getBBox]
+        set east [[dict get $partitions [expr {$port + 1}]] getBBox]
+        set width [expr {[$east xMin] - [$west xMax]}]
+        if {$width < 0 || $width > 12 * [$block getDbUnitsPerMicron]} {
+            fail "channel east of u_port$port is [um $width] um, not 0 to 12 um"
         }
-        set blocked 0
-        foreach blockage [$block getBlockages] {
-            if {![$blockage isSoft] && [covers [$blockage getBBox] $channel]} {
-                set blocked 1
+        lappend channels [rect [$west xMax] [$core yMin] [$east xMin] [expr {min([$west yMax], [$east yMax])}]]
+    }
+    puts "check targets: channels [join [lmap channel $channels {um [$channel dx]}] {, }] um"
+
+    # Channels fenced: an exclusive region over each, and no cell inside but
+    # its members and taps
+    foreach channel $channels {
+        set fence "NULL"
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {[$region getRegionType] eq "EXCLUSIVE" && [covers $box $channel]} {
+                    set fence $region
+                }
             }
         }
-        if {!$blocked} {
-            fail "channel between [$west getName] and [$east getName] is open to placement"
+        if {$fence eq "NULL"} {
+            fail "no exclusive region covers the channel at [um [$channel xMin]] um"
+            continue
+        }
+        set members {}
+        foreach group [$fence getGroups] {
+            foreach inst [$group getInsts] {
+                dict set members [$inst getName] 1
+            }
+        }
+        set strangers 0
+        foreach inst [$block getInsts] {
+            if {[cell_kind [$inst getMaster]] ne "logic" || [dict exists $members [$inst getName]]} {
+                continue
+            }
+            if {[overlap_area [$inst getBBox] $channel] > 0} {
+                incr strangers
+                fail_repeated "cells in [$fence getName]" "[$inst getName] lies in the channel of [$fence getName] and is no member"
+            }
+        }
+        puts "check targets: [$fence getName] fences [dict size $members] cells, $strangers others inside"
+    }
+
+    # Macro keep-outs: no cell within the rows' halo of a macro
+    set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+    set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+    set keep_outs {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keep_outs [list [$inst getName] [rect [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[cell_kind [$inst getMaster]] eq "macro"} {
+            continue
+        }
+        foreach keep_out $keep_outs {
+            if {[overlap_area [$inst getBBox] [lindex $keep_out 1]] > 0} {
+                fail_repeated "cells in macro keep-outs" "[$inst getName] lies within the keep-out of [lindex $keep_out 0]"
+                break
+            }
         }
     }
 
-    # Utilization of the strip outside the macros and blocked channels, against the planned 52%
-    set core [$block getCoreArea]
-    set free_area [expr {double([$core dx]) * [$core dy]}]
+    # Own logic and taps over the strip north of the partitions, less its SRAMs
+    set strip_bottom [tcl::mathfunc::max {*}[lmap port {0 1 2 3} {[[dict get $partitions $port] getBBox] yMax}]]
+    set strip [rect [$core xMin] $strip_bottom [$core xMax] [$core yMax]]
+    set free_area [expr {double([$strip dx]) * [$strip dy]}]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set free_area [expr {$free_area - [overlap_area [$inst getBBox] $core]}]
-        }
-    }
-    foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft]} {
-            set free_area [expr {$free_area - [overlap_area [$blockage getBBox] $core]}]
+        if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+            set free_area [expr {$free_area - [overlap_area [$inst getBBox] $strip]}]
         }
     }
     if {$free_area <= 0} {
-        error "check targets: no core area outside the macros"
+        error "check targets: no free area in the strip"
     }
-    set utilization [expr {100.0 * [standard_cell_area $block] / $free_area}]
-    puts [format "check targets: utilization %.1f%% outside the macros and channels" $utilization]
-    if {$utilization > 52.0 + 2.0} {
-        fail [format "utilization outside the macros and channels is %.1f%%, above 54.0%%" $utilization]
+    set utilization [expr {100.0 * $placed_area / $free_area}]
+    puts [format "check targets: own utilization %.1f%% of the strip (%s of %s um2)" $utilization [um2 $placed_area] [um2 $free_area]]
+    if {$utilization > 52.0} {
+        fail [format "own utilization of the strip is %.1f%%, above 52%%" $utilization]
     }
+
+    # PHY pins on the south edge, each under its partition pin, in port and lane order
+    set groups {}
+    dict for {port inst} $partitions {
+        set prefix port${port}_
+        foreach pin [pin_boxes $block ${prefix}phy_*] {
+            lassign $pin name box
+            if {[$box yMin] != [$die yMin]} {
+                fail_repeated "PHY pins off the south edge" "PHY pin $name is not on the south edge"
+            }
+            set iterm [$inst findITerm [string range $name [string length $prefix] end]]
+            if {$iterm eq "NULL"} {
+                fail "PHY pin $name has no partition pin"
+                continue
+            }
+            set partition_box [$iterm getBBox]
+            if {[$box xMax] <= [$partition_box xMin] || [$box xMin] >= [$partition_box xMax]} {
+                fail_repeated "PHY pins not under their partition pins" "PHY pin $name at [um [$box xMin]] um is not under its partition pin at [um [$partition_box xMin]] um"
+            }
+        }
+        set lanes [phy_lanes $block $prefix]
+        foreach lane {0 1 2 3 4 5 6 7} {
+            lappend groups [list "port $port lane $lane" [expr {[dict exists $lanes $lane] ? [dict get $lanes $lane] : {}}]]
+        }
+    }
+    check_order $groups
+
+    # Link clocks on the south edge, every other pin on the north edge
+    foreach pin [pin_boxes $block *] {
+        lassign $pin name box
+        if {[regexp {^port[0-3]_(phy_|lclk)} $name]} {
+            if {[$box yMin] != [$die yMin]} {
+                fail_repeated "pins off the south edge" "pin $name is not on the south edge"
+            }
+        } elseif {[$box yMax] != [$die yMax]} {
+            fail_repeated "pins off the north edge" "pin $name is not on the north edge"
+        }
+    }
+    puts "check targets: [llength [pin_boxes $block port*_phy_*]] PHY pins under the partitions, [llength [pin_boxes $block host_*]] host pins, [llength [pin_boxes $block *]] signal pins in all"
 }
 
 # Scan chains, from the stitching's list and the netlist
@@ -279,7 +498,7 @@ proc clock_root {net} {
     }
 }
 
-# Net behind the buffers and inverters that placement may have put on a scan path
+# Net behind the buffers and inverters that repair may have put on a scan path
 proc scan_source {net} {
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
@@ -405,6 +624,12 @@ if {$unchained > 5} {
 dict for {name count} $seen {
     if {$count > 1} {
         fail "scan flop $name is in $count chains"
+    }
+}
+
+dict for {kind count} $repeats {
+    if {$count > 5} {
+        fail "[expr {$count - 5}] more $kind"
     }
 }
 

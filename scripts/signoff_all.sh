@@ -59,7 +59,8 @@ step clock_budget make clock-budget
 step targets_port make targets-port
 step targets_slice make targets-slice
 step scan_shift_port make scan-shift SHIFT_STAGE=6_final.odb
-step scan_shift_slice make scan-shift-slice
+step scan_shift_slice make scan-shift-slice SHIFT_STAGE=6_final.odb \
+  SHIFT_SLICE_ODB=build/flow/link_slice/results/asap7/link_slice/base/6_final.odb
 step four_state make four-state
 step ir_both_levels make ir-report
 

@@ -30,7 +30,7 @@ module link_slice_tb;
   logic [9:0]      tx_data [PORTS][LANES];
   logic            tx_idle [PORTS][LANES];
   logic [15:0]     port_scan_out [PORTS];
-  logic [7:0]      scan_out;
+  logic [11:0]     scan_out;
 
   // Host bus
   logic         host_up_valid;
@@ -254,7 +254,7 @@ module link_slice_tb;
     .scan_clk              (scan_clk),
     .scan_enable           (1'b0),
     .test_mode             (test_mode),
-    .scan_in               (8'd0),
+    .scan_in               (12'd0),
     .scan_out              (scan_out)
   );
 

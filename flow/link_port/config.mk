@@ -24,10 +24,11 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/scripts/wire_rc.tcl
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
-# Floorplan: the L, three quarters of a 72.1 x 155.8 um core (8,430 um2), holds
-# the 4,740 to 4,890 um2 of synthesized cells at 56 to 58%
-export DIE_AREA = 0 0 73.872 157.95
-export CORE_AREA = 0.864 1.08 73.008 156.87
+# Floorplan: the L, three quarters of a 79.9 x 155.8 um core (9,340 um2). The
+# routed cells (5,170 um2 with taps and repair, 61.9% of the first run's
+# 72.1 um wide L) then fill it to about 56%.
+export DIE_AREA = 0 0 81.648 157.95
+export CORE_AREA = 0.864 1.08 80.784 156.87
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/link_port_floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/scripts/link_port_pdn.tcl
 export MAX_ROUTING_LAYER = M5

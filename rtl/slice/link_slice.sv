@@ -217,8 +217,8 @@ module link_slice
   input  logic         scan_clk,
   input  logic         scan_enable,
   input  logic         test_mode,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out
 );
 
   logic                   hclk_root;

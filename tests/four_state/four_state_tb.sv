@@ -63,7 +63,7 @@ module four_state_tb;
   logic [9:0]   tx_data [PORTS][LANES];
   logic         tx_idle [PORTS][LANES];
   logic [15:0]  port_scan_out [PORTS];
-  logic [7:0]   scan_out;
+  logic [11:0]  scan_out;
   logic         host_up_valid;
   logic [255:0] host_up_data;
   logic [1:0]   host_up_port;
@@ -290,7 +290,7 @@ module four_state_tb;
     .scan_clk              (scan_clk),
     .scan_enable           (1'b0),
     .test_mode             (1'b0),
-    .scan_in               (8'd0),
+    .scan_in               (12'd0),
     .scan_out              (scan_out)
   );
 
