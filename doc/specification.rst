@@ -461,7 +461,11 @@ because no ASAP7 scan flop has an asynchronous reset. Storage entries and data
 words that a reset valid flag guards have no reset. Their contents are defined
 after the first few clocks of a reset, which the minimum reset length covers.
 ``reset_sync`` asserts at once and releases after two edges of its clock;
-with ``test_mode`` high it is held released.
+with ``test_mode`` high it is held released. A lane's elastic buffer takes its
+write reset from the lane's ``reset_sync`` as well as from the lane-off flop,
+and its read reset from the lclk ``reset_sync`` as well as from the lane's
+read-reset flop. Both flops are random at power-up, and the buffer must be in
+reset from the first edge.
 
 =====================  ============================================================
 reset                  effect
@@ -493,8 +497,18 @@ Scan
 
 Full scan in every domain. The partition has 16 chains (``scan_in[15:0]``,
 ``scan_out[15:0]``), the top 12 of its own (6,548 flops, about 550 a chain);
-the partitions' chains are top
-ports (``port<P>_scan_in``). In the RTL the scan outputs are tied low;
-replacement and stitching are done on the netlist. Chains are at most about
-600 flops, one clock tree each where possible, with a lockup latch where a
-chain changes tree, and no chain ends on a synchronizer's first stage.
+the partitions' chains are top ports (``port<P>_scan_in``). In the RTL the
+scan outputs are tied low; replacement and stitching are done on the netlist.
+Chains are at most about 600 flops, one clock tree each where possible, with a
+lockup latch where a chain changes tree, and no chain ends on a synchronizer's
+first stage.
+
+Power
+-----
+
+Both levels run from one 0.7 V supply (0.63 V at SS). The static drop limit of
+2.5% per rail is shared between the levels, because their drops add: 1.0% in
+the partition, whose grid is fed over its M5 supply pins, and 1.5% in the top.
+Each SRAM counts 4 mW. The first routed partition dropped 0.46% on VDD and
+0.49% on VSS at 23.5 mW of the bench's workload (``signoff run
+signoff/link_port.toml --only power,ir``, runs/targets_and_scan.rst).
