@@ -163,6 +163,7 @@ model:
 # Own checks on the final layouts: floorplan targets, scan shift and IR of
 # both levels, flat timing, Gray buses and clock budgets
 include make/targets.mk
+include make/checks.mk
 
 # Full sign-off from the checkout: both levels to GDS, the sign-off command
 # on each and the own checks above. It takes hours and runs outside CI.

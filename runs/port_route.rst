@@ -54,3 +54,25 @@ The stock metrics report hung at global route: ``report_checks -from`` did
 not end within ten minutes, because ``test_mode`` selects every clock ahead of
 the port budgets' reference pins. ``SKIP_REPORT_METRICS = 1`` now skips it,
 and timing is read from sign-off.
+
+Second routed run
+-----------------
+
+The second run kept the same RTL and floorplan, with the pins off the straps
+and the test controls on ``scan_clk`` in the flow SDC. Detailed routing ended
+with no marker, and the layout checks of sign-off (``--only
+routing,drc,lvs,electrical,slack,clocks``) all passed:
+
+=============================  ===============  ===============
+figure                         first run        second run
+=============================  ===============  ===============
+router markers                 8                0
+shorts (routing, lvs)          6                0
+fast-corner slew misses        7 (worst 330 ps) 0
+setup slack at SS              +29.3 ps         +29.7 ps
+hold slack at FF               +10.0 ps         +9.2 ps
+wire length                    158,180 um       157,390 um
+=============================  ===============  ===============
+
+Its utilization was still that of the first run's L, and its RTL had the
+training fault, so it was not taken further.

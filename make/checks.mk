@@ -1,0 +1,115 @@
+# Project timing checks on the final netlists and parasitics: flat timing,
+# Gray buses and clock budgets. Included from the Makefile.
+
+CHECK_BUILD ?= $(PROJECT_DIR)/build/checks
+CHECK_TIMEOUT ?= 3600
+CHECK_STA = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit
+
+# Final netlists and parasitics, from the flow (one extraction serves both
+# corners on ASAP7) or from a signoff run (CHECK_FROM=signoff)
+CHECK_FROM ?= flow
+ifeq ($(CHECK_FROM),signoff)
+PORT_NETLIST ?= $(PROJECT_DIR)/build/signoff/link_port/layout/final.v
+PORT_SPEF_SS ?= $(PROJECT_DIR)/build/signoff/link_port/parasitics/SS.spef
+PORT_SPEF_FF ?= $(PROJECT_DIR)/build/signoff/link_port/parasitics/FF.spef
+SLICE_NETLIST ?= $(PROJECT_DIR)/build/signoff/link_slice/layout/final.v
+SLICE_SPEF_SS ?= $(PROJECT_DIR)/build/signoff/link_slice/parasitics/SS.spef
+SLICE_SPEF_FF ?= $(PROJECT_DIR)/build/signoff/link_slice/parasitics/FF.spef
+else
+PORT_NETLIST ?= $(PORT_RESULTS)/6_final.v
+PORT_SPEF_SS ?= $(PORT_RESULTS)/6_final.spef
+PORT_SPEF_FF ?= $(PORT_RESULTS)/6_final.spef
+SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SLICE_SPEF_SS ?= $(SLICE_RESULTS)/6_final.spef
+SLICE_SPEF_FF ?= $(SLICE_RESULTS)/6_final.spef
+endif
+
+# Libraries of each corner. OpenSTA passes no clock edge through an ICG whose
+# CLK to GCLK arc has a when condition and whose SE is held high, which leaves
+# every gated register untimed in shift mode. The sequential libraries are
+# therefore read from copies without that condition.
+KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_VTS = LVT RVT SLVT
+CHECK_LIB_DIR = $(CHECK_BUILD)/liberty
+check_libs = $(foreach vt,$(KIT_VTS),$(foreach family,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 \
+	OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(KIT_LIBS)/asap7sc7p5t_$(family).lib.gz) \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(KIT_LIBS)/fakeregfile_128x64.lib
+CHECK_SEQ_LIBS = $(foreach corner,SS FF,$(foreach vt,$(KIT_VTS),$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(CHECK_LIB_DIR)/%.lib: $(KIT_LIBS)/%.lib
+	mkdir -p $(CHECK_LIB_DIR)
+	sed '/timing_type : combinational_\(rise\|fall\);/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+
+# Levels: the partition alone, the top alone on the partition's views, or flat
+CHECK_LEVEL ?= flat
+PORT_INSTANCES = u_port0 u_port1 u_port2 u_port3
+view_corner = $(if $(filter FF,$(1)),fast,slow)
+level_libs_port = $(call check_libs,$(1))
+level_libs_slice = $(call check_libs,$(1)) $(VIEWS)/link_port_$(call view_corner,$(1)).lib
+level_libs_flat = $(call check_libs,$(1))
+level_netlists_port = $(PORT_NETLIST)
+level_netlists_slice = $(SLICE_NETLIST)
+level_netlists_flat = $(PORT_NETLIST) $(SLICE_NETLIST)
+level_spefs_port = - $(PORT_SPEF_$(1))
+level_spefs_slice = - $(SLICE_SPEF_$(1))
+level_spefs_flat = - $(SLICE_SPEF_$(1)) $(foreach instance,$(PORT_INSTANCES),$(instance) $(PORT_SPEF_$(1)))
+level_top_port = link_port
+level_top_slice = link_slice
+level_top_flat = link_slice
+
+# One sta session, with the environment that the scripts read: level, mode,
+# corner, SDC, script and log. The log ends with the exit code.
+check_session = rm -f $(6); mkdir -p $(dir $(6)); \
+	PROJECT_DIR=$(PROJECT_DIR) CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+	CHECK_LIBS="$(call level_libs_$(1),$(3))" CHECK_NETLISTS="$(level_netlists_$(1))" \
+	CHECK_SPEFS="$(call level_spefs_$(1),$(3))" CHECK_TOP=$(level_top_$(1)) CHECK_SDC="$(4)" $(7) \
+	$(CHECK_STA) $(PROJECT_DIR)/scripts/$(5) > $(6) 2>&1; echo "exit $$?" >> $(6)
+
+# Passes when every log has its pass line and ends with exit 0
+check_logs = status=0; for log in $(2); do \
+	if grep -q "^$(1).*: pass$$" $$log && test "$$(tail -n 1 $$log)" = "exit 0"; then echo "$$log: pass"; \
+	else echo "$$log: fail"; status=1; fi; done; exit $$status
+
+run_mode = $(word 1,$(subst _, ,$(1)))
+run_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: flat-timing gray-report clock-budget
+
+# Flat timing: setup at SS and hold at FF, in both modes, with the top's SDC
+FLAT_SDC_func ?= constraints/link_slice.flat.sdc
+FLAT_SDC_shift ?= constraints/link_slice.shift.sdc
+FLAT_DIR = $(CHECK_BUILD)/flat_timing
+FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+	$(call check_logs,flat timing,$(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log))
+
+flat-timing-%: $(CHECK_SEQ_LIBS)
+	$(call check_session,flat,$(call run_mode,$*),$(call run_corner,$*),$(FLAT_SDC_$(call run_mode,$*)),flat_timing.tcl,$(FLAT_DIR)/$*.log)
+	grep -E "^(fail|worst|across|parasitics|register|flat timing)" $(FLAT_DIR)/$*.log || true
+
+# Gray buses at SS and FF, on one level (CHECK_LEVEL = port, slice or flat),
+# against the number of buses that the level holds
+GRAY_SYNCS ?= *_pointer_sync *u_read_sync *u_commit_sync
+GRAY_BUSES_port = 16
+GRAY_BUSES_slice = 16
+GRAY_BUSES_flat = 80
+GRAY_BUSES ?= $(GRAY_BUSES_$(CHECK_LEVEL))
+GRAY_SDC ?= constraints/$(level_top_$(CHECK_LEVEL)).func.sdc
+GRAY_DIR = $(CHECK_BUILD)/gray_report/$(CHECK_LEVEL)
+
+gray-report: gray-report-SS gray-report-FF
+	$(call check_logs,gray report,$(GRAY_DIR)/SS.log $(GRAY_DIR)/FF.log)
+
+gray-report-%: $(CHECK_SEQ_LIBS)
+	$(call check_session,$(CHECK_LEVEL),func,$*,$(GRAY_SDC),gray_report.tcl,$(GRAY_DIR)/$*.log,GRAY_SYNCS="$(GRAY_SYNCS)" GRAY_BUSES=$(GRAY_BUSES))
+	sed -n '/^bus /,$$p' $(GRAY_DIR)/$*.log
+
+# Clock insertion and skew at SS against the budgets
+BUDGET_SDC ?= constraints/$(level_top_$(CHECK_LEVEL)).func.sdc
+BUDGET_DIR = $(CHECK_BUILD)/clock_budget/$(CHECK_LEVEL)
+
+clock-budget: $(CHECK_SEQ_LIBS)
+	$(call check_session,$(CHECK_LEVEL),func,SS,$(BUDGET_SDC),clock_budget.tcl,$(BUDGET_DIR)/SS.log)
+	sed -n '/^clock /,$$p' $(BUDGET_DIR)/SS.log
+	$(call check_logs,clock budget,$(BUDGET_DIR)/SS.log)
