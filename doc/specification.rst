@@ -441,10 +441,26 @@ Clocking
 
 Each lane's recovered clock passes its ``clock_mux`` and a ``clock_gate`` and
 drives only its lane receiver and the write side of its elastic buffer, about
-310 flops. Those trees are short (about 100 ps of insertion at SS) because
-the PHY receive ports are timed against the clock pin. ``lclk`` drives the
-rest of the partition, about 3,450 flops, with at most 330 ps of insertion
-from its pin. The top gets the remaining 265 ps of the 595 ps lclk budget.
+310 flops. ``lclk`` drives the rest of the partition, about 3,450 flops. The
+budgets at SS are:
+
+=====================================  ==========================  ===============
+clock and sinks                        insertion from the pin      skew
+=====================================  ==========================  ===============
+each lane clock                        350 ps                      80 ps
+``hclk``, top registers and SRAMs      350 ps                      80 ps
+``lclk`` inside the partition          330 ps                      80 ps
+``lclk`` from the top pin, any sink    595 ps (265 ps in the top)  100 ps
+=====================================  ==========================  ===============
+
+The lane trees were planned at about 100 ps, short because the PHY receive
+ports are timed against the clock pin. In the first routed partition they took
+248 to 335 ps from the pin, with 46 ps of skew (runs/own_checks.rst): the
+clock mux, the gate and the tree's buffers over a lane's half of the lower
+arm. That is inside the budget, and the hold buffers on the PHY receive inputs
+cover it. Every Gray bus keeps the spread of its bits' arrival at the first
+synchronizer stage within 100 ps and each bit's delay within 0.8 of the faster
+period, at SS and FF.
 
 Clocks, resets and test
 -----------------------
