@@ -78,3 +78,33 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed
      - 4,993 placed, 2,950 hold buffers
      - port_placement
+   * - first routed partition (elastic buffer resets from the synchronizers)
+     - link_port
+     - GDS, full sign-off
+     - 0 (worst +29.3, extracted)
+     - 0
+     - +10.0 (extracted)
+     - 0
+     - 8 router markers, 6 shorts (pins on straps)
+     - 5,169 cells area / 61.9% of the L
+     - port_route
+   * - pins off the straps, test controls on scan_clk
+     - link_port
+     - GDS, layout sign-off
+     - 0 (worst +29.7, extracted)
+     - 0
+     - +9.2 (extracted)
+     - 0
+     - 0
+     - 61.9% of the L
+     - port_route
+   * - training fix, L widened to 79.9 um
+     - link_port
+     - GDS, full sign-off
+     - 0 (worst +22.8, extracted)
+     - 0
+     - +7.3 (extracted)
+     - 0
+     - 0
+     - 33,636 synthesized / 5,133 um2, 55.5% of the L
+     - port_route

@@ -1,0 +1,104 @@
+Top clock trees, routing and GDS
+================================
+
+``link_slice`` was taken from synthesis through the clock trees and global
+routing, on the partition views that were written from the placed partition
+(the routed partition's views were not yet there), so every figure here holds
+for those views only. Detailed routing, fill, the final report and the GDS
+have not run yet.
+
+Clock trees
+-----------
+
+The SRAM clock pins are taken off their nets before the tree is built, so the
+tree builder does not put them on the partitions' macro tree. Afterwards each
+gets a BUFx4 of its own next to the pin, fed from the net that feeds the
+nearest leaf buffer of its clock.
+
+The tree builder's repair of long clock wires put repeaters on a straight line
+from each lclk pin to the partition's north pin, across the partition, where
+no row is, and legalization failed (DPL-0036). That repair is now left off,
+and two BUFx8 repeaters per port stand in the channel instead, in its fence. A
+BUFx12 beside each lclk mux drives the wire to the root of the port's own tree,
+because the AO22x2 alone took 136 ps at SS with a 190 ps slew.
+
+The tree builder also balanced each port's own registers against the
+partition's lclk pin, but overshot by about 80 ps. Its delay buffers are
+removed, and BUFx2 cells in front of the mux bring the top's registers to the
+partition pin's arrival plus 250 ps, the middle of the 226 to 274 ps that the
+slow view carries inside. With LVT tree buffers hclk reached 370 ps at its
+last register, so the tree uses SLVT buffers.
+
+Arrivals after timing repair, placement parasitics, rise edges. The partition
+figures are the pin's arrival plus the view's internal latency.
+
+============  ======  ==============  ====  ==============  ===============
+clock         corner  top registers   skew  partition pin   all levels
+============  ======  ==============  ====  ==============  ===============
+port0_lclk    SS      467 to 506 ps   39    229 + 226..274  456 to 506 ps
+port1_lclk    SS      464 to 500 ps   36    234 + 226..274  461 to 508 ps
+port2_lclk    SS      473 to 505 ps   32    227 + 226..274  453 to 505 ps
+port3_lclk    SS      469 to 501 ps   32    229 + 226..274  455 to 503 ps
+port0_lclk    FF      249 to 269 ps   20    129 + 131..163  249 to 292 ps
+hclk          SS      262 to 315 ps   54
+hclk          FF      129 to 160 ps   30
+============  ======  ==============  ====  ==============  ===============
+
+So lclk stays within 595 ps from its pin and 51 ps of skew across both
+levels, with at most 234 ps spent in the top. The receive clocks go straight
+from their pins to the partitions and have no tree in the top.
+
+Routing
+-------
+
+With the top's own cells at 52% of the strip's free area the strip was
+43.5 um high, and global routing did not converge. Over an SRAM only M5 to M7
+are free, so every bus that crosses an SRAM column does so on M6, and the
+overflow sat over ports 0 and 1, where their buses pass on the way to the
+arbiter. Derating M6 and M7 by 10% instead of 25% helped, but not enough.
+The strip is now sized for 42%, which makes it 50.5 um high and the die
+332.2 x 210.6 um, and global routing then converged.
+
+=====================================  ======  =======  =======  =======
+global routing overflow, round         5       10       15       25
+=====================================  ======  =======  =======  =======
+43.5 um strip, stock derating          13,889  12,752   8,218
+43.5 um strip, M6 and M7 at 10%        5,829   5,072    2,926    1,150
+50.5 um strip, M6 and M7 at 10%        135     67       25       0
+=====================================  ======  =======  =======  =======
+
+Repair after global routing buffers long nets that are routed across a
+partition, and placed those buffers on it. The legalizer may now move a cell
+100 um in that step, and the channel fences are taken off before it, since a
+buffer on an lclk wire in a channel had no row within reach.
+
+Results
+-------
+
+Setup at SS and hold at FF with the flow SDC (scan_enable and test_mode
+free), placement parasitics up to the tree and global-route parasitics after
+it. Area is the top's own cells without taps and fill.
+
+==============================  ========  =====  ========  ========  =====  ========
+stage                           WNS       TNS    hold      overflow  DRC    area
+                                          (ns)
+==============================  ========  =====  ========  ========  =====  ========
+placement, 43.5 um strip        -117 ps   -9.7   -37 ps                     4,829 um2
+placement, 50.5 um strip        -13 ps    -0.07  -37 ps                     4,806 um2
+clock trees and repair          +44 ps    0      -299 ps                    5,265 um2
+global route and repair         +19 ps    0      -390 ps   0                
+==============================  ========  =====  ========  ========  =====  ========
+
+Both hold figures are left after repair, and neither can be repaired in the
+top. The -299 ps is at the partitions' PHY receive pins, which run straight
+from the die pins: the placed partition's views ask for 120 to 190 ps of hold
+there at FF, because that partition had no hold repair yet. The -390 ps is a
+shift-mode path on scan_clk, from hclk Gray registers into the lclk
+synchronizers of port 0. With the tree builder's wire repair left off, the
+scan_clk wires to the lclk muxes are unbuffered, and the mux delay after
+global routing spreads the two trees apart. Buffering scan_clk at each mux
+input, as lclk is, is the next change.
+
+Not checked: detailed routing and its DRC count, fill, the extracted timing
+of the final report, the GDS, the grid's M6 to M7 vias in the deck, and
+sign-off.
