@@ -86,7 +86,7 @@ stage                           WNS       TNS    hold      overflow  DRC    area
 placement, 43.5 um strip        -117 ps   -9.7   -37 ps                     4,829 um2
 placement, 50.5 um strip        -13 ps    -0.07  -37 ps                     4,806 um2
 clock trees and repair          +44 ps    0      -299 ps                    5,265 um2
-global route and repair         +19 ps    0      -390 ps   0                
+global route and repair         +19 ps    0      -390 ps   0                5,377 um2
 ==============================  ========  =====  ========  ========  =====  ========
 
 Both hold figures are left after repair, and neither can be repaired in the

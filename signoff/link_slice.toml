@@ -22,7 +22,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "link_port"
-lef = "build/flow/link_port/results/asap7/link_port/base/link_port.lef"
+lef = "build/views/link_port.lef"
 gds = "build/flow/link_port/results/asap7/link_port/base/6_final.gds"
 lib = { slow = "build/views/link_port_slow.lib", typical = "build/views/link_port_typical.lib", fast = "build/views/link_port_fast.lib" }
 

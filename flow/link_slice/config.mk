@@ -35,11 +35,25 @@ export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/scripts/link_slice_grt.tcl
 
-# Clock tree, with the SDC read again once the tree is built
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The stock stage reports never finished their reg-to-reg paths once the
+# SDC had its reference pins (behind the clock muxes), so they are left out
+export SKIP_REPORT_METRICS = 1
+
+# Final report: both corners on the extracted parasitics, and the clocks
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/scripts/link_slice_final.tcl
+
+# Clock tree, with the SRAMs held out of it and the SDC read again once it
+# is built
+# SLVT: with LVT buffers hclk took 370 ps to its last register at SS
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# Without -repair_clock_nets: its repeaters on the lclk wires would stand on
+# the partitions, and link_slice_post_cts.tcl puts them in the channels
+export CTS_ARGS = -sink_clustering_enable -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/scripts/post_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/scripts/link_slice_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/scripts/link_slice_post_cts.tcl
 export LINK_FLOW_SDC = $(SDC_FILE)
 
 # Floorplan, placement and views

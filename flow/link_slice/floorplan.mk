@@ -9,10 +9,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PORT_VIEWS
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Floorplan: die and core follow from the partition's size, channels of at
-# most 12 um and the top's own cells at 52% of the strip's free area
+# most 12 um and the top's own cells at 42% of the strip's free area. At 52%
+# the strip was 7 um lower, and global routing still overflowed by over 1,000
+# after 25 rounds, because the buses can cross an SRAM column on M6 only.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/link_slice_floorplan.tcl
 export SLICE_CHANNEL_MAX = 12
-export SLICE_UTILIZATION = 52
+export SLICE_UTILIZATION = 42
 export SLICE_HOST_ROWS_MIN = 8
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_slice_macros.tcl
@@ -22,5 +24,5 @@ export PDN_TCL = $(PROJECT_DIR)/scripts/link_slice_pdn.tcl
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_slice_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
-export SCAN_CHAINS = 8
+export SCAN_CHAINS = 12
 export SCAN_CHAIN_LIST = $(WORK_HOME)/scan_chains.txt
