@@ -19,6 +19,17 @@ foreach port {0 1 2 3} {
     }
 }
 
+# PHY receive against each lane's clock pin. The partition times these ports
+# so in its own sign-off, and the top sees only the partitions' clock pins.
+# Flat, the mean arrival would be a lane register some 300 ps into the tree.
+foreach port {0 1 2 3} {
+    foreach lane {0 1 2 3 4 5 6 7} {
+        set receive [get_ports [list port${port}_phy_rx_data_$lane* port${port}_phy_rx_valid_$lane]]
+        set_input_delay -clock port${port}_phy_rx_clk_$lane -max 450 $receive
+        set_input_delay -clock port${port}_phy_rx_clk_$lane -min 40 $receive
+    }
+}
+
 # Reset release end to end: the top's 500 ps to a partition's pin and the
 # partition's own 500 ps behind it. This replaces the top's bound, so the
 # top's own synchronizers are held to 1 ns here and to 500 ps in the top alone.

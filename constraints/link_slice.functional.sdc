@@ -22,13 +22,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 source constraints/link_slice.electrical.sdc
 
-# PHY receive, timed against each lane's clock pin as in the partition, since
-# the top sees only the partitions' clock pins on these clocks
+# PHY receive, on each lane's clock. The top's only sinks of these clocks are
+# the partitions' clock pins, so the mean arrival is the pin's.
 foreach port $ports {
     foreach lane $lanes {
         set receive [get_ports [list port${port}_phy_rx_data_$lane* port${port}_phy_rx_valid_$lane]]
-        set_input_delay -clock port${port}_phy_rx_clk_$lane -max 450 $receive
-        set_input_delay -clock port${port}_phy_rx_clk_$lane -min 40 $receive
+        set_input_delay {*}[at_mean_arrival port${port}_phy_rx_clk_$lane] -max 450 $receive
+        set_input_delay {*}[at_mean_arrival port${port}_phy_rx_clk_$lane] -min 40 $receive
     }
 }
 

@@ -83,11 +83,3 @@ from = ["*"]
 to = ["scan_out", "port*_scan_out"]
 modes = ["func"]
 reason = "scan outputs follow the last flop of a chain and are read by the tester only in shift mode, on scan_clk"
-
-# PHY receive: source synchronous, timed against the lane's clock pin as in
-# link_port, because the top sees only the partitions' clock pins
-[[timing.port]]
-name = ["port*_phy_rx_data_*", "port*_phy_rx_valid_*"]
-modes = ["func"]
-input_ns = [0.040, 0.450]
-against = "pin"
