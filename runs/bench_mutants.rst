@@ -164,11 +164,128 @@ reach the seven points left:
 Not run or not checked
 ----------------------
 
-* Gate level on the final netlist, which does not exist yet.
-* The mutant and coverage figures on the repository as it stands. There the
-  ``errors`` run fails with no mutant on, so the mutant check can't count.
+* Gate level on the final netlist of the top, which did not exist yet. The
+  partition's full sign-off later ran gatesim on its final netlist, and it
+  passed (runs/port_route.rst).
 * ``signoff`` with ``--seed`` other than the default.
 * The far end and the host adapter read the slice's outputs on the same edge
   that updates them, and rely on the simulator giving the value from before
   the edge. A version of the far end that sampled mid-cycle no longer saw an
   output flop clocked on the wrong edge (mutant 5), so we kept the edge.
+
+Partition draw
+--------------
+
+The sign-off of ``link_port`` draws its own mutants (default seed, 30 over all
+modules and 20 in control logic) and tests the partition where it stands, in
+the top's bench, so every mutant sits in all four ports at once. Its mutant
+numbers are its own and differ from those of the top's draw. Its first full
+run caught 27 of 30 and 11 of 20.
+
+=================  ==============  ==============  =====
+draw               before          after           bar
+=================  ==============  ==============  =====
+all modules        27 of 30        27 of 30        26
+control logic      11 of 20        13 of 20        14
+=================  ==============  ==============  =====
+
+The "after" column is ``signoff run signoff/link_port.toml --only
+bench,mutants`` on the bench as it now stands. The control draw is still one
+short of its bar. With the same bench, ``signoff run signoff/link_slice.toml
+--only bench,mutants,coverage`` still catches 29 of 30 and 16 of 20 in the
+top's draw, with the same five survivors as above, and coverage stays at
+99.44 % of lines and 98.76 % of branches. All 11 runs take 24.7 s together.
+
+========  ============================================  ===========================================  ==============
+mutant    mutated line                                  what it changes                              now
+========  ============================================  ===========================================  ==============
+104       ``decoder_8b10b`` 125, ``four_ones == 1``     A 4-bit block with a single one (0100) no    ``errors``
+          read as ``four_ones == 0`` (lane 6)           longer needs positive disparity, so it
+                                                        passes after a balanced block at negative
+                                                        disparity and after a block that leaves
+                                                        the middle negative.
+106       ``decoder_8b10b`` 153, ``four_valid``         A 4-bit block of 1111 or 0000 decodes        ``errors``
+          ignored in ``code_error`` (lane 6)            without an error.
+3         ``lane_receiver`` 87, ``block_count`` not     The block count takes one more step when     survives
+          cleared while ``hits_valid`` is low (lane 4)  ``phy_rx_valid`` falls. The lock drops on
+                                                        the same edge, so the count is cleared in
+                                                        the next cycle.
+6         ``elastic_buffer`` 48, one bit of the         The write side sees a wrong fill in some     survives
+          synchronized read pointer inverted in its     pointer states and drops SKPs at other
+          binary decode (lane 1)                        times. Only the fill level moves.
+14        ``clock_gate`` 9, ``scan_enable`` inverted    Shows only when ``scan_enable`` is high,     survives
+          at the transmit gate of lane 4                which no functional run drives.
+90        ``deskew`` 132, ``aligned`` set by a pop      ``aligned`` rises on the first word after a  survives
+          without COM instead of one with COM           clear instead of on the COM word. Training
+                                                        ignores the unaligned words, and the next
+                                                        COM realigns the lanes, so only the entry
+                                                        to ``train`` moves.
+92        ``elastic_buffer`` 200, an errored COM        A K28.5 with a disparity error can start a   survives
+          counts as a COM for SKP insertion (lane 2)    SKP add. Such a COM breaks the deskew
+                                                        alignment and takes the link down anyway.
+99        ``lane_receiver`` 124, the offset follows     The decode offset moves with each candidate  survives
+          the candidate in every cycle (lane 7)         comma while unlocked, and goes to none when
+                                                        the lock drops. Nothing is written while
+                                                        unlocked, and the locking comma sets the
+                                                        running disparity either way.
+102       ``link_port`` 220, ``lane_off`` held at 0     The lane receiver is never reset, and the    survives
+          (lane 5)                                      lane clock is never gated. A disabled lane
+                                                        keeps its lock, and the elastic buffer
+                                                        restarts cleanly when the lane comes back.
+103       ``elastic_buffer`` 121, ``drop_done`` never   More than one SKP can be dropped in a skip   survives
+          set (lane 1)                                  packet while the seen fill is above 9.
+                                                        The extra drops stop at the same threshold,
+                                                        so the fill ends where a single drop and
+                                                        the next skip packets would take it.
+107       ``elastic_buffer`` 203, no underflow at a     An underflow is flagged one cycle later,     survives
+          seen fill of 0 (lane 0)                       when the seen fill wraps to 31, which the
+                                                        overflow test catches.
+108       ``elastic_buffer`` 204, ``reading`` follows   The read side starts at once after lock,     survives
+          the lock alone (lane 2)                       at a fill of about 3, and does not restart
+                                                        after a fault. SKP adds and drops bring the
+                                                        fill back into range within a few skip
+                                                        packets, and the link then trains.
+========  ============================================  ===========================================  ==============
+
+The proof decided none of them. We expect 3 and 99 to change no output, 102
+to change only power and the time that a reset or re-enabled lane takes to
+lock, and 107 to change an output only when the seen fill reaches 0 in the
+cycle in which a COM or SKP leaves the buffer. The others move latency or fill
+level. No specified rule bounds those apart from the deskew budget, and in
+our tries none of them broke it. In ``skew_extremes`` the links came up 16 to
+32 ns later under 108 than without it, where ``host_link_up`` rises about
+229 ns after the reset release. A difference that small can't be checked
+against the specification's "about 200 lclk cycles" of retraining.
+
+New checks
+~~~~~~~~~~
+
+``errors`` now sends four bad codes per lane instead of two, in the first
+payload word of a data packet, at whatever running disparity the lane has at
+that moment:
+
+* the two misused alternate .7 forms, as before;
+* the 0100 form of x.0 after the balanced D3 block at negative disparity
+  (a disparity error), or after the D0 block that leaves the middle negative
+  at positive disparity (a code violation);
+* the balanced D12 block followed by 1111 at negative disparity or 0000 at
+  positive disparity, which no table holds. D12 is used because D3 followed by
+  1111 contains the comma pattern 0011111.
+
+The far end tracks the running disparity that the receiver will compute
+after each symbol, so every packet adds exactly one errored word. The code
+error counter must read 32 on every port. Mutants 104 and 106 read 31.
+
+We also tried a faster skip rate and a fast lane 1 at the earliest position
+against a slow lane at the whole tolerated skew, for 103 and 108. Neither
+mutant failed, and the faster skip rate failed the unmutated bench (the
+forced pair adjustment on port 0 then drifts too far), so neither change was
+kept.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``signoff`` with ``--seed`` other than the default.
+* A slow or fast clock glitch on one lane, which would force an elastic
+  buffer underflow or overflow. By our reading, both survivors that it
+  targets (107 and 108) recover from it, so we did not add one.

@@ -14,6 +14,8 @@ package bench_control;
     INJECT_CONFIG_AS_DATA,
     INJECT_ALTERNATE_PLUS,
     INJECT_ALTERNATE_MINUS,
+    INJECT_WRONG_FOUR,
+    INJECT_BAD_FOUR,
     INJECT_STRAY_WORD
   } injection_kind;
 

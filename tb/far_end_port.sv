@@ -32,10 +32,12 @@ module far_end_port
   } slot_kind;
 
   // Symbol replacing a lane's code word
-  localparam logic [1:0] FORM_NONE = 2'd0;
-  localparam logic [1:0] FORM_VIOLATION = 2'd1;
-  localparam logic [1:0] FORM_ALTERNATE_PLUS = 2'd2;
-  localparam logic [1:0] FORM_ALTERNATE_MINUS = 2'd3;
+  localparam logic [2:0] FORM_NONE = 3'd0;
+  localparam logic [2:0] FORM_VIOLATION = 3'd1;
+  localparam logic [2:0] FORM_ALTERNATE_PLUS = 3'd2;
+  localparam logic [2:0] FORM_ALTERNATE_MINUS = 3'd3;
+  localparam logic [2:0] FORM_WRONG_FOUR = 3'd4;
+  localparam logic [2:0] FORM_BAD_FOUR = 3'd5;
 
   typedef enum int {
     RECEIVE_BETWEEN,
@@ -45,7 +47,7 @@ module far_end_port
   } receive_state;
 
   // Lane queues, entries {data-packet word, violation form, control, byte}
-  logic [11:0] lane_ring [LANES][RING];
+  logic [12:0] lane_ring [LANES][RING];
   int          write_count [LANES];
   int          read_count [LANES];
   real         fill_average [LANES];
@@ -74,7 +76,7 @@ module far_end_port
     assign lane_valid[lane] = valid_out;
 
     always @(posedge lane_clk[lane]) begin
-      logic [11:0] entry;
+      logic [12:0] entry;
       logic [9:0]  symbol;
       logic [19:0] window;
 
@@ -82,16 +84,18 @@ module far_end_port
       #0.1;
       if (read_count[lane] == write_count[lane]) begin
         if (write_count[lane] != 0) fail($sformatf("port %0d lane %0d: far end lane queue ran empty", PORT, lane));
-        entry = {4'b0001, SYMBOL_IDL};
+        entry = {5'b00001, SYMBOL_IDL};
       end else begin
         entry = lane_ring[lane][read_count[lane] % RING];
         read_count[lane] = read_count[lane] + 1;
       end
 
-      case (entry[10:9])
+      case (entry[11:9])
         FORM_VIOLATION: symbol = bad_symbol;
         FORM_ALTERNATE_PLUS: symbol = misused_alternate(1'b1, positive);
         FORM_ALTERNATE_MINUS: symbol = misused_alternate(1'b0, positive);
+        FORM_WRONG_FOUR: symbol = wrong_disparity_four(positive);
+        FORM_BAD_FOUR: symbol = invalid_four(positive);
         default: symbol = encode(entry[7:0], entry[8], positive);
       endcase
       if (lane_inverted[PORT][lane]) symbol = ~symbol;
@@ -101,7 +105,7 @@ module far_end_port
 
       if (lane == 0 && rate_window) begin
         far_window_slots[PORT]++;
-        if (entry[11]) far_window_data[PORT]++;
+        if (entry[12]) far_window_data[PORT]++;
       end
 
       // Valid drop: low for a while, high again until the third comma and then the given number of symbols more,
@@ -149,7 +153,7 @@ module far_end_port
   logic [7:0]  slot_control [48];
   slot_kind    slot_type [48];
   logic        slot_data [48];
-  logic [1:0]  slot_form [48];
+  logic [2:0]  slot_form [48];
   int          slot_lane [48];
   int          slot_total = 0;
   int          slot_index = 0;
@@ -218,7 +222,7 @@ module far_end_port
   // first payload word.
   function automatic void add_packet(input logic [63:0] header, input logic [63:0] payload [32], input int length,
                                      input logic data, input logic [3:0] sent_type, input logic bad_crc,
-                                     input logic [1:0] form = FORM_NONE);
+                                     input logic [2:0] form = FORM_NONE);
     logic [31:0] crc;
     logic [63:0] sent_header;
     crc = crc_next(CRC_INIT, header);
@@ -268,11 +272,11 @@ module far_end_port
 
   function automatic logic dropped_injection(input injection_kind inject);
     return inject == INJECT_CRC || inject == INJECT_DATA_AS_CONFIG || inject == INJECT_ALTERNATE_PLUS ||
-           inject == INJECT_ALTERNATE_MINUS;
+           inject == INJECT_ALTERNATE_MINUS || inject == INJECT_WRONG_FOUR || inject == INJECT_BAD_FOUR;
   endfunction
 
   function automatic void plan_data(input int length, input injection_kind inject);
-    logic [1:0] form;
+    logic [2:0] form;
     logic [63:0] payload [32];
     logic [63:0] header;
     packet_record record;
@@ -292,7 +296,9 @@ module far_end_port
       expect_packet(UP, PORT, record);
     end
     form = inject == INJECT_ALTERNATE_PLUS ? FORM_ALTERNATE_PLUS :
-           inject == INJECT_ALTERNATE_MINUS ? FORM_ALTERNATE_MINUS : FORM_NONE;
+           inject == INJECT_ALTERNATE_MINUS ? FORM_ALTERNATE_MINUS :
+           inject == INJECT_WRONG_FOUR ? FORM_WRONG_FOUR :
+           inject == INJECT_BAD_FOUR ? FORM_BAD_FOUR : FORM_NONE;
     add_packet(header, payload, length, 1'b1, inject == INJECT_DATA_AS_CONFIG ? TYPE_CONFIG_REQUEST : TYPE_DATA,
                inject == INJECT_CRC, form);
     far_charged[PORT] = far_charged[PORT] + 12'(stored);
@@ -426,7 +432,7 @@ module far_end_port
     return nominal;
   endfunction
 
-  function automatic void push_symbol(input int lane, input logic [11:0] entry);
+  function automatic void push_symbol(input int lane, input logic [12:0] entry);
     if (write_count[lane] - read_count[lane] >= RING) begin
       fail($sformatf("port %0d lane %0d: far end lane queue overflow", PORT, lane));
       return;
@@ -467,7 +473,7 @@ module far_end_port
         end
 
         for (int lane = 0; lane < LANES; lane++) begin
-          for (int i = 0; i < count[lane]; i++) push_symbol(lane, {4'b0001, SYMBOL_SKP});
+          for (int i = 0; i < count[lane]; i++) push_symbol(lane, {5'b00001, SYMBOL_SKP});
           if (count[lane] != skip_nominal) lane_adjustments[PORT][lane]++;
           fill_average[lane] = fill_average[lane] + real'(count[lane] - skip_nominal);
         end
@@ -781,7 +787,7 @@ module far_end_port
     // Each lane queue starts at its target fill, which sets the lane's skew
     if (cycle == 0) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int i = 0; i < BASE_FILL + lane_skew[PORT][lane]; i++) push_symbol(lane, {4'b0001, SYMBOL_IDL});
+        for (int i = 0; i < BASE_FILL + lane_skew[PORT][lane]; i++) push_symbol(lane, {5'b00001, SYMBOL_IDL});
         fill_average[lane] = real'(BASE_FILL + lane_skew[PORT][lane]);
       end
     end

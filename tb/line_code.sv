@@ -178,4 +178,23 @@ package line_code;
     return {line_order4(second), line_order6(first)};
   endfunction
 
+  // D3 or D0 with the 0100 form of x.0, which needs a positive disparity before it. At negative disparity it
+  // follows the balanced D3 block (a disparity error), at positive disparity the D0 block that leaves it negative
+  // (a code violation). The disparity after is negative.
+  function automatic logic [9:0] wrong_disparity_four(inout logic positive);
+    logic [5:0] first;
+    first = positive ? 6'b011000 : 6'b110001;
+    positive = 1'b0;
+    return {line_order4(4'b0100), line_order6(first)};
+  endfunction
+
+  // The balanced D12 block with a 4-bit block of all ones or all zeros, which no table holds. D12 ends in 01, so
+  // neither form makes a comma with the symbols around it. The disparity after follows the 4-bit block.
+  function automatic logic [9:0] invalid_four(inout logic positive);
+    logic [3:0] second;
+    second = positive ? 4'b0000 : 4'b1111;
+    positive = !positive;
+    return {line_order4(second), line_order6(6'b001101)};
+  endfunction
+
 endpackage

@@ -660,15 +660,18 @@ module link_slice_tb;
                                                value, at_least));
   endtask
 
-  // Misused alternate .7 codes in data packets, on every lane of every port, each count once as a code error
+  // Bad codes in data packets, on every lane of every port, each counted once as a code error: both misused
+  // alternate .7 forms, a 0100 block that needs a positive disparity it does not have, and a 4-bit block of
+  // all ones or all zeros
   task automatic check_alternate_codes();
+    injection_kind forms [4] = '{INJECT_ALTERNATE_PLUS, INJECT_ALTERNATE_MINUS, INJECT_WRONG_FOUR, INJECT_BAD_FOUR};
     logic [31:0] value;
     for (int p = 0; p < PORTS; p++) clear_counter(p, REG_CODE_ERRORS);
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int form = 0; form < 2; form++) begin
+      for (int form = 0; form < 4; form++) begin
         for (int p = 0; p < PORTS; p++) begin
           far_violation_lane[p] = lane;
-          far_inject[p] = form == 0 ? INJECT_ALTERNATE_PLUS : INJECT_ALTERNATE_MINUS;
+          far_inject[p] = forms[form];
         end
         for (int p = 0; p < PORTS; p++) wait_injected(p);
       end
@@ -676,9 +679,9 @@ module link_slice_tb;
     #200.0;
     for (int p = 0; p < PORTS; p++) begin
       configure(p, 1'b0, REG_CODE_ERRORS, 32'd0, value);
-      $display("port %0d code error counter reads %0d after %0d misused alternate codes", p, value, 2 * LANES);
-      if (value != 32'(2 * LANES)) begin
-        fail($sformatf("port %0d: code error counter reads %0d, expected %0d", p, value, 2 * LANES));
+      $display("port %0d code error counter reads %0d after %0d bad codes", p, value, 4 * LANES);
+      if (value != 32'(4 * LANES)) begin
+        fail($sformatf("port %0d: code error counter reads %0d, expected %0d", p, value, 4 * LANES));
       end
     end
   endtask
