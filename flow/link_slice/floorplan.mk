@@ -9,12 +9,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PORT_VIEWS
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Floorplan: die and core follow from the partition's size, channels of at
-# most 12 um and the top's own cells at 42% of the strip's free area. At 52%
-# the strip was 7 um lower, and global routing still overflowed by over 1,000
-# after 25 rounds, because the buses can cross an SRAM column on M6 only.
+# most 12 um and the top's own cells at 37% of the strip's free area. The
+# buses can cross an SRAM column on M6 only, so the strip's height sets the
+# routing room: a 43.5 um strip (52%) still overflowed by over 1,000 after 25
+# rounds of global routing, a 46.2 um strip (42% beside the 79.9 um
+# partitions) had not converged after 30, and a 50.5 um strip converged.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/link_slice_floorplan.tcl
 export SLICE_CHANNEL_MAX = 12
-export SLICE_UTILIZATION = 42
+export SLICE_UTILIZATION = 37
 export SLICE_HOST_ROWS_MIN = 8
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_slice_macros.tcl
