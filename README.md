@@ -9,9 +9,10 @@ receive and send buffers, the 64-to-256-bit speed matching and the host bus
 arbitration. Link clock 1.0 GHz, host clock 1.1 GHz, one 64-bit word per link
 clock per port each way.
 
-![link_slice after placement: four link_port partitions on the south edge, 16 SRAMs behind them, host logic on top](doc/images/link_slice_placed.png)
+![link_port after routing: the L with the PHY pins on the south edge of its west arm and the top-facing pins on the north edge](doc/images/link_port_routed.png)
 
-*The top after detailed placement (run record runs/slice_placement.rst). Pink: the four partitions as hardened blocks; green: the SRAMs.*
+*The partition after detailed routing (run record runs/port_route.rst, third
+run). Green and yellow: routing on M2 and M3; red: M4 and M5.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -19,46 +20,65 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size and the
-partition has a clock tree; no level is routed, and neither has a GDS or a
-full `signoff run` yet.
+The design is **not signed off**. The partition `link_port` has been taken to
+GDS and through a full `signoff run`, which passes every check but its own
+mutant draw. The top `link_slice` has clock trees and is in global routing;
+it has no GDS and no full sign-off run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| data-packet words on the link (`link_words_pct`) | at least 99% | 99.57% | bench `+test=workload`, commit 4300b42 |
-| host beats per hclk (`host_beats_pct`) | at least 99% | 99.65% | bench `+test=workload` and `host_rate`, commit 4300b42 |
-| credit loop, freed word to new credit at the pins | 12 lclk + 1 hclk (12.909 ns) | 11.82 ns worst | bench `+test=credit_loop`, commit 4300b42 |
+| data-packet words on the link (`link_words_pct`) | at least 99% | 99.57% | bench `+test=workload` |
+| host beats per hclk (`host_beats_pct`) | at least 99% | 99.65% | bench `+test=workload` and `host_rate` |
+| credit loop, freed word to new credit at the pins | 12 lclk + 1 hclk (12.909 ns) | 11.82 ns worst | bench `+test=credit_loop` |
 | tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10) | bench `+test=skew_extremes` |
-| partition cells | 24,000 estimated, 48,000 ceiling | 33,793 synthesized | runs/port_synth_depth.rst |
-| partition utilization of the L | 58% | 56.8% after placement | runs/port_placement.rst |
-| partition setup at SS after placement | within about 5% of 1.0 ns | +101 ps (ideal clocks) | runs/port_placement.rst |
-| partition after the clock tree and repair | setup and hold met | +32 ps setup at SS, +15 ps hold at FF (placement parasitics) | runs/port_placement.rst |
-| top own utilization of the strip | 52% | 49.0% after placement | runs/slice_placement.rst |
-| top setup at SS after placement | within about 5% of 0.909 ns | -14 ps on hclk, -51 ps with the scan enable unbuffered | runs/slice_placement.rst (estimate: placed partition views) |
+| partition cells | 24,000 estimated, 48,000 ceiling | 33,636 synthesized | sign-off of link_port, commit c78abd0 |
+| partition utilization of the L | 58% | 55.5% routed | `make targets-port`, runs/port_route.rst |
+| partition setup at SS, hold at FF, both modes | met | +22.8 ps, +7.3 ps (extracted) | sign-off of link_port, commit c78abd0 |
+| partition routing, DRC, LVS | clean | clean | sign-off of link_port, commit c78abd0 |
+| partition static IR drop | 1.0% (its share of 2.5%) | 0.28% VDD, 0.25% VSS | sign-off of link_port, commit c78abd0 |
+| lane clock insertion and skew | 350 ps, 80 ps | 239 to 322 ps, at most 30 ps | `make clock-budget CHECK_LEVEL=port` |
+| lclk insertion inside the partition | 330 ps (share of 595 ps) | **353 to 379 ps** with the SDC's input driver | `make clock-budget CHECK_LEVEL=port` |
+| Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
+| top own utilization of the strip | 52% | 37% planned: at 52% and 42% global routing did not converge | runs/slice_route.rst |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
-| SLVT cells | at most 32% per level | 0% (synthesis excludes SLVT) | flow synthesis |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 14 of 20 | `signoff run --only mutants` on link_slice |
-| coverage of lines and branches | 90% each | 99.4% and 98.8% | `signoff run --only coverage` on link_slice |
+| SLVT cells | at most 32% per level | partition 0.3% | `make targets-port` |
+| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top: 72 chains passed on the first placed top, which had 8 chains of its own | `make scan-shift`, runs/targets_and_scan.rst |
+| four-state run, no control output unknown after reset | pass | pass | `make four-state` |
+| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | `signoff run --only mutants` on link_slice |
+| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, **13 of 20** | `signoff run --only mutants` on link_port |
+| coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | not run | |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port FAIL on mutants alone; link_slice not run | |
 
-Known open points, besides everything from the clock tree of the top on:
+Open items of the sign-off runs stand in `signoff/pending`, with their
+figures. What was run for each figure, and what was not, is in `runs/`, whose
+table (runs/runs.rst) lists every run that decided something.
 
-- Gate-level simulation does not pass yet: from a random start the Gray
-  assertions of the elastic buffers fire before the lane reset is clocked in,
-  because their reset comes through a flop.
-- The top's own logic synthesizes to 35,920 cells against the plan's 32,000
-  ceiling, and all levels to 171,100 against the 112,000 of the requirements
-  (runs/port_synth_depth.rst).
-- The partition's views are written from the functional constraints, so the
-  partitions' scan outputs have no arcs at the top in shift mode.
+Known open points:
+
+- The partition's own mutant draw catches 13 of 20 control mutants against
+  14. The survivors and why no check from the specification reaches them are
+  in runs/bench_mutants.rst.
+- lclk inside the partition takes 353 to 379 ps against its 330 ps share,
+  counted with the SDC's BUFx2 driving cell on the pin (about 48 ps). The
+  whole lclk budget of 595 ps is for the flat check, which has not run on a
+  routed top.
+- The top's own cells fill 37% of the strip, not 52%: the host buses cross
+  each SRAM column on M6 only, and shorter strips did not route
+  (runs/slice_route.rst).
+- The top's own logic synthesizes to about 36,000 cells against the plan's
+  32,000 (the sign-off size check allows 48,000), and all levels to about
+  170,000 against the 112,000 of the requirements.
 - The partition grid has no M4 straps (see the specification, section
   Floorplan).
+- The make signoff target (scripts/signoff_all.sh) has not yet been run from a
+  clean checkout in one go. Its steps were run one by one on the partition as
+  recorded in runs/.
 
-Open items of a sign-off run stand in `signoff/pending` (none yet, since no
-full run has been made). What was run for each figure, and what was not, is
-in `runs/`.
+## RTL freeze
 
+The RTL is frozen at commit 9282082. Later RTL changes need a reason from a
+report, a review or a failing test, given in their commit message.
 
 ## Required tools
 
@@ -71,7 +91,7 @@ in `runs/`.
 
     bash .ci/run
 
-It runs the sign-off tool's lock, design, bench and mutant checks on
+It runs the sign-off tool's lock, design, bench, mutant and coverage checks on
 `link_slice`, its design and bench checks on `link_port`, the partition's flow
 through detailed placement, early sign-off of both levels, and the floorplan and
 scan targets. It prints `N passed, N failed` and fails on any failed step.
@@ -80,12 +100,19 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 
 | target | what it does |
 |---|---|
-| `make synth-port`, `floorplan-port`, `place-port` | partition flow stages, each saving its database |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then every own check below; writes build/signoff_all/results.md (hours, outside CI) |
+| `make synth-port floorplan-port place-port cts-port route-port finish-port` | partition flow stages, each saving its database |
+| `make views-port` | the partition's LEF and its Liberty at SS, TT and FF, one corner a session |
+| `make synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice` | top flow on the partition's views |
 | `make ci-flow` | partition through detailed placement with the constraint, macro and supply checks |
 | `make ci-early-port`, `ci-early-slice` | early sign-off of the placed partition and of the top's netlist |
 | `make ci-targets` | floorplan and scan targets on the placed partition |
+| `make targets-port`, `targets-slice` | utilization, SLVT share, layers, channels, keep-outs, pin sides and chains on the final layouts |
+| `make flat-timing` | both levels flat in sta, setup at SS and hold at FF, both modes |
+| `make gray-report` | every Gray bus at SS and FF: bit spread and source-to-synchronizer delay (`CHECK_LEVEL=port`, `slice` or `flat`) |
+| `make clock-budget` | clock insertion and skew against the budgets (`CHECK_LEVEL` as above) |
+| `make scan-shift`, `scan-shift-slice` | shift through every chain of the partition, and of the top with its partitions |
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
-| `make scan-shift` | shift through every chain of the stitched partition |
-| `make synth-slice`, `views-port`, `floorplan-slice`, `place-slice` | top flow with the partition's views |
+| `make ir-report` | both levels' static drops added per rail against 2.5% |
 | `make picture-port`, `picture-slice` | the layout pictures in doc/images |
 | `make model` | the two Murphi models (outside CI) |
