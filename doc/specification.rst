@@ -436,6 +436,31 @@ were planned, but they run parallel to the rails and pdngen refused every
 arrangement of them (PDN-0179), so the M5 straps join the rails through via
 stacks. Routing is M1 to M5.
 
+Top
+~~~
+
+``link_slice`` is 363.3 x 210.9 um. The four partitions stand in a row on the
+south edge of the core, unrotated, with 11.66 um channels between them, which
+carry routing and the lclk repeaters only and are fenced against other
+placement. The notches stay keep-outs for the PHY. The PHY pins of each
+partition pass straight through the top's south edge above their partition's
+pins, in port and lane order, and the host bus pins are on the north edge.
+
+Behind each partition is a strip 50.8 um high that holds the port's four
+SRAMs as two facing pairs, the receive pair behind the partition's receive
+pins and the send pair behind its send pins. Every SRAM pin is on its west
+edge, so the west SRAM of a pair is mirrored and the buffer logic and the
+SRAMs' hold buffers sit in the gap between the two. The host arbiter and host
+bus registers take the strip's north rows.
+
+The strip's height is set by routing, not by the 52% target for the top's own
+logic. Over an SRAM only M5 to M7 are free, so each host bus crosses an SRAM
+column on M6. With the strip sized for 52% (43.5 um) and for 42% (46.2 um
+beside the widened partitions) global routing did not converge; 50.5 um did
+(runs/slice_route.rst). The top's own cells therefore fill about 37% of the
+strip's free area. The top adds M6 and M7 straps to the partitions' M5 grid
+and reaches the SRAMs' M4 supply stripes, and routes on M1 to M7.
+
 Clocking
 ~~~~~~~~
 
