@@ -79,5 +79,13 @@ dict for {port inst} $partitions {
     set names [port_names [list port${port}_rst_n port${port}_scan_in* port${port}_scan_out*]]
     set_io_pin_constraint -region top:[microns $west]-[microns $east] -pin_names $names
 }
-set north [port_names {hclk host_* scan_clk scan_enable test_mode scan_in* scan_out*}]
+# hclk over the middle of the strip, where its clock mux and the root of its
+# tree stand. Placed freely along the edge it once landed 123 um from the mux,
+# and hclk then took 404 to 452 ps from its pin at SS, against 262 to 315 ps
+# with the pin over the mux.
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set hclk_span [ord::microns_to_dbu 2.0]
+set_io_pin_constraint -region top:[microns [expr {$middle - $hclk_span}]]-[microns [expr {$middle + $hclk_span}]] -pin_names hclk
+
+set north [port_names {host_* scan_clk scan_enable test_mode scan_in* scan_out*}]
 set_io_pin_constraint -region top:* -pin_names $north
