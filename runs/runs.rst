@@ -108,3 +108,23 @@ unless the row says otherwise. Area is standard-cell area.
      - 0
      - 33,636 synthesized / 5,133 um2, 55.5% of the L
      - port_route
+   * - top on the routed partition's views, strip at 42%
+     - link_slice
+     - global routing, stopped
+     - +20.5 after the tree (flow SDC)
+     - 0
+     - +15 after the tree
+     - not converged after 60 extra rounds
+     - not routed
+     - own cells at 42% of a 46.2 um strip
+     - slice_route
+   * - top, strip at 37%
+     - link_slice
+     - global routing and repair
+     - see slice_route
+     - see slice_route
+     - -32 at the PHY transmit pins during repair
+     - 0
+     - not routed yet
+     - own cells at 37% of a 50.8 um strip
+     - slice_route

@@ -102,3 +102,44 @@ input, as lclk is, is the next change.
 Not checked: detailed routing and its DRC count, fill, the extracted timing
 of the final report, the GDS, the grid's M6 to M7 vias in the deck, and
 sign-off.
+
+Runs on the routed partition's views
+------------------------------------
+
+The partition was then widened to 79.9 um and routed, and its views were
+written from the routed database, one corner a session, from an SDC with both
+the functional and the scan clocks, so that the top sees the partition's scan
+arcs in shift mode too. The top was run again from synthesis on those views,
+with 12 scan chains of its own.
+
+With the strip sized for 42%, the wider partitions made the die 363.3 um wide
+and the strip 46.2 um high. The clock trees came out as below, and global
+routing had not converged after two rounds of 30 extra iterations, in which
+it also took the non-default rule off two lclk root nets (GRT-0273). The run
+was stopped. The strip is now sized for 37%, which makes it 50.8 um high, as
+high as the strip that converged before, and global routing then reached
+zero overflow in 24 extra iterations (M6 at 23% and M7 at 4% of their
+resources).
+
+=================  ======  =========================  ======================
+clock              corner  top registers              through both levels
+=================  ======  =========================  ======================
+port0_lclk         SS      493 to 543 ps, skew 34     492 to 543 ps, skew 44
+port3_lclk         SS      509 to 545 ps, skew 36     501 to 545 ps, skew 45
+hclk               SS      404 to 452 ps, skew 48
+hclk               FF      200 to 225 ps, skew 25
+=================  ======  =========================  ======================
+
+hclk missed its 350 ps budget by about 100 ps. In this floorplan the hclk pin
+was placed 123 um west of the hclk clock mux, which stands over the middle of
+the strip, and the wire between them is the tree's unbuffered input; in the
+earlier run the pin stood over the mux and hclk took 262 to 315 ps. The pin
+script now puts hclk over the middle of the strip. That run was started from
+placement and had not finished when this record was written.
+
+Repair after global routing spent many rounds on hold at the PHY transmit
+pins (``port1_phy_tx_data_7`` at -32 ps), whose nets the top keeps untouched
+because they run straight from the partition's pins to the die's edge.
+
+Not checked yet: detailed routing, the GDS and the full sign-off of the top,
+and every own check that needs them.
