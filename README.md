@@ -20,10 +20,11 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The partition `link_port` has been taken to
-GDS and through a full `signoff run`, which passes every check but its own
-mutant draw. The top `link_slice` has clock trees and is in global routing;
-it has no GDS and no full sign-off run yet.
+The design is **not signed off**. The partition `link_port` is routed to GDS,
+and its full `signoff run` is SIGNOFF OPEN: 26 checks pass, and its own
+mutant draw, one control mutant short of its bar, is the one open item. The
+top `link_slice` has clock trees and converged global routing on the routed
+partition's views; it has no GDS and no full sign-off run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +40,9 @@ it has no GDS and no full sign-off run yet.
 | lane clock insertion and skew | 350 ps, 80 ps | 239 to 322 ps, at most 30 ps | `make clock-budget CHECK_LEVEL=port` |
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | **353 to 379 ps** with the SDC's input driver | `make clock-budget CHECK_LEVEL=port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
-| top own utilization of the strip | 52% | 37% planned: at 52% and 42% global routing did not converge | runs/slice_route.rst |
+| top own utilization of the strip | 52% | **about 37%**: at 52% and 42% global routing did not converge | runs/slice_route.rst |
+| hclk insertion and skew | 350 ps, 80 ps | **404 to 452 ps**, 48 ps after the tree (pin 123 um from its mux, since moved) | runs/slice_route.rst |
+| lclk through both levels | 595 ps, 100 ps skew | 492 to 545 ps, at most 45 ps (tree step, partition from its view) | runs/slice_route.rst |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
 | SLVT cells | at most 32% per level | partition 0.3% | `make targets-port` |
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top: 72 chains passed on the first placed top, which had 8 chains of its own | `make scan-shift`, runs/targets_and_scan.rst |
@@ -48,7 +51,7 @@ it has no GDS and no full sign-off run yet.
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, **13 of 20** | `signoff run --only mutants` on link_port |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port FAIL on mutants alone; link_slice not run | |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF OPEN (mutants); link_slice not run | `signoff run signoff/link_port.toml`, commit c78abd0 and later |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
