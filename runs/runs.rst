@@ -120,11 +120,11 @@ unless the row says otherwise. Area is standard-cell area.
      - slice_route
    * - top, strip at 37%
      - link_slice
-     - global routing and repair
-     - see slice_route
-     - see slice_route
-     - -32 at the PHY transmit pins during repair
+     - detailed routing, stopped by DRT-0255
+     - +19.5 (global route, flow SDC)
      - 0
-     - not routed yet
+     - -32 at the PHY transmit pins
+     - 0
+     - not routed: 5 nets to one SRAM found no path
      - own cells at 37% of a 50.8 um strip
      - slice_route

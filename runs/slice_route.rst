@@ -141,5 +141,19 @@ Repair after global routing spent many rounds on hold at the PHY transmit
 pins (``port1_phy_tx_data_7`` at -32 ps), whose nets the top keeps untouched
 because they run straight from the partition's pins to the die's edge.
 
+Global routing and its repair ended with setup at +19.5 ps (flow SDC, SS)
+and 1,247 hold buffers, leaving -32 ps of hold at ``port1_phy_tx_data_7[5]``.
+Detailed routing then stopped in its first iteration::
+
+  [ERROR DRT-0255] Maze Route cannot find path of net g_port\[1\].row_even\[23\]
+      in worker of routeBox ( 95760 159600 ) ( 99750 163590 ).
+  Failed to find a path between pin g_port\[1\].u_receive/u_even/u_macro/wmask_in[36]
+
+All five failures are nets to pins of one SRAM, port 1's even receive SRAM
+(``wdata_in[19]``, ``wdata_in[53]``, ``wmask_in[36]``, ``rdata_out[23]``),
+within 4 um of x = 99 um, where its pins face the pair's gap. The cause is
+not found yet: the pin access of that SRAM's M4 pins, the hold buffers in the
+gap and the grid's M4 connection to the SRAM are the candidates to read first.
+
 Not checked yet: detailed routing, the GDS and the full sign-off of the top,
 and every own check that needs them.

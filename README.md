@@ -24,7 +24,8 @@ The design is **not signed off**. The partition `link_port` is routed to GDS,
 and its full `signoff run` is SIGNOFF OPEN: 26 checks pass, and its own
 mutant draw, one control mutant short of its bar, is the one open item. The
 top `link_slice` has clock trees and converged global routing on the routed
-partition's views; it has no GDS and no full sign-off run yet.
+partition's views, and its detailed routing stopped on five nets to the pins of
+one SRAM (DRT-0255); it has no GDS and no full sign-off run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
