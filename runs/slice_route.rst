@@ -151,9 +151,15 @@ Detailed routing then stopped in its first iteration::
 
 All five failures are nets to pins of one SRAM, port 1's even receive SRAM
 (``wdata_in[19]``, ``wdata_in[53]``, ``wmask_in[36]``, ``rdata_out[23]``),
-within 4 um of x = 99 um, where its pins face the pair's gap. The cause is
-not found yet: the pin access of that SRAM's M4 pins, the hold buffers in the
-gap and the grid's M4 connection to the SRAM are the candidates to read first.
+within 4 um of x = 99 um, where its pins face the pair's gap. That SRAM is
+mirrored (MY) at x = 88.3 to 96.7 um, so its M4 pins are on its east edge, and
+a VDD and VSS pair of the top's M5 straps runs at x = 98.3 to 98.6 um, from
+y = 163 um up, less than 2 um in front of those pins. The 5.5 x 35 um strip in
+front of the pins also holds 265 standard cells, most of them hold buffers on
+the SRAM's inputs. The wires from the pins can leave on M4 only toward the
+straps and the buffers. Keeping the M5 straps clear of the SRAMs' pin edges,
+and a keep-out for cells right at those edges, are the changes to try first.
+They were not run in this round.
 
 Not checked yet: detailed routing, the GDS and the full sign-off of the top,
 and every own check that needs them.
