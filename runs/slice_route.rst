@@ -134,8 +134,10 @@ hclk missed its 350 ps budget by about 100 ps. In this floorplan the hclk pin
 was placed 123 um west of the hclk clock mux, which stands over the middle of
 the strip, and the wire between them is the tree's unbuffered input; in the
 earlier run the pin stood over the mux and hclk took 262 to 315 ps. The pin
-script now puts hclk over the middle of the strip. That run was started from
-placement and had not finished when this record was written.
+script now puts hclk over the middle of the strip, and a run from placement
+with that change gave 290 to 338 ps at SS (skew 48 ps) and 147 to 171 ps at FF
+after the tree, inside the 350 ps budget. That run's later stages share the
+SRAM routing problem below.
 
 Repair after global routing spent many rounds on hold at the PHY transmit
 pins (``port1_phy_tx_data_7`` at -32 ps), whose nets the top keeps untouched

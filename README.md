@@ -42,7 +42,7 @@ one SRAM (DRT-0255); it has no GDS and no full sign-off run yet.
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | **353 to 379 ps** with the SDC's input driver | `make clock-budget CHECK_LEVEL=port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
 | top own utilization of the strip | 52% | **about 37%**: at 52% and 42% global routing did not converge | runs/slice_route.rst |
-| hclk insertion and skew | 350 ps, 80 ps | **404 to 452 ps**, 48 ps after the tree (pin 123 um from its mux, since moved) | runs/slice_route.rst |
+| hclk insertion and skew | 350 ps, 80 ps | 290 to 338 ps, 48 ps after the tree (404 to 452 ps before the pin moved over its mux) | runs/slice_route.rst |
 | lclk through both levels | 595 ps, 100 ps skew | 492 to 545 ps, at most 45 ps (tree step, partition from its view) | runs/slice_route.rst |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
 | SLVT cells | at most 32% per level | partition 0.3% | `make targets-port` |
