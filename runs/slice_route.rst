@@ -154,14 +154,18 @@ Detailed routing then stopped in its first iteration::
 All five failures are nets to pins of one SRAM, port 1's even receive SRAM
 (``wdata_in[19]``, ``wdata_in[53]``, ``wmask_in[36]``, ``rdata_out[23]``),
 within 4 um of x = 99 um, where its pins face the pair's gap. That SRAM is
-mirrored (MY) at x = 88.3 to 96.7 um, so its M4 pins are on its east edge, and
-a VDD and VSS pair of the top's M5 straps runs at x = 98.3 to 98.6 um, from
-y = 163 um up, less than 2 um in front of those pins. The 5.5 x 35 um strip in
-front of the pins also holds 265 standard cells, most of them hold buffers on
-the SRAM's inputs. The wires from the pins can leave on M4 only toward the
-straps and the buffers. Keeping the M5 straps clear of the SRAMs' pin edges,
-and a keep-out for cells right at those edges, are the changes to try first.
-They were not run in this round.
+mirrored (MY) at x = 88.3 to 96.7 um, so its M4 pins are on its east edge. A
+VDD and VSS pair of the top's M5 straps runs 1.6 um in front of those pins,
+and the 5.5 x 35 um strip in front of them holds 265 standard cells, most of
+them hold buffers on the SRAM's inputs.
+
+The run with the hclk pin moved failed in the same way, on five other nets to
+the same SRAM (``wdata_in[4]``, ``wdata_in[60]``, ``wmask_in[27]``,
+``rdata_out[26]``). The straps alone do not explain it: the nearest M5 strap
+in front of each SRAM's pin edge is 0.6 to 5.5 um away, and the SRAMs with
+straps at 0.6, 1.0 and 1.1 um routed. What sets port 1's even receive SRAM
+apart is not found yet; the router's guides and maze log at that edge, and
+the cells and hold buffers placed there, are what to read next.
 
 Not checked yet: detailed routing, the GDS and the full sign-off of the top,
 and every own check that needs them.

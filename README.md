@@ -75,9 +75,9 @@ Known open points:
   170,000 against the 112,000 of the requirements.
 - The partition grid has no M4 straps (see the specification, section
   Floorplan).
-- The top's detailed routing stopped on five nets to one SRAM's pins, where
-  a pair of M5 straps and the SRAM's hold buffers stand in front of its pin
-  edge (runs/slice_route.rst).
+- The top's detailed routing stopped twice on five nets to the pins of the
+  same SRAM, port 1's even receive SRAM (DRT-0255). The cause is not found
+  yet (runs/slice_route.rst).
 - The make signoff target (scripts/signoff_all.sh) has not yet been run from a
   clean checkout in one go. Its steps were run one by one on the partition as
   recorded in runs/.
