@@ -273,7 +273,8 @@
    "+test=credit_loop",
    "+test=reset_sweep",
    "+test=scan_clock",
-   "+test=framing"
+   "+test=framing",
+   "+test=clock_gap"
   ]
  },
  "spec": "doc/specification.rst",

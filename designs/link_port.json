@@ -111,7 +111,8 @@
    "+test=credit_loop",
    "+test=reset_sweep",
    "+test=scan_clock",
-   "+test=framing"
+   "+test=framing",
+   "+test=clock_gap"
   ],
   "instance": "dut.u_port0"
  },

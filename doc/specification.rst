@@ -148,7 +148,8 @@ inverted. The training steps are:
 1. ``down``: the transmitter sends training cycles with ``ack`` 0. The link
    leaves ``down`` for ``train`` once all eight lanes are enabled and aligned
    (comma lock, elastic buffer started, deskew locked on a COM seen on every
-   lane).
+   lane). Nothing is parsed in ``down``, so no word before the deskew has
+   locked counts as a CRC error.
 2. ``train``: the port sends training cycles with ``ack`` 0. When it has
    received two consecutive TS sets (TS0, TS1, TS2) with equal TS2 words, it
    takes the peer's ``A`` and ``F`` (below) and sends ``ack`` 1.
@@ -247,8 +248,10 @@ add at the read side, which cancel.
 
 The read side flags overflow at a seen fill of 12 or more and underflow at 0,
 because the seen fill lags the true fill by up to four read cycles and a flag
-at 16 would let overwritten entries out. Either flag pulses ``read_fault``,
-which takes the link down. The buffer then restarts: the read side asks the
+at 16 would let overwritten entries out. Neither flag lets out an entry that
+was not written or was written over. Either flag pulses ``read_fault``, which
+takes the link down, and the packet that it cuts is dropped without a CRC
+check. The buffer then restarts: the read side asks the
 write side to halt, drains to empty one entry per cycle, releases the halt and
 starts again at a seen fill of 8. A loss of lock restarts it the same way
 without a fault pulse.

@@ -186,12 +186,13 @@ run caught 27 of 30 and 11 of 20.
 draw               before          after           bar
 =================  ==============  ==============  =====
 all modules        27 of 30        27 of 30        26
-control logic      11 of 20        13 of 20        14
+control logic      11 of 20        15 of 20        14
 =================  ==============  ==============  =====
 
 The "after" column is ``signoff run signoff/link_port.toml --only
-bench,mutants`` on the bench as it now stands. The control draw is still one
-short of its bar. With the same bench, ``signoff run signoff/link_slice.toml
+bench,mutants`` on the bench as it now stands (``control pass 75 % (at least
+70), 15 of 20 caught``). The control draw reached 13 with the sharper
+``errors`` run below, and 15 with ``clock_gap`` and the changed ``framing``. With the same bench, ``signoff run signoff/link_slice.toml
 --only bench,mutants,coverage`` still catches 29 of 30 and 16 of 20 in the
 top's draw, with the same five survivors as above, and coverage stays at
 99.44 % of lines and 98.76 % of branches. All 11 runs take 24.7 s together.
@@ -215,7 +216,7 @@ mutant    mutated line                                  what it changes         
           binary decode (lane 1)                        times. Only the fill level moves.
 14        ``clock_gate`` 9, ``scan_enable`` inverted    Shows only when ``scan_enable`` is high,     survives
           at the transmit gate of lane 4                which no functional run drives.
-90        ``deskew`` 132, ``aligned`` set by a pop      ``aligned`` rises on the first word after a  survives
+90        ``deskew`` 132, ``aligned`` set by a pop      ``aligned`` rises on the first word after a  ``framing``
           without COM instead of one with COM           clear instead of on the COM word. Training
                                                         ignores the unaligned words, and the next
                                                         COM realigns the lanes, so only the entry
@@ -240,7 +241,7 @@ mutant    mutated line                                  what it changes         
 107       ``elastic_buffer`` 203, no underflow at a     An underflow is flagged one cycle later,     survives
           seen fill of 0 (lane 0)                       when the seen fill wraps to 31, which the
                                                         overflow test catches.
-108       ``elastic_buffer`` 204, ``reading`` follows   The read side starts at once after lock,     survives
+108       ``elastic_buffer`` 204, ``reading`` follows   The read side starts at once after lock,     ``clock_gap``
           the lock alone (lane 2)                       at a fill of about 3, and does not restart
                                                         after a fault. SKP adds and drops bring the
                                                         fill back into range within a few skip
@@ -282,10 +283,57 @@ mutant failed, and the faster skip rate failed the unmutated bench (the
 forced pair adjustment on port 0 then drifts too far), so neither change was
 kept.
 
+``clock_gap`` is a new run. Lane 2 of every port loses 20 to 26 cycles of its
+recovered clock at the slice's pin while the far end goes on sending, each gap
+soon after one of the far end's skip packets. That outlasts a fill of 12 seen
+four cycles late, so the elastic buffer must flag an underflow before the
+first symbol after the gap arrives. Every link must go down and train again,
+and ``CRC_ERRORS`` must read 0 (*Link port slice specification*, Elastic
+buffer, and Training, step 5). Under mutant 108 the read side of lane 2 stays
+in ``WAIT_FILL``, where no fault is flagged, so it reads past the write
+pointer and every port counts one or two CRC errors. Over 16 seeds and four
+gap lengths the unmutated design passed all 64 runs and mutant 108 failed all
+64.
+
+``framing`` now gives lanes 1 and 2 the skew of lane 0, so that a word mixed
+from two link words can still carry a whole header, and it ends by reading
+``CRC_ERRORS``, which must be 0 (Training, step 1, and Deskew). Under mutant 90
+the deskew reports alignment on its first word after a restart, so the slice
+trains on misaligned words while the far end is still sending packets, and
+every port counts two to five CRC errors. Over 24 seeds the unmutated design
+passed every run and mutant 90 failed every run. Without the equal skews it
+was caught in about three runs of eight.
+
+The specification now says outright what both checks rest on: nothing is
+parsed in ``down``, and an elastic buffer fault drops the packet that it cuts
+without a CRC check.
+
+All 12 runs take 27.8 s together, and 12 is the most that the bench may list,
+so a further test has to go into an existing run. The top's draw still
+catches 29 of 30 and 16 of 20 with the same survivors, coverage stays at
+99.44 % of lines and 98.76 % of branches, and the bench passes on the
+partition's synthesized and final netlists from all ones and seeds 1 to 3.
+
+The check that an underflow takes the link down was seen to fail with the gap
+set to 0 on a scratch copy of the bench. Gaps of 2 to 6 cycles, shorter than
+the buffer's fill, gave CRC errors on the unmutated design, as expected.
+
+Known limits of these runs: losing recovered-clock cycles while
+``phy_rx_valid`` stays high is fault injection rather than normal PHY
+behaviour, and the catch of 90 relies on lanes 0 to 2 sharing a skew. In
+``train`` the receive link does not cut a packet at a boundary error, so a
+packet that the peer cuts while the slice is in ``train`` would count as a
+CRC error. Both runs avoid that by placing each event just after a far-end
+skip packet.
+
+Mutant 14 is still left. Its gate differs from the correct one only while
+``tx_off`` holds the transmitter in reset, so by our reading no RTL run can
+show it.
+
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * ``signoff`` with ``--seed`` other than the default.
-* A slow or fast clock glitch on one lane, which would force an elastic
-  buffer underflow or overflow. By our reading, both survivors that it
-  targets (107 and 108) recover from it, so we did not add one.
+* An overflow forced by extra clock cycles on one lane. ``clock_gap`` forces
+  only underflows, and 107 survived a gap on lane 0 as well (it read one
+  stale symbol, which the deskew cleared).

@@ -305,20 +305,33 @@ module link_slice_tb;
     .host_down_credit_port(host_down_credit_port)
   );
 
-  // Clock generators. Once clocks_stopped is set, each clock stops at its next low phase.
+  // Clock generators. Once clocks_stopped is set, each clock stops at its next low phase. A lane clock can also
+  // lose whole cycles at the slice's pin while its far end goes on sending, so the symbols of those cycles are lost.
+  int rx_cycles_lost [PORTS][LANES] = '{default: '{default: 0}};
+
   for (genvar p = 0; p < PORTS; p++) begin : g_clock
     for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic line_clk = 1'b0;
+      logic cycle_lost = 1'b0;
+
       initial begin
         pin_rx_clk[p][l] = 1'b0;
         wait (clocks_set);
         #(rx_phase[p][l]);
         forever begin
           #(rx_period[p][l] / 2.0);
-          if (!clocks_stopped || pin_rx_clk[p][l]) pin_rx_clk[p][l] = ~pin_rx_clk[p][l];
+          if (!clocks_stopped || line_clk) begin
+            if (!line_clk) begin
+              cycle_lost = rx_cycles_lost[p][l] > 0;
+              if (cycle_lost) rx_cycles_lost[p][l]--;
+            end
+            line_clk = ~line_clk;
+            pin_rx_clk[p][l] = line_clk && !cycle_lost;
+          end
         end
       end
 
-      assign rx_clk[p][l] = test_mode ? scan_clk : pin_rx_clk[p][l];
+      assign rx_clk[p][l] = test_mode ? scan_clk : line_clk;
     end
 
     initial begin
@@ -807,6 +820,15 @@ module link_slice_tb;
     if (value != 32'd0) fail($sformatf("port %0d: counter %02h reads %08h after a write", p, address, value));
   endtask
 
+  task automatic check_no_crc_errors(input string what);
+    logic [31:0] value;
+    for (int p = 0; p < PORTS; p++) begin
+      configure(p, 1'b0, REG_CRC_ERRORS, 32'd0, value);
+      $display("port %0d CRC error counter reads %0d %0s", p, value, what);
+      if (value != 32'd0) fail($sformatf("port %0d: CRC error counter reads %0d %0s, expected 0", p, value, what));
+    end
+  endtask
+
   task automatic wait_ready_rise(input int p, input real timeout_ns);
     realtime limit;
     limit = $realtime + timeout_ns;
@@ -1223,9 +1245,16 @@ module link_slice_tb;
     drain_and_check(4000.0);
   endtask
 
-  // A data word straight after skip packets of three and of two SKPs must take every link down
+  // A data word straight after skip packets of three and of two SKPs must take every link down. Lanes 1 and 2 keep
+  // lane 0's skew, so that a word taken across two link words can still look like a whole header. No CRC error may
+  // be counted, because a slice parses again only after its deskew has locked on a COM, and the far end's next COM
+  // follows its last packet.
   task automatic run_framing();
     set_lanes(300, 4);
+    for (int p = 0; p < PORTS; p++) begin
+      lane_skew[p][1] = lane_skew[p][0];
+      lane_skew[p][2] = lane_skew[p][0];
+    end
     reset_all();
     wait_links(5000.0, "after reset");
     for (int p = 0; p < PORTS; p++) begin
@@ -1255,6 +1284,7 @@ module link_slice_tb;
       settle_all("after a stray data word");
     end
     drain_and_check(4000.0);
+    check_no_crc_errors("after the stray data words");
   endtask
 
   // Scan clock running at its period in functional mode, with light traffic. Then test mode with scan_enable low:
@@ -1320,6 +1350,48 @@ module link_slice_tb;
     end
   endtask
 
+  // Lane 2 of every port loses 20 to 26 cycles of its recovered clock while its far end goes on sending. The buffer
+  // must flag the underflow before it reads an entry that was not written, so each link goes down and drops its
+  // packet in progress without a CRC error, and then trains again.
+  task automatic run_clock_gap();
+    set_lanes(300, 4);
+    reset_all();
+    wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_LONGEST;
+      down_lengths[p] = LENGTH_ANY;
+    end
+    up_ready_percent = 100;
+    traffic(1'b1);
+    #300.0;
+
+    // The gap must outlast a fill of 12 seen up to four cycles late, so that the underflow comes before the first
+    // symbol after the gap. Each gap starts soon after a skip packet from the far end, so that the next COM the
+    // slice sees is from the far end's training, after it has stopped its last packet.
+    for (int p = 0; p < PORTS; p++) begin
+      realtime limit;
+      int skips;
+      allow_loss(p);
+      trainings_before[p] = far_trainings[p];
+      skips = far_skips[p];
+      limit = $realtime + 2000.0;
+      while (far_skips[p] == skips && $realtime < limit) @(posedge lclk[p]);
+      #100.0;
+      rx_cycles_lost[p][2] = 20 + 2 * p;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      realtime limit;
+      limit = $realtime + 1000.0;
+      while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
+      if (far_trainings[p] == trainings_before[p]) begin
+        fail($sformatf("port %0d: lane 2 underflow did not take the link down", p));
+      end
+    end
+    settle_all("after lane 2 lost clock cycles");
+    drain_and_check(4000.0);
+    check_no_crc_errors("after a lane underflow");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %0s", test_name);
@@ -1335,6 +1407,7 @@ module link_slice_tb;
       "reset_sweep": run_reset_sweep();
       "scan_clock": run_scan_clock();
       "framing": run_framing();
+      "clock_gap": run_clock_gap();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     finish_run();

@@ -21,8 +21,10 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**. The partition `link_port` is routed to GDS,
-and its full `signoff run` is SIGNOFF OPEN: 26 checks pass, and its own
-mutant draw, one control mutant short of its bar, is the one open item. The
+and its last full `signoff run` was SIGNOFF OPEN: 26 checks passed, and its
+own mutant draw was one control mutant short of its bar. The bench now
+catches 15 of 20 there (`signoff run --only bench,mutants`), and the full run
+has to be repeated on it. The
 top `link_slice` has clock trees and converged global routing on the routed
 partition's views, and its detailed routing stopped on five nets to the pins of
 one SRAM (DRT-0255); it has no GDS and no full sign-off run yet.
@@ -49,7 +51,7 @@ one SRAM (DRT-0255); it has no GDS and no full sign-off run yet.
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top: 72 chains passed on the first placed top, which had 8 chains of its own | `make scan-shift`, runs/targets_and_scan.rst |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | `signoff run --only mutants` on link_slice |
-| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, **13 of 20** | `signoff run --only mutants` on link_port |
+| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | `signoff run --only bench,mutants` on link_port |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
 | sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF OPEN (mutants); link_slice not run | `signoff run signoff/link_port.toml`, commit c78abd0 and later |
@@ -60,9 +62,6 @@ table (runs/runs.rst) lists every run that decided something.
 
 Known open points:
 
-- The partition's own mutant draw catches 13 of 20 control mutants against
-  14. The survivors and why no check from the specification reaches them are
-  in runs/bench_mutants.rst.
 - lclk inside the partition takes 353 to 379 ps against its 330 ps share,
   counted with the SDC's BUFx2 driving cell on the pin (about 48 ps). The
   whole lclk budget of 595 ps is for the flat check, which has not run on a
