@@ -118,3 +118,24 @@ The partition's lclk figure is counted from the ideal edge with the SDC's
 BUFx2 driving cell on the pin, which adds about 48 ps. The tree is longer
 than in the first run because the L is wider. The 330 ps is the partition's
 share of the 595 ps lclk budget, and the flat check judges the whole.
+
+Sign-off after the bench change
+-------------------------------
+
+The same database was signed off again once the bench had the ``clock_gap``
+run and the equal-skew ``framing`` run (runs/bench_mutants.rst), from commit
+e402167. ``signoff run signoff/link_port.toml -j 4 --record`` passed::
+
+  PASS  slack        33 of 33 items passed
+  PASS  bench        24 of 24 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+          note: the deck ran on 36 of the die's 144 windows; --seed draws others
+  SIGNOFF PASS link_port: 26 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, goals, faults, record
+
+Its recorded figures equal those of the run above, since the layout did not
+change. The DRC deck ran on a sample of windows, as sign-off draws them, and
+no other seed was run.
+

@@ -108,6 +108,16 @@ unless the row says otherwise. Area is standard-cell area.
      - 0
      - 33,636 synthesized / 5,133 um2, 55.5% of the L
      - port_route
+   * - same database, bench with clock_gap
+     - link_port
+     - full sign-off, SIGNOFF PASS
+     - 0 (worst +22.8, extracted)
+     - 0
+     - +7.3 (extracted)
+     - 0
+     - 0
+     - 33,636 synthesized / 5,133 um2, 55.5% of the L
+     - port_route
    * - top on the routed partition's views, strip at 42%
      - link_slice
      - global routing, stopped

@@ -21,10 +21,8 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**. The partition `link_port` is routed to GDS,
-and its last full `signoff run` was SIGNOFF OPEN: 26 checks passed, and its
-own mutant draw was one control mutant short of its bar. The bench now
-catches 15 of 20 there (`signoff run --only bench,mutants`), and the full run
-has to be repeated on it. The
+and its full `signoff run` is SIGNOFF PASS in both modes (commit e402167,
+runs/port_route.rst). The
 top `link_slice` has clock trees and converged global routing on the routed
 partition's views, and its detailed routing stopped on five nets to the pins of
 one SRAM (DRT-0255); it has no GDS and no full sign-off run yet.
@@ -51,10 +49,10 @@ one SRAM (DRT-0255); it has no GDS and no full sign-off run yet.
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top: 72 chains passed on the first placed top, which had 8 chains of its own | `make scan-shift`, runs/targets_and_scan.rst |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | `signoff run --only mutants` on link_slice |
-| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | `signoff run --only bench,mutants` on link_port |
+| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF OPEN (mutants); link_slice not run | `signoff run signoff/link_port.toml`, commit c78abd0 and later |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice not run | `signoff run signoff/link_port.toml`, commit e402167 |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
