@@ -167,5 +167,47 @@ straps at 0.6, 1.0 and 1.1 um routed. What sets port 1's even receive SRAM
 apart is not found yet; the router's guides and maze log at that edge, and
 the cells and hold buffers placed there, are what to read next.
 
+Finding the cause
+-----------------
+
+Each test below started from the second run's global-routing database and
+ran detailed routing's first pass on 4 to 6 threads, or replayed the one
+failing worker (``detailed_route_debug -dump_dr`` on the box at x = 95.76 to
+99.75 um, y = 167.58 to 171.57 um, then ``detailed_route_run_worker``, 7 s a
+try) with the same guides.
+
+======================================================  ===================================
+change                                                  first pass of detailed routing
+======================================================  ===================================
+cells kept 4 um from every SRAM pin edge, global        DRT-0255 on five nets of the same
+route again                                             SRAM, the same worker boxes
+the M5 strap pair in front of the pins removed with     DRT-0255, same SRAM
+its vias, global route again
+the M7 strap pair 3.2 um in front removed, global       DRT-0255, same SRAM
+route again
+``-min_access_points 10``, same guides                  DRT-0255, same SRAM
+replay with every supply shape and via from x = 88 to   DRT-0255 on ``wdata_in[4]``
+104 um removed
+replay with the SRAM moved by 0, 4 to 20 and 28 to 44   DRT-0255 at all of them
+nm, and by -48 to -240 and 48 to 144 nm
+replay with the SRAM moved by -24, 24, 72, 120, 168     a path for every net
+or 216 nm
+======================================================  ===================================
+
+Neither the cells in front of the pins nor the top's straps cause it. What
+sets the failing cases apart is where the SRAM's pin edge stands against the
+M5 tracks. The pins are 24 nm squares on the edge, and the replay routes only
+when an M5 track stands 4 nm outside that edge (a shift of 24 nm modulo the
+48 nm pitch). Shifts of 192 and 240 nm passed too, but they put the pins at
+the far side of the gcell that the guides start from, so they say little.
+The router's own reason for refusing the other offsets was not found, and the
+other 15 SRAMs routed at various offsets.
+
+The macro script now moves every SRAM by less than one M5 pitch into its pin
+gap, so that each pin edge stands 4 nm inside an M5 track. For port 1's even
+receive SRAM that is the 24 nm move that the replay passed. The keep-out and
+the M5 derating at the pin edges, which were tried on the way, are not in the
+flow.
+
 Not checked yet: detailed routing, the GDS and the full sign-off of the top,
 and every own check that needs them.
