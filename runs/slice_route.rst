@@ -203,11 +203,26 @@ the far side of the gcell that the guides start from, so they say little.
 The router's own reason for refusing the other offsets was not found, and the
 other 15 SRAMs routed at various offsets.
 
-The macro script now moves every SRAM by less than one M5 pitch into its pin
-gap, so that each pin edge stands 4 nm inside an M5 track. For port 1's even
-receive SRAM that is the 24 nm move that the replay passed. The keep-out and
-the M5 derating at the pin edges, which were tried on the way, are not in the
-flow.
+Every SRAM now moves by less than one M5 pitch into its pin gap, so that
+each pin edge stands 4 nm inside an M5 track. For port 1's even receive SRAM
+that is the 24 nm move that the replay passed. On the second run's
+global-routing database with all 16 SRAMs moved this way, global routing
+converged again with no overflow, and the first pass of detailed routing went
+past the point where it had stopped before (30% and 40% of the workers done,
+with the usual markers of a first pass).
+
+The move is made after global placement, by a hook of its own. Made in the
+macro script, before the rows are cut, it left global placement diverging:
+with the stock modes, with routability off, and with timing-driven mode off
+as well, the placer went back to an early snapshot (overflow 0.19 to 0.25),
+and legalization then failed on 63 flops, with 3,151 cells still over one
+SRAM. The same placer converged in 360 iterations on the earlier floorplan,
+with or without the SRAMs moved, so the trigger is the changed rows and pins
+rather than the SRAMs' new places.
+
+A run with M5 derated in every SRAM pin's gcell column, on the earlier
+positions, stopped with DRT-0255 on the same five nets. The keep-out and the
+derating are not in the flow.
 
 Not checked yet: detailed routing, the GDS and the full sign-off of the top,
 and every own check that needs them.

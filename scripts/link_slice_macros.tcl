@@ -47,26 +47,6 @@ dict for {port inst} $partitions {
 # the pairs meet back to back. A column takes half of each channel beside it.
 set sram_master [$db findMaster fakeregfile_128x64]
 set sram_width [$sram_master getWidth]
-
-# Pin edges against the M5 tracks. The pins are 24 nm squares on the SRAM's
-# edge. At one SRAM, detailed routing's first pass found no path for five of
-# them (DRT-0255). Replayed with the same guides, it found every path with an
-# M5 track 4 nm outside the pin edge, and failed at the eleven other offsets
-# tried within one pitch. Each SRAM moves by less than one pitch into its pin gap, away from
-# the SRAM that it stands back to back with.
-set m5_grid [lindex [$block getTrackGrids] [lsearch -exact [lmap grid [$block getTrackGrids] {[$grid getTechLayer] getName}] M5]]
-lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
-set pin_gap [ord::microns_to_dbu 0.004]
-proc pin_aligned {x orient} {
-    global sram_width m5_origin m5_pitch pin_gap
-    if {$orient eq "MY"} {
-        set edge [expr {$x + $sram_width}]
-        set shift [expr {(-$pin_gap - ($edge - $m5_origin)) % $m5_pitch}]
-        return [expr {$x + $shift}]
-    }
-    set shift [expr {($x - $m5_origin - $pin_gap) % $m5_pitch}]
-    return [expr {$x - $shift}]
-}
 set site_width [[lindex [$block getRows] 0] getSite]
 set site_width [$site_width getWidth]
 set strip_bottom [expr {[$core yMin] + $port_height}]
@@ -81,10 +61,10 @@ dict for {port inst} $partitions {
     }
     set gap [expr {($column_east - $column_west - 4 * $sram_width) / 2 / $site_width * $site_width}]
     set middle [expr {$column_west + 2 * $sram_width + $gap}]
-    place_fixed [dict get $srams $port receive even] [pin_aligned $column_west MY] $strip_bottom MY
-    place_fixed [dict get $srams $port receive odd] [pin_aligned [expr {$middle - $sram_width}] R0] $strip_bottom R0
-    place_fixed [dict get $srams $port send even] [pin_aligned $middle MY] $strip_bottom MY
-    place_fixed [dict get $srams $port send odd] [pin_aligned [expr {$column_east - $sram_width}] R0] $strip_bottom R0
+    place_fixed [dict get $srams $port receive even] $column_west $strip_bottom MY
+    place_fixed [dict get $srams $port receive odd] [expr {$middle - $sram_width}] $strip_bottom R0
+    place_fixed [dict get $srams $port send even] $middle $strip_bottom MY
+    place_fixed [dict get $srams $port send odd] [expr {$column_east - $sram_width}] $strip_bottom R0
     puts "link_slice macros: port $port SRAM gaps [microns $gap] and [microns [expr {$column_east - $sram_width - $middle - $sram_width}]] um"
 }
 

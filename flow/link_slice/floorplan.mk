@@ -26,5 +26,6 @@ export PDN_TCL = $(PROJECT_DIR)/scripts/link_slice_pdn.tcl
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_slice_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/link_slice_sram_align.tcl
 export SCAN_CHAINS = 12
 export SCAN_CHAIN_LIST = $(WORK_HOME)/scan_chains.txt
