@@ -138,3 +138,33 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed: 5 nets to one SRAM found no path
      - own cells at 37% of a 50.8 um strip
      - slice_route
+   * - top, M5 derated at the SRAM pin columns
+     - link_slice
+     - detailed routing, stopped by DRT-0255
+     - +19.7 (global route, flow SDC)
+     - 0
+     - -62.6 at a synchronizer input
+     - 0
+     - not routed: the same 5 nets
+     - own cells at 37% of a 50.8 um strip
+     - slice_route
+   * - top, SRAMs moved before the rows are cut
+     - link_slice
+     - placement, stopped (DPL-0036)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 63 flops not legalized, placer diverged
+     - slice_route
+   * - second run's global route, all SRAMs on the M5 offset
+     - link_slice
+     - detailed routing, first pass (experiment)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - first pass past 40% (was stopped at 20%)
+     - as the second run
+     - slice_route

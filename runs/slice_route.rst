@@ -220,6 +220,21 @@ SRAM. The same placer converged in 360 iterations on the earlier floorplan,
 with or without the SRAMs moved, so the trigger is the changed rows and pins
 rather than the SRAMs' new places.
 
+That experiment then ended its first two passes with 32,755 and 17,659
+markers. Nearly all of them lay in the SRAM pin fields (the busiest 10 um
+bins are the pin edges at x = 120, 140, 210, 230 and 280 um)::
+
+  3454 Lef58EolKeepOut M5      2402 Metal Spacing M4
+  2691 Lef58EolKeepOut M4      2252 Rect Only M4
+  1656 Lef58CutSpacingTable V4  573 Cut Short V4
+
+The pins are 24 nm squares at multiples of 48 nm from the SRAM's origin, and
+with the SRAMs standing straight on the partitions (y = 159.030 um) their
+centres were 6 nm off the M4 tracks, which is what the router's DRT-0419
+warnings on every SRAM pin said. Every wire to a pin then makes a jog, which
+M4 forbids (Rect Only). The macro script now puts the SRAMs 42 nm higher, at
+y = 159.072 um, with the pin centres on the tracks.
+
 A run with M5 derated in every SRAM pin's gcell column, on the earlier
 positions, stopped with DRT-0255 on the same five nets. The keep-out and the
 derating are not in the flow.
