@@ -24,8 +24,11 @@ The design is **not signed off**. The partition `link_port` is routed to GDS,
 and its full `signoff run` is SIGNOFF PASS in both modes (commit e402167,
 runs/port_route.rst). The
 top `link_slice` has clock trees and converged global routing on the routed
-partition's views, and its detailed routing stopped on five nets to the pins of
-one SRAM (DRT-0255); it has no GDS and no full sign-off run yet.
+partition's views. Its detailed routing stopped twice on five nets to the
+pins of one SRAM (DRT-0255). The SRAM pins stood 6 nm off the M4 tracks, and
+the flow now centres them on the tracks and sets each pin edge 4 nm inside an
+M5 track, with which the stopped routing goes on. The top has no GDS and no
+full sign-off run yet (runs/slice_route.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -73,8 +76,10 @@ Known open points:
 - The partition grid has no M4 straps (see the specification, section
   Floorplan).
 - The top's detailed routing stopped twice on five nets to the pins of the
-  same SRAM, port 1's even receive SRAM (DRT-0255). The cause is not found
-  yet (runs/slice_route.rst).
+  same SRAM, port 1's even receive SRAM (DRT-0255). With the SRAMs moved by a
+  few nm onto the M4 and M5 tracks, its first passes ran through, but no run
+  of the committed top flow has reached the end of detailed routing yet
+  (runs/slice_route.rst).
 - The make signoff target (scripts/signoff_all.sh) has not yet been run from a
   clean checkout in one go. Its steps were run one by one on the partition as
   recorded in runs/.
