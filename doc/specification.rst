@@ -454,10 +454,10 @@ SRAMs as two facing pairs, the receive pair behind the partition's receive
 pins and the send pair behind its send pins. Every SRAM pin is on its west
 edge, so the west SRAM of a pair is mirrored and the buffer logic and the
 SRAMs' hold buffers sit in the gap between the two. The host arbiter and host
-bus registers take the strip's north rows. The SRAMs stand 42 nm above the
-partitions, so that their M4 pins are centred on the M4 tracks, and after
-global placement each is moved by less than one M5 pitch into its gap, so
-that its pin edge stands 4 nm inside an M5 track. Off the tracks, the router
+bus registers take the strip's north rows. After global placement each SRAM
+is moved 42 nm up, so that its M4 pins are centred on the M4 tracks, and by
+less than one M5 pitch into its gap, so that its pin edge stands 4 nm inside
+an M5 track. The grid is then built again around them. Off the tracks, the router
 left thousands of markers in the pin fields, and at other M5 offsets it found
 no path to some pins of one SRAM (runs/slice_route.rst).
 

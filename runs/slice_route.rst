@@ -232,8 +232,15 @@ The pins are 24 nm squares at multiples of 48 nm from the SRAM's origin, and
 with the SRAMs standing straight on the partitions (y = 159.030 um) their
 centres were 6 nm off the M4 tracks, which is what the router's DRT-0419
 warnings on every SRAM pin said. Every wire to a pin then makes a jog, which
-M4 forbids (Rect Only). The macro script now puts the SRAMs 42 nm higher, at
-y = 159.072 um, with the pin centres on the tracks.
+M4 forbids (Rect Only). The SRAMs now stand 42 nm higher, at y = 159.072 um,
+with the pin centres on the tracks.
+
+Made in the macro script, that move too left global placement diverging (it
+went back to iteration 184 at an overflow of 0.19). So the hook after global
+placement makes both moves, up onto the M4 tracks and sideways onto the M5
+offset, and then builds the power grid again around the moved SRAMs. On the
+second run's placement the hook moved all 16 SRAMs, the grid came back
+without a warning, and legalization placed every cell.
 
 A run with M5 derated in every SRAM pin's gcell column, on the earlier
 positions, stopped with DRT-0255 on the same five nets. The keep-out and the

@@ -50,17 +50,6 @@ set sram_width [$sram_master getWidth]
 set site_width [[lindex [$block getRows] 0] getSite]
 set site_width [$site_width getWidth]
 set strip_bottom [expr {[$core yMin] + $port_height}]
-
-# The SRAM pins are 24 nm squares on M4 at multiples of 48 nm from the
-# master's origin, centred 12 nm above them. Straight on the partitions, they
-# stood 6 nm off the M4 tracks, so every wire to a pin made a jog, and the
-# first pass of detailed routing left about 17,000 markers in the pin fields
-# (non-rectangular M4, M4 and M5 end-of-line and spacing). The SRAMs stand
-# up to one pitch higher, with the pins' centres on the tracks.
-set m4_grid [lindex [$block getTrackGrids] [lsearch -exact [lmap grid [$block getTrackGrids] {[$grid getTechLayer] getName}] M4]]
-lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
-set pin_center [ord::microns_to_dbu 0.012]
-set sram_bottom [expr {$strip_bottom + ($m4_origin - $strip_bottom - $pin_center) % $m4_pitch}]
 dict for {port inst} $partitions {
     set column_west [[$inst getBBox] xMin]
     set column_east [[$inst getBBox] xMax]
@@ -72,10 +61,10 @@ dict for {port inst} $partitions {
     }
     set gap [expr {($column_east - $column_west - 4 * $sram_width) / 2 / $site_width * $site_width}]
     set middle [expr {$column_west + 2 * $sram_width + $gap}]
-    place_fixed [dict get $srams $port receive even] $column_west $sram_bottom MY
-    place_fixed [dict get $srams $port receive odd] [expr {$middle - $sram_width}] $sram_bottom R0
-    place_fixed [dict get $srams $port send even] $middle $sram_bottom MY
-    place_fixed [dict get $srams $port send odd] [expr {$column_east - $sram_width}] $sram_bottom R0
+    place_fixed [dict get $srams $port receive even] $column_west $strip_bottom MY
+    place_fixed [dict get $srams $port receive odd] [expr {$middle - $sram_width}] $strip_bottom R0
+    place_fixed [dict get $srams $port send even] $middle $strip_bottom MY
+    place_fixed [dict get $srams $port send odd] [expr {$column_east - $sram_width}] $strip_bottom R0
     puts "link_slice macros: port $port SRAM gaps [microns $gap] and [microns [expr {$column_east - $sram_width - $middle - $sram_width}]] um"
 }
 
