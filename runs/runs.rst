@@ -168,3 +168,13 @@ unless the row says otherwise. Area is standard-cell area.
      - first pass past 40% (was stopped at 20%)
      - as the second run
      - slice_route
+   * - top, SRAMs on the M5 offset only, whole flow
+     - link_slice
+     - detailed routing, stopped after 3 passes
+     - not read
+     - not read
+     - not read
+     - 0
+     - 34,921, 17,729, 17,194 markers after passes 0 to 2
+     - own cells at 37% of a 50.8 um strip
+     - slice_route

@@ -242,6 +242,11 @@ offset, and then builds the power grid again around the moved SRAMs. On the
 second run's placement the hook moved all 16 SRAMs, the grid came back
 without a warning, and legalization placed every cell.
 
+A run of the whole flow with only the M5 move (pins still off the M4
+tracks) went through the tree and global routing as before, and its detailed
+routing ended its first three passes with 34,921, 17,729 and 17,194
+markers. It was stopped there, since it was not converging.
+
 A run with M5 derated in every SRAM pin's gcell column, on the earlier
 positions, stopped with DRT-0255 on the same five nets. The keep-out and the
 derating are not in the flow.
