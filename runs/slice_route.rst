@@ -251,5 +251,36 @@ A run with M5 derated in every SRAM pin's gcell column, on the earlier
 positions, stopped with DRT-0255 on the same five nets. The keep-out and the
 derating are not in the flow.
 
-Not checked yet: detailed routing, the GDS and the full sign-off of the top,
-and every own check that needs them.
+Own checks tried on the experiment's database
+---------------------------------------------
+
+To try the project's own top-level checks before a final layout exists, the
+experiment's database after its second pass (17,659 markers, no repair after
+routing) was written out with its netlist and an extraction, and the checks
+were run on it. Its figures are not those of a final layout: unfinished
+routing detours round its markers, and the written netlist kept the well taps,
+which every check reported as a black box and failed on.
+
+=====================================  =========================================
+check                                  result on that database
+=====================================  =========================================
+``make flat-timing``                   func: setup -248.5 ps at SS (across
+                                       u_port0 -106.9 ps), hold +5.0 ps at FF;
+                                       shift: hold -84.2 ps at FF
+``make gray-report CHECK_LEVEL=slice``  one bus over its spread,
+                                       ``g_port[2].u_send/u_read_sync`` 116 ps
+                                       against 100 (delay 208.7 ps of 727)
+``make clock-budget CHECK_LEVEL=slice``  hclk 298.7 to 366.8 ps against 350
+                                       (skew 68.1); lclk from the top pin 456 to
+                                       578 ps (skew at most 49.8); the four
+                                       partitions' scan_clk pins counted as
+                                       clock pins without a clock in func mode
+=====================================  =========================================
+
+So the scripts run on a top of full size (two to four minutes a session), and
+on a final layout hclk, the Gray spread of one bus and the shift-mode hold
+will need watching. The gray report at the flat level, the flat clock budget,
+the top's targets, scan shift and the IR sum were not tried.
+
+Not checked yet: detailed routing to the end, the GDS and the full sign-off
+of the top, and every own check on a final top.
