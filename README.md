@@ -25,10 +25,10 @@ and its full `signoff run` is SIGNOFF PASS in both modes (commit e402167,
 runs/port_route.rst). The
 top `link_slice` has clock trees and converged global routing on the routed
 partition's views. Its detailed routing stopped twice on five nets to the
-pins of one SRAM (DRT-0255). The SRAM pins stood 6 nm off the M4 tracks, and
-the flow now centres them on the tracks and sets each pin edge 4 nm inside an
-M5 track, with which the stopped routing goes on. The top has no GDS and no
-full sign-off run yet (runs/slice_route.rst).
+pins of one SRAM (DRT-0255). Moving the SRAMs onto the M5 track offset let
+routing run on but not converge, and the SRAM pins turned out to stand 6 nm
+off the M4 tracks. The flow now makes both moves after global placement. The
+top has no GDS and no full sign-off run yet (runs/slice_route.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -76,10 +76,13 @@ Known open points:
 - The partition grid has no M4 straps (see the specification, section
   Floorplan).
 - The top's detailed routing stopped twice on five nets to the pins of the
-  same SRAM, port 1's even receive SRAM (DRT-0255). With the SRAMs moved by a
-  few nm onto the M4 and M5 tracks, its first passes ran through, but no run
-  of the committed top flow has reached the end of detailed routing yet
-  (runs/slice_route.rst).
+  same SRAM, port 1's even receive SRAM (DRT-0255). With the SRAMs on the M5
+  offset alone its first passes ran through and left about 17,000 markers in
+  the SRAM pin fields. No run with the SRAMs also on the M4 tracks has
+  reached the end of detailed routing yet (runs/slice_route.rst).
+- On a partly routed top, the own checks showed hclk at 367 ps against its
+  350 ps, one Gray bus spread over 116 ps against 100 ps, and shift-mode
+  hold at -84 ps. They are to be read again on the final layout.
 - The make signoff target (scripts/signoff_all.sh) has not yet been run from a
   clean checkout in one go. Its steps were run one by one on the partition as
   recorded in runs/.
