@@ -251,6 +251,34 @@ A run with M5 derated in every SRAM pin's gcell column, on the earlier
 positions, stopped with DRT-0255 on the same five nets. The keep-out and the
 derating are not in the flow.
 
+Run with the SRAMs on both tracks
+---------------------------------
+
+The committed flow, with both SRAM moves made after global placement and the
+grid rebuilt, placed as the second run did (global placement converged at
+iteration 357, legalization placed every cell), built the same trees and
+converged in global routing. Detailed routing then went down quickly:
+
+===========  ======  =====  =====  ==  ==  ====================
+pass         0       1      2      3   4   5 to 15
+===========  ======  =====  =====  ==  ==  ====================
+markers      19,126  3,115  2,174  81  14  3
+===========  ======  =====  =====  ==  ==  ====================
+
+The three left are M5 spacing between the partitions' ``scan_out[11]`` pins
+and a VSS strap of the SRAM grid (ports 1 to 3)::
+
+  violation type: Metal Spacing
+    srcs: net:net1694 net:VSS
+    bbox = (223.5120, 159.0830) - (223.5440, 159.1240) on Layer M5
+
+That pin sits on the partition's north edge under an odd receive SRAM, and
+its wire must climb on M5 beside the SRAM grid's strap, which stands 32 nm
+from the pin's edge in port 2, once the SRAM has moved 28 nm west onto the M5 offset
+(60 nm before). The partition's pin placement does not know the SRAM grid
+above it, so this is for the partition's pin script or the SRAM grid's
+offset to settle.
+
 Own checks tried on the experiment's database
 ---------------------------------------------
 
