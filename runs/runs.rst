@@ -178,3 +178,13 @@ unless the row says otherwise. Area is standard-cell area.
      - 34,921, 17,729, 17,194 markers after passes 0 to 2
      - own cells at 37% of a 50.8 um strip
      - slice_route
+   * - top, SRAMs on the M4 tracks and the M5 offset, grid rebuilt
+     - link_slice
+     - detailed routing done (64 min), finishing
+     - +20.0 (global route, flow SDC)
+     - 0
+     - -6.2 at port3_phy_tx_data_7[5]
+     - 0
+     - 3 (M5 spacing at partition scan_out pins)
+     - own cells at 37% of a 50.8 um strip
+     - slice_route
