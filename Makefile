@@ -155,6 +155,12 @@ picture-slice:
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_picture.tcl
 	convert $(FLOW_BUILD)/pictures/link_slice_placed.png -resize 400x -colors 64 doc/images/link_slice_placed.png
 
+# Routed layouts for the README, from the final-report pictures of each level
+.PHONY: picture-routed
+picture-routed:
+	convert $(PORT_WORK)/reports/asap7/link_port/base/final_routing.webp.png -resize 200x -colors 64 doc/images/link_port_routed.png
+	convert $(SLICE_WORK)/reports/asap7/link_slice/base/final_routing.webp.png -resize 600x -colors 64 doc/images/link_slice_routed.png
+
 # Murphi models of the credit protocol and the buffer pointers, outside CI (Debian package rumur)
 .PHONY: model
 model:

@@ -14,6 +14,12 @@ clock per port each way.
 *The partition after detailed routing (run record runs/port_route.rst, third
 run). Green and yellow: routing on M2 and M3; red: M4 and M5.*
 
+![link_slice after routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
+
+*The top after detailed routing (runs/slice_route.rst, run with the SRAMs on
+both tracks), with three M5 spacing markers left. The partitions are their
+abstracts here. Blue: M6 across the SRAM columns.*
+
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review of the plan is in [doc/design_review.rst](doc/design_review.rst).
