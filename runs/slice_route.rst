@@ -279,6 +279,55 @@ from the pin's edge in port 2, once the SRAM has moved 28 nm west onto the M5 of
 above it, so this is for the partition's pin script or the SRAM grid's
 offset to settle.
 
+Finishing and the first full sign-off of the top
+------------------------------------------------
+
+``make finish-slice`` wrote the GDS. The flow's final report, on the
+extracted parasitics, read setup -39.9 ps and hold +8.0 ps. The first
+``signoff run signoff/link_slice.toml -j 8`` on it, from commit 7ecfcf0 with
+the run still going at the time of writing, reported::
+
+  FAIL  slack        37 of 39 items passed
+    fail setup/func/SS: -0.039928 ns, down_valid[1]$_SDFF_PP0_/QN to
+         g_port[1].u_split/held_row[61]$_SDFFE_PP0P_/D; 91 of 15097 endpoints miss
+    fail hold/shift/FF: -0.025753 ns, port0_phy_rx_valid_5 to u_port0/phy_rx_valid_5
+  FAIL  electrical   slew/func/SS: 1039 pins over; worst 0.5198 ns (at most 0.32)
+  FAIL  clocks       slew/func/TT: 127.09 ps (at most 60), 50 of 6564 pins over
+  FAIL  constrained  input_delay/func: scan_clk; clock/func: u_port*/scan_clk
+  FAIL  crossings    g_port[1].u_receive.publish_row[2] reaches scan_out[9]
+  FAIL  routing      Metal_Spacing/M5: 2, Short/M6: 1
+  FAIL  lvs          1 shorts: net1709 to net1710
+  FAIL  ir           drop/VDD: 1.5093 %, drop/VSS: 1.8586 % (at most 1.5)
+  PASS  placement, size, grid, structure, equiv, design, parasitics, corners,
+        coverage, rtl, macros, power, bench, gatesim, exceptions, sdc
+
+Most of these have one cause: the top flow has no repair after detailed
+routing, and the extracted wires are longer than the global route's. That
+scripted stage is the next step, and each miss stands in ``signoff/pending``
+with its figure.
+
+The own checks on the final top (``make`` targets, flow netlists and
+extraction):
+
+=====================================  =========================================
+check                                  result
+=====================================  =========================================
+``make flat-timing``                   func: setup -39.9 ps at SS, hold +7.3 ps
+                                       at FF; shift: hold -57.7 ps at FF (fail)
+``make clock-budget CHECK_LEVEL=flat``  hclk 290.3 to 350.4 ps (fail by 0.4 ps);
+                                       lclk 452.1 to 579.5 ps through both
+                                       levels, inside a partition 283.5 to
+                                       324.9 ps; lane clocks 239.5 to 322.8 ps
+``make gray-report CHECK_LEVEL=flat``  SS: three buses over 100 ps of spread
+                                       (135.1, 129.9, 103.4 ps); FF: pass
+``make targets-slice``                 own cells 41.1% of the strip, SLVT
+                                       2.9%, channels 11.664 um, layers up to
+                                       M7; fails listed in ``signoff/pending``
+=====================================  =========================================
+
+Not run on the final top in this record: the top's scan shift, the IR sum of
+both levels (it needs both sign-off reports), and ``make signoff`` in one go.
+
 Own checks tried on the experiment's database
 ---------------------------------------------
 
@@ -310,5 +359,4 @@ on a final layout hclk, the Gray spread of one bus and the shift-mode hold
 will need watching. The gray report at the flat level, the flat clock budget,
 the top's targets, scan shift and the IR sum were not tried.
 
-Not checked yet: detailed routing to the end, the GDS and the full sign-off
-of the top, and every own check on a final top.
+The checks on the final top are in the section above.

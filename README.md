@@ -31,10 +31,12 @@ and its full `signoff run` is SIGNOFF PASS in both modes (commit e402167,
 runs/port_route.rst). The
 top `link_slice` has clock trees and converged global routing on the routed
 partition's views. Its detailed routing stopped twice on five nets to the
-pins of one SRAM (DRT-0255). Moving the SRAMs onto the M5 track offset let
-routing run on but not converge, and the SRAM pins turned out to stand 6 nm
-off the M4 tracks. The flow now makes both moves after global placement. The
-top has no GDS and no full sign-off run yet (runs/slice_route.rst).
+pins of one SRAM (DRT-0255). The SRAM pins stood 6 nm off the M4 tracks;
+with the SRAMs moved onto the M4 tracks and an M5 offset after global
+placement, the top routed to GDS with three markers left, and its first full
+`signoff run` lists the misses in `signoff/pending` (timing, slew and drop
+without repair after routing, three markers at partition scan pins under
+the SRAMs, one crossing at a scan chain's end). See runs/slice_route.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,20 +50,24 @@ top has no GDS and no full sign-off run yet (runs/slice_route.rst).
 | partition routing, DRC, LVS | clean | clean | sign-off of link_port, commit c78abd0 |
 | partition static IR drop | 1.0% (its share of 2.5%) | 0.28% VDD, 0.25% VSS | sign-off of link_port, commit c78abd0 |
 | lane clock insertion and skew | 350 ps, 80 ps | 239 to 322 ps, at most 30 ps | `make clock-budget CHECK_LEVEL=port` |
-| lclk insertion inside the partition | 330 ps (share of 595 ps) | **353 to 379 ps** with the SDC's input driver | `make clock-budget CHECK_LEVEL=port` |
+| lclk insertion inside the partition | 330 ps (share of 595 ps) | 283.5 to 324.9 ps from the partition pin on the final flat layout; **353 to 379 ps** in the partition-level check with the SDC's input driver | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
-| top own utilization of the strip | 52% | **about 37%**: at 52% and 42% global routing did not converge | runs/slice_route.rst |
-| hclk insertion and skew | 350 ps, 80 ps | 290 to 338 ps, 48 ps after the tree (404 to 452 ps before the pin moved over its mux) | runs/slice_route.rst |
-| lclk through both levels | 595 ps, 100 ps skew | 492 to 545 ps, at most 45 ps (tree step, partition from its view) | runs/slice_route.rst |
+| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | **3 buses over at SS** (103.4 to 135.1 ps), FF pass | `make gray-report CHECK_LEVEL=flat` |
+| top setup at SS, hold at FF, both modes | met | **-39.9 ps** setup (func), **-25.8 ps** hold (shift), no repair after routing yet | sign-off of link_slice |
+| top routing, LVS | clean | **2 M5 spacing markers and 1 M6 short** at partition scan_out pins under SRAM straps | sign-off of link_slice |
+| static IR drop of both levels | 2.5% per rail | top 1.51% VDD and 1.86% VSS (over its 1.5% share), partition 0.28% and 0.25% | sign-off of both levels |
+| top own utilization of the strip | 52% | **41.1%** on the final top: at 52% and 42% global routing did not converge | `make targets-slice`, runs/slice_route.rst |
+| hclk insertion and skew | 350 ps, 80 ps | **290.3 to 350.4 ps**, 60.0 ps on the final top | `make clock-budget CHECK_LEVEL=flat` |
+| lclk through both levels | 595 ps, 100 ps skew | 452.1 to 579.5 ps, skew at most 57.9 ps on the final top | `make clock-budget CHECK_LEVEL=flat` |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
-| SLVT cells | at most 32% per level | partition 0.3% | `make targets-port` |
+| SLVT cells | at most 32% per level | partition 0.3%, top 2.9% | `make targets-port`, `targets-slice` |
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top: 72 chains passed on the first placed top, which had 8 chains of its own | `make scan-shift`, runs/targets_and_scan.rst |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | `signoff run --only mutants` on link_slice |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice not run | `signoff run signoff/link_port.toml`, commit e402167 |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice not signed off (first full run, misses in signoff/pending) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -81,14 +87,11 @@ Known open points:
   170,000 against the 112,000 of the requirements.
 - The partition grid has no M4 straps (see the specification, section
   Floorplan).
-- The top's detailed routing stopped twice on five nets to the pins of the
-  same SRAM, port 1's even receive SRAM (DRT-0255). With the SRAMs on the M5
-  offset alone its first passes ran through and left about 17,000 markers in
-  the SRAM pin fields. No run with the SRAMs also on the M4 tracks has
-  reached the end of detailed routing yet (runs/slice_route.rst).
-- On a partly routed top, the own checks showed hclk at 367 ps against its
-  350 ps, one Gray bus spread over 116 ps against 100 ps, and shift-mode
-  hold at -84 ps. They are to be read again on the final layout.
+- The routed top has no timing or slew repair after detailed routing yet
+  (setup -39.9 ps, hold -25.8 ps in shift mode, 1,039 slew misses), three
+  markers at the partitions' scan_out pins under the SRAM straps, a drop
+  over its share, hclk 0.4 ps over its budget and three Gray buses over
+  their spread. Each stands in signoff/pending with its figure.
 - The make signoff target (scripts/signoff_all.sh) has not yet been run from a
   clean checkout in one go. Its steps were run one by one on the partition as
   recorded in runs/.
