@@ -180,11 +180,11 @@ unless the row says otherwise. Area is standard-cell area.
      - slice_route
    * - top, SRAMs on the M4 tracks and the M5 offset, grid rebuilt
      - link_slice
-     - detailed routing done (64 min), finishing
-     - +20.0 (global route, flow SDC)
+     - GDS, first full sign-off (not signed off)
+     - -39.9 (sign-off, func SS)
+     - -1,184
+     - -25.8 (sign-off, shift FF)
      - 0
-     - -6.2 at port3_phy_tx_data_7[5]
-     - 0
-     - 3 (M5 spacing at partition scan_out pins)
-     - own cells at 37% of a 50.8 um strip
+     - 3 after detailed routing (2 M5 spacing, 1 M6 short at sign-off)
+     - 38,839 logic cells / 5,693 um2, 41.1% of the strip
      - slice_route
