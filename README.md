@@ -75,11 +75,11 @@ table (runs/runs.rst) lists every run that decided something.
 
 Known open points:
 
-- lclk inside the partition takes 353 to 379 ps against its 330 ps share,
-  counted with the SDC's BUFx2 driving cell on the pin (about 48 ps). The
-  whole lclk budget of 595 ps is for the flat check, which has not run on a
-  routed top.
-- The top's own cells fill 37% of the strip, not 52%: the host buses cross
+- lclk inside the partition takes 353 to 379 ps against its 330 ps share in
+  the partition-level check, counted with the SDC's BUFx2 driving cell on the
+  pin (about 48 ps). On the final flat layout it takes 283.5 to 324.9 ps from
+  the partition's pin, and 452 to 580 ps from the top pin, inside 595 ps.
+- The top's own cells fill 41% of the strip, not 52%: the host buses cross
   each SRAM column on M6 only, and shorter strips did not route
   (runs/slice_route.rst).
 - The top's own logic synthesizes to about 36,000 cells against the plan's
@@ -93,8 +93,9 @@ Known open points:
   over its share, hclk 0.4 ps over its budget and three Gray buses over
   their spread. Each stands in signoff/pending with its figure.
 - The make signoff target (scripts/signoff_all.sh) has not yet been run from a
-  clean checkout in one go. Its steps were run one by one on the partition as
-  recorded in runs/.
+  clean checkout in one go. Its steps were run one by one on both levels as
+  recorded in runs/, except the top's scan shift and the IR sum of both
+  levels on the final top.
 
 ## RTL freeze
 
