@@ -284,8 +284,10 @@ Finishing and the first full sign-off of the top
 
 ``make finish-slice`` wrote the GDS. The flow's final report, on the
 extracted parasitics, read setup -39.9 ps and hold +8.0 ps. The first
-``signoff run signoff/link_slice.toml -j 8`` on it, from commit 7ecfcf0 with
-the run still going at the time of writing, reported::
+``signoff run signoff/link_slice.toml -j 8`` on it, from commit 7ecfcf0,
+ended ``SIGNOFF FAIL link_slice (not signed off): 21 passed; failed:
+crossings, routing, ir, lvs, slack, clocks, electrical, constrained, record``
+in 32 minutes, with these lines::
 
   FAIL  slack        37 of 39 items passed
     fail setup/func/SS: -0.039928 ns, down_valid[1]$_SDFF_PP0_/QN to
@@ -298,8 +300,10 @@ the run still going at the time of writing, reported::
   FAIL  routing      Metal_Spacing/M5: 2, Short/M6: 1
   FAIL  lvs          1 shorts: net1709 to net1710
   FAIL  ir           drop/VDD: 1.5093 %, drop/VSS: 1.8586 % (at most 1.5)
+  FAIL  record       no figures of link_slice in runs/signoff.csv yet
   PASS  placement, size, grid, structure, equiv, design, parasitics, corners,
-        coverage, rtl, macros, power, bench, gatesim, exceptions, sdc
+        coverage, rtl, macros, power, bench, gatesim, exceptions, sdc,
+        mutants (29 of 30, 16 of 20), drc (163 of 814 windows), levels, goals
 
 Most of these have one cause: the top flow has no repair after detailed
 routing, and the extracted wires are longer than the global route's. That
@@ -325,8 +329,11 @@ check                                  result
                                        M7; fails listed in ``signoff/pending``
 =====================================  =========================================
 
-Not run on the final top in this record: the top's scan shift, the IR sum of
-both levels (it needs both sign-off reports), and ``make signoff`` in one go.
+``make scan-shift-slice`` on the final top with the routed partitions passed:
+76 chains (the top's 12 and the partitions' 64), 776 shift cycles, every bit
+out as shifted in. ``make ir-report`` on both sign-off runs gave 1.79% on VDD
+and 2.11% on VSS together, inside 2.5%, with the top alone over its 1.5%
+share on both rails. ``make signoff`` was not run in one go.
 
 Own checks tried on the experiment's database
 ---------------------------------------------

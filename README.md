@@ -55,19 +55,19 @@ the SRAMs, one crossing at a scan chain's end). See runs/slice_route.rst.
 | Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | **3 buses over at SS** (103.4 to 135.1 ps), FF pass | `make gray-report CHECK_LEVEL=flat` |
 | top setup at SS, hold at FF, both modes | met | **-39.9 ps** setup (func), **-25.8 ps** hold (shift), no repair after routing yet | sign-off of link_slice |
 | top routing, LVS | clean | **2 M5 spacing markers and 1 M6 short** at partition scan_out pins under SRAM straps | sign-off of link_slice |
-| static IR drop of both levels | 2.5% per rail | top 1.51% VDD and 1.86% VSS (over its 1.5% share), partition 0.28% and 0.25% | sign-off of both levels |
+| static IR drop of both levels | 2.5% per rail | 1.79% VDD, 2.11% VSS together; the top alone 1.51% and 1.86%, over its 1.5% share | `make ir-report` on both sign-off runs |
 | top own utilization of the strip | 52% | **41.1%** on the final top: at 52% and 42% global routing did not converge | `make targets-slice`, runs/slice_route.rst |
 | hclk insertion and skew | 350 ps, 80 ps | **290.3 to 350.4 ps**, 60.0 ps on the final top | `make clock-budget CHECK_LEVEL=flat` |
 | lclk through both levels | 595 ps, 100 ps skew | 452.1 to 579.5 ps, skew at most 57.9 ps on the final top | `make clock-budget CHECK_LEVEL=flat` |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
 | SLVT cells | at most 32% per level | partition 0.3%, top 2.9% | `make targets-port`, `targets-slice` |
-| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top: 72 chains passed on the first placed top, which had 8 chains of its own | `make scan-shift`, runs/targets_and_scan.rst |
+| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (12 of the top's own, up to 648 flops) pass on the final top, 776 shift cycles | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | `signoff run --only mutants` on link_slice |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice not signed off (first full run, misses in signoff/pending) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice SIGNOFF FAIL (21 pass; crossings, routing, ir, lvs, slack, clocks, electrical, constrained, record fail) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -94,8 +94,7 @@ Known open points:
   their spread. Each stands in signoff/pending with its figure.
 - The make signoff target (scripts/signoff_all.sh) has not yet been run from a
   clean checkout in one go. Its steps were run one by one on both levels as
-  recorded in runs/, except the top's scan shift and the IR sum of both
-  levels on the final top.
+  recorded in runs/.
 
 ## RTL freeze
 
