@@ -147,6 +147,29 @@ route-slice:
 finish-slice:
 	$(SLICE_FLOW) do-finish do-gds
 
+# Repair after routing, scripted on the routed top (scripts/link_slice_eco.tcl):
+# a round in func mode (Gray bus spreads, clock leaf slew, slew and
+# capacitance, setup and hold), then a round of hold repair in shift mode,
+# each with incremental routing. The result is the flow's variant "eco",
+# whose final report and GDS come from the stock steps.
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/link_slice/eco
+# Shift mode's hold gets 20 ps of margin: flat timing of both levels read the
+# top's paths into the partitions' pins up to 14 ps worse than their views.
+ECO_FLOW = $(SLICE_FLOW) FLOW_VARIANT=eco PORT_VIEWS=$(VIEWS) \
+	ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=55 ECO_GRAY_SPREAD=60
+
+.PHONY: eco-slice
+eco-slice:
+	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice/eco
+	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice
+	cp -a $(SLICE_WORK)/objects/asap7/link_slice/base $(SLICE_WORK)/objects/asap7/link_slice/eco
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func ECO_HOLD_MARGIN=10 \
+		ECO_MODE=func ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift ECO_HOLD_MARGIN=20 \
+		ECO_MODE=shift ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
+	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/
+	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+
 # Layout picture of the placed top for the README
 .PHONY: picture-slice
 picture-slice:
@@ -159,7 +182,7 @@ picture-slice:
 .PHONY: picture-routed
 picture-routed:
 	convert $(PORT_WORK)/reports/asap7/link_port/base/final_routing.webp.png -resize 200x -colors 64 doc/images/link_port_routed.png
-	convert $(SLICE_WORK)/reports/asap7/link_slice/base/final_routing.webp.png -resize 600x -colors 64 doc/images/link_slice_routed.png
+	convert $(SLICE_WORK)/reports/asap7/link_slice/eco/final_routing.webp.png -resize 600x -colors 64 doc/images/link_slice_routed.png
 
 # Murphi models of the credit protocol and the buffer pointers, outside CI (Debian package rumur)
 .PHONY: model

@@ -7,6 +7,10 @@ set_case_analysis 0 [get_ports scan_enable]
 
 source constraints/link_slice.functional.sdc
 
+# The tester holds scan_clk low. The partitions take this pin straight to
+# their own clock muxes, which a timing view can't show as blocked.
+set_case_analysis 0 [get_ports scan_clk]
+
 # Scan ports carry data only in shift mode, and test_mode blocks scan_clk at
 # every clock_mux. The scan outputs get delays so that check_setup sees them.
 set scan_inputs [get_ports {scan_in* port*_scan_in*}]

@@ -459,7 +459,13 @@ is moved 42 nm up, so that its M4 pins are centred on the M4 tracks, and by
 less than one M5 pitch into its gap, so that its pin edge stands 4 nm inside
 an M5 track. The grid is then built again around them. Off the tracks, the router
 left thousands of markers in the pin fields, and at other M5 offsets it found
-no path to some pins of one SRAM (runs/slice_route.rst).
+no path to some pins of one SRAM (runs/slice_route.rst). The partitions'
+north pins lie 42 nm below the SRAMs, and each reaches the top through a V5
+onto an M6 track, so pins under one M6 track stand apart on short M5 stubs
+going north. An SRAM strap within 0.3 um of such a pin therefore begins at
+its first M4 supply stripe at least 1.2 um into the SRAM; where it began at
+the SRAM's edge, the first routed top kept an M6 short and two M5 spacing
+markers there.
 
 The strip's height is set by routing, not by the 52% target for the top's own
 logic. Over an SRAM only M5 to M7 are free, so each host bus crosses an SRAM
@@ -467,7 +473,19 @@ column on M6. With the strip sized for 52% (43.5 um) and for 42% (46.2 um
 beside the widened partitions) global routing did not converge; 50.5 um did
 (runs/slice_route.rst). The top's own cells therefore fill about 37% of the
 strip's free area. The top adds M6 and M7 straps to the partitions' M5 grid
-and reaches the SRAMs' M4 supply stripes, and routes on M1 to M7.
+and reaches the SRAMs' M4 supply stripes, and routes on M1 to M7. Its own M5
+straps stand at a 2.7 um pitch: at 5.4 um the rails ran up to 4.7 um from a
+strap to the clock buffers at the row ends beside the SRAMs, and the first
+routed top dropped 1.86% there against its 1.5% share.
+
+The top's timing, slew and Gray bus spreads are repaired after detailed
+routing by a scripted round in each mode on the routed database (``make
+eco-slice``): in functional mode the early bits of a Gray bus whose spread
+exceeds 60 ps get delay buffers, clock leaf nets whose register pins exceed
+55 ps of slew get a second leaf buffer for their farther half, then slew,
+capacitance, setup and hold are repaired on extracted parasitics; in shift
+mode hold is repaired with 20 ps of margin. Each round routes only the nets
+it changed.
 
 Clocking
 ~~~~~~~~
@@ -502,7 +520,11 @@ Every functional clock is asynchronous to every other. Crossings are Gray
 pointers through ``sync_bits`` (two flops) or single control bits through
 ``sync_bits``. Each clock root of a level passes a ``clock_mux`` that selects
 ``scan_clk`` when ``test_mode`` is high. Clock gates are the ``clock_gate``
-wrapper (ICGx1 with SE on ``scan_enable``).
+wrapper (ICGx1 with SE on ``scan_enable``). In functional mode the tester
+holds ``scan_clk`` low, and in shift mode it holds the functional clocks low;
+the top's constraints say so by case analysis on those pins, because the
+partitions take them straight to their own clock muxes, which a timing view
+can't show as blocked.
 
 Every control flop (valid flags, pointers, counters, state machines and
 control outputs) has a synchronous reset from its domain's ``reset_sync``,
@@ -545,12 +567,16 @@ Scan
 ~~~~
 
 Full scan in every domain. The partition has 16 chains (``scan_in[15:0]``,
-``scan_out[15:0]``), the top 12 of its own (6,548 flops, about 550 a chain);
+``scan_out[15:0]``), the top 12 of its own (6,546 flops, 518 to 565 a chain);
 the partitions' chains are top ports (``port<P>_scan_in``). In the RTL the
 scan outputs are tied low; replacement and stitching are done on the netlist.
-Chains are at most about 600 flops, one clock tree each where possible, with a
+Chains are at most 600 flops, one clock tree each where possible, with a
 lockup latch where a chain changes tree, and no chain ends on a synchronizer's
-first stage.
+first stage. In the top, hclk's 3,954 flops take seven chains, and the four
+lclk trees of 648 flops each share five chains, tree after tree, with three
+lockup latches. No top chain ends on a register that is the source of a
+synchronized crossing: the top's scan outputs are timed on hclk in
+functional mode, so such an end would be a crossing into a port.
 
 Power
 -----

@@ -19,9 +19,9 @@ else
 PORT_NETLIST ?= $(PORT_RESULTS)/6_final.v
 PORT_SPEF_SS ?= $(PORT_RESULTS)/6_final.spef
 PORT_SPEF_FF ?= $(PORT_RESULTS)/6_final.spef
-SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
-SLICE_SPEF_SS ?= $(SLICE_RESULTS)/6_final.spef
-SLICE_SPEF_FF ?= $(SLICE_RESULTS)/6_final.spef
+SLICE_NETLIST ?= $(SLICE_ECO_RESULTS)/6_final.v
+SLICE_SPEF_SS ?= $(SLICE_ECO_RESULTS)/6_final.spef
+SLICE_SPEF_FF ?= $(SLICE_ECO_RESULTS)/6_final.spef
 endif
 
 # Libraries of each corner. OpenSTA passes no clock edge through an ICG whose

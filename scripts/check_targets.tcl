@@ -514,7 +514,8 @@ proc scan_source {net} {
     return $net
 }
 
-set chain_target [expr {$design eq "link_port" ? 16 : 8}]
+# The specification's chain counts: 16 in the partition, 12 of the top's own
+set chain_target [expr {$design eq "link_port" ? 16 : 12}]
 set chains {}
 set chain -1
 if {![info exists ::env(SCAN_CHAIN_LIST)] || ![file readable $::env(SCAN_CHAIN_LIST)]} {

@@ -2,7 +2,8 @@
 # Each clock tree (the flops behind one clock_mux, gated or not) gets its own
 # chains where its size allows. A DLLx1 lockup latch, clocked like the flop
 # before it, joins two trees. The first stage of a sync_bits is always followed
-# by its own second stage, so that no chain ends on it.
+# by its own second stage, so that no chain ends on it. With SCAN_END_AVOID
+# set, no chain ends on a crossing's source register either.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -127,23 +128,83 @@ foreach root $small {
 if {[llength $groups] > $chain_count} {
     error "scan_stitch: [llength $groups] clock tree groups for $chain_count chains"
 }
-set group_sizes {}
-foreach group $groups {
+proc group_size {trees group} {
     set size 0
     foreach root $group {
         incr size [flop_count [dict get $trees $root]]
     }
-    lappend group_sizes $size
+    return $size
 }
-set group_chains [lrepeat [llength $groups] 1]
-for {set spare [expr {$chain_count - [llength $groups]}]} {$spare > 0} {incr spare -1} {
-    set longest 0
-    for {set g 1} {$g < [llength $groups]} {incr g} {
-        if {double([lindex $group_sizes $g]) / [lindex $group_chains $g] > double([lindex $group_sizes $longest]) / [lindex $group_chains $longest]} {
-            set longest $g
+proc allocate {sizes chain_count} {
+    set counts [lrepeat [llength $sizes] 1]
+    for {set spare [expr {$chain_count - [llength $sizes]}]} {$spare > 0} {incr spare -1} {
+        set longest 0
+        for {set g 1} {$g < [llength $sizes]} {incr g} {
+            if {double([lindex $sizes $g]) / [lindex $counts $g] > double([lindex $sizes $longest]) / [lindex $counts $longest]} {
+                set longest $g
+            }
         }
+        lset counts $longest [expr {[lindex $counts $longest] + 1}]
     }
-    lset group_chains $longest [expr {[lindex $group_chains $longest] + 1}]
+    return $counts
+}
+set group_sizes [lmap group $groups {group_size $trees $group}]
+set group_chains [allocate $group_sizes $chain_count]
+set group_pooled [lrepeat [llength $groups] 0]
+
+# With SCAN_CHAIN_MAX set, groups whose chains would be longer share their
+# chains in one pool, tree after tree, with a lockup latch where a chain
+# changes tree; a group with room joins the pool while the pool is too long.
+proc too_long {size count} {
+    return [expr {int(ceil(double($size) / $count)) > $::env(SCAN_CHAIN_MAX)}]
+}
+if {[info exists ::env(SCAN_CHAIN_MAX)] && $::env(SCAN_CHAIN_MAX) ne ""} {
+    set pool {}
+    set others $groups
+    while {1} {
+        set work_groups $others
+        if {[llength $pool]} {
+            lappend work_groups [concat {*}$pool]
+        }
+        set work_sizes [lmap group $work_groups {group_size $trees $group}]
+        set work_chains [allocate $work_sizes $chain_count]
+        set over {}
+        foreach group $others size [lrange $work_sizes 0 [llength $others]-1] count [lrange $work_chains 0 [llength $others]-1] {
+            if {[too_long $size $count]} {
+                lappend over $group
+            }
+        }
+        if {[llength $over]} {
+            foreach group $over {
+                lappend pool $group
+                set others [lsearch -all -inline -exact -not $others $group]
+            }
+            continue
+        }
+        if {[llength $pool] && [too_long [lindex $work_sizes end] [lindex $work_chains end]]} {
+            if {![llength $others]} {
+                break
+            }
+            # The group with the shortest chains joins the pool
+            set shortest 0
+            for {set g 1} {$g < [llength $others]} {incr g} {
+                if {double([lindex $work_sizes $g]) / [lindex $work_chains $g] < double([lindex $work_sizes $shortest]) / [lindex $work_chains $shortest]} {
+                    set shortest $g
+                }
+            }
+            lappend pool [lindex $others $shortest]
+            set others [lreplace $others $shortest $shortest]
+            continue
+        }
+        break
+    }
+    if {[llength $pool]} {
+        set groups $work_groups
+        set group_sizes $work_sizes
+        set group_chains $work_chains
+        set group_pooled [concat [lrepeat [llength $others] 0] 1]
+        puts "scan_stitch: [llength $pool] clock tree groups share [lindex $group_chains end] chains in a pool, so that no chain exceeds $::env(SCAN_CHAIN_MAX) flops"
+    }
 }
 
 # Order along a chain: north to south in bands of eight rows, alternating in x
@@ -164,20 +225,44 @@ proc snake {units band_height} {
     return $ordered
 }
 
-# Chains: each group sorted north to south and cut into slices of equal flop count
+# A pool's slice: each tree's run in the slice ordered on its own
+proc snake_by_tree {units band_height} {
+    set runs {}
+    set roots {}
+    foreach unit $units {
+        set root [clock_root [[[lindex $unit 0] findITerm CLK] getNet]]
+        if {![llength $roots] || [lindex $roots end] ne $root} {
+            lappend roots $root
+            lappend runs {}
+        }
+        lset runs end [concat [lindex $runs end] [list $unit]]
+    }
+    set ordered {}
+    foreach run $runs {
+        set ordered [concat $ordered [snake $run $band_height]]
+    }
+    return $ordered
+}
+
+# Chains: each group sorted north to south and cut into slices of equal flop
+# count; a pool sorted tree after tree, each tree north to south
 set chains {}
-foreach group $groups size $group_sizes count $group_chains {
-    set keyed {}
-    foreach root $group {
-        foreach unit [dict get $trees $root] {
-            lassign [location [lindex $unit end]] x y
-            lappend keyed [list $y $unit]
+foreach group $groups size $group_sizes count $group_chains pooled $group_pooled {
+    set sorted {}
+    set parts [expr {$pooled ? [lmap root $group {list $root}] : [list $group]}]
+    foreach part $parts {
+        set keyed {}
+        foreach root $part {
+            foreach unit [dict get $trees $root] {
+                lassign [location [lindex $unit end]] x y
+                lappend keyed [list $y $unit]
+            }
+        }
+        foreach item [lsort -integer -decreasing -index 0 $keyed] {
+            lappend sorted [lindex $item 1]
         }
     }
-    set sorted {}
-    foreach item [lsort -integer -decreasing -index 0 $keyed] {
-        lappend sorted [lindex $item 1]
-    }
+    set order [expr {$pooled ? "snake_by_tree" : "snake"}]
     set slice {}
     set taken 0
     set done 0
@@ -185,12 +270,54 @@ foreach group $groups size $group_sizes count $group_chains {
         lappend slice $unit
         incr taken [llength $unit]
         if {$taken >= round(double($size) * ($done + 1) / $count) && $done < $count - 1} {
-            lappend chains [snake $slice $band_height]
+            lappend chains [$order $slice $band_height]
             set slice {}
             incr done
         }
     }
-    lappend chains [snake $slice $band_height]
+    lappend chains [$order $slice $band_height]
+}
+
+# A crossing's source register, by the name patterns in SCAN_END_AVOID (the
+# sources of the synchroniser crossings in the level's sign-off configuration)
+proc crossing_source {flop} {
+    set name [string map {\\ {}} [$flop getName]]
+    foreach pattern $::env(SCAN_END_AVOID) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# With SCAN_END_AVOID set, a chain that would end on a crossing's source ends
+# on the nearest unit before it that is none. The top sets it: its scan
+# outputs are timed on hclk in functional mode, and sign-off's crossings check
+# fails a synchroniser's source register that reaches a port.
+set moved_ends 0
+set end_rule [expr {[info exists ::env(SCAN_END_AVOID)] && [llength $::env(SCAN_END_AVOID)]}]
+for {set c 0} {$end_rule && $c < [llength $chains]} {incr c} {
+    set chain [lindex $chains $c]
+    if {![crossing_source [lindex $chain end end]]} {
+        continue
+    }
+    set found 0
+    for {set u [expr {[llength $chain] - 2}]} {$u >= 0} {incr u -1} {
+        if {![crossing_source [lindex $chain $u end]]} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        error "scan_stitch: chain $c holds only crossing sources"
+    }
+    set unit [lindex $chain $u]
+    lset chains $c [concat [lreplace $chain $u $u] [list $unit]]
+    puts "scan_stitch: chain $c ended on crossing source [[lindex $chain end end] getName]; it ends on [[lindex $unit end] getName]"
+    incr moved_ends
+}
+if {$end_rule} {
+    puts "scan_stitch: $moved_ends chain ends moved off crossing sources"
 }
 
 # Stitching

@@ -46,7 +46,7 @@ step link_port_flow make synth-port floorplan-port place-port cts-port route-por
 step link_port_views make views-port
 
 # Top to GDS on those views
-step link_slice_flow make synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice
+step link_slice_flow make synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice eco-slice
 
 # Sign-off of each level, the partition first
 verdict link_port_signoff signoff/link_port.toml
@@ -60,7 +60,7 @@ step targets_port make targets-port
 step targets_slice make targets-slice
 step scan_shift_port make scan-shift SHIFT_STAGE=6_final.odb
 step scan_shift_slice make scan-shift-slice SHIFT_STAGE=6_final.odb \
-  SHIFT_SLICE_ODB=build/flow/link_slice/results/asap7/link_slice/base/6_final.odb
+  SHIFT_SLICE_ODB=build/flow/link_slice/results/asap7/link_slice/eco/6_final.odb
 step four_state make four-state
 step ir_both_levels make ir-report
 

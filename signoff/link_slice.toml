@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/link_slice/results/asap7/link_slice/base/1_2_yosys.v"
-odb = "build/flow/link_slice/results/asap7/link_slice/base/6_final.odb"
-gds = "build/flow/link_slice/results/asap7/link_slice/base/6_final.gds"
+odb = "build/flow/link_slice/results/asap7/link_slice/eco/6_final.odb"
+gds = "build/flow/link_slice/results/asap7/link_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -47,6 +47,13 @@ max = 12909
 
 # The down path stores whole rows of two words, so only the second-row bit of
 # the beat count is read; a packet's odd last word is padded
+# Scan chains of the four lclk trees share five chains (at most 600 flops a
+# chain), with a lockup latch where a chain changes tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches of the scan chains, transparent while the clock of the flop before them is low"
+
 [[allow]]
 what = "unread_input"
 names = ["host_down_count[0]"]
@@ -76,6 +83,12 @@ from = ["port*_scan_in"]
 to = ["u_port*.scan_in"]
 modes = ["func"]
 reason = "the partitions' scan inputs reach only SI pins, which scan_enable deselects in functional mode"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["func"]
+reason = "a scan lockup latch feeds only the next chain's SI pin on another lclk tree, which scan_enable deselects in functional mode"
 
 [[crossing]]
 scheme = "other"

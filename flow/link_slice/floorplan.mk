@@ -21,11 +21,24 @@ export SLICE_HOST_ROWS_MIN = 8
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_slice_macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/scripts/link_slice_pdn.tcl
+# Core M5 straps at 2.7 um: at 5.4 um the rails ran up to 4.7 um from a strap
+# to the clock buffers at the row ends beside the SRAMs, and the first routed
+# top dropped 1.86% there against its 1.5% share; the placed top's estimate
+# fell from 0.67% to 0.33% at 2.7 um, and global routing still converged
+export SLICE_M5_PITCH ?= 2.7
 
 # Placement
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_slice_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/link_slice_sram_align.tcl
+# SRAM straps near the partitions' north pins begin 1.2 um into the SRAM
+export SLICE_STRAP_TRIM = 1.2
+export SLICE_STRAP_CLEARANCE = 0.3
 export SCAN_CHAINS = 12
 export SCAN_CHAIN_LIST = $(WORK_HOME)/scan_chains.txt
+# Chains of at most 600 flops: the four lclk trees (648 flops each) share five chains
+export SCAN_CHAIN_MAX = 600
+# No chain ends on a synchroniser crossing's source (the sources listed in
+# signoff/link_slice.toml): the scan outputs are timed on hclk in func mode
+export SCAN_END_AVOID = */publish_gray* */publish_row* */read_gray* */read_row* *lclk_running*

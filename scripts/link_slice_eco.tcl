@@ -1,0 +1,352 @@
+# link_slice: one round of repair on the routed top, in one mode.
+#
+# ECO_MODE func: Gray buses whose bits' arrivals spread too far get delay
+# buffers on their early bits, clock leaf nets whose register pins exceed the
+# clock slew limit at TT are split, then slew and capacitance repair and setup
+# and hold repair, all at SS for setup and slew and FF for hold, on extracted
+# parasitics. ECO_MODE shift: hold repair in shift mode at FF.
+# The round then legalizes only the new and resized cells, takes the wires
+# off every net whose pins changed or moved, routes those nets again
+# (incremental global and detailed routing) and puts the fillers back.
+#
+# ECO_INPUT is the routed database, ECO_OUTPUT the one written.
+
+set mode $::env(ECO_MODE)
+set margin_setup $::env(ECO_SETUP_MARGIN)
+set margin_hold $::env(ECO_HOLD_MARGIN)
+set clock_slew_target $::env(ECO_CLOCK_SLEW)
+set gray_spread $::env(ECO_GRAY_SPREAD)
+set gray_delay_cell BUFx2_ASAP7_75t_R
+set views $::env(PORT_VIEWS)
+
+proc eco_log {message} {
+    puts "link_slice eco $::mode: $message"
+}
+
+# Corners as sign-off reads them: SS, TT and FF
+define_corners slow typical fast
+foreach {corner libs} {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} {
+    foreach lib_file $::env($libs) {
+        read_liberty -corner $corner $lib_file
+    }
+    read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+    read_liberty -corner $corner $views/link_port_$corner.lib
+}
+read_db $::env(ECO_INPUT)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The mode's sign-off constraints, with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/link_slice.$mode.sdc
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+
+# Extracted parasitics of the routed layout, for every corner
+proc eco_extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/eco_${::mode}_$name.spef
+    write_spef $spef
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $spef
+    }
+}
+if {[info exists ::env(ECO_SPEF_BEFORE)] && $::env(ECO_SPEF_BEFORE) ne ""} {
+    # A SPEF already extracted from ECO_INPUT
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $::env(ECO_SPEF_BEFORE)
+    }
+} else {
+    eco_extract before
+}
+
+proc eco_report {stage} {
+    eco_log "$stage: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/eco_${::mode}_${stage}_electrical.rpt
+    set lines 0
+    set file [open $::env(REPORTS_DIR)/eco_${::mode}_${stage}_electrical.rpt]
+    while {[gets $file line] >= 0} {
+        if {[string match *VIOLATED* $line]} {
+            incr lines
+        }
+    }
+    close $file
+    eco_log "$stage: $lines slew and capacitance violations"
+}
+eco_report before
+
+# Snapshot: every instance's master and place, every net's pins
+set block [ord::get_db_block]
+proc eco_snapshot {block} {
+    set insts {}
+    foreach inst [$block getInsts] {
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $insts $nets]
+}
+
+remove_fillers
+lassign [eco_snapshot $block] insts_before nets_before
+global_route -start_incremental
+
+# Clock leaf nets whose register pins exceed ECO_CLOCK_SLEW get a second leaf
+# buffer, a copy of the first fed from the same net, for the half of the loads
+# farther from it. The slew read is the worst of all corners (SS), which on
+# these wire-bound nets stood within 6% of TT, where sign-off judges it.
+proc eco_clock_slew {} {
+    set block [ord::get_db_block]
+    set split 0
+    set nets {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $::clock_slew_target} {
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {net_name net} $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set buffer [$driver getInst]
+        if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+            eco_log "clock net $net_name is driven by [[$buffer getMaster] getName], left alone"
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < 2} {
+            continue
+        }
+        lassign [$buffer getLocation] bx by
+        set keyed {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend keyed [list [expr {abs($x - $bx) + abs($y - $by)}] $iterm]
+        }
+        set keyed [lsort -integer -index 0 $keyed]
+        set far [lrange $keyed [expr {[llength $keyed] / 2}] end]
+        set sx 0
+        set sy 0
+        foreach item $far {
+            lassign [[[lindex $item 1] getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
+        $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block "${net_name}_split"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach item $far {
+            set iterm [lindex $item 1]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        incr split
+        eco_log "clock net $net_name: [llength $far] of [llength $loads] loads onto [$copy getName]"
+    }
+    return $split
+}
+
+# Gray buses of the top: each bit's late arrival at its first stage, counted
+# from its source register's clock edge with the tree's latency, at SS. A bit
+# more than ECO_GRAY_SPREAD ahead of the bus's latest gets delay buffers in
+# front of its first stage until it is within it (eight at most).
+proc eco_gray_arrival {pin} {
+    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc eco_gray_balance {} {
+    set block [ord::get_db_block]
+    set buses {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^(.*/u_(?:read|commit)_sync)/g_bit\[([0-9]+)\]\.u_first$} $name -> bus bit]} {
+            dict set buses $bus $bit [$inst getName]
+        }
+    }
+    set added 0
+    dict for {bus bits} $buses {
+        set arrivals {}
+        dict for {bit cell} $bits {
+            dict set arrivals $bit [eco_gray_arrival [get_pins $cell/D]]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set before [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+        if {$before <= $::gray_spread} {
+            continue
+        }
+        set bus_added 0
+        dict for {bit cell} $bits {
+            set inst [$block findInst $cell]
+            lassign [$inst getLocation] x y
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            set count 0
+            while {[eco_gray_arrival [get_pins $cell/D]] < $latest - $::gray_spread && $count < 8} {
+                set name gray_delay_${added}
+                insert_buffer -buffer_cell $::gray_delay_cell -load_pins [get_pins $cell/D] -location $location \
+                    -buffer_name $name -net_name ${name}_net
+                incr added
+                incr count
+                incr bus_added
+            }
+        }
+        set arrivals {}
+        dict for {bit cell} $bits {
+            lappend arrivals [eco_gray_arrival [get_pins $cell/D]]
+        }
+        set after [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        eco_log [format "Gray bus %s: spread %.1f ps, %d delay buffers, %.1f ps after" $bus $before $bus_added $after]
+    }
+    return $added
+}
+
+if {$mode eq "func"} {
+    set gray_added [eco_gray_balance]
+    eco_log "$gray_added delay buffers on Gray buses"
+    set split [eco_clock_slew]
+    eco_log "$split clock leaf nets split"
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin $margin_setup -hold_margin $margin_hold -sequence "unbuffer,sizeup,swap,buffer"
+    repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
+} else {
+    repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
+}
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts_before $name] && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {100 100}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires off every net whose pins changed or whose cells moved or changed
+lassign [eco_snapshot $block] insts_after nets_after
+set moved {}
+dict for {name state} $insts_after {
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
+        dict set moved $name 1
+    }
+}
+# Cells that abut a new, moved or resized cell in its row: the router's pin
+# access for them was found beside the old neighbour, and a pin of theirs on
+# a net left routed can be left without an access point (DRT-1231). Their
+# nets are routed again too.
+set neighbour_reach [ord::microns_to_dbu 0.3]
+set rows {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set neighbours {}
+foreach name [dict keys $moved] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach item [dict get $rows [$box yMin]] {
+        lassign $item x1 x2 other
+        if {$x2 >= [$box xMin] - $neighbour_reach && $x1 <= [$box xMax] + $neighbour_reach && ![dict exists $moved $other]} {
+            dict set neighbours $other 1
+        }
+    }
+}
+set destroyed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            if {[dict exists $moved $inst_name] || [dict exists $neighbours $inst_name]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+eco_log "[dict size $moved] cells new, moved or resized, [dict size $neighbours] beside them; wires taken off $destroyed nets"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${mode}_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 1]
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
+    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
+    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+# A pin that the router still finds without an access point stops it
+# (DRT-1231): its net's wires come off as well, and it routes again
+set attempts 0
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins {}
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    if {![llength $pins] || [incr attempts] > 3} {
+        error "link_slice eco: detailed routing failed: $message"
+    }
+    foreach pin $pins {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            error "link_slice eco: no instance for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        eco_log "pin $pin had no access point: wires taken off [$net getName], routing again"
+    }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract after
+eco_report after
+write_db $::env(ECO_OUTPUT)
+eco_log "written $::env(ECO_OUTPUT)"
