@@ -484,8 +484,9 @@ eco-slice``): in functional mode the early bits of a Gray bus whose spread
 exceeds 60 ps get delay buffers, clock leaf nets whose register pins exceed
 55 ps of slew get a second leaf buffer for their farther half, then slew,
 capacitance, setup and hold are repaired on extracted parasitics; in shift
-mode hold is repaired with 20 ps of margin. Each round routes only the nets
-it changed.
+mode hold is repaired with 5 ps of margin, and 20 ps at the partitions'
+inputs. The shift round goes first and leaves its nets to the functional
+round, which routes only the nets that the two rounds changed.
 
 Clocking
 ~~~~~~~~

@@ -1,17 +1,20 @@
 # link_slice: one round of repair on the routed top, in one mode.
 #
-# ECO_MODE func: Gray buses whose bits' arrivals spread too far get delay
-# buffers on their early bits, clock leaf nets whose register pins exceed the
-# clock slew limit at TT are split, then slew and capacitance repair and setup
-# and hold repair, all at SS for setup and slew and FF for hold, on extracted
-# parasitics. ECO_MODE shift: hold repair in shift mode at FF.
-# The round then legalizes only the new and resized cells, takes the wires
-# off every net whose pins changed or moved, routes those nets again
-# (incremental global and detailed routing) and puts the fillers back.
+# ECO_MODE shift: hold repair in shift mode at FF. ECO_MODE func: Gray buses
+# whose bits' arrivals spread too far get delay buffers on their early bits,
+# clock leaf nets whose register pins exceed the clock slew limit at TT are
+# split, then slew and capacitance repair and setup and hold repair, at SS for
+# setup and slew and FF for hold. Both on the layout's extracted parasitics.
+# The round then legalizes only the new and resized cells and takes the wires
+# off every net whose pins changed or whose cells moved. With ECO_ROUTE 1 it
+# routes those nets again, with those that an earlier round left without
+# wires (incremental global and detailed routing), and puts the fillers
+# back; with ECO_ROUTE 0 the next round does.
 #
 # ECO_INPUT is the routed database, ECO_OUTPUT the one written.
 
 set mode $::env(ECO_MODE)
+set route $::env(ECO_ROUTE)
 set margin_setup $::env(ECO_SETUP_MARGIN)
 set margin_hold $::env(ECO_HOLD_MARGIN)
 set clock_slew_target $::env(ECO_CLOCK_SLEW)
@@ -96,9 +99,34 @@ proc eco_snapshot {block} {
     return [list $insts $nets]
 }
 
+# Global routing as the flow set it: the platform's layers and adjustments,
+# then the top's own (PRE_GLOBAL_ROUTE_TCL, which also lets the legalizer
+# move a repair buffer off a partition)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
 remove_fillers
 lassign [eco_snapshot $block] insts_before nets_before
-global_route -start_incremental
+if {$route} {
+    global_route -start_incremental
+    # Nets that an earlier round left without wires are marked for routing
+    # by connecting one of their pins again
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] + [llength [$net getBTerms]] < 2 || ![llength $iterms]} {
+            continue
+        }
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr unrouted
+    }
+    eco_log "$unrouted nets without wires from an earlier round"
+}
 
 # Clock leaf nets whose register pins exceed ECO_CLOCK_SLEW get a second leaf
 # buffer, a copy of the first fed from the same net, for the half of the loads
@@ -219,6 +247,55 @@ proc eco_gray_balance {} {
     return $added
 }
 
+# The partitions' inputs: flat timing of both levels read the top's paths
+# into the partitions' pins up to 14 ps worse than their views do, so an
+# input whose hold slack against the view is under ECO_PARTITION_HOLD gets
+# delay buffers in front of it until it is not (six at most)
+proc eco_partition_hold {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "link_port"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"
+                || [[$iterm getNet] isDoNotTouch]} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "link_slice eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            set box [$iterm getBBox]
+            set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            set count 0
+            while {$count < 6} {
+                set slack [get_property $pin slack_min]
+                if {$slack eq "" || $slack >= $::env(ECO_PARTITION_HOLD) || $slack < -1e6} {
+                    break
+                }
+                # The resizer inserts no buffer on a net that a port drives
+                # (RSZ-3017), so the delay buffer goes in by hand
+                set name partition_hold_$added
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gray_delay_cell] $name]
+                $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
+                $buffer setPlacementStatus PLACED
+                set net [$iterm getNet]
+                set new_net [odb::dbNet_create $block ${name}_net]
+                $iterm disconnect
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $new_net
+                $iterm connect $new_net
+                incr added
+                incr count
+            }
+        }
+    }
+    return $added
+}
+
 if {$mode eq "func"} {
     set gray_added [eco_gray_balance]
     eco_log "$gray_added delay buffers on Gray buses"
@@ -229,6 +306,8 @@ if {$mode eq "func"} {
     repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
 } else {
     repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
+    set padded [eco_partition_hold]
+    eco_log "$padded delay buffers at the partitions' inputs"
 }
 
 # Legalize the new and resized cells only
@@ -241,7 +320,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement -max_displacement {100 100}
+detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -302,7 +381,19 @@ foreach net [$block getNets] {
 }
 eco_log "[dict size $moved] cells new, moved or resized, [dict size $neighbours] beside them; wires taken off $destroyed nets"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${mode}_congestion.rpt
+if {!$route} {
+    # A round without routing: the next round routes these nets
+    write_db $::env(ECO_OUTPUT)
+    eco_log "written $::env(ECO_OUTPUT), without routing"
+    exit
+}
+
+# The flow's global routing converged only after 22 to 30 extra rounds, and
+# an incremental pass that must clear every overflow left by the new cells
+# ran for over 40 minutes. A few rounds are allowed, and any overflow left
+# is the detailed router's to clear.
+global_route -end_incremental -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_${mode}_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 1]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {

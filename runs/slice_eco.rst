@@ -1,0 +1,115 @@
+link_slice: second routed top and repair after routing
+=======================================================
+
+The first routed top (runs/slice_route.rst) failed its sign-off on timing,
+slew, clock slew, drop, three routing markers, one crossing and an
+unconstrained scan_clk. This record covers the changes that each miss called
+for, the second top that carries them, and the scripted repair after routing.
+
+Causes read from the first top
+------------------------------
+
+Routing markers. The two M5 spacing markers and the M6 short sat at the
+partitions' ``scan_out[11]`` pins (and ``scan_out[12]`` in port 3), which lie
+42 nm below the odd receive SRAMs. Each north pin of a partition reaches the
+top through a V5 onto an M6 track; pins at two M5 tracks' pitch cannot all use
+the one M6 track inside the pin, so the router runs short M5 stubs north to
+other M6 tracks. The SRAM grid's VSS strap began 94 nm above these pins and
+32 nm beside them, and the stubs had no room. Fix: an SRAM strap within
+0.3 um of a partition pin now begins at its first M4 supply stripe at least
+1.2 um into the SRAM (26 straps, 48 vias taken off them, in
+``scripts/link_slice_sram_align.tcl``).
+
+Crossing. Scan chain 9 ended on ``g_port[1].u_receive.publish_row[2]``, an
+lclk register named as a synchroniser source. In functional mode the top's
+scan outputs are timed on hclk, so that end is a crossing into a port. The
+stitcher now moves such an end off the chain's last place
+(``SCAN_END_AVOID``, the synchroniser sources of the sign-off configuration):
+in the second top, chains 4 and 5 ended on such registers and were changed.
+
+Static drop. The top's worst drop (VSS 1.86%, VDD 1.51%) was at the lclk leaf
+buffers at a row's end beside an SRAM (x = 307.7 um, y = 192.8 um). Along that
+row the voltage read 7.0 mV at the M5 strap at x = 303.5 um and 13.0 mV at
+the row's end 4.7 um away, so about half the drop was the M1 and M2 rails.
+The stock OpenROAD analysis of the placed top (``analyze_power_grid``, SS,
+placement parasitics) found the same spot; its figures are about 2.4 times
+below sign-off's, and serve only to compare:
+
+=======================================  ==========  ==========
+placed top (after the tree)              VDD         VSS
+=======================================  ==========  ==========
+first top, M5 straps at 5.4 um           0.65%       0.77%
+second top's floorplan, M5 at 5.4 um     0.59%       0.67%
+second top's floorplan, M5 at 2.7 um     0.33%       0.33%
+=======================================  ==========  ==========
+
+With the straps at 2.7 um, global routing of that placement converged to no
+overflow after 30 extra rounds (the first top needed 22), with M5 at 17.3% of
+its capacity. The M5 pitch is therefore 2.7 um.
+
+Scan chains. The top had 12 chains of 324 to 648 flops: hclk's 3,954 flops in
+seven, one lclk tree of 648 in two and three lclk trees in one chain each,
+over the 600 that the plan allows. With ``SCAN_CHAIN_MAX = 600`` the four
+lclk trees share five chains, tree after tree: 12 chains of 518 to 565 flops
+with three DLLx1 lockup latches. The partition's stitching, run again with the
+changed script, gave the same 16 chains as before.
+
+Scan clock in functional mode. The partitions' views show ``scan_clk`` as a
+register clock pin, which a view can't show as blocked by ``test_mode``. The
+functional SDC now holds ``scan_clk`` low by case analysis, as the shift SDC
+holds the functional clocks.
+
+Repair after routing
+--------------------
+
+``make eco-slice`` runs ``scripts/link_slice_eco.tcl`` on the routed top in
+two rounds, each on its mode's sign-off SDC and the routed layout's
+extraction at SS, TT and FF: functional mode (Gray bus balancing, clock leaf
+splits, ``repair_design``, ``repair_timing`` for setup and hold, margins of
+10 ps), then shift mode (hold, 20 ps of margin). Each round removes the
+fillers, legalizes only new and resized cells, takes the wires off every net
+whose pins changed or whose cells moved, and off the nets of cells that abut
+them, routes those nets again (incremental global and detailed routing) and
+puts the fillers back. A pin that the router still finds without an access
+point (DRT-1231) has its net's wires taken off as well, and the router runs
+again.
+
+Trial on the first top (functional round, 4 threads):
+
+- Gray buses: the three buses over their spread got 17, 17 and 7 delay
+  buffers on their early bits, from 129.9, 135.1 and 103.4 ps to 59.1, 58.0
+  and 59.1 ps (estimated before routing).
+- Clock slew: nine leaf nets had a register pin over 55 ps and were split.
+- ``repair_design``: 231 buffers, 18 cells resized, 217 nets repaired.
+- ``repair_timing``: setup from -39.9 to +10.7 ps, 48 hold buffers (+10.2 ps).
+- 382 cells new, moved or resized; wires taken off 400 nets (1,400 once the
+  neighbours' nets were added).
+- The first trial stopped in detailed routing with DRT-1231 at
+  ``down_data[21]$_SDFF_PP0_/SE``, a pin of a cell that no change touched, as
+  the sign-off tool's notes describe; the retry on that net is in the script.
+- The second trial ran without the platform's and the top's global routing
+  adjustments, and its first detailed routing pass left 13,275 markers; it was
+  stopped, and the script now reads both before incremental global routing.
+
+Second top: the flow's repair at global routing
+-----------------------------------------------
+
+The second top (M5 at 2.7 um, the new stitching and strap trim) converged in
+global routing with no overflow after 30 extra rounds. The stage's repair
+then took 22 minutes: setup at -36.7 ps on an SI pin, and 1,226 hold
+endpoints whose worst (-88.0 ps) were D pins of synchronizer first stages
+timed on scan_clk between the hclk and lclk trees, which the flow's SDC
+(scan_enable free) shows and sign-off's modes do not. The incremental global
+routing after that repair had not ended after 60 minutes (a stack sample
+showed FastRoute's maze routing inside ``updateDirtyRoutes``), and the run
+was stopped. The same placement and tree were routed again with
+``SKIP_INCREMENTAL_REPAIR = 1``: repair is left to the scripted round after
+detailed routing, on extracted parasitics, and the ECO's own incremental
+global routing is held to five extra rounds, leaving any overflow to the
+detailed router (``-allow_congestion``).
+
+A trial of timing all modes in one session (OpenSTA's ``read_sdc -mode`` and
+``define_scene``) read the first top's hold at -420.6 ps on D pins timed on
+scan_clk, which neither mode's sign-off sees, so the two modes stay in
+separate sessions: the shift round inserts its hold buffers without routing,
+and the functional round routes the nets of both.
