@@ -148,16 +148,14 @@ finish-slice:
 	$(SLICE_FLOW) do-finish do-gds
 
 # Repair after routing, scripted on the routed top (scripts/link_slice_eco.tcl):
-# a round of hold repair in shift mode, then a round in func mode (Gray bus
-# spreads, clock leaf slew, slew and capacitance, setup and hold) that routes
-# the nets of both rounds (a round of detailed routing on this top takes
-# about an hour). The result is the flow's variant "eco", whose final report
-# and GDS come from the stock steps.
+# one round in func mode (Gray bus spreads, clock leaf slew, slew and
+# capacitance, setup and hold) with incremental routing. The result is the
+# flow's variant "eco", whose final report and GDS come from the stock steps.
+# The script's shift-mode round (hold, ECO_MODE=shift ECO_ROUTE=0) is not
+# run: on the second top its 1,283 cells and the routing of both rounds' nets
+# left 526,614 markers a third of the way through the first detailed
+# routing pass (runs/slice_eco.rst).
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/link_slice/eco
-# Shift mode's hold gets 5 ps of margin, and 20 ps at the partitions' inputs:
-# flat timing of both levels read the top's paths into the partitions' pins
-# up to 14 ps worse than their views. With 20 ps everywhere, the round put
-# about 3,000 hold buffers on the scan chains' own paths.
 # The repair runs alone, on 12 threads (pinned, as routing repeats exactly
 # only at one thread count)
 ECO_CORES ?= 12
@@ -169,12 +167,9 @@ eco-slice:
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice/eco
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice
 	cp -a $(SLICE_WORK)/objects/asap7/link_slice/base $(SLICE_WORK)/objects/asap7/link_slice/eco
-	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift \
-		ECO_MODE=shift ECO_ROUTE=0 ECO_HOLD_MARGIN=5 ECO_PARTITION_HOLD=20 \
-		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_shift.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func \
 		ECO_MODE=func ECO_ROUTE=1 ECO_HOLD_MARGIN=10 \
-		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_shift.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
+		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
 

@@ -188,3 +188,43 @@ unless the row says otherwise. Area is standard-cell area.
      - 3 after detailed routing (2 M5 spacing, 1 M6 short at sign-off)
      - 38,839 logic cells / 5,693 um2, 41.1% of the strip
      - slice_route
+   * - second top's floorplan, M5 straps at 5.4 um
+     - link_slice
+     - clock tree
+     - +19.8 (flow, after the tree)
+     - 0
+     - +15.0 (flow)
+     - n/a
+     - n/a
+     - as the first top
+     - slice_eco
+   * - second top's floorplan, M5 straps at 2.7 um
+     - link_slice
+     - global routing (drop estimate 0.33% against 0.67% at 5.4 um)
+     - +21.9 (flow, after the tree)
+     - 0
+     - +15.0 (flow)
+     - 0 after 30 extra rounds
+     - n/a
+     - as the first top
+     - slice_eco
+   * - second top, new stitching and strap trim, repair at global routing
+     - link_slice
+     - global routing, stopped in the incremental pass after 60 minutes
+     - -36.7 (flow, global routing)
+     - -812
+     - -88.0 (flow, shift-mode D pins)
+     - 0 before the repair
+     - n/a
+     - n/a
+     - slice_eco
+   * - second top, no repair at global routing
+     - link_slice
+     - GDS (before the repair stage)
+     - -356.0 (flow SDC, extracted)
+     - -53,743
+     - -109.5 (flow SDC, extracted)
+     - 0
+     - 0 after detailed routing (64 minutes)
+     - 111,588 cells with fill / 71,625 um2 with macros
+     - slice_eco
