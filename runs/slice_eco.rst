@@ -113,3 +113,31 @@ A trial of timing all modes in one session (OpenSTA's ``read_sdc -mode`` and
 scan_clk, which neither mode's sign-off sees, so the two modes stay in
 separate sessions: the shift round inserts its hold buffers without routing,
 and the functional round routes the nets of both.
+
+Second top: detailed routing and the repair
+-------------------------------------------
+
+Detailed routing of the second top (no repair at global routing) took 64
+minutes on 8 threads: 14,460, 3,445, 2,423, 79, 13 and 13 markers after the
+first passes, and none at the end. The stock final report read setup
+-356.0 ps at SS (SRAM write data on hclk), hold -109.5 ps (the flow's SDC,
+with the shift-mode D paths) and a drop of 0.51% on VDD and 0.65% on VSS in
+OpenROAD's own analysis (the first top read 0.99% and 1.13% there, and 1.51%
+and 1.86% in sign-off).
+
+The two-round repair on it: the shift round (5 ps hold margin, 20 ps at the
+partitions' inputs) found hold at -117.3 ps and added 1,283 cells (149 of
+them delay buffers at the partitions' inputs); the functional round then
+found setup at -167.3 ps, hold at -42.6 ps and 2,806 slew and capacitance
+misses, balanced ten Gray buses (spreads of up to 247 ps brought to 48.6 to
+59.5 ps, 58 delay buffers), split five clock leaf nets, inserted 473 slew
+buffers, took setup to +10.5 ps and hold to +10.0 ps on estimated
+parasitics, and marked 4,495 nets for routing. Its first detailed routing
+pass reported 526,614 markers at 30% and was stopped.
+
+The functional round alone on the same database: setup -356.0 ps, hold
+-92.4 ps and 4,699 slew and capacitance misses before; 569 buffers for slew
+and capacitance, setup to -35.1 ps (three endpoints), hold to -10.5 ps at
+``port1_phy_tx_data_7[5]``, a PHY output that runs straight from a partition
+to its pin, where no buffer of the top finds a row; 1,297 cells new, moved or
+resized, wires taken off 3,835 nets.

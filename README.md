@@ -28,15 +28,21 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**. The partition `link_port` is routed to GDS,
 and its full `signoff run` is SIGNOFF PASS in both modes (commit e402167,
-runs/port_route.rst). The
-top `link_slice` has clock trees and converged global routing on the routed
-partition's views. Its detailed routing stopped twice on five nets to the
-pins of one SRAM (DRT-0255). The SRAM pins stood 6 nm off the M4 tracks;
-with the SRAMs moved onto the M4 tracks and an M5 offset after global
-placement, the top routed to GDS with three markers left, and its first full
-`signoff run` lists the misses in `signoff/pending` (timing, slew and drop
-without repair after routing, three markers at partition scan pins under
-the SRAMs, one crossing at a scan chain's end). See runs/slice_route.rst.
+runs/port_route.rst).
+
+The top `link_slice` was routed to GDS and signed off once (SIGNOFF FAIL,
+21 checks passing, runs/slice_route.rst); the misses of that first top stand
+in `signoff/pending` with their figures. Each miss was traced to a cause, and
+the flow now carries the fixes (runs/slice_eco.rst): SRAM straps kept clear
+of the partitions' north pins, M5 straps at 2.7 um, scan chains of at most
+600 flops that never end on a crossing's source, scan_clk held in
+functional mode, the PHY receive pins held in shift mode, and a scripted
+repair after detailed routing (`make eco-slice`). The second top built by
+this flow routed with no marker. Its repair after routing and its sign-off
+run had not finished when this status was written, so no figure of the
+second top's timing, slew, drop or routing after repair is claimed here;
+the table below gives the first top's sign-off figures where it names
+"first top".
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,22 +58,22 @@ the SRAMs, one crossing at a scan chain's end). See runs/slice_route.rst.
 | lane clock insertion and skew | 350 ps, 80 ps | 239 to 322 ps, at most 30 ps | `make clock-budget CHECK_LEVEL=port` |
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 283.5 to 324.9 ps from the partition pin on the final flat layout; **353 to 379 ps** in the partition-level check with the SDC's input driver | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
-| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | **3 buses over at SS** (103.4 to 135.1 ps), FF pass | `make gray-report CHECK_LEVEL=flat` |
-| top setup at SS, hold at FF, both modes | met | **-39.9 ps** setup (func), **-25.8 ps** hold (shift), no repair after routing yet | sign-off of link_slice |
-| top routing, LVS | clean | **2 M5 spacing markers and 1 M6 short** at partition scan_out pins under SRAM straps | sign-off of link_slice |
-| static IR drop of both levels | 2.5% per rail | 1.79% VDD, 2.11% VSS together; the top alone 1.51% and 1.86%, over its 1.5% share | `make ir-report` on both sign-off runs |
-| top own utilization of the strip | 52% | **41.1%** on the final top: at 52% and 42% global routing did not converge | `make targets-slice`, runs/slice_route.rst |
-| hclk insertion and skew | 350 ps, 80 ps | **290.3 to 350.4 ps**, 60.0 ps on the final top | `make clock-budget CHECK_LEVEL=flat` |
-| lclk through both levels | 595 ps, 100 ps skew | 452.1 to 579.5 ps, skew at most 57.9 ps on the final top | `make clock-budget CHECK_LEVEL=flat` |
+| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | first top: **3 buses over at SS** (103.4 to 135.1 ps), FF pass | `make gray-report CHECK_LEVEL=flat` |
+| top setup at SS, hold at FF, both modes | met | first top: **-39.9 ps** setup (func), **-25.8 ps** hold (shift), no repair after routing | sign-off of link_slice, first top |
+| top routing, LVS | clean | first top: **2 M5 spacing markers and 1 M6 short** at partition scan_out pins under SRAM straps; second top: no marker after detailed routing, before repair | sign-off of link_slice, first top; flow log of the second top |
+| static IR drop of both levels | 2.5% per rail | first top: 1.79% VDD, 2.11% VSS together; the top alone 1.51% and 1.86%, over its 1.5% share | `make ir-report` on both sign-off runs |
+| top own utilization of the strip | 52% | **41.1%** on the first top: at 52% and 42% global routing did not converge | `make targets-slice`, runs/slice_route.rst |
+| hclk insertion and skew | 350 ps, 80 ps | first top: **290.3 to 350.4 ps**, 60.0 ps | `make clock-budget CHECK_LEVEL=flat` |
+| lclk through both levels | 595 ps, 100 ps skew | first top: 452.1 to 579.5 ps, skew at most 57.9 ps | `make clock-budget CHECK_LEVEL=flat` |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
-| SLVT cells | at most 32% per level | partition 0.3%, top 2.9% | `make targets-port`, `targets-slice` |
-| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (12 of the top's own, up to 648 flops) pass on the final top, 776 shift cycles | `make scan-shift`, `scan-shift-slice` |
+| SLVT cells | at most 32% per level | partition 0.3%, first top 2.9% | `make targets-port`, `targets-slice` |
+| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (12 of the top's own, up to 648 flops) pass on the first top, 776 shift cycles; the second top's 12 chains hold 518 to 565 flops (not yet shifted) | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | `signoff run --only mutants` on link_slice |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice SIGNOFF FAIL (21 pass; crossings, routing, ir, lvs, slack, clocks, electrical, constrained, record fail) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, first top: SIGNOFF FAIL (21 pass; crossings, routing, ir, lvs, slack, clocks, electrical, constrained, record fail); second top not yet run | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -87,11 +93,18 @@ Known open points:
   170,000 against the 112,000 of the requirements.
 - The partition grid has no M4 straps (see the specification, section
   Floorplan).
-- The routed top has no timing or slew repair after detailed routing yet
-  (setup -39.9 ps, hold -25.8 ps in shift mode, 1,039 slew misses), three
-  markers at the partitions' scan_out pins under the SRAM straps, a drop
-  over its share, hclk 0.4 ps over its budget and three Gray buses over
-  their spread. Each stands in signoff/pending with its figure.
+- The first top's misses (setup -39.9 ps, hold -25.8 ps in shift mode,
+  1,039 slew misses, three markers at the partitions' scan_out pins under
+  the SRAM straps, a drop over its share, hclk 0.4 ps over its budget, three
+  Gray buses over their spread) each stand in signoff/pending with their
+  figures. The second top routed without the flow's repair at global
+  routing, whose incremental routing pass stalled; before its repair after
+  routing it read -356.0 ps of setup and 4,699 slew and capacitance misses
+  in the stock final report, which the repair stage is there to take.
+- The repair stage's shift-mode round is not run: with it, the first
+  detailed routing pass of the repair left 526,614 markers a third of the
+  way through. Shift-mode hold therefore rests on the flow's repair after
+  the tree and on the PHY receive pins being held in that mode.
 - The make signoff target (scripts/signoff_all.sh) has not yet been run from a
   clean checkout in one go. Its steps were run one by one on both levels as
   recorded in runs/.
