@@ -478,15 +478,15 @@ straps stand at a 2.7 um pitch: at 5.4 um the rails ran up to 4.7 um from a
 strap to the clock buffers at the row ends beside the SRAMs, and the first
 routed top dropped 1.86% there against its 1.5% share.
 
-The top's timing, slew and Gray bus spreads are repaired after detailed
-routing by a scripted round in each mode on the routed database (``make
-eco-slice``): in functional mode the early bits of a Gray bus whose spread
+The top's timing, slew and Gray bus spreads are to be repaired after
+detailed routing by a scripted round on the routed database (``make
+eco-slice``), in functional mode: the early bits of a Gray bus whose spread
 exceeds 60 ps get delay buffers, clock leaf nets whose register pins exceed
 55 ps of slew get a second leaf buffer for their farther half, then slew,
-capacitance, setup and hold are repaired on extracted parasitics; in shift
-mode hold is repaired with 5 ps of margin, and 20 ps at the partitions'
-inputs. The shift round goes first and leaves its nets to the functional
-round, which routes only the nets that the two rounds changed.
+capacitance, setup and hold are repaired on extracted parasitics, and only
+the nets that changed are routed again. A shift-mode round of hold repair
+exists in the same script and is not run. On the second routed top the
+repair's detailed routing did not converge (runs/slice_eco.rst).
 
 Clocking
 ~~~~~~~~

@@ -228,3 +228,23 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 after detailed routing (64 minutes)
      - 111,588 cells with fill / 71,625 um2 with macros
      - slice_eco
+   * - second top, repair after routing (func round)
+     - link_slice
+     - detailed routing of the repair, stopped (567,436 markers at 30% of the first pass)
+     - -35.1 (estimate before routing)
+     - -745
+     - -10.5 (estimate, a PHY output)
+     - not read
+     - stopped
+     - 1,297 cells changed
+     - slice_eco
+   * - second top before repair, sign-off of the fixed checks
+     - link_slice
+     - ``signoff run --only`` on the stock final layout
+     - -356.0 (sign-off, func SS)
+     - -53,470
+     - -97.4 (sign-off, shift FF)
+     - 0
+     - 0 (routing and LVS pass; drop 1.2451% / 1.2706%)
+     - 111,588 cells with fill
+     - slice_eco

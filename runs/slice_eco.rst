@@ -141,3 +141,50 @@ and capacitance, setup to -35.1 ps (three endpoints), hold to -10.5 ps at
 ``port1_phy_tx_data_7[5]``, a PHY output that runs straight from a partition
 to its pin, where no buffer of the top finds a row; 1,297 cells new, moved or
 resized, wires taken off 3,835 nets.
+
+Its first detailed routing pass then read 567,436 markers at 30%, as the
+two-round repair had (526,614), after none at 10% and 20%, and it was
+stopped. So the shift round was not the cause. The markers that the router
+printed lie all over the strip (x = 20 to 270 um, y = 160 to 205 um), on M2
+and M3, many of them 18 to 36 nm boxes at pins of new nets, with 1,052
+warnings that a marker could not be bloated ("marker bloat 4x width but could
+not find two grids"). The same repair on the first top (M5 straps at 5.4 um,
+382 cells changed) read 8,107 markers at 50% of its first pass and came down
+to 3 within four passes. What differs on the second top is the denser M5
+grid and four times the changed cells; which of them the router trips on was
+not found in this session. The repaired second top therefore does not exist
+yet, and its sign-off was not run.
+
+Sign-off of the second top before repair
+----------------------------------------
+
+With no repaired layout, the checks that the fixes addressed were run on the
+second top's stock final layout (``signoff run --only
+crossings,routing,lvs,ir,constrained,slack,electrical,clocks`` with the
+configuration's files pointed at the flow's base variant, in a folder of its
+own):
+
+=============  ======  =====================================================
+check          result  figure
+=============  ======  =====================================================
+routing        pass    no marker (the first top: two M5 spacing, one M6
+                       short)
+lvs            pass    (the first top: the M6 short)
+ir             pass    1.2451% VDD, 1.2706% VSS at SRAM supply pins, against
+                       1.5% (the first top: 1.51% and 1.86%)
+constrained    pass    19 of 19 items (the first top: scan_clk without a
+                       clock in func mode)
+crossings      fail    one item: the configuration's new entry for the
+                       lockup latches matched no crossing; with it removed,
+                       ``--only crossings`` passed 7 of 7 (the first top:
+                       scan chain 9 ended on a synchroniser source)
+slack          fail    setup -356.0 ps at SS (676 of 15,100 endpoints), hold
+                       -97.4 ps at FF in shift mode, output hold -29.1 ps at
+                       PHY outputs that run straight from the partitions
+clocks         fail    clock slew 295.8 ps on 41 of 6,567 pins
+electrical     fail    4,672 slew and 17 capacitance misses at SS, and
+                       port_buffers: 704 PHY ports without a buffer of the
+                       top (as on the first top)
+=============  ======  =====================================================
+
+Slack, clock slew and slew are what the repair after routing is for.

@@ -86,12 +86,6 @@ reason = "the partitions' scan inputs reach only SI pins, which scan_enable dese
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_*"]
-modes = ["func"]
-reason = "a scan lockup latch feeds only the next chain's SI pin on another lclk tree, which scan_enable deselects in functional mode"
-
-[[crossing]]
-scheme = "other"
 from = ["*"]
 to = ["scan_out", "port*_scan_out"]
 modes = ["func"]

@@ -38,11 +38,21 @@ of the partitions' north pins, M5 straps at 2.7 um, scan chains of at most
 600 flops that never end on a crossing's source, scan_clk held in
 functional mode, the PHY receive pins held in shift mode, and a scripted
 repair after detailed routing (`make eco-slice`). The second top built by
-this flow routed with no marker. Its repair after routing and its sign-off
-run had not finished when this status was written, so no figure of the
-second top's timing, slew, drop or routing after repair is claimed here;
-the table below gives the first top's sign-off figures where it names
-"first top".
+this flow routed with no marker, but its repair after routing does not
+complete: the repair's first detailed routing pass read over 500,000
+markers a third of the way through (it converged on the first top), so the
+repaired second top, the final layout that `signoff/link_slice.toml` names,
+does not exist yet. On the second top's layout before that repair, a
+`signoff run --only` of the checks that the fixes addressed gave routing,
+LVS, IR drop (1.2451% VDD, 1.2706% VSS against 1.5%), constrained and
+crossings PASS, with slack, slew and clock slew failing as expected before
+repair (runs/slice_eco.rst). The table below gives the first top's sign-off
+figures where it names "first top".
+
+One sign-off item is open against the tool: electrical's port_buffers
+counts the 704 PHY ports that run straight to the partitions' pins as ports
+without a buffer, because it stops at the hardened block's pins; the
+partition's own sign-off, which passes port_buffers, stands in for it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -61,7 +71,7 @@ the table below gives the first top's sign-off figures where it names
 | Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | first top: **3 buses over at SS** (103.4 to 135.1 ps), FF pass | `make gray-report CHECK_LEVEL=flat` |
 | top setup at SS, hold at FF, both modes | met | first top: **-39.9 ps** setup (func), **-25.8 ps** hold (shift), no repair after routing | sign-off of link_slice, first top |
 | top routing, LVS | clean | first top: **2 M5 spacing markers and 1 M6 short** at partition scan_out pins under SRAM straps; second top: no marker after detailed routing, before repair | sign-off of link_slice, first top; flow log of the second top |
-| static IR drop of both levels | 2.5% per rail | first top: 1.79% VDD, 2.11% VSS together; the top alone 1.51% and 1.86%, over its 1.5% share | `make ir-report` on both sign-off runs |
+| static IR drop of both levels | 2.5% per rail | first top: 1.79% VDD, 2.11% VSS together; the top alone 1.51% and 1.86%, over its 1.5% share; second top before repair: the top alone 1.2451% and 1.2706% | `make ir-report` on both sign-off runs; `signoff run --only ir` on the second top |
 | top own utilization of the strip | 52% | **41.1%** on the first top: at 52% and 42% global routing did not converge | `make targets-slice`, runs/slice_route.rst |
 | hclk insertion and skew | 350 ps, 80 ps | first top: **290.3 to 350.4 ps**, 60.0 ps | `make clock-budget CHECK_LEVEL=flat` |
 | lclk through both levels | 595 ps, 100 ps skew | first top: 452.1 to 579.5 ps, skew at most 57.9 ps | `make clock-budget CHECK_LEVEL=flat` |
@@ -73,7 +83,7 @@ the table below gives the first top's sign-off figures where it names
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, first top: SIGNOFF FAIL (21 pass; crossings, routing, ir, lvs, slack, clocks, electrical, constrained, record fail); second top not yet run | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, first top: SIGNOFF FAIL (21 pass; crossings, routing, ir, lvs, slack, clocks, electrical, constrained, record fail); second top: no final layout, its repair after routing does not complete | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -101,10 +111,11 @@ Known open points:
   routing, whose incremental routing pass stalled; before its repair after
   routing it read -356.0 ps of setup and 4,699 slew and capacitance misses
   in the stock final report, which the repair stage is there to take.
-- The repair stage's shift-mode round is not run: with it, the first
-  detailed routing pass of the repair left 526,614 markers a third of the
-  way through. Shift-mode hold therefore rests on the flow's repair after
-  the tree and on the PHY receive pins being held in that mode.
+- The repair stage (`make eco-slice`) does not complete on the second top:
+  its first detailed routing pass read 567,436 markers at 30% (526,614 with
+  the shift-mode round as well), where on the first top it came down to 3
+  markers. Until it does, `make signoff` stops at the top's repair, and the
+  shift-mode round stays unused in the script.
 - The make signoff target (scripts/signoff_all.sh) has not yet been run from a
   clean checkout in one go. Its steps were run one by one on both levels as
   recorded in runs/.
