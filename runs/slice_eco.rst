@@ -188,3 +188,11 @@ electrical     fail    4,672 slew and 17 capacitance misses at SS, and
 =============  ======  =====================================================
 
 Slack, clock slew and slew are what the repair after routing is for.
+
+Two later trials of the functional round on the second top, run for
+diagnosis only: with 30 extra rounds of incremental global routing, which
+then finished without congestion, the first routing pass read the same
+567,436 markers at 30%, so the capped global routing is not the cause; with
+the router stopped after its first pass, that pass ended with 1,504,732
+markers and the router then crashed (signal 11) before it wrote its marker
+report. The cause stays open.
