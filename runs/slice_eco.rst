@@ -155,6 +155,44 @@ grid and four times the changed cells; which of them the router trips on was
 not found in this session. The repaired second top therefore does not exist
 yet, and its sign-off was not run.
 
+Second top: routing every net again
+-----------------------------------
+
+A functional round that took the wires off every signal net, and kept the
+global routes, read 14,489 markers after its first detailed routing pass,
+where the flow's own routing of the same top read 14,460, against 567,436 a
+third of the way through with the untouched nets' wires kept. Which of the
+kept wires the router trips on was not found; ``ECO_REROUTE_ALL = 1`` makes
+the functional round route the whole top again, and it was stopped after
+that first pass in favour of the two rounds below.
+
+Two rounds, with capped incremental global routing. The shift round (hold
+margin 10 ps, 20 ps at the partitions' inputs) found hold at -117.3 ps and
+inserted 1,313 hold buffers (counted in its database; the resizer reports
+only its last pass, 64); the worst misses before it were on D pins of
+synchroniser first stages, which shift mode times on scan_clk between the
+hclk tree and the lclk trees, whose scan_clk branch arrives about 200 ps
+later at FF; ``repair_timing -hold`` stopped at -33.6 ps
+(RSZ-0064), and the round then put 110 delay buffers at the partitions'
+inputs and 19 at the register pins that the repair had left under its margin
+(new in the script; no output port was left). The functional round found
+setup at -152.7 ps, hold at -42.7 ps and 2,681 slew and capacitance misses,
+balanced eleven Gray buses (64 delay buffers, spreads of up to 144.6 ps
+brought to 43.9 to 59.2 ps), split four clock leaf nets, and took setup to
++10.1 ps and hold to +10.0 ps on the extracted parasitics of the cells that
+were routed (959 cells new, moved or resized). Its incremental global
+routing (five extra rounds) ended with congestion; detailed routing of the
+whole top took 49.5 minutes on 12 threads, with 30,058, 4,599, 3,065, 298,
+64, 30, 6, 6 and 0 markers after its passes. But the extracted layout read
+setup -1,001.9 ps and hold -83.7 ps, with 3,213 slew and capacitance misses
+(worst 2.6 ns at ``g_port[1].u_send/u_odd/wire12343/A``). The global route
+of that net, 79 um between its two pins, ran down M7 across a partition to
+the die's bottom edge, along M2 at y = 0 to the right edge, up M3 and back
+through the strip (102 fF of wire): capped incremental global routing leaves
+maze routes round the congestion that it could not clear. The functional
+round therefore now routes globally as the flow does (pin access, then 30
+extra rounds) once every wire is off (``make eco-slice-func``).
+
 Sign-off of the second top before repair
 ----------------------------------------
 

@@ -1,6 +1,8 @@
 # link_slice: one round of repair on the routed top, in one mode.
 #
-# ECO_MODE shift: hold repair in shift mode at FF. ECO_MODE func: Gray buses
+# ECO_MODE shift: hold repair in shift mode at FF, then delay buffers at the
+# partitions' inputs and at the register pins that the repair left under its
+# margin. ECO_MODE func: Gray buses
 # whose bits' arrivals spread too far get delay buffers on their early bits,
 # clock leaf nets whose register pins exceed the clock slew limit at TT are
 # split, then slew and capacitance repair and setup and hold repair, at SS for
@@ -9,7 +11,8 @@
 # off every net whose pins changed or whose cells moved. With ECO_ROUTE 1 it
 # routes those nets again, with those that an earlier round left without
 # wires (incremental global and detailed routing), and puts the fillers
-# back; with ECO_ROUTE 0 the next round does.
+# back; with ECO_ROUTE 0 the next round does. With ECO_REROUTE_ALL 1 the
+# detailed router routes every signal net again on the global routes.
 #
 # ECO_INPUT is the routed database, ECO_OUTPUT the one written.
 
@@ -105,9 +108,16 @@ proc eco_snapshot {block} {
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
+# With ECO_REROUTE_ALL 1 the round routes the whole top again, globally and
+# in detail, once the repair is done: capped incremental global routing gave
+# a few repaired nets maze routes across the die (one 79 um net went round
+# by the die's bottom and right edges), and keeping the untouched nets'
+# wires made the detailed router's first pass read over 500,000 markers
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+
 remove_fillers
 lassign [eco_snapshot $block] insts_before nets_before
-if {$route} {
+if {$route && !$reroute_all} {
     global_route -start_incremental
     # Nets that an earlier round left without wires are marked for routing
     # by connecting one of their pins again
@@ -296,6 +306,52 @@ proc eco_partition_hold {} {
     return $added
 }
 
+# Endpoints that repair_timing -hold leaves under the hold margin
+# (RSZ-0064): delay buffers in front of each such register pin until it is
+# not (eight at most). Output ports are left: the top has no row between
+# the partitions' pins and its own.
+proc eco_endpoint_hold {margin} {
+    set block [ord::get_db_block]
+    set added 0
+    set left {}
+    # Path ends go stale once timing is updated: the pins come first
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+        lappend pins [[$path_end path] pin]
+    }
+    foreach pin $pins {
+        if {[$pin is_top_level_port]} {
+            lappend left [get_full_name $pin]
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[llength $iterm] != 1 || $iterm eq "NULL"} {
+            error "link_slice eco: no instance pin for endpoint [get_full_name $pin]"
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set count 0
+        while {$count < 8} {
+            set slack [get_property $pin slack_min]
+            if {$slack eq "" || $slack >= $margin || $slack < -1e6} {
+                break
+            }
+            set name endpoint_hold_$added
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gray_delay_cell] $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [$iterm getNet]
+            set new_net [odb::dbNet_create $block ${name}_net]
+            $iterm disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $new_net
+            $iterm connect $new_net
+            incr added
+            incr count
+        }
+    }
+    return [list $added $left]
+}
+
 if {$mode eq "func"} {
     set gray_added [eco_gray_balance]
     eco_log "$gray_added delay buffers on Gray buses"
@@ -308,6 +364,8 @@ if {$mode eq "func"} {
     repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
     set padded [eco_partition_hold]
     eco_log "$padded delay buffers at the partitions' inputs"
+    lassign [eco_endpoint_hold $margin_hold] padded left
+    eco_log "$padded delay buffers at registers that hold repair left; [llength $left] output ports left: $left"
 }
 
 # Legalize the new and resized cells only
@@ -388,12 +446,38 @@ if {!$route} {
     exit
 }
 
-# The flow's global routing converged only after 22 to 30 extra rounds, and
-# an incremental pass that must clear every overflow left by the new cells
-# ran for over 40 minutes. A few rounds are allowed, and any overflow left
-# is the detailed router's to clear.
-global_route -end_incremental -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/eco_${mode}_congestion.rpt
+if {$reroute_all} {
+    # Every signal wire comes off, and global routing runs as the flow's
+    # does: pin access, then as many extra rounds as ECO_GRT_ROUNDS
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    eco_log "wires taken off the other $cleared nets: the whole top is routed again"
+    set access_args {}
+    if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
+        lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+    }
+    if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
+        lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+    }
+    pin_access {*}$access_args
+    global_route -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion -verbose \
+        -congestion_report_file $::env(REPORTS_DIR)/eco_${mode}_congestion.rpt
+} else {
+    # The flow's global routing converged only after 22 to 30 extra rounds,
+    # and an incremental pass that must clear every overflow left by the new
+    # cells ran for over 40 minutes. A few rounds are allowed, and any
+    # overflow left is the detailed router's to clear.
+    global_route -end_incremental -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/eco_${mode}_congestion.rpt
+}
+if {[info exists ::env(ECO_PRE_ROUTE_DB)] && $::env(ECO_PRE_ROUTE_DB) ne ""} {
+    write_db $::env(ECO_PRE_ROUTE_DB)
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 1]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
