@@ -471,22 +471,26 @@ The strip's height is set by routing, not by the 52% target for the top's own
 logic. Over an SRAM only M5 to M7 are free, so each host bus crosses an SRAM
 column on M6. With the strip sized for 52% (43.5 um) and for 42% (46.2 um
 beside the widened partitions) global routing did not converge; 50.5 um did
-(runs/slice_route.rst). The top's own cells therefore fill about 37% of the
+(runs/slice_route.rst). The top's own cells therefore fill about 41% of the
 strip's free area. The top adds M6 and M7 straps to the partitions' M5 grid
 and reaches the SRAMs' M4 supply stripes, and routes on M1 to M7. Its own M5
 straps stand at a 2.7 um pitch: at 5.4 um the rails ran up to 4.7 um from a
 strap to the clock buffers at the row ends beside the SRAMs, and the first
 routed top dropped 1.86% there against its 1.5% share.
 
-The top's timing, slew and Gray bus spreads are to be repaired after
-detailed routing by a scripted round on the routed database (``make
-eco-slice``), in functional mode: the early bits of a Gray bus whose spread
-exceeds 60 ps get delay buffers, clock leaf nets whose register pins exceed
-55 ps of slew get a second leaf buffer for their farther half, then slew,
-capacitance, setup and hold are repaired on extracted parasitics, and only
-the nets that changed are routed again. A shift-mode round of hold repair
-exists in the same script and is not run. On the second routed top the
-repair's detailed routing did not converge (runs/slice_eco.rst).
+The top's timing, slew and Gray bus spreads are repaired after detailed
+routing by two scripted rounds on the routed database (``make eco-slice``).
+The shift-mode round repairs hold at FF and puts delay buffers at the
+partitions' inputs and at the register pins that hold repair leaves under its
+margin, without routing. The functional round gives the early bits of a Gray
+bus whose spread exceeds 60 ps delay buffers, gives clock leaf nets whose
+register pins exceed 55 ps of slew a second leaf buffer for their farther
+half, and repairs slew, capacitance, setup and hold on the extracted
+parasitics; it then takes every signal wire off and routes the whole top
+again, globally (pin access and 30 extra rounds, as the flow) and in detail.
+On the second top that repair did not hold once the top was routed again:
+the rerouted layout missed setup by 381.5 ps and the slew limit on 2,863
+pins (runs/slice_eco.rst).
 
 Clocking
 ~~~~~~~~

@@ -248,3 +248,23 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (routing and LVS pass; drop 1.2451% / 1.2706%)
      - 111,588 cells with fill
      - slice_eco
+   * - second top, two repair rounds, capped incremental global routing
+     - link_slice
+     - detailed routing of the whole top
+     - -1,001.9 (repair stage's extraction, func SS)
+     - -129,869.5 (stock final report)
+     - -83.7 (repair stage's extraction)
+     - left (five extra rounds)
+     - 0 (router)
+     - 1,442 cells changed in shift mode, 959 in func mode
+     - slice_eco
+   * - second top, two repair rounds, flow's global routing (flow of fe6a1be)
+     - link_slice
+     - GDS and full sign-off
+     - -381.5 (sign-off, func SS)
+     - -23,910 (sign-off)
+     - -57.2 (sign-off, func FF)
+     - 0
+     - 0 (router); sign-off: 16 rule groups, patches lost
+     - 5,519.9 um2 (sign-off)
+     - slice_eco

@@ -521,7 +521,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-eco_extract after
-eco_report after
+# Written before the extraction, which drops the router's patches from the
+# database (the first repaired second top's sign-off read 15,187 M2 minimum
+# area markers and wires missing from the GDS)
 write_db $::env(ECO_OUTPUT)
 eco_log "written $::env(ECO_OUTPUT)"
+eco_extract after
+eco_report after

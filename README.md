@@ -16,9 +16,9 @@ run). Green and yellow: routing on M2 and M3; red: M4 and M5.*
 
 ![link_slice after routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
 
-*The top after detailed routing (runs/slice_route.rst, run with the SRAMs on
-both tracks), with three M5 spacing markers left. The partitions are their
-abstracts here. Blue: M6 across the SRAM columns.*
+*The second top after its repair and detailed routing (runs/slice_eco.rst,
+the flow of commit fe6a1be). The partitions are their abstracts here. Blue:
+M6 across the SRAM columns.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -30,24 +30,30 @@ The design is **not signed off**. The partition `link_port` is routed to GDS,
 and its full `signoff run` is SIGNOFF PASS in both modes (commit e402167,
 runs/port_route.rst).
 
-The top `link_slice` was routed to GDS and signed off once (SIGNOFF FAIL,
-21 checks passing, runs/slice_route.rst); the misses of that first top stand
-in `signoff/pending` with their figures. Each miss was traced to a cause, and
-the flow now carries the fixes (runs/slice_eco.rst): SRAM straps kept clear
-of the partitions' north pins, M5 straps at 2.7 um, scan chains of at most
-600 flops that never end on a crossing's source, scan_clk held in
-functional mode, the PHY receive pins held in shift mode, and a scripted
-repair after detailed routing (`make eco-slice`). The second top built by
-this flow routed with no marker, but its repair after routing does not
-complete: the repair's first detailed routing pass read over 500,000
-markers a third of the way through (it converged on the first top), so the
-repaired second top, the final layout that `signoff/link_slice.toml` names,
-does not exist yet. On the second top's layout before that repair, a
-`signoff run --only` of the checks that the fixes addressed gave routing,
-LVS, IR drop (1.2451% VDD, 1.2706% VSS against 1.5%), constrained and
-crossings PASS, with slack, slew and clock slew failing as expected before
-repair (runs/slice_eco.rst). The table below gives the first top's sign-off
-figures where it names "first top".
+The top `link_slice` has been through routing, GDS and a full `signoff run`
+twice, and is **not signed off**. The first top (SIGNOFF FAIL, 21 checks
+passing, runs/slice_route.rst) gave the misses that the flow now fixes
+(runs/slice_eco.rst): SRAM straps kept clear of the partitions' north pins,
+M5 straps at 2.7 um, scan chains of at most 600 flops that never end on a
+crossing's source, scan_clk held in functional mode, the PHY receive pins
+held in shift mode, and a scripted repair after detailed routing (`make
+eco-slice`). The second top, built by that flow, is the final layout that
+`signoff/link_slice.toml` names. Its full sign-off (flow of commit fe6a1be;
+figures in runs/signoff.csv) passes 20 checks (among them bench, coverage,
+mutants, equivalence, gate-level simulation, power and SDC), and the items of
+crossings, IR drop (1.2449% VDD, 1.2706% VSS against 1.5%) and constrained;
+slack (setup -381.5 ps at SS), electrical (2,863 slew misses), clocks
+(348.6 ps of clock slew), routing, LVS and drc miss. The repair's two rounds
+estimated setup +10.1 ps and hold +10.0 ps, but they read the parasitics of
+the layout before them, and the whole top is routed again after them, so the
+routed result missed. The routing, LVS and drc misses are laid to the repair
+stage writing its database after extraction, which drops the router's
+patches: signoff notes that no wire has a patch (15,187 M2 minimum area
+markers), and the same top before repair, with its patches, passed routing
+and LVS. The stage now writes the database first; that layout has not been
+signed off. The run's verdict was SIGNOFF FAIL: 20 passed; failed
+crossings, ir, constrained and record only on their pending rows, which had
+nothing left to hold and are removed, and drc.
 
 One sign-off item is open against the tool: electrical's port_buffers
 counts the 704 PHY ports that run straight to the partitions' pins as ports
@@ -68,22 +74,22 @@ partition's own sign-off, which passes port_buffers, stands in for it.
 | lane clock insertion and skew | 350 ps, 80 ps | 239 to 322 ps, at most 30 ps | `make clock-budget CHECK_LEVEL=port` |
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 283.5 to 324.9 ps from the partition pin on the final flat layout; **353 to 379 ps** in the partition-level check with the SDC's input driver | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
-| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | first top: **3 buses over at SS** (103.4 to 135.1 ps), FF pass | `make gray-report CHECK_LEVEL=flat` |
-| top setup at SS, hold at FF, both modes | met | first top: **-39.9 ps** setup (func), **-25.8 ps** hold (shift), no repair after routing | sign-off of link_slice, first top |
-| top routing, LVS | clean | first top: **2 M5 spacing markers and 1 M6 short** at partition scan_out pins under SRAM straps; second top: no marker after detailed routing, before repair | sign-off of link_slice, first top; flow log of the second top |
-| static IR drop of both levels | 2.5% per rail | first top: 1.79% VDD, 2.11% VSS together; the top alone 1.51% and 1.86%, over its 1.5% share; second top before repair: the top alone 1.2451% and 1.2706% | `make ir-report` on both sign-off runs; `signoff run --only ir` on the second top |
-| top own utilization of the strip | 52% | **41.1%** on the first top: at 52% and 42% global routing did not converge | `make targets-slice`, runs/slice_route.rst |
-| hclk insertion and skew | 350 ps, 80 ps | first top: **290.3 to 350.4 ps**, 60.0 ps | `make clock-budget CHECK_LEVEL=flat` |
-| lclk through both levels | 595 ps, 100 ps skew | first top: 452.1 to 579.5 ps, skew at most 57.9 ps | `make clock-budget CHECK_LEVEL=flat` |
+| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | second top (repaired, flow of fe6a1be): **1 bus over at SS** (g_port[0].u_receive/u_read_sync, 102.9 ps), FF pass; first top: 3 over at SS | `make gray-report CHECK_LEVEL=flat` |
+| top setup at SS, hold at FF, both modes | met | second top (repaired, flow of fe6a1be): **-381.5 ps** setup (func), **-57.2 ps** hold (func FF), **-41.8 ps** output hold (PHY outputs), **-14.6 ps** hold (shift FF); first top: -39.9 ps setup, -25.8 ps hold (shift), no repair | sign-off of link_slice |
+| top routing, LVS | clean | second top (repaired, flow of fe6a1be): **16 rule groups over** (15,187 M2 minimum area markers the most) and **7 wires missing from the GDS**, laid to the patches that the repair stage dropped; second top before repair: clean; first top: 2 M5 spacing markers and 1 M6 short | sign-off of link_slice |
+| static IR drop of both levels | 2.5% per rail | second top (repaired, flow of fe6a1be): 1.529% VDD, 1.517% VSS together; the top alone 1.2449% and 1.2706% against its 1.5% share; first top: 1.79% and 2.11% | `make ir-report` on both sign-off runs |
+| top own utilization of the strip | 52% | **41.1%** (second top (repaired, flow of fe6a1be): 5,701.2 of 13,859.7 um2): at 52% and 42% global routing did not converge | `make targets-slice`, runs/slice_route.rst |
+| hclk insertion and skew | 350 ps, 80 ps | second top (repaired, flow of fe6a1be): **285.0 to 455.3 ps**, **170.3 ps**; first top: 290.3 to 350.4 ps, 60.0 ps | `make clock-budget CHECK_LEVEL=flat` |
+| lclk through both levels | 595 ps, 100 ps skew | second top (repaired, flow of fe6a1be): 458.8 to **631.9 ps**, skew up to **111.2 ps** (port1); first top: 452.1 to 579.5 ps, 57.9 ps | `make clock-budget CHECK_LEVEL=flat` |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
-| SLVT cells | at most 32% per level | partition 0.3%, first top 2.9% | `make targets-port`, `targets-slice` |
-| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (12 of the top's own, up to 648 flops) pass on the first top, 776 shift cycles; the second top's 12 chains hold 518 to 565 flops (not yet shifted) | `make scan-shift`, `scan-shift-slice` |
+| SLVT cells | at most 32% per level | partition 0.3%, top 2.9% (second top (repaired, flow of fe6a1be)) | `make targets-port`, `targets-slice` |
+| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the second top (repaired, flow of fe6a1be), 693 shift cycles | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | `signoff run --only mutants` on link_slice |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, first top: SIGNOFF FAIL (21 pass; crossings, routing, ir, lvs, slack, clocks, electrical, constrained, record fail); second top: no final layout, its repair after routing does not complete | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, second top (repaired, flow of fe6a1be): **SIGNOFF FAIL** (20 pass; open: slack, electrical, clocks, routing, lvs; drc fails; crossings, ir, constrained and record failed only on stale pending rows); first top: SIGNOFF FAIL (21 pass) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -94,7 +100,8 @@ Known open points:
 - lclk inside the partition takes 353 to 379 ps against its 330 ps share in
   the partition-level check, counted with the SDC's BUFx2 driving cell on the
   pin (about 48 ps). On the final flat layout it takes 283.5 to 324.9 ps from
-  the partition's pin, and 452 to 580 ps from the top pin, inside 595 ps.
+  the partition's pin (first top); from the top pin the second top's lclk
+  trees take 458.8 to 631.9 ps, over 595 ps for port 1.
 - The top's own cells fill 41% of the strip, not 52%: the host buses cross
   each SRAM column on M6 only, and shorter strips did not route
   (runs/slice_route.rst).
@@ -103,19 +110,19 @@ Known open points:
   170,000 against the 112,000 of the requirements.
 - The partition grid has no M4 straps (see the specification, section
   Floorplan).
-- The first top's misses (setup -39.9 ps, hold -25.8 ps in shift mode,
-  1,039 slew misses, three markers at the partitions' scan_out pins under
-  the SRAM straps, a drop over its share, hclk 0.4 ps over its budget, three
-  Gray buses over their spread) each stand in signoff/pending with their
-  figures. The second top routed without the flow's repair at global
-  routing, whose incremental routing pass stalled; before its repair after
-  routing it read -356.0 ps of setup and 4,699 slew and capacitance misses
-  in the stock final report, which the repair stage is there to take.
-- The repair stage (`make eco-slice`) does not complete on the second top:
-  its first detailed routing pass read 567,436 markers at 30% (526,614 with
-  the shift-mode round as well), where on the first top it came down to 3
-  markers. Until it does, `make signoff` stops at the top's repair, and the
-  shift-mode round stays unused in the script.
+- The second top's misses each stand in signoff/pending with their
+  figures. The worst setup path is the same as before repair: the register
+  `g_port[0].u_split/second_pending` steers the write data of a send SRAM
+  through a buffer tree, at -356.0 ps before repair and -381.5 ps after. The
+  functional round read setup at -152.7 ps where it began: the 2,530 nets
+  whose wires the shift round had taken off had no parasitics in its
+  extraction, and its own new nets had none either (EST-0027); its estimate
+  after repair was +10.1 ps. Routing the whole top again after the repair
+  also moved the clock budgets and clock slew. Keeping the untouched nets'
+  wires instead, the incremental detailed routing read over 500,000 markers
+  in its first pass, and the cause was not found (runs/slice_eco.rst).
+- The repair stage now writes its database before extraction; the layout
+  that it gives has not been signed off.
 - The make signoff target (scripts/signoff_all.sh) has not yet been run from a
   clean checkout in one go. Its steps were run one by one on both levels as
   recorded in runs/.
@@ -149,7 +156,7 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 | `make synth-port floorplan-port place-port cts-port route-port finish-port` | partition flow stages, each saving its database |
 | `make views-port` | the partition's LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice` | top flow on the partition's views |
-| `make eco-slice` | repair of the routed top (shift-mode hold, then Gray spreads, clock leaf slew, slew, capacitance, setup and hold in func mode, with incremental routing); the final top is its variant `eco` |
+| `make eco-slice` | repair of the routed top: shift-mode hold without routing (`eco-slice-shift`), then Gray spreads, clock leaf slew, slew, capacitance, setup and hold in func mode and the whole top routed again (`eco-slice-func`); the final top is its variant `eco` |
 | `make ci-flow` | partition through detailed placement with the constraint, macro and supply checks |
 | `make ci-early-port`, `ci-early-slice` | early sign-off of the placed partition and of the top's netlist |
 | `make ci-targets` | floorplan and scan targets on the placed partition |
