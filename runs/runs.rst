@@ -268,3 +268,13 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router); sign-off: 16 rule groups, patches lost
      - 5,519.9 um2 (sign-off)
      - slice_eco
+   * - the same, database written before extraction (flow of 404faf8)
+     - link_slice
+     - GDS and full sign-off
+     - -381.5 (sign-off, func SS)
+     - -23,910 (sign-off)
+     - -57.2 (sign-off, func FF)
+     - 0
+     - 0 (router and sign-off: routing, LVS and drc pass)
+     - 5,519.9 um2 (sign-off)
+     - slice_eco

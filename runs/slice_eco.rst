@@ -247,6 +247,20 @@ fails (func setup -381.5 ps, func hold -58.0 ps, shift hold -79.4 ps at
 targets fail on the channel fences and 1,277 cells in SRAM keep-outs, and the
 scan shift through all 76 chains passes (693 cycles).
 
+The same functional round again with the database written before the closing
+extraction (``make eco-slice-func``, the flow of commit 404faf8) repeated the
+run exactly (959 cells, 30 extra rounds of global routing with no overflow,
+the same marker counts in every detailed routing pass, none at the end, and
+the same extraction: setup -381.5 ps, hold -59.8 ps). Its full sign-off
+(``signoff run signoff/link_slice.toml --record``): routing, LVS and drc pass
+their items (drc on the deck's 163 of 814 windows), and each failed only on
+its pending row, which had nothing left to hold; slack, electrical and
+clocks read as in the table above; 23 checks pass. The verdict line::
+
+    SIGNOFF FAIL link_slice (not signed off): 23 passed; failed: routing, drc, lvs; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks on this layout read as on the one before.
+
 Sign-off of the second top before repair
 ----------------------------------------
 

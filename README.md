@@ -17,7 +17,7 @@ run). Green and yellow: routing on M2 and M3; red: M4 and M5.*
 ![link_slice after routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
 
 *The second top after its repair and detailed routing (runs/slice_eco.rst,
-the flow of commit fe6a1be). The partitions are their abstracts here. Blue:
+the flow of commit 404faf8). The partitions are their abstracts here. Blue:
 M6 across the SRAM columns.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the
@@ -30,30 +30,25 @@ The design is **not signed off**. The partition `link_port` is routed to GDS,
 and its full `signoff run` is SIGNOFF PASS in both modes (commit e402167,
 runs/port_route.rst).
 
-The top `link_slice` has been through routing, GDS and a full `signoff run`
-twice, and is **not signed off**. The first top (SIGNOFF FAIL, 21 checks
-passing, runs/slice_route.rst) gave the misses that the flow now fixes
+The top `link_slice` has been through routing, GDS and a full `signoff run`,
+and is **not signed off**. The first top (SIGNOFF FAIL, 21 checks passing,
+runs/slice_route.rst) gave the misses that the flow now fixes
 (runs/slice_eco.rst): SRAM straps kept clear of the partitions' north pins,
 M5 straps at 2.7 um, scan chains of at most 600 flops that never end on a
 crossing's source, scan_clk held in functional mode, the PHY receive pins
 held in shift mode, and a scripted repair after detailed routing (`make
-eco-slice`). The second top, built by that flow, is the final layout that
-`signoff/link_slice.toml` names. Its full sign-off (flow of commit fe6a1be;
-figures in runs/signoff.csv) passes 20 checks (among them bench, coverage,
-mutants, equivalence, gate-level simulation, power and SDC), and the items of
-crossings, IR drop (1.2449% VDD, 1.2706% VSS against 1.5%) and constrained;
-slack (setup -381.5 ps at SS), electrical (2,863 slew misses), clocks
-(348.6 ps of clock slew), routing, LVS and drc miss. The repair's two rounds
+eco-slice`). The second top, built by that flow (commit 404faf8), is the
+final layout that `signoff/link_slice.toml` names. Its full sign-off
+(figures in runs/signoff.csv) passes 23 checks, among them routing, LVS,
+drc, crossings, constrained, IR drop (1.2449% VDD, 1.2706% VSS against
+1.5%), bench, coverage, mutants, equivalence, gate-level simulation and
+power; slack (setup -381.5 ps at SS), electrical (2,863 slew misses) and
+clocks (348.6 ps of clock slew) are open in signoff/pending. Its verdict was
+SIGNOFF FAIL: routing, LVS and drc failed only on pending rows that had
+nothing left to hold, which are removed since. The repair's two rounds
 estimated setup +10.1 ps and hold +10.0 ps, but they read the parasitics of
 the layout before them, and the whole top is routed again after them, so the
-routed result missed. The routing, LVS and drc misses are laid to the repair
-stage writing its database after extraction, which drops the router's
-patches: signoff notes that no wire has a patch (15,187 M2 minimum area
-markers), and the same top before repair, with its patches, passed routing
-and LVS. The stage now writes the database first; that layout has not been
-signed off. The run's verdict was SIGNOFF FAIL: 20 passed; failed
-crossings, ir, constrained and record only on their pending rows, which had
-nothing left to hold and are removed, and drc.
+routed result missed.
 
 One sign-off item is open against the tool: electrical's port_buffers
 counts the 704 PHY ports that run straight to the partitions' pins as ports
@@ -74,22 +69,22 @@ partition's own sign-off, which passes port_buffers, stands in for it.
 | lane clock insertion and skew | 350 ps, 80 ps | 239 to 322 ps, at most 30 ps | `make clock-budget CHECK_LEVEL=port` |
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 283.5 to 324.9 ps from the partition pin on the final flat layout; **353 to 379 ps** in the partition-level check with the SDC's input driver | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
-| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | second top (repaired, flow of fe6a1be): **1 bus over at SS** (g_port[0].u_receive/u_read_sync, 102.9 ps), FF pass; first top: 3 over at SS | `make gray-report CHECK_LEVEL=flat` |
-| top setup at SS, hold at FF, both modes | met | second top (repaired, flow of fe6a1be): **-381.5 ps** setup (func), **-57.2 ps** hold (func FF), **-41.8 ps** output hold (PHY outputs), **-14.6 ps** hold (shift FF); first top: -39.9 ps setup, -25.8 ps hold (shift), no repair | sign-off of link_slice |
-| top routing, LVS | clean | second top (repaired, flow of fe6a1be): **16 rule groups over** (15,187 M2 minimum area markers the most) and **7 wires missing from the GDS**, laid to the patches that the repair stage dropped; second top before repair: clean; first top: 2 M5 spacing markers and 1 M6 short | sign-off of link_slice |
-| static IR drop of both levels | 2.5% per rail | second top (repaired, flow of fe6a1be): 1.529% VDD, 1.517% VSS together; the top alone 1.2449% and 1.2706% against its 1.5% share; first top: 1.79% and 2.11% | `make ir-report` on both sign-off runs |
-| top own utilization of the strip | 52% | **41.1%** (second top (repaired, flow of fe6a1be): 5,701.2 of 13,859.7 um2): at 52% and 42% global routing did not converge | `make targets-slice`, runs/slice_route.rst |
-| hclk insertion and skew | 350 ps, 80 ps | second top (repaired, flow of fe6a1be): **285.0 to 455.3 ps**, **170.3 ps**; first top: 290.3 to 350.4 ps, 60.0 ps | `make clock-budget CHECK_LEVEL=flat` |
-| lclk through both levels | 595 ps, 100 ps skew | second top (repaired, flow of fe6a1be): 458.8 to **631.9 ps**, skew up to **111.2 ps** (port1); first top: 452.1 to 579.5 ps, 57.9 ps | `make clock-budget CHECK_LEVEL=flat` |
+| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | second top (repaired, flow of 404faf8): **1 bus over at SS** (g_port[0].u_receive/u_read_sync, 102.9 ps), FF pass; first top: 3 over at SS | `make gray-report CHECK_LEVEL=flat` |
+| top setup at SS, hold at FF, both modes | met | second top (repaired, flow of 404faf8): **-381.5 ps** setup (func), **-57.2 ps** hold (func FF), **-41.8 ps** output hold (PHY outputs), **-14.6 ps** hold (shift FF); first top: -39.9 ps setup, -25.8 ps hold (shift), no repair | sign-off of link_slice |
+| top routing, LVS | clean | second top (repaired, flow of 404faf8): routing, LVS and drc pass; the same layout written after extraction (flow of fe6a1be) had lost the router's patches (15,187 M2 minimum area markers); first top: 2 M5 spacing markers and 1 M6 short | sign-off of link_slice |
+| static IR drop of both levels | 2.5% per rail | second top (repaired, flow of 404faf8): 1.529% VDD, 1.517% VSS together; the top alone 1.2449% and 1.2706% against its 1.5% share; first top: 1.79% and 2.11% | `make ir-report` on both sign-off runs |
+| top own utilization of the strip | 52% | **41.1%** (second top (repaired, flow of 404faf8): 5,701.2 of 13,859.7 um2): at 52% and 42% global routing did not converge | `make targets-slice`, runs/slice_route.rst |
+| hclk insertion and skew | 350 ps, 80 ps | second top (repaired, flow of 404faf8): **285.0 to 455.3 ps**, **170.3 ps**; first top: 290.3 to 350.4 ps, 60.0 ps | `make clock-budget CHECK_LEVEL=flat` |
+| lclk through both levels | 595 ps, 100 ps skew | second top (repaired, flow of 404faf8): 458.8 to **631.9 ps**, skew up to **111.2 ps** (port1); first top: 452.1 to 579.5 ps, 57.9 ps | `make clock-budget CHECK_LEVEL=flat` |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
-| SLVT cells | at most 32% per level | partition 0.3%, top 2.9% (second top (repaired, flow of fe6a1be)) | `make targets-port`, `targets-slice` |
-| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the second top (repaired, flow of fe6a1be), 693 shift cycles | `make scan-shift`, `scan-shift-slice` |
+| SLVT cells | at most 32% per level | partition 0.3%, top 2.9% (second top (repaired, flow of 404faf8)) | `make targets-port`, `targets-slice` |
+| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the second top (repaired, flow of 404faf8), 693 shift cycles | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | `signoff run --only mutants` on link_slice |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, second top (repaired, flow of fe6a1be): **SIGNOFF FAIL** (20 pass; open: slack, electrical, clocks, routing, lvs; drc fails; crossings, ir, constrained and record failed only on stale pending rows); first top: SIGNOFF FAIL (21 pass) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, second top (repaired, flow of 404faf8): **SIGNOFF FAIL** (23 pass; open: slack, electrical, clocks; routing, LVS and drc failed only on stale pending rows, since removed); first top: SIGNOFF FAIL (21 pass) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -121,8 +116,6 @@ Known open points:
   also moved the clock budgets and clock slew. Keeping the untouched nets'
   wires instead, the incremental detailed routing read over 500,000 markers
   in its first pass, and the cause was not found (runs/slice_eco.rst).
-- The repair stage now writes its database before extraction; the layout
-  that it gives has not been signed off.
 - The make signoff target (scripts/signoff_all.sh) has not yet been run from a
   clean checkout in one go. Its steps were run one by one on both levels as
   recorded in runs/.
