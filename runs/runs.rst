@@ -278,3 +278,23 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router and sign-off: routing, LVS and drc pass)
      - 5,519.9 um2 (sign-off)
      - slice_eco
+   * - second top, a third round (func, on the routed result's extraction)
+     - link_slice
+     - GDS (stock final report)
+     - -556.0 (stock final report, func SS)
+     - -25,145.5
+     - -151.9 (func FF)
+     - 0
+     - 0 (router)
+     - 1,342 cells changed
+     - slice_eco
+   * - third top, port regions for global placement
+     - link_slice
+     - global routing
+     - -0.8 (after placement)
+     - -3.1
+     - not timed
+     - 0 (30 extra rounds)
+     - n/a
+     - 626,540 um of global routes
+     - slice_regions

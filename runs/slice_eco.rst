@@ -261,6 +261,38 @@ clocks read as in the table above; 23 checks pass. The verdict line::
 
 The own checks on this layout read as on the one before.
 
+A third round on complete parasitics
+------------------------------------
+
+To give the functional repair the parasitics that the shift round's
+unrouted nets had hidden, a third round ran on the repaired, routed result
+(``scripts/link_slice_eco.tcl`` with ``ECO_MODE=func ECO_NAME=final
+ECO_ROUTE=1 ECO_REROUTE_ALL=1``, setup margin 25 ps, hold margin 15 ps,
+input the func round's routed database). It began where
+sign-off had read: setup -381.5 ps, hold -57.2 ps, 2,866 slew and
+capacitance misses. It put 26 delay buffers on six Gray buses, split nine
+clock leaf nets, and repair_design inserted 222 buffers and resized 18
+cells (265 slew, 3 capacitance misses). Setup repair then read -212.3 ps on
+280 endpoints and ended at -59.8 ps with 316 cells sized up, 53 swapped to
+a faster Vt and 67 pin swaps, but no buffer: every rebuffering attempt
+failed (RSZ-0075, among them on ``second_pending``), so on extracted
+parasitics the repair can only size. Hold repair inserted 843 buffers and
+left -32.9 ps at the PHY outputs. The whole top was then routed again (30
+extra rounds, no overflow, 675,469 um of global routes against 653,902 in
+the round before).
+
+The routed result was worse: setup -556.0 ps (TNS -25,145.5 ps) and hold
+-151.9 ps (TNS -13,670.0 ps) in the stock final report, with 1,413 slew and
+capacitance misses. The worst path now runs from port 3's odd receive SRAM
+(``rdata_out[34]``) into port 3's merge, with 1,044 ps on the SRAM output's
+net, which extraction reads at 126.9 fF (60.0 fF in the round before, 57.1
+fF in the layout before repair): the merge of port 3 was placed as far as
+230 um from its receive SRAMs, and the nets ``g_port[3].row_odd[*]`` from
+the SRAMs to it carry up to 86 to 127 fF in each of these layouts. Neither repair nor
+routing can shorten those nets, which is what the third top
+(runs/slice_regions.rst) changes. The round is not part of the flow, and its
+layout was not signed off.
+
 Sign-off of the second top before repair
 ----------------------------------------
 

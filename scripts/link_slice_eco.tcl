@@ -17,6 +17,13 @@
 # ECO_INPUT is the routed database, ECO_OUTPUT the one written.
 
 set mode $::env(ECO_MODE)
+# Name of the round in the files it writes (a mode may run more than once)
+set eco_name $mode
+if {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne ""} {
+    set eco_name $::env(ECO_NAME)
+}
+# Cells and nets that a later round of the same mode adds take its name first
+set eco_prefix [expr {$eco_name eq $mode ? "" : "${eco_name}_"}]
 set route $::env(ECO_ROUTE)
 set margin_setup $::env(ECO_SETUP_MARGIN)
 set margin_hold $::env(ECO_HOLD_MARGIN)
@@ -26,8 +33,9 @@ set gray_delay_cell BUFx2_ASAP7_75t_R
 set views $::env(PORT_VIEWS)
 
 proc eco_log {message} {
-    puts "link_slice eco $::mode: $message"
+    puts "link_slice eco $::eco_name: $message"
 }
+eco_log "mode $mode, setup margin $margin_setup ps, hold margin $margin_hold ps"
 
 # Corners as sign-off reads them: SS, TT and FF
 define_corners slow typical fast
@@ -50,7 +58,7 @@ source $::env(LAYER_PARASITICS_FILE)
 # Extracted parasitics of the routed layout, for every corner
 proc eco_extract {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/eco_${::mode}_$name.spef
+    set spef $::env(RESULTS_DIR)/eco_${::eco_name}_$name.spef
     write_spef $spef
     foreach corner {slow typical fast} {
         read_spef -corner $corner $spef
@@ -68,9 +76,9 @@ if {[info exists ::env(ECO_SPEF_BEFORE)] && $::env(ECO_SPEF_BEFORE) ne ""} {
 proc eco_report {stage} {
     eco_log "$stage: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
     report_tns -digits 1
-    report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/eco_${::mode}_${stage}_electrical.rpt
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/eco_${::eco_name}_${stage}_electrical.rpt
     set lines 0
-    set file [open $::env(REPORTS_DIR)/eco_${::mode}_${stage}_electrical.rpt]
+    set file [open $::env(REPORTS_DIR)/eco_${::eco_name}_${stage}_electrical.rpt]
     while {[gets $file line] >= 0} {
         if {[string match *VIOLATED* $line]} {
             incr lines
@@ -186,10 +194,10 @@ proc eco_clock_slew {} {
             incr sx $x
             incr sy $y
         }
-        set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
+        set copy [odb::dbInst_create $block [$buffer getMaster] "${::eco_prefix}[$buffer getName]_split"]
         $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
         $copy setPlacementStatus PLACED
-        set copy_net [odb::dbNet_create $block "${net_name}_split"]
+        set copy_net [odb::dbNet_create $block "${::eco_prefix}${net_name}_split"]
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect [[$buffer findITerm A] getNet]
         [$copy findITerm Y] connect $copy_net
@@ -239,7 +247,7 @@ proc eco_gray_balance {} {
             set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             set count 0
             while {[eco_gray_arrival [get_pins $cell/D]] < $latest - $::gray_spread && $count < 8} {
-                set name gray_delay_${added}
+                set name ${::eco_prefix}gray_delay_${added}
                 insert_buffer -buffer_cell $::gray_delay_cell -load_pins [get_pins $cell/D] -location $location \
                     -buffer_name $name -net_name ${name}_net
                 incr added
@@ -288,7 +296,7 @@ proc eco_partition_hold {} {
                 }
                 # The resizer inserts no buffer on a net that a port drives
                 # (RSZ-3017), so the delay buffer goes in by hand
-                set name partition_hold_$added
+                set name ${::eco_prefix}partition_hold_$added
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gray_delay_cell] $name]
                 $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
                 $buffer setPlacementStatus PLACED
@@ -335,7 +343,7 @@ proc eco_endpoint_hold {margin} {
             if {$slack eq "" || $slack >= $margin || $slack < -1e6} {
                 break
             }
-            set name endpoint_hold_$added
+            set name ${::eco_prefix}endpoint_hold_$added
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gray_delay_cell] $name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
@@ -466,20 +474,20 @@ if {$reroute_all} {
     }
     pin_access {*}$access_args
     global_route -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion -verbose \
-        -congestion_report_file $::env(REPORTS_DIR)/eco_${mode}_congestion.rpt
+        -congestion_report_file $::env(REPORTS_DIR)/eco_${eco_name}_congestion.rpt
 } else {
     # The flow's global routing converged only after 22 to 30 extra rounds,
     # and an incremental pass that must clear every overflow left by the new
     # cells ran for over 40 minutes. A few rounds are allowed, and any
     # overflow left is the detailed router's to clear.
     global_route -end_incremental -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion \
-        -congestion_report_file $::env(REPORTS_DIR)/eco_${mode}_congestion.rpt
+        -congestion_report_file $::env(REPORTS_DIR)/eco_${eco_name}_congestion.rpt
 }
 if {[info exists ::env(ECO_PRE_ROUTE_DB)] && $::env(ECO_PRE_ROUTE_DB) ne ""} {
     write_db $::env(ECO_PRE_ROUTE_DB)
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${eco_name}_drc.rpt -verbose 1]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
     lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
 }

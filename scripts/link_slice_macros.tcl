@@ -1,6 +1,7 @@
 # link_slice macros: the partitions in a row on the south edge of the core,
-# their SRAMs behind them as facing pairs, and the channels between the
-# partitions fenced for the lclk roots
+# their SRAMs behind them as facing pairs, the channels between the
+# partitions fenced for the lclk roots, and each port's own top logic held
+# over its column for global placement
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -117,4 +118,33 @@ foreach channel_index {0 1 2} {
         $group addInst $inst
     }
     puts "link_slice macros: channel $channel_index holds [llength [dict get $lclk_roots $channel_index]] lclk root cells"
+}
+
+# Port regions. Placed freely, each port's split, merge and buffer logic
+# spread along the whole strip: the second top placed port 0's down split
+# 90% between 160 and 290 um, while its send SRAMs stand between 45 and
+# 88 um, and the split's select register reached the SRAMs' write data
+# through 200 um of wire (setup -356 ps at SS after routing). Each port's
+# cells (g_port[p]) are held over the column of its partition and SRAMs, up
+# to SLICE_PORT_RESERVE below the core's north edge, where the host logic
+# that serves all four ports stands with the north pins. The regions shape
+# global placement only: link_slice_sram_align.tcl takes them off after it,
+# so that legalization and later repair buffers are free.
+set port_top [expr {[$core yMax] - [ord::microns_to_dbu $::env(SLICE_PORT_RESERVE)]}]
+dict for {port inst} $partitions {
+    set west [expr {$port == 0 ? [$core xMin] : [[$inst getBBox] xMin] - $channel / 2}]
+    set east [expr {$port == 3 ? [$core xMax] : [[$inst getBBox] xMax] + $channel / 2}]
+    set region [odb::dbRegion_create $block port_$port]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $west $strip_bottom $east $port_top
+    set group [odb::dbGroup_create $region port_$port]
+    set members 0
+    foreach cell [$block getInsts] {
+        set name [string map {\\ {}} [$cell getName]]
+        if {[string first "g_port\[$port\]." $name] == 0 && ![[$cell getMaster] isBlock] && [$cell getGroup] eq "NULL"} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    puts "link_slice macros: port $port region [microns $west] to [microns $east] um, [microns $strip_bottom] to [microns $port_top] um, $members cells"
 }

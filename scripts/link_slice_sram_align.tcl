@@ -1,3 +1,15 @@
+# The port regions (link_slice_macros.tcl) shaped global placement only:
+# they come off before the SRAMs move and the cells are legalized
+foreach group [[ord::get_db_block] getGroups] {
+    if {[string match port_* [$group getName]]} {
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        if {$region ne "NULL"} {
+            odb::dbRegion_destroy $region
+        }
+    }
+}
+
 # SRAM pins against the tracks. The pins are 24 nm squares on M4, at
 # multiples of 48 nm from the master's origin and centred 12 nm above them.
 # Straight on the partitions they stood 6 nm off the M4 tracks, so every wire

@@ -18,6 +18,9 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/link_slice_floorplan.tcl
 export SLICE_CHANNEL_MAX = 12
 export SLICE_UTILIZATION = 37
 export SLICE_HOST_ROWS_MIN = 8
+# Each port's own cells are placed over its column, below a band of this
+# height (um) along the north edge for the host logic (link_slice_macros.tcl)
+export SLICE_PORT_RESERVE = 7
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_slice_macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/scripts/link_slice_pdn.tcl

@@ -1,0 +1,98 @@
+link_slice: third top, each port's logic over its own column
+=============================================================
+
+The second top (runs/slice_eco.rst) missed setup by 356.0 ps at SS before
+repair and by 381.5 ps after it, always on the same path: the register
+``g_port[0].u_split/second_pending`` steers the 128 row multiplexers of port
+0's down split, whose outputs are the write data of port 0's send SRAMs.
+This record covers the cause, read from the second top's layout, the change
+to the floorplan that it called for, and the third top built with it.
+
+Cause read from the second top
+------------------------------
+
+The second top's repaired layout (flow of commit 404faf8) placed port 0's
+down split between x = 135.9 and 298.1 um, while port 0's send SRAMs stand
+between x = 44.6 and 88.3 um. After detailed placement (``3_place.odb``),
+90% of each port's split cells lay within these spans (x, um):
+
+=================  ===============  ============  ====================
+port's down split  10% to 90%       median        its send SRAMs
+=================  ===============  ============  ====================
+port 0             160.5 to 289.9   214.5         44.6 to 88.3
+port 1             162.1 to 290.9   213.9         135.0 to 181.7
+port 2             239.2 to 295.5   260.8         228.3 to 275.0
+port 3             248.9 to 305.5   294.9         318.7 to 362.4
+=================  ===============  ============  ====================
+
+The merges of the up path were spread the same way (port 0's from 48.4 to
+210.4 um, port 3's from 104.2 to 298.7 um). The split's row input is the
+host bus, which runs to all four ports; the likely reason is that the
+placer, minimising wire length, drew every split towards the host logic in
+the middle of the strip.
+
+On the routed and repaired layout the worst path took 1,176 ps from the
+register's clock pin to the SRAM pin: 660 ps through four buffers of the
+select tree (with 105, 82 and 73 ps of wire delay between them) to the
+multiplexer at x = 287 um, then 200 um of wire to the SRAM at x = 80 um,
+where the multiplexer drove 50 fF with a slew of 414 ps. The SRAM's clock
+pin came 51 ps before the register's. With placement parasitics and ideal
+clocks the same path read +22.1 ps after placement, so the flow's estimates
+never saw the miss; the whole top read -74.4 ps (TNS -626.9 ps), its worst
+hclk path running from port 3's merge through the arbiter into port 0's
+merge (-47.9 ps).
+
+An earlier trial with fences (runs/slice_placement.rst) made global
+placement diverge or overflow; the placer of this OpenROAD build treats a
+region as a hard bound with its own bins, and the trial below converged.
+
+The change
+----------
+
+``scripts/link_slice_macros.tcl`` now gives each port a region (INCLUSIVE)
+over the column of its partition and SRAMs, from the top of the partition to
+``SLICE_PORT_RESERVE`` (7 um) below the core's north edge, and makes every
+cell of ``g_port[p]`` a member (7,974 cells each for ports 0 to 2, 7,944
+for port 3; the lclk root cells stay in their channel fences). The host
+logic that serves all four ports (arbiter, credit counters, host registers)
+belongs to no region and takes the 7 um band along the north edge, where the
+host pins stand, and whatever the regions leave.
+
+With the regions kept through legalization, the detailed placer failed on
+14 repair buffers (DPL-0036): the buffers that repair_design puts on long
+nets belong to no region and found no free site outside them within reach.
+The regions therefore shape global placement only:
+``scripts/link_slice_sram_align.tcl`` (run after global placement) takes
+them off, and legalization, the tree and every later repair are free.
+
+Third top: placement
+--------------------
+
+Detailed placement, placement parasitics, ideal clocks, SS, functional
+constraints (the same script on both layouts):
+
+=====================================  ===================  ==================
+                                       second top           third top
+=====================================  ===================  ==================
+worst setup slack                      -74.4 ps             -0.8 ps (reset
+                                                            max delay path)
+total negative slack                   -626.9 ps            -3.1 ps
+worst hclk path                        -47.9 ps             +39.0 ps
+port 0's split select to SRAM          +22.1 ps             +240.0 ps (worst
+                                                            over the ports)
+legalization: mean / largest move      0.2 / 10.7 um        2.4 / 23.4 um
+legalization: HPWL                     +2%                  +17% (372,096 to
+                                                            433,797 um)
+=====================================  ===================  ==================
+
+Each port's split now lies over its own column (port 0's 90% between 66.5 and
+85.9 um, median 75.9 um; port 3's between 276.0 and 325.8 um). Legalization
+moved cells further than before, since global placement packed each region
+to its own density.
+
+After the tree, the flow's repair (placement parasitics) began at -5.3 ps on
+24 endpoints and ended at +22.3 ps, with 3,416 hold buffers (the second top:
+-87.2 ps, 269 endpoints, +21.4 ps, 3,545 hold buffers). Global routing
+converged in its 30 extra rounds with no overflow, using 934,100 of the
+layers' resources (the second top 973,640) for 626,540 um of wire (the
+second top 650,523 um).
