@@ -454,7 +454,15 @@ SRAMs as two facing pairs, the receive pair behind the partition's receive
 pins and the send pair behind its send pins. Every SRAM pin is on its west
 edge, so the west SRAM of a pair is mirrored and the buffer logic and the
 SRAMs' hold buffers sit in the gap between the two. The host arbiter and host
-bus registers take the strip's north rows. After global placement each SRAM
+bus registers take the strip's north rows. Each port's own logic (its down
+split, send and receive buffers and up merge) stands over its own column:
+for global placement its cells are members of a region over the column, from
+the partition's north edge to 7 um below the core's, and the host logic that
+serves all four ports takes that band along the host pins. The regions come
+off after global placement, so that legalization and repair are free.
+Without them the placer drew every port's split and merge towards the middle
+of the strip, since the host bus reaches all four, and port 0's split stood
+up to 200 um from its SRAMs (runs/slice_regions.rst). After global placement each SRAM
 is moved 42 nm up, so that its M4 pins are centred on the M4 tracks, and by
 less than one M5 pitch into its gap, so that its pin edge stands 4 nm inside
 an M5 track. The grid is then built again around them. Off the tracks, the router

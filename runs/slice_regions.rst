@@ -96,3 +96,25 @@ After the tree, the flow's repair (placement parasitics) began at -5.3 ps on
 converged in its 30 extra rounds with no overflow, using 934,100 of the
 layers' resources (the second top 973,640) for 626,540 um of wire (the
 second top 650,523 um).
+
+Third top: detailed routing
+---------------------------
+
+Detailed routing (8 threads, the flow's settings) found far more markers in
+its first passes than on the second top, and each pass took longer:
+
+=========  ===================  ===================
+pass       second top           third top
+=========  ===================  ===================
+first      21,350 (16.6 min)    35,925 (about 28 min)
+second     3,856 (18.2 min)     15,543 (about 35 min)
+third      (fewer)              13,237 (22.9 min)
+=========  ===================  ===================
+
+In the third pass the markers lay mostly on M2 to M4 (eolKeepOut 2,595 on
+M2, 1,225 on M3, 1,614 on M4; metal spacing 1,414 on M3; shorts 1,103 on
+M2, 893 on M3, 570 on M4), against 717, 121 and 198 eolKeepOut and 544 M3
+spacing markers on the second top at the same pass. Legalization had moved
+the third top's cells five times as far as the second top's, and global
+placement packed each region to its own density; where the markers
+concentrate was not yet read.

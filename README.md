@@ -48,7 +48,17 @@ SIGNOFF FAIL: routing, LVS and drc failed only on pending rows that had
 nothing left to hold, which are removed since. The repair's two rounds
 estimated setup +10.1 ps and hold +10.0 ps, but they read the parasitics of
 the layout before them, and the whole top is routed again after them, so the
-routed result missed.
+routed result missed. A third repair round on the routed result's complete
+extraction made it worse (-556.0 ps, runs/slice_eco.rst): the misses come
+from the placement, which drew every port's split and merge towards the
+middle of the strip, up to 230 um from their SRAMs.
+
+The flow now holds each port's own logic over its column for global
+placement (runs/slice_regions.rst). The third top, built by it, reads
+-0.8 ps after placement (the second top -74.4 ps) and routes globally with no
+overflow; its detailed routing was still running when this was written, and
+it has no repair and no sign-off yet. `signoff/link_slice.toml` still names
+the second top's repaired layout, whose figures follow.
 
 One sign-off item is open against the tool: electrical's port_buffers
 counts the 704 PHY ports that run straight to the partitions' pins as ports
@@ -108,7 +118,12 @@ Known open points:
 - The second top's misses each stand in signoff/pending with their
   figures. The worst setup path is the same as before repair: the register
   `g_port[0].u_split/second_pending` steers the write data of a send SRAM
-  through a buffer tree, at -356.0 ps before repair and -381.5 ps after. The
+  through a buffer tree, at -356.0 ps before repair and -381.5 ps after.
+  Port 0's split was placed up to 200 um from its SRAMs; the third top's
+  port regions cure that placement (runs/slice_regions.rst), but its
+  detailed routing has far more markers in its first passes than the second
+  top's (35,925 after the first against 21,350), and it is not yet repaired
+  or signed off. The
   functional round read setup at -152.7 ps where it began: the 2,530 nets
   whose wires the shift round had taken off had no parasitics in its
   extraction, and its own new nets had none either (EST-0027); its estimate
