@@ -108,10 +108,11 @@ pass       second top           third top
 =========  ===================  ===================
 first      21,350 (16.6 min)    35,925 (about 28 min)
 second     3,856 (18.2 min)     15,543 (about 35 min)
-third      (fewer)              13,237 (22.9 min)
+third      2,776 (11.9 min)     13,237 (22.9 min)
 =========  ===================  ===================
 
-In the third pass the markers lay mostly on M2 to M4 (eolKeepOut 2,595 on
+The second top went on to 96, 13, 13 and 0 markers in four more passes. In
+the third pass the markers lay mostly on M2 to M4 (eolKeepOut 2,595 on
 M2, 1,225 on M3, 1,614 on M4; metal spacing 1,414 on M3; shorts 1,103 on
 M2, 893 on M3, 570 on M4), against 717, 121 and 198 eolKeepOut and 544 M3
 spacing markers on the second top at the same pass. Legalization had moved
