@@ -65,14 +65,17 @@ The regions therefore shape global placement only:
 ``scripts/link_slice_sram_align.tcl`` (run after global placement) takes
 them off, and legalization, the tree and every later repair are free.
 
-Third top: placement
---------------------
+First run with regions: placement
+----------------------------------
+
+The first run with regions (commit 3b32c3d) had the SRAMs outside them.
 
 Detailed placement, placement parasitics, ideal clocks, SS, functional
 constraints (the same script on both layouts):
 
 =====================================  ===================  ==================
-                                       second top           third top
+                                       second top           first run with
+                                                            regions
 =====================================  ===================  ==================
 worst setup slack                      -74.4 ps             -0.8 ps (reset
                                                             max delay path)
@@ -97,14 +100,15 @@ converged in its 30 extra rounds with no overflow, using 934,100 of the
 layers' resources (the second top 973,640) for 626,540 um of wire (the
 second top 650,523 um).
 
-Third top: detailed routing
----------------------------
+First run with regions: detailed routing
+----------------------------------------
 
 Detailed routing (8 threads, the flow's settings) found far more markers in
 its first passes than on the second top, and each pass took longer:
 
 =========  ===================  ===================
-pass       second top           third top
+pass       second top           first run with
+                                regions
 =========  ===================  ===================
 first      21,350 (16.6 min)    35,925 (about 28 min)
 second     3,856 (18.2 min)     15,543 (about 35 min)
@@ -116,6 +120,38 @@ the third pass the markers lay mostly on M2 to M4 (eolKeepOut 2,595 on
 M2, 1,225 on M3, 1,614 on M4; metal spacing 1,414 on M3; shorts 1,103 on
 M2, 893 on M3, 570 on M4), against 717, 121 and 198 eolKeepOut and 544 M3
 spacing markers on the second top at the same pass. Legalization had moved
-the third top's cells five times as far as the second top's, and global
-placement packed each region to its own density; where the markers
-concentrate was not yet read.
+the first run's cells five times as far as the second top's, and global
+placement packed each region to its own density.
+
+Cell density of the placed tops (``5_1_grt.odb``), in 5.4 x 5.4 um bins of
+the strip's rows (411 bins, cell area over row area):
+
+=============  ==========  ==========
+               second top  first run
+=============  ==========  ==========
+median         0.41        0.39
+90%            0.65        0.87
+99%            0.87        1.05
+largest        0.93        1.23
+bins over 0.8  10          51
+bins over 0.9  3           33
+=============  ==========  ==========
+
+The first run's dense bins lie in the SRAM gaps just above the partitions
+(y = 162 to 178 um; the densest at x = 238, 70 and 54 um), where each port's
+buffer logic meets the partition's north pins: the regions keep each port's
+7,974 cells within its column, and the placer filled the gaps' lower rows.
+That density came from global placement. Its log shows each port region
+with no fixed instance (GPL-0008: 0): the placer counted only a region's own
+members, and the SRAMs were no member, so it placed 6,079 cells (891.5 um2)
+over the SRAMs (the second top: 353 cells, 17.6 um2), and legalization
+pushed them into the nearest gaps. The detailed routing of this run was
+stopped after its third pass (13,237 markers).
+
+Third top: the SRAMs in the regions
+-----------------------------------
+
+Each port's four SRAMs are now members of its region as well
+(``scripts/link_slice_macros.tcl``). Global placement then saw four fixed
+instances in each region and left 422 cells (21.8 um2) over the SRAMs, as
+the second top did.

@@ -129,7 +129,11 @@ foreach channel_index {0 1 2} {
 # to SLICE_PORT_RESERVE below the core's north edge, where the host logic
 # that serves all four ports stands with the north pins. The regions shape
 # global placement only: link_slice_sram_align.tcl takes them off after it,
-# so that legalization and later repair buffers are free.
+# so that legalization and later repair buffers are free. The port's four
+# SRAMs are members too: with them outside the groups the placer saw no
+# fixed cell in a region (GPL-0008), put 6,079 cells (892 um2) over the
+# SRAMs, and legalization packed them into the SRAM gaps, where detailed
+# routing then found 35,925 markers in its first pass.
 set port_top [expr {[$core yMax] - [ord::microns_to_dbu $::env(SLICE_PORT_RESERVE)]}]
 dict for {port inst} $partitions {
     set west [expr {$port == 0 ? [$core xMin] : [[$inst getBBox] xMin] - $channel / 2}]
@@ -141,7 +145,7 @@ dict for {port inst} $partitions {
     set members 0
     foreach cell [$block getInsts] {
         set name [string map {\\ {}} [$cell getName]]
-        if {[string first "g_port\[$port\]." $name] == 0 && ![[$cell getMaster] isBlock] && [$cell getGroup] eq "NULL"} {
+        if {[string first "g_port\[$port\]." $name] == 0 && [$cell getGroup] eq "NULL"} {
             $group addInst $cell
             incr members
         }

@@ -53,11 +53,13 @@ extraction made it worse (-556.0 ps, runs/slice_eco.rst): the misses come
 from the placement, which drew every port's split and merge towards the
 middle of the strip, up to 230 um from their SRAMs.
 
-The flow now holds each port's own logic over its column for global
-placement (runs/slice_regions.rst). The third top, built by it, reads
--0.8 ps after placement (the second top -74.4 ps) and routes globally with no
-overflow; its detailed routing was still running when this was written, and
-it has no repair and no sign-off yet. `signoff/link_slice.toml` still names
+The flow now holds each port's own logic and SRAMs over its column for
+global placement (runs/slice_regions.rst). The first run with these regions
+read -0.8 ps after placement (the second top -74.4 ps) and routed globally
+with no overflow, but with the SRAMs outside the regions the placer put
+6,079 cells over them, and detailed routing found 35,925 markers in its
+first pass. The third top, with the SRAMs in the regions, was being placed
+and routed when this was written; it has no repair and no sign-off yet. `signoff/link_slice.toml` still names
 the second top's repaired layout, whose figures follow.
 
 One sign-off item is open against the tool: electrical's port_buffers
@@ -119,11 +121,9 @@ Known open points:
   figures. The worst setup path is the same as before repair: the register
   `g_port[0].u_split/second_pending` steers the write data of a send SRAM
   through a buffer tree, at -356.0 ps before repair and -381.5 ps after.
-  Port 0's split was placed up to 200 um from its SRAMs; the third top's
-  port regions cure that placement (runs/slice_regions.rst), but its
-  detailed routing has far more markers in its first passes than the second
-  top's (35,925 after the first against 21,350), and it is not yet repaired
-  or signed off. The
+  Port 0's split was placed up to 200 um from its SRAMs; the port regions
+  cure that placement (runs/slice_regions.rst). The third top, built with
+  them, is not yet routed to the end, repaired or signed off. The
   functional round read setup at -152.7 ps where it began: the 2,530 nets
   whose wires the shift round had taken off had no parasitics in its
   extraction, and its own new nets had none either (EST-0027); its estimate
