@@ -288,13 +288,13 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 1,342 cells changed
      - slice_eco
-   * - third top, port regions for global placement
+   * - port regions for global placement, SRAMs outside them (commit 3b32c3d)
      - link_slice
-     - global routing
+     - detailed routing, stopped after three passes
      - -0.8 (after placement)
      - -3.1
      - not timed
      - 0 (30 extra rounds)
-     - n/a
+     - 13,237 markers after the third pass
      - 626,540 um of global routes
      - slice_regions
