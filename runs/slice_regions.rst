@@ -155,3 +155,24 @@ Each port's four SRAMs are now members of its region as well
 (``scripts/link_slice_macros.tcl``). Global placement then saw four fixed
 instances in each region and left 422 cells (21.8 um2) over the SRAMs, as
 the second top did.
+
+Placement of the third top, measured as above (placement parasitics, ideal
+clocks, SS; density on ``3_place.odb``):
+
+=====================================  ==========  ==========  ==========
+                                       second top  first run   third top
+=====================================  ==========  ==========  ==========
+worst setup slack                      -74.4 ps    -0.8 ps     -0.8 ps
+total negative slack                   -626.9 ps   -3.1 ps     -3.1 ps
+worst hclk path                        -47.9 ps    +39.0 ps    +43.0 ps
+a split's select to its SRAM (worst)   +22.1 ps    +240.0 ps   +202.2 ps
+legalization: mean / largest move      0.2 / 10.7  2.4 / 23.4  0.6 / 13.4
+                                       um          um          um
+legalization: HPWL                     +2%         +17%        +5%
+density bins over 0.8 / over 0.9       10 / 3      51 / 33     11 / 3
+=====================================  ==========  ==========  ==========
+
+(The -0.8 ps is the host reset's 500 ps max delay path into a partition,
+which the tree's latency changes; the second top's density figures are on
+its ``5_1_grt.odb``.) Port 0's split now lies between 62.3 and 84.2 um (10%
+to 90%), over its SRAMs.
