@@ -157,7 +157,7 @@ instances in each region and left 422 cells (21.8 um2) over the SRAMs, as
 the second top did.
 
 Placement of the third top, measured as above (placement parasitics, ideal
-clocks, SS; density on ``3_place.odb``):
+clocks, SS):
 
 =====================================  ==========  ==========  ==========
                                        second top  first run   third top
@@ -169,10 +169,18 @@ a split's select to its SRAM (worst)   +22.1 ps    +240.0 ps   +202.2 ps
 legalization: mean / largest move      0.2 / 10.7  2.4 / 23.4  0.6 / 13.4
                                        um          um          um
 legalization: HPWL                     +2%         +17%        +5%
-density bins over 0.8 / over 0.9       10 / 3      51 / 33     11 / 3
+density bins over 0.8 / over 0.9       10 / 3      51 / 33     29 / 5
 =====================================  ==========  ==========  ==========
 
 (The -0.8 ps is the host reset's 500 ps max delay path into a partition,
-which the tree's latency changes; the second top's density figures are on
-its ``5_1_grt.odb``.) Port 0's split now lies between 62.3 and 84.2 um (10%
+which the tree's latency changes. Density is measured on each top's
+``5_1_grt.odb``, after the tree's hold buffers; the third top had 11 and 3
+such bins after placement.) Port 0's split now lies between 62.3 and 84.2 um (10%
 to 90%), over its SRAMs.
+
+After the tree the flow's repair began at +9.0 ps (42 endpoints inside its
+20 ps margin) and ended at +21.1 ps, with 3,826 hold buffers; hclk reached
+its 3,972 registers in 273 to 322 ps at SS (skew 49 ps). Global routing
+converged in 6 minutes with no overflow, with 520,695 um of global routes
+using 770,728 of the layers' resources (the second top: 650,523 um and
+973,640, in 18 minutes).
