@@ -488,17 +488,20 @@ routed top dropped 1.86% there against its 1.5% share.
 
 The top's timing, slew and Gray bus spreads are repaired after detailed
 routing by two scripted rounds on the routed database (``make eco-slice``).
-The shift-mode round repairs hold at FF and puts delay buffers at the
-partitions' inputs and at the register pins that hold repair leaves under its
-margin, without routing. The functional round gives the early bits of a Gray
-bus whose spread exceeds 60 ps delay buffers, gives clock leaf nets whose
-register pins exceed 55 ps of slew a second leaf buffer for their farther
-half, and repairs slew, capacitance, setup and hold on the extracted
-parasitics; it then takes every signal wire off and routes the whole top
-again, globally (pin access and 30 extra rounds, as the flow) and in detail.
-On the second top that repair did not hold once the top was routed again:
-the rerouted layout missed setup by 381.5 ps and the slew limit on 2,863
-pins (runs/slice_eco.rst).
+The functional round comes first, on the routed layout's complete
+extraction: it gives the early bits of a Gray bus whose spread exceeds 60 ps
+delay buffers, gives clock leaf nets whose register pins exceed 55 ps of slew
+a second leaf buffer for their farther half, and repairs slew, capacitance,
+setup (to 20 ps) and hold, without routing. The shift-mode round then
+repairs hold at FF and puts delay buffers at the partitions' inputs and at
+the register pins that hold repair leaves under its margin; it takes every
+signal wire off and routes the whole top again, globally (pin access and 30
+extra rounds, as the flow) and in detail. On the second top the rounds ran
+the other way round, and the functional round read no parasitics on the
+nets that the shift round had left without wires; that repair did not hold
+once the top was routed again: the rerouted layout missed setup by 381.5 ps
+and the slew limit on 2,863 pins (runs/slice_eco.rst). The order above has
+not yet run to the end.
 
 Clocking
 ~~~~~~~~
