@@ -298,3 +298,13 @@ unless the row says otherwise. Area is standard-cell area.
      - 13,237 markers after the third pass
      - 626,540 um of global routes
      - slice_regions
+   * - third top: port regions with their SRAMs (flow of commit b48735a)
+     - link_slice
+     - GDS, before repair (stock final report)
+     - -91.4 (stock final report, SS)
+     - -3,303.6
+     - -93.5 (stock final report, FF)
+     - 0 (30 extra rounds)
+     - 0 (router)
+     - 520,695 um of global routes
+     - slice_regions

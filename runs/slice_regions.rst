@@ -184,3 +184,26 @@ its 3,972 registers in 273 to 322 ps at SS (skew 49 ps). Global routing
 converged in 6 minutes with no overflow, with 520,695 um of global routes
 using 770,728 of the layers' resources (the second top: 650,523 um and
 973,640, in 18 minutes).
+
+Detailed routing (8 threads) read 22,651 markers after its first pass (the
+second top 21,350), then 5,102, 4,384, 358, 60, 13, 5, 4, 4 and 0, in 78
+minutes. The stock final report (extracted parasitics read for each corner,
+the flow's SDC with scan_enable free) before any repair:
+
+===========================  ==============  ==============
+                             second top      third top
+===========================  ==============  ==============
+worst setup slack (SS)       -356.0 ps       -91.4 ps
+total negative slack (SS)    -53,742.6 ps    -3,303.6 ps
+worst hold slack (FF)        -109.5 ps       -93.5 ps
+total hold slack (FF)        -16,416.4 ps    -3,467.5 ps
+pins over the slew limit     4,682           2,597
+===========================  ==============  ==============
+
+The third top's worst setup paths end in the host logic of the north band
+(``down_valid[3]`` -91.4 ps, ``u_arbiter/host_up_data[35]`` -68.2 ps); the
+send SRAMs' write data meet setup, and the worst hold paths are the Gray
+synchronisers' first stages (-64.0 ps) and a few SRAM write data pins
+(-3.1 ps), which the repair after routing is for. The repair
+(``make eco-slice``, func round first) was started on this layout when this
+was written; sign-off has not run on it.

@@ -58,8 +58,10 @@ global placement (runs/slice_regions.rst). The first run with these regions
 read -0.8 ps after placement (the second top -74.4 ps) and routed globally
 with no overflow, but with the SRAMs outside the regions the placer put
 6,079 cells over them, and detailed routing found 35,925 markers in its
-first pass. The third top, with the SRAMs in the regions, was being placed
-and routed when this was written; it has no repair and no sign-off yet. `signoff/link_slice.toml` still names
+first pass. The third top, with the SRAMs in the regions, is routed to GDS
+with no marker, and before any repair its stock final report reads setup
+-91.4 ps (the second top -356.0 ps) and TNS -3.3 ns (-53.7 ns); its repair
+was running when this was written, and it has no sign-off yet. `signoff/link_slice.toml` still names
 the second top's repaired layout, whose figures follow.
 
 One sign-off item is open against the tool: electrical's port_buffers
@@ -123,7 +125,7 @@ Known open points:
   through a buffer tree, at -356.0 ps before repair and -381.5 ps after.
   Port 0's split was placed up to 200 um from its SRAMs; the port regions
   cure that placement (runs/slice_regions.rst). The third top, built with
-  them, is not yet routed to the end, repaired or signed off. The
+  them, is routed but not yet repaired or signed off. The
   functional round read setup at -152.7 ps where it began: the 2,530 nets
   whose wires the shift round had taken off had no parasitics in its
   extraction, and its own new nets had none either (EST-0027); its estimate
