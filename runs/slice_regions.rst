@@ -202,7 +202,8 @@ pins over the slew limit     4,682           2,597
 
 The third top's worst setup paths end in the host logic of the north band
 (``down_valid[3]`` -91.4 ps, ``u_arbiter/host_up_data[35]`` -68.2 ps); the
-send SRAMs' write data meet setup, and the worst hold paths are the Gray
+1,024 SRAM write data pins meet setup with +173.5 ps at worst (sta on the
+same layout, SPEF and SDC), and the worst hold paths are the Gray
 synchronisers' first stages (-64.0 ps) and a few SRAM write data pins
 (-3.1 ps), which the repair after routing is for. The repair
 (``make eco-slice``, func round first) was started on this layout when this
