@@ -186,8 +186,8 @@ input                                           result
 ==============================================  ==============================================
 ``gray_late_bit.sdc``, partition, SS            ``fail: g_lane[3].u_elastic/u_write_pointer_sync:
                                                 spread 162.1 ps (limit 100), worst delay 341.8 ps``
-``clock_budget_late_leaf.sdc``, partition       ``fail: lclk partition: insertion 454.0 ps
-                                                (limit 330), skew 134.8 ps (limit 80)``
+``clock_budget_late_leaf.sdc``, partition       ``fail: lclk partition: insertion 436.8 ps
+                                                (limit 330), skew 147.0 ps (limit 80)``
 ``flat_timing_unknown_port.sdc``, func, SS      ``fail: sdc: 1 warnings, the first: Warning 366:
                                                 flat_timing_unknown_port.sdc line 5, port
                                                 'host_down_parity' not found.``
@@ -203,7 +203,12 @@ Not checked
   and the spread leaves out the difference in clock arrival between the
   first stages of one bus.
 * The partition's part of lclk is counted from the clock mux's input, so the
-  wire from the partition's pin to the mux is counted at the top.
+  wire from the partition's pin to the mux is counted at the top. The
+  partition-level check counts it the same way, from the cells that the
+  lclk pin drives, because the SDC's BUFx2 driving cell on that pin (63.6 ps
+  with the wire, on the routed partition) stands for the top's last buffer,
+  which the top's share counts. It read 353 to 379 ps from the ideal edge
+  before, and reads 289.9 to 315.6 ps now.
 * A flat session takes about 8 minutes in func mode, most of it in the
   SDC's ``at_mean_arrival`` searches. ``make -j2 flat-timing`` runs two at a
   time.

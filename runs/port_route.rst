@@ -119,6 +119,12 @@ BUFx2 driving cell on the pin, which adds about 48 ps. The tree is longer
 than in the first run because the L is wider. The 330 ps is the partition's
 share of the 595 ps lclk budget, and the flat check judges the whole.
 
+That driving cell stands for the top's last lclk buffer, which the top's
+share already counts, so the check now counts the partition's lclk from the
+cells that its pin drives, as the flat check does. On the same database it
+reads 289.9 to 315.6 ps (skew 25.8 ps) and passes; the arrival at those
+cells is 63.6 ps.
+
 Sign-off after the bench change
 -------------------------------
 

@@ -2,8 +2,9 @@
 #
 # A sink is the clock pin of a register or SRAM; clock gates are not sinks.
 # Insertion is the late arrival of the rising source edge at the sink, counted
-# from the clock's pin at the level's edge with the SDC's driving cell on it,
-# and skew is the spread of those arrivals. Flat, each lclk is also judged
+# from the clock's pin at the level's edge with the SDC's driving cell on it
+# (in the partition, lclk from the cells behind its pin), and skew is the spread of those
+# arrivals. Flat, each lclk is also judged
 # inside its partition, from the first cell that the partition's lclk pin
 # drives, and across both levels.
 
@@ -239,8 +240,23 @@ if {[catch {
         }
         lassign [dict get $budgets $type] insertion_limit skew_limit across_limit
         set levels [dict get $levels_by_clock $clock]
+        # The SDC's driving cell on the partition's lclk pin stands for the
+        # top's last buffer, which the top's share already counts, so the
+        # partition's part starts at the cells that the pin drives, as flat.
         if {$type eq "lclk" && $level eq "port"} {
             set insertion_limit $partition_insertion
+            set entry {}
+            foreach pin [get_pins -quiet -of_objects [get_nets lclk]] {
+                lappend entry [late_arrival $pin $clock]
+            }
+            set entry [lsearch -all -inline -not $entry {}]
+            if {![llength $entry]} {
+                fail "no arrival of $clock at the cells behind the lclk pin"
+                continue
+            }
+            set start [tcl::mathfunc::min {*}$entry]
+            puts [format "lclk at the cells behind the partition's pin: %.1f ps" $start]
+            dict set levels partition [lmap arrival [dict get $levels partition] {expr {$arrival - $start}}]
         }
         set everywhere {}
         dict for {where arrivals} $levels {

@@ -81,7 +81,7 @@ partition's own sign-off, which passes port_buffers, stands in for it.
 | partition routing, DRC, LVS | clean | clean | sign-off of link_port, commit c78abd0 |
 | partition static IR drop | 1.0% (its share of 2.5%) | 0.28% VDD, 0.25% VSS | sign-off of link_port, commit c78abd0 |
 | lane clock insertion and skew | 350 ps, 80 ps | 239 to 322 ps, at most 30 ps | `make clock-budget CHECK_LEVEL=port` |
-| lclk insertion inside the partition | 330 ps (share of 595 ps) | 283.5 to 324.9 ps from the partition pin on the final flat layout; **353 to 379 ps** in the partition-level check with the SDC's input driver | `make clock-budget CHECK_LEVEL=flat` and `port` |
+| lclk insertion inside the partition | 330 ps (share of 595 ps) | 289.9 to 315.6 ps from the cells behind the pin in the partition-level check; 283.5 to 324.9 ps on the first top's flat layout | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
 | Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | second top (repaired, flow of 404faf8): **1 bus over at SS** (g_port[0].u_receive/u_read_sync, 102.9 ps), FF pass; first top: 3 over at SS | `make gray-report CHECK_LEVEL=flat` |
 | top setup at SS, hold at FF, both modes | met | second top (repaired, flow of 404faf8): **-381.5 ps** setup (func), **-57.2 ps** hold (func FF), **-41.8 ps** output hold (PHY outputs), **-14.6 ps** hold (shift FF); first top: -39.9 ps setup, -25.8 ps hold (shift), no repair | sign-off of link_slice |
@@ -106,11 +106,8 @@ table (runs/runs.rst) lists every run that decided something.
 
 Known open points:
 
-- lclk inside the partition takes 353 to 379 ps against its 330 ps share in
-  the partition-level check, counted with the SDC's BUFx2 driving cell on the
-  pin (about 48 ps). On the final flat layout it takes 283.5 to 324.9 ps from
-  the partition's pin (first top); from the top pin the second top's lclk
-  trees take 458.8 to 631.9 ps, over 595 ps for port 1.
+- From the top pin the second top's lclk trees take 458.8 to 631.9 ps,
+  over 595 ps for port 1.
 - The top's own cells fill 41% of the strip, not 52%: the host buses cross
   each SRAM column on M6 only, and shorter strips did not route
   (runs/slice_route.rst).
@@ -166,7 +163,7 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 | `make synth-port floorplan-port place-port cts-port route-port finish-port` | partition flow stages, each saving its database |
 | `make views-port` | the partition's LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice` | top flow on the partition's views |
-| `make eco-slice` | repair of the routed top: shift-mode hold without routing (`eco-slice-shift`), then Gray spreads, clock leaf slew, slew, capacitance, setup and hold in func mode and the whole top routed again (`eco-slice-func`); the final top is its variant `eco` |
+| `make eco-slice` | repair of the routed top: Gray spreads, clock leaf slew, slew, capacitance, setup and hold in func mode on the routed layout's extraction without routing (`eco-slice-func`), then shift-mode hold, partition input delays and the whole top routed again (`eco-slice-shift`); the final top is its variant `eco` |
 | `make ci-flow` | partition through detailed placement with the constraint, macro and supply checks |
 | `make ci-early-port`, `ci-early-slice` | early sign-off of the placed partition and of the top's netlist |
 | `make ci-targets` | floorplan and scan targets on the placed partition |
