@@ -1,25 +1,65 @@
 #!/usr/bin/env bash
 # Rebuilds both levels from the checkout to GDS, runs the sign-off command on
 # each and then the project's own checks, and writes a table of the results.
+#
+# A step that passed is kept when a later run finds the same inputs by
+# content (never by date), so a run that was stopped goes on where it
+# stopped. Once a flow stage runs again, every stage after it runs too.
 set -u
 cd "$(dirname "$0")/.."
 
 out=build/signoff_all
-mkdir -p "$out"
+stamps="$out/stamps"
+mkdir -p "$out" "$stamps"
 table="$out/results.md"
 failed=0
+commit=$(git rev-parse --short HEAD)
 
 {
   echo "| step | result |"
   echo "|---|---|"
 } > "$table"
 
+# Inputs by content
+check_scripts=(scripts/check_targets.tcl scripts/clock_budget.tcl scripts/flat_timing.tcl
+  scripts/gray_report.tcl scripts/ir_report.py scripts/signoff_all.sh scripts/report_timing.tcl
+  scripts/save_picture.tcl scripts/save_picture_view.tcl)
+exclude=()
+for file in "${check_scripts[@]}"; do
+  exclude+=(":(exclude)$file")
+done
+tools=$( { openroad -version; yosys -V; signoff --version; git -C "${FLOW_HOME:-/opt/orfs/flow}" rev-parse HEAD 2>/dev/null; } 2>&1)
+flow_key=$( { echo "$tools"; git ls-files -z -- rtl constraints flow designs design.json Makefile make scripts eco hier_rtlmp "${exclude[@]}" \
+  | sort -z | xargs -0 sha1sum; } | sha1sum | cut -c1-40)
+check_key=$( { echo "$flow_key"; git ls-files -z -- . ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md' \
+  | sort -z | xargs -0 sha1sum; } | sha1sum | cut -c1-40)
+
+# Kept: the step passed before on the same inputs, and nothing before it in
+# its chain ran again
+kept() {
+  local name="$1"
+  local key="$2"
+  local chain="$3"
+  [ "$chain" = kept ] && [ -f "$stamps/$name" ] && [ "$(head -1 "$stamps/$name")" = "$key" ]
+}
+
+# chain: "kept" while every stage of the chain so far was kept
 step() {
   local name="$1"
-  shift
+  local key="$2"
+  local chain_var="$3"
+  shift 3
+  local chain="${!chain_var}"
   echo "=== $name"
+  if kept "$name" "$key" "$chain"; then
+    echo "| $name | pass (kept from commit $(sed -n 2p "$stamps/$name")) |" >> "$table"
+    return
+  fi
+  printf -v "$chain_var" ran
+  rm -f "$stamps/$name"
   if "$@" > "$out/$name.log" 2>&1; then
     echo "| $name | pass |" >> "$table"
+    printf '%s\n%s\n' "$key" "$commit" > "$stamps/$name"
   else
     echo "| $name | FAIL (see $out/$name.log) |" >> "$table"
     failed=$((failed + 1))
@@ -29,41 +69,70 @@ step() {
 # The verdict is the last line of a sign-off run; only SIGNOFF PASS counts
 verdict() {
   local name="$1"
-  local config="$2"
+  local key="$2"
+  local config="$3"
   echo "=== $name"
+  if kept "$name" "$key" "$checks"; then
+    echo "| $name | $(sed -n 3p "$stamps/$name") (kept from commit $(sed -n 2p "$stamps/$name")) |" >> "$table"
+    return
+  fi
+  rm -f "$stamps/$name"
   signoff run "$config" > "$out/$name.log" 2>&1
   local line
   line=$(grep "^SIGNOFF " "$out/$name.log" | tail -1)
   echo "| $name | ${line:-no verdict (see $out/$name.log)} |" >> "$table"
   case "$line" in
-    "SIGNOFF PASS"*) ;;
+    "SIGNOFF PASS"*) printf '%s\n%s\n%s\n' "$key" "$commit" "$line" > "$stamps/$name" ;;
     *) failed=$((failed + 1)) ;;
   esac
 }
 
 # Partition to GDS and its views, one corner a session
-step link_port_flow make synth-port floorplan-port place-port cts-port route-port finish-port
-step link_port_views make views-port
+port=kept
+step link_port_synth "$flow_key" port make synth-port
+step link_port_floorplan "$flow_key" port make floorplan-port
+step link_port_place "$flow_key" port make place-port
+step link_port_cts "$flow_key" port make cts-port
+step link_port_route "$flow_key" port make route-port
+step link_port_finish "$flow_key" port make finish-port
+step link_port_views "$flow_key" port make views-port
 
-# Top to GDS on those views
-step link_slice_flow make synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice eco-slice
+# Top to GDS on those views, then its repair
+slice=$port
+step link_slice_synth "$flow_key" slice make synth-slice
+step link_slice_floorplan "$flow_key" slice make floorplan-slice
+step link_slice_place "$flow_key" slice make place-slice
+step link_slice_cts "$flow_key" slice make cts-slice
+step link_slice_route "$flow_key" slice make route-slice
+step link_slice_finish "$flow_key" slice make finish-slice
+step link_slice_eco_func "$flow_key" slice make eco-slice-func
+step link_slice_eco_shift "$flow_key" slice make eco-slice-shift
 
-# Sign-off of each level, the partition first
-verdict link_port_signoff signoff/link_port.toml
-verdict link_slice_signoff signoff/link_slice.toml
+# Sign-off of each level, the partition first; the checks run again whenever
+# either level was rebuilt
+checks=kept
+if [ "$port" = ran ] || [ "$slice" = ran ]; then
+  checks=ran
+fi
+verdict link_port_signoff "$check_key" signoff/link_port.toml
+verdict link_slice_signoff "$check_key" signoff/link_slice.toml
 
-# Own checks on the final layouts
-step flat_timing make flat-timing
-step gray_report make gray-report
-step clock_budget make clock-budget
-step targets_port make targets-port
-step targets_slice make targets-slice
-step scan_shift_port make scan-shift SHIFT_STAGE=6_final.odb
-step scan_shift_slice make scan-shift-slice SHIFT_STAGE=6_final.odb \
+# Own checks on the final layouts, each on its own
+own() {
+  local one=$checks
+  step "$@"
+}
+own flat_timing "$check_key" one make flat-timing
+own gray_report "$check_key" one make gray-report
+own clock_budget "$check_key" one make clock-budget
+own targets_port "$check_key" one make targets-port
+own targets_slice "$check_key" one make targets-slice
+own scan_shift_port "$check_key" one make scan-shift SHIFT_STAGE=6_final.odb
+own scan_shift_slice "$check_key" one make scan-shift-slice SHIFT_STAGE=6_final.odb \
   SHIFT_SLICE_ODB=build/flow/link_slice/results/asap7/link_slice/eco/6_final.odb
-step four_state make four-state
-step ir_both_levels make ir-report
+own four_state "$check_key" one make four-state
+own ir_both_levels "$check_key" one make ir-report
 
-echo "commit $(git rev-parse --short HEAD)" >> "$table"
+echo "commit $commit" >> "$table"
 cat "$table"
 [ "$failed" -eq 0 ]
