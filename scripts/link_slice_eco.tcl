@@ -64,6 +64,10 @@ proc eco_extract {name} {
         read_spef -corner $corner $spef
     }
 }
+# Placement estimates first, so that every net that the repair adds or
+# changes has parasitics (else EST-0027: none, and no wire delay at all);
+# the extraction then stands for every other net
+estimate_parasitics -placement
 if {[info exists ::env(ECO_SPEF_BEFORE)] && $::env(ECO_SPEF_BEFORE) ne ""} {
     # A SPEF already extracted from ECO_INPUT
     foreach corner {slow typical fast} {
@@ -150,6 +154,16 @@ if {$route && !$reroute_all} {
 # buffer, a copy of the first fed from the same net, for the half of the loads
 # farther from it. The slew read is the worst of all corners (SS), which on
 # these wire-bound nets stood within 6% of TT, where sign-off judges it.
+# A partition's origin lies 158 um from its north pins, so loads are placed
+# by their pins
+proc eco_pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+        return [list $x $y]
+    }
+    return [[$iterm getInst] getLocation]
+}
+
 proc eco_clock_slew {} {
     set block [ord::get_db_block]
     set split 0
@@ -182,7 +196,7 @@ proc eco_clock_slew {} {
         lassign [$buffer getLocation] bx by
         set keyed {}
         foreach iterm $loads {
-            lassign [[$iterm getInst] getLocation] x y
+            lassign [eco_pin_location $iterm] x y
             lappend keyed [list [expr {abs($x - $bx) + abs($y - $by)}] $iterm]
         }
         set keyed [lsort -integer -index 0 $keyed]
@@ -190,7 +204,7 @@ proc eco_clock_slew {} {
         set sx 0
         set sy 0
         foreach item $far {
-            lassign [[[lindex $item 1] getInst] getLocation] x y
+            lassign [eco_pin_location [lindex $item 1]] x y
             incr sx $x
             incr sy $y
         }
