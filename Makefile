@@ -149,7 +149,7 @@ finish-slice:
 
 # Repair after routing, scripted on the routed top (scripts/link_slice_eco.tcl):
 # a func-mode round (Gray bus spreads, clock leaf slew, slew and capacitance,
-# setup and hold) on the routed layout's complete extraction, without
+# setup and hold) on new global routes of the routed layout, without
 # routing, then a shift-mode round (hold repair, delay buffers at the
 # partitions' inputs and at registers that hold repair leaves) that takes
 # every signal wire off and has the detailed router route the whole top again
@@ -177,7 +177,7 @@ eco-slice-func:
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice
 	cp -a $(SLICE_WORK)/objects/asap7/link_slice/base $(SLICE_WORK)/objects/asap7/link_slice/eco
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func \
-		ECO_MODE=func ECO_ROUTE=0 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
+		ECO_MODE=func ECO_ROUTE=0 ECO_PARASITICS=global_routing ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
 
 # The shift round starts from the func round's database, so it can run again

@@ -308,3 +308,23 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 520,695 um of global routes
      - slice_regions
+   * - strip at 52% with port regions, 42.93 um (flow of commit bab0f54, 4 threads)
+     - link_slice
+     - global routing, stopped after 20 extra rounds
+     - not timed
+     - not timed
+     - not timed
+     - 900 gcells (1,844 after 5 rounds)
+     - n/a
+     - 3,975 hold buffers after the tree
+     - slice_regions
+   * - third top, repaired (make eco-slice, flow of commit b48735a)
+     - link_slice
+     - GDS, sign-off timing checks only
+     - -98.1 (sign-off, func SS)
+     - -3,891 (sign-off)
+     - -98.0 (sign-off, shift FF); func FF passes
+     - 0 (30 extra rounds)
+     - 0 (router)
+     - 526,286 um of global routes
+     - slice_regions

@@ -208,3 +208,82 @@ synchronisers' first stages (-64.0 ps) and a few SRAM write data pins
 (-3.1 ps), which the repair after routing is for. The repair
 (``make eco-slice``, func round first) was started on this layout when this
 was written; sign-off has not run on it.
+
+Strip at 52% with the regions
+-----------------------------
+
+The regions cut the global routes by a fifth, so we tried the strip at the
+specification's 52% once more (the first two tries, 43.5 and 46.2 um, are in
+runs/slice_route.rst). ``SLICE_UTILIZATION`` 46.6 sizes the strip for 52%
+after the 12% that the third top's tree and repair added to its own cells:
+42.93 um high (the third top 50.76 um), a die of 363.3 x 203.0 um. The run
+used the flow of commit bab0f54 on 4 threads, in a work folder of its own.
+
+Placement was as good as the third top's (HPWL 347,962 um after
+legalization, against 359,648), and the tree took 3,975 hold buffers. Global
+routing did not converge. Gcells over capacity after each five extra rounds:
+
+======  =====  =====  =====  =====
+rounds  5      10     15     20
+======  =====  =====  =====  =====
+gcells  1,844  1,108  1,048  900
+======  =====  =====  =====  =====
+
+888 of the 900 are horizontal, between x = 120 and 200 um and y = 160 and
+190 um, over the SRAM columns of ports 1 and 2, and the nets named there are
+``up_data``, ``down_data`` and the arbiter's. Every host data bit joins the
+four ports' columns, and the arbiter's cells spread from 127 to 253 um (10%
+to 90%) under host data pins from 57.6 to 299.4 um, so about a thousand
+wires cross the middle of the strip. Over the SRAMs only M6 runs
+horizontally. We stopped the run after 20 rounds. This is the third strip
+sized for 52% or near it that did not route, so the target stays open in
+``signoff/pending`` with the third top's figure.
+
+Third top: repair after routing
+-------------------------------
+
+``make eco-slice`` (flow of commit b48735a, func round first, 12 threads)
+ran on the third top. The func round read the routed layout's own
+extraction and began at setup -86.7 ps and hold -3.1 ps in func mode, with
+2,597 slew and capacitance misses. It split two scan_clk leaf nets, put 202
+buffers in for slew and capacitance, resized 42 cells and swapped 28 pins
+for setup, and added 34 hold buffers. Its estimate at the end was setup
++20.7 ps and hold +10.1 ps, and no Gray bus spread over 60 ps. The shift
+round began at hold -71.0 ps, added 465 hold buffers and 13 delay buffers at
+the partitions' inputs, and then routed the whole top again: 526,286 um of
+global routes, and detailed routing from 23,215 markers after the first pass
+to none after the eleventh, in 59 minutes.
+
+Sign-off's timing checks on the result (``signoff run --only
+slack,electrical,clocks`` on a copy of the configuration that names it):
+
+=======================  ===================  ===================
+                         second top,          third top,
+                         repaired             repaired
+=======================  ===================  ===================
+setup, func SS           -381.5 ps            -98.1 ps (67 ends,
+                                              -3.9 ns)
+hold, func FF            -57.2 ps             pass
+hold, shift FF           -14.6 ps             -98.0 ps (245 ends,
+                                              -13.5 ns)
+slew, func SS            2,863 pins           810 pins
+clocks                   fail (348.6 ps)      pass
+port_buffers             704 ports            704 ports
+=======================  ===================  ===================
+
+Both misses come from the repair, not from the placement. The worst setup
+path runs from the ``host_up_ready`` pin through ``load_slew12210``, a
+BUFx16f that slew repair put in, to 83 loads in the arbiter: 259 ps from
+that buffer to one of them. The func round read no parasitics on any net
+that it added (EST-0027), so it saw that net without its wire. The worst
+shift hold paths end at ``u_port2`` and ``u_port3``'s ``send_data``
+inputs. Their capture clock reaches the partitions' scan_clk pins through
+``clkbuf_1_1_0_scan_clk_split``, one of the two split leaf buffers, with
+110 ps of wire and a slew of 334 ps. The split placed each new buffer at
+the mean of its loads' cell origins, and a partition's origin lies 158 um
+south of its scan_clk pin, so both buffers stood in the channels at
+y = 52.9 um.
+
+The repair now places a split buffer by its loads' pins, and gives every
+net that it adds or changes a placement estimate of its parasitics ahead of
+the extraction, which stands for all other nets (commit 4f702ec).

@@ -6,7 +6,8 @@
 # whose bits' arrivals spread too far get delay buffers on their early bits,
 # clock leaf nets whose register pins exceed the clock slew limit at TT are
 # split, then slew and capacitance repair and setup and hold repair, at SS for
-# setup and slew and FF for hold. Both on the layout's extracted parasitics.
+# setup and slew and FF for hold. Both on the layout's extracted parasitics,
+# or with ECO_PARASITICS global_routing on those of new global routes.
 # The round then legalizes only the new and resized cells and takes the wires
 # off every net whose pins changed or whose cells moved. With ECO_ROUTE 1 it
 # routes those nets again, with those that an earlier round left without
@@ -64,11 +65,25 @@ proc eco_extract {name} {
         read_spef -corner $corner $spef
     }
 }
-# Placement estimates first, so that every net that the repair adds or
-# changes has parasitics (else EST-0027: none, and no wire delay at all);
-# the extraction then stands for every other net
-estimate_parasitics -placement
-if {[info exists ::env(ECO_SPEF_BEFORE)] && $::env(ECO_SPEF_BEFORE) ne ""} {
+# Global routing as the flow set it: the platform's layers and adjustments,
+# then the top's own (PRE_GLOBAL_ROUTE_TCL, which also lets the legalizer
+# move a repair buffer off a partition)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# ECO_PARASITICS global_routing: parasitics of new global routes for every
+# net, which the resizer routes again for each net that it adds or changes.
+# On the extraction those nets had none (EST-0027), so a BUFx16f that slew
+# repair added drove 83 loads with no wire, and the two cannot be mixed
+# (EST-0104). For a round without routing, whose nets are all routed again.
+set parasitics extraction
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+    set parasitics $::env(ECO_PARASITICS)
+}
+if {$parasitics eq "global_routing"} {
+    global_route -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion
+    estimate_parasitics -global_routing
+} elseif {[info exists ::env(ECO_SPEF_BEFORE)] && $::env(ECO_SPEF_BEFORE) ne ""} {
     # A SPEF already extracted from ECO_INPUT
     foreach corner {slow typical fast} {
         read_spef -corner $corner $::env(ECO_SPEF_BEFORE)
@@ -113,12 +128,6 @@ proc eco_snapshot {block} {
     }
     return [list $insts $nets]
 }
-
-# Global routing as the flow set it: the platform's layers and adjustments,
-# then the top's own (PRE_GLOBAL_ROUTE_TCL, which also lets the legalizer
-# move a repair buffer off a partition)
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # With ECO_REROUTE_ALL 1 the round routes the whole top again, globally and
 # in detail, once the repair is done: capped incremental global routing gave
@@ -548,5 +557,8 @@ check_placement -verbose
 # area markers and wires missing from the GDS)
 write_db $::env(ECO_OUTPUT)
 eco_log "written $::env(ECO_OUTPUT)"
-eco_extract after
+# With global routing parasitics, the after figures are the resizer's
+if {$parasitics ne "global_routing"} {
+    eco_extract after
+}
 eco_report after
