@@ -479,7 +479,10 @@ The strip's height is set by routing, not by the 52% target for the top's own
 logic. Over an SRAM only M5 to M7 are free, so each host bus crosses an SRAM
 column on M6. With the strip sized for 52% (43.5 um) and for 42% (46.2 um
 beside the widened partitions) global routing did not converge; 50.5 um did
-(runs/slice_route.rst). The top's own cells therefore fill about 41% of the
+(runs/slice_route.rst). A third strip sized for 52% (42.9 um), with the port
+regions below, still left 900 gcells over capacity after 20 extra rounds,
+almost all of them horizontal over the middle SRAM columns
+(runs/slice_regions.rst). The top's own cells therefore fill about 41% of the
 strip's free area. The top adds M6 and M7 straps to the partitions' M5 grid
 and reaches the SRAMs' M4 supply stripes, and routes on M1 to M7. Its own M5
 straps stand at a 2.7 um pitch: at 5.4 um the rails ran up to 4.7 um from a
@@ -488,20 +491,19 @@ routed top dropped 1.86% there against its 1.5% share.
 
 The top's timing, slew and Gray bus spreads are repaired after detailed
 routing by two scripted rounds on the routed database (``make eco-slice``).
-The functional round comes first, on the routed layout's complete
-extraction: it gives the early bits of a Gray bus whose spread exceeds 60 ps
-delay buffers, gives clock leaf nets whose register pins exceed 55 ps of slew
-a second leaf buffer for their farther half, and repairs slew, capacitance,
-setup (to 20 ps) and hold, without routing. The shift-mode round then
-repairs hold at FF and puts delay buffers at the partitions' inputs and at
-the register pins that hold repair leaves under its margin; it takes every
-signal wire off and routes the whole top again, globally (pin access and 30
-extra rounds, as the flow) and in detail. On the second top the rounds ran
-the other way round, and the functional round read no parasitics on the
-nets that the shift round had left without wires; that repair did not hold
-once the top was routed again: the rerouted layout missed setup by 381.5 ps
-and the slew limit on 2,863 pins (runs/slice_eco.rst). The order above has
-not yet run to the end.
+The functional round comes first, on the parasitics of new global routes
+for every net, which the resizer routes again for each net that it adds or
+changes: it gives the early bits of a Gray bus whose spread exceeds 60 ps
+delay buffers, gives clock leaf nets whose register pins exceed 55 ps of
+slew a second leaf buffer, placed at the mean of their farther half's pins,
+and repairs slew, capacitance, setup (to 20 ps) and hold, without routing.
+The shift-mode round then repairs hold at FF and puts delay buffers at the
+partitions' inputs and at the register pins that hold repair leaves under
+its margin; it takes every signal wire off and routes the whole top again,
+globally (pin access and 30 extra rounds, as the flow) and in detail. A
+functional round on the routed layout's own extraction saw no parasitics
+on the nets that it added, and one of them, a slew buffer for 83 arbiter
+loads, missed setup by 98 ps once routed (runs/slice_regions.rst).
 
 Clocking
 ~~~~~~~~

@@ -284,6 +284,8 @@ the mean of its loads' cell origins, and a partition's origin lies 158 um
 south of its scan_clk pin, so both buffers stood in the channels at
 y = 52.9 um.
 
-The repair now places a split buffer by its loads' pins, and gives every
-net that it adds or changes a placement estimate of its parasitics ahead of
-the extraction, which stands for all other nets (commit 4f702ec).
+The repair now places a split buffer by its loads' pins (commit 4f702ec).
+Placement estimates for the new nets alongside the extraction stopped the
+func round with EST-0104 (inconsistent parasitics state), so the func round
+now reads the parasitics of new global routes for every net, which the
+resizer routes again for each net that it adds or changes.
