@@ -384,10 +384,19 @@ proc eco_endpoint_hold {margin} {
 }
 
 if {$mode eq "func"} {
+    # The delay buffers and split leaves go in by odb, outside the resizer,
+    # which then stops (EST-0104) until their nets are routed and estimated
+    if {$parasitics eq "global_routing"} {
+        global_route -start_incremental
+    }
     set gray_added [eco_gray_balance]
     eco_log "$gray_added delay buffers on Gray buses"
     set split [eco_clock_slew]
     eco_log "$split clock leaf nets split"
+    if {$parasitics eq "global_routing"} {
+        global_route -end_incremental -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion
+        estimate_parasitics -global_routing
+    }
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $margin_setup -hold_margin $margin_hold -sequence "unbuffer,sizeup,swap,buffer"
     repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
