@@ -171,13 +171,15 @@ ECO_FLOW = $(SLICE_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PORT_VIEWS=$(VI
 eco-slice: eco-slice-func
 	$(MAKE) --no-print-directory eco-slice-shift
 
-# Setup is repaired to 20 ps, for the routing that follows
+# Setup is repaired to 65 ps: on the third top's routed layout the global
+# routes read the worst path 43 ps better than the extraction did (-43.4
+# against -86.7 ps), and the routing that follows keeps 20 ps of its own
 eco-slice-func:
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice/eco
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice
 	cp -a $(SLICE_WORK)/objects/asap7/link_slice/base $(SLICE_WORK)/objects/asap7/link_slice/eco
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func \
-		ECO_MODE=func ECO_ROUTE=0 ECO_PARASITICS=global_routing ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
+		ECO_MODE=func ECO_ROUTE=0 ECO_PARASITICS=global_routing ECO_SETUP_MARGIN=65 ECO_HOLD_MARGIN=10 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
 
 # The shift round starts from the func round's database, so it can run again

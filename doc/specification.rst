@@ -496,7 +496,9 @@ for every net, which the resizer routes again for each net that it adds or
 changes: it gives the early bits of a Gray bus whose spread exceeds 60 ps
 delay buffers, gives clock leaf nets whose register pins exceed 55 ps of
 slew a second leaf buffer, placed at the mean of their farther half's pins,
-and repairs slew, capacitance, setup (to 20 ps) and hold, without routing.
+and repairs slew, capacitance, setup (to 65 ps, because the global routes
+read the third top's worst path 43 ps better than its extraction) and hold,
+without routing.
 The shift-mode round then repairs hold at FF and puts delay buffers at the
 partitions' inputs and at the register pins that hold repair leaves under
 its margin; it takes every signal wire off and routes the whole top again,
