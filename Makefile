@@ -183,11 +183,12 @@ eco-slice-func:
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
 
 # The shift round starts from the func round's database, so it can run again
-# alone; it routes the whole top again, with the flow's 30 extra rounds of
-# global routing
+# alone, and reads global routes too, since the func round left the nets it
+# changed without wires; it routes the whole top again, with the flow's 30
+# extra rounds of global routing
 eco-slice-shift:
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift \
-		ECO_MODE=shift ECO_ROUTE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_PARTITION_HOLD=20 \
+		ECO_MODE=shift ECO_ROUTE=1 ECO_REROUTE_ALL=1 ECO_PARASITICS=global_routing ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_PARTITION_HOLD=20 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds

@@ -499,8 +499,8 @@ slew a second leaf buffer, placed at the mean of their farther half's pins,
 and repairs slew, capacitance, setup (to 65 ps, because the global routes
 read the third top's worst path 43 ps better than its extraction) and hold,
 without routing.
-The shift-mode round then repairs hold at FF and puts delay buffers at the
-partitions' inputs and at the register pins that hold repair leaves under
+The shift-mode round then reads new global routes too, repairs hold at FF
+and puts delay buffers at the partitions' inputs and at the register pins that hold repair leaves under
 its margin; it takes every signal wire off and routes the whole top again,
 globally (pin access and 30 extra rounds, as the flow) and in detail. A
 functional round on the routed layout's own extraction saw no parasitics

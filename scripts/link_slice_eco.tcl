@@ -7,7 +7,8 @@
 # clock leaf nets whose register pins exceed the clock slew limit at TT are
 # split, then slew and capacitance repair and setup and hold repair, at SS for
 # setup and slew and FF for hold. Both on the layout's extracted parasitics,
-# or with ECO_PARASITICS global_routing on those of new global routes.
+# or with ECO_PARASITICS global_routing on those of new global routes (a
+# round after one without routing, whose nets have no wires, needs those).
 # The round then legalizes only the new and resized cells and takes the wires
 # off every net whose pins changed or whose cells moved. With ECO_ROUTE 1 it
 # routes those nets again, with those that an earlier round left without
@@ -566,8 +567,9 @@ check_placement -verbose
 # area markers and wires missing from the GDS)
 write_db $::env(ECO_OUTPUT)
 eco_log "written $::env(ECO_OUTPUT)"
-# With global routing parasitics, the after figures are the resizer's
-if {$parasitics ne "global_routing"} {
+# Without routing and with global routing parasitics, the after figures
+# are the resizer's
+if {$route || $parasitics ne "global_routing"} {
     eco_extract after
 }
 eco_report after
