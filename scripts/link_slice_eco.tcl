@@ -77,6 +77,11 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # On the extraction those nets had none (EST-0027), so a BUFx16f that slew
 # repair added drove 83 loads with no wire, and the two cannot be mixed
 # (EST-0104). For a round without routing, whose nets are all routed again.
+# Fillers come out first: once parasitics are estimated, every odb edit
+# marks its nets, and the supply nets of removed fillers are never estimated
+# again, which stops the resizer (EST-0104)
+remove_fillers
+
 set parasitics extraction
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
     set parasitics $::env(ECO_PARASITICS)
@@ -137,7 +142,6 @@ proc eco_snapshot {block} {
 # wires made the detailed router's first pass read over 500,000 markers
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
 
-remove_fillers
 lassign [eco_snapshot $block] insts_before nets_before
 if {$route && !$reroute_all} {
     global_route -start_incremental
