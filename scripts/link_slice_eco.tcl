@@ -72,24 +72,13 @@ proc eco_extract {name} {
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# ECO_PARASITICS global_routing: parasitics of new global routes for every
-# net, which the resizer routes again for each net that it adds or changes.
-# On the extraction those nets had none (EST-0027), so a BUFx16f that slew
-# repair added drove 83 loads with no wire, and the two cannot be mixed
-# (EST-0104). For a round without routing, whose nets are all routed again.
-# Fillers come out first: once parasitics are estimated, every odb edit
-# marks its nets, and the supply nets of removed fillers are never estimated
-# again, which stops the resizer (EST-0104)
 remove_fillers
 
 set parasitics extraction
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
     set parasitics $::env(ECO_PARASITICS)
 }
-if {$parasitics eq "global_routing"} {
-    global_route -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion
-    estimate_parasitics -global_routing
-} elseif {[info exists ::env(ECO_SPEF_BEFORE)] && $::env(ECO_SPEF_BEFORE) ne ""} {
+if {[info exists ::env(ECO_SPEF_BEFORE)] && $::env(ECO_SPEF_BEFORE) ne ""} {
     # A SPEF already extracted from ECO_INPUT
     foreach corner {slow typical fast} {
         read_spef -corner $corner $::env(ECO_SPEF_BEFORE)
@@ -389,19 +378,25 @@ proc eco_endpoint_hold {margin} {
 }
 
 if {$mode eq "func"} {
-    # The delay buffers and split leaves go in by odb, outside the resizer,
-    # which then stops (EST-0104) until their nets are routed and estimated
-    if {$parasitics eq "global_routing"} {
-        global_route -start_incremental
-    }
     set gray_added [eco_gray_balance]
     eco_log "$gray_added delay buffers on Gray buses"
     set split [eco_clock_slew]
     eco_log "$split clock leaf nets split"
-    if {$parasitics eq "global_routing"} {
-        global_route -end_incremental -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion
-        estimate_parasitics -global_routing
-    }
+}
+
+# ECO_PARASITICS global_routing: the repair reads parasitics of new global
+# routes for every net, which the resizer routes again for each net that it
+# adds or changes. On the extraction those nets had none (EST-0027), so a
+# BUFx16f that slew repair added drove 83 loads with no wire. Estimates
+# cannot be mixed with the extraction, and odb edits after an estimate stop
+# the resizer (EST-0104), so the estimate comes after the edits above.
+if {$parasitics eq "global_routing"} {
+    global_route -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion
+    estimate_parasitics -global_routing
+    eco_report global_routes
+}
+
+if {$mode eq "func"} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $margin_setup -hold_margin $margin_hold -sequence "unbuffer,sizeup,swap,buffer"
     repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
