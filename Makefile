@@ -149,7 +149,7 @@ finish-slice:
 
 # Repair after routing, scripted on the routed top (scripts/link_slice_eco.tcl):
 # a func-mode round (Gray bus spreads, clock leaf slew, slew and capacitance,
-# setup and hold) on new global routes of the routed layout, without
+# setup and hold) on the routed layout's complete extraction, without
 # routing, then a shift-mode round (hold repair, delay buffers at the
 # partitions' inputs and at registers that hold repair leaves) that takes
 # every signal wire off and has the detailed router route the whole top again
@@ -171,24 +171,21 @@ ECO_FLOW = $(SLICE_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PORT_VIEWS=$(VI
 eco-slice: eco-slice-func
 	$(MAKE) --no-print-directory eco-slice-shift
 
-# Setup is repaired to 65 ps: on the third top's routed layout the global
-# routes read the worst path 43 ps better than the extraction did (-43.4
-# against -86.7 ps), and the routing that follows keeps 20 ps of its own
+# Setup is repaired to 20 ps, for the routing that follows
 eco-slice-func:
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice/eco
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice
 	cp -a $(SLICE_WORK)/objects/asap7/link_slice/base $(SLICE_WORK)/objects/asap7/link_slice/eco
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func \
-		ECO_MODE=func ECO_ROUTE=0 ECO_PARASITICS=global_routing ECO_SETUP_MARGIN=65 ECO_HOLD_MARGIN=10 \
+		ECO_MODE=func ECO_ROUTE=0 ECO_MAX_WIRE=100 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
 
 # The shift round starts from the func round's database, so it can run again
-# alone, and reads global routes too, since the func round left the nets it
-# changed without wires; it routes the whole top again, with the flow's 30
-# extra rounds of global routing
+# alone; it routes the whole top again, with the flow's 30 extra rounds of
+# global routing
 eco-slice-shift:
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift \
-		ECO_MODE=shift ECO_ROUTE=1 ECO_REROUTE_ALL=1 ECO_PARASITICS=global_routing ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_PARTITION_HOLD=20 \
+		ECO_MODE=shift ECO_ROUTE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_PARTITION_HOLD=20 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds

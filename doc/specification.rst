@@ -491,21 +491,21 @@ routed top dropped 1.86% there against its 1.5% share.
 
 The top's timing, slew and Gray bus spreads are repaired after detailed
 routing by two scripted rounds on the routed database (``make eco-slice``).
-The functional round comes first, on the parasitics of new global routes
-for every net, which the resizer routes again for each net that it adds or
-changes: it gives the early bits of a Gray bus whose spread exceeds 60 ps
+The functional round comes first, on the routed layout's complete
+extraction: it gives the early bits of a Gray bus whose spread exceeds 60 ps
 delay buffers, gives clock leaf nets whose register pins exceed 55 ps of
 slew a second leaf buffer, placed at the mean of their farther half's pins,
-and repairs slew, capacitance, setup (to 65 ps, because the global routes
-read the third top's worst path 43 ps better than its extraction) and hold,
-without routing.
-The shift-mode round then reads new global routes too, repairs hold at FF
-and puts delay buffers at the partitions' inputs and at the register pins that hold repair leaves under
+and repairs slew, capacitance and wire length (100 um at most), setup (to
+20 ps) and hold, without routing. A net that the round adds has no
+parasitics in the extraction, and one of them, a slew buffer's net to 83
+arbiter loads over 126 um, missed setup by 98 ps once routed
+(runs/slice_regions.rst), hence the length limit. Placement estimates read
+the same layout 109 ps better than the extraction, and a round on
+global-route estimates stopped in the resizer (EST-0104, then RSZ-0074).
+The shift-mode round then repairs hold at FF and puts delay buffers at the
+partitions' inputs and at the register pins that hold repair leaves under
 its margin; it takes every signal wire off and routes the whole top again,
-globally (pin access and 30 extra rounds, as the flow) and in detail. A
-functional round on the routed layout's own extraction saw no parasitics
-on the nets that it added, and one of them, a slew buffer for 83 arbiter
-loads, missed setup by 98 ps once routed (runs/slice_regions.rst).
+globally (pin access and 30 extra rounds, as the flow) and in detail.
 
 Clocking
 ~~~~~~~~

@@ -6,9 +6,9 @@
 # whose bits' arrivals spread too far get delay buffers on their early bits,
 # clock leaf nets whose register pins exceed the clock slew limit at TT are
 # split, then slew and capacitance repair and setup and hold repair, at SS for
-# setup and slew and FF for hold. Both on the layout's extracted parasitics,
-# or with ECO_PARASITICS global_routing on those of new global routes (a
-# round after one without routing, whose nets have no wires, needs those).
+# setup and slew and FF for hold. Both on the layout's extracted parasitics.
+# Nets that the round adds have no parasitics there (EST-0027), so slew
+# repair also keeps every net under ECO_MAX_WIRE um.
 # The round then legalizes only the new and resized cells and takes the wires
 # off every net whose pins changed or whose cells moved. With ECO_ROUTE 1 it
 # routes those nets again, with those that an earlier round left without
@@ -74,10 +74,6 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 remove_fillers
 
-set parasitics extraction
-if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
-    set parasitics $::env(ECO_PARASITICS)
-}
 if {[info exists ::env(ECO_SPEF_BEFORE)] && $::env(ECO_SPEF_BEFORE) ne ""} {
     # A SPEF already extracted from ECO_INPUT
     foreach corner {slow typical fast} {
@@ -382,22 +378,10 @@ if {$mode eq "func"} {
     eco_log "$gray_added delay buffers on Gray buses"
     set split [eco_clock_slew]
     eco_log "$split clock leaf nets split"
-}
-
-# ECO_PARASITICS global_routing: the repair reads parasitics of new global
-# routes for every net, which the resizer routes again for each net that it
-# adds or changes. On the extraction those nets had none (EST-0027), so a
-# BUFx16f that slew repair added drove 83 loads with no wire. Estimates
-# cannot be mixed with the extraction, and odb edits after an estimate stop
-# the resizer (EST-0104), so the estimate comes after the edits above.
-if {$parasitics eq "global_routing"} {
-    global_route -congestion_iterations $::env(ECO_GRT_ROUNDS) -allow_congestion
-    estimate_parasitics -global_routing
-    eco_report global_routes
-}
-
-if {$mode eq "func"} {
-    repair_design -slew_margin 10 -cap_margin 10
+    # The extraction has no wire on a net that the repair adds: a BUFx16f that
+    # slew repair put in drove 83 arbiter loads over 126 um, 259 ps once
+    # routed, so nets are also kept short by length
+    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(ECO_MAX_WIRE)
     repair_timing -setup -setup_margin $margin_setup -hold_margin $margin_hold -sequence "unbuffer,sizeup,swap,buffer"
     repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
 } else {
@@ -566,9 +550,5 @@ check_placement -verbose
 # area markers and wires missing from the GDS)
 write_db $::env(ECO_OUTPUT)
 eco_log "written $::env(ECO_OUTPUT)"
-# Without routing and with global routing parasitics, the after figures
-# are the resizer's
-if {$route || $parasitics ne "global_routing"} {
-    eco_extract after
-}
+eco_extract after
 eco_report after
