@@ -289,3 +289,29 @@ Placement estimates for the new nets alongside the extraction stopped the
 func round with EST-0104 (inconsistent parasitics state), so the func round
 now reads the parasitics of new global routes for every net, which the
 resizer routes again for each net that it adds or changes.
+
+Parasitics for the nets that the repair adds
+--------------------------------------------
+
+We tried three ways to give the func round parasitics on its own new nets,
+each on the third top's routed layout:
+
+=====================================  ==========================================
+parasitics                             result
+=====================================  ==========================================
+placement estimates, then the          stopped at ``repair_design``: EST-0104
+extraction read over them              (inconsistent parasitics state)
+new global routes, estimated           read setup -43.4 ps where the extraction
+(``estimate_parasitics                 read -86.7; stopped at ``repair_design``
+-global_routing``)                     with EST-0104 after the split leaves went
+                                       in by odb, and with RSZ-0074 (no route to
+                                       a pin) once the estimate followed them
+placement estimates alone              setup +22.2 ps and hold +13.8 ps, where
+                                       the extraction read -86.7 and -3.1
+=====================================  ==========================================
+
+Placement estimates read the layout 109 ps better than its extraction, so a
+repair on them would leave most of the miss. The repair therefore stays on
+the extraction, and slew repair now also holds every net to 100 um
+(``-max_wire_length``), which bounds the wire that a new net can carry
+unseen. On the third top that buffered 566 long wires with 690 buffers.
