@@ -328,3 +328,13 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 526,286 um of global routes
      - slice_regions
+   * - third top, second repair (make eco-slice, flow of commit e8115d0)
+     - link_slice
+     - GDS and full sign-off
+     - -83.4 (sign-off, func SS)
+     - -3,941 (sign-off)
+     - -23.1 (sign-off, shift FF); func FF passes
+     - 0 (30 extra rounds)
+     - 0 (router)
+     - 528,925 um of global routes
+     - slice_regions

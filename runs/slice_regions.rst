@@ -205,9 +205,8 @@ The third top's worst setup paths end in the host logic of the north band
 1,024 SRAM write data pins meet setup with +173.5 ps at worst (sta on the
 same layout, SPEF and SDC), and the worst hold paths are the Gray
 synchronisers' first stages (-64.0 ps) and a few SRAM write data pins
-(-3.1 ps), which the repair after routing is for. The repair
-(``make eco-slice``, func round first) was started on this layout when this
-was written; sign-off has not run on it.
+(-3.1 ps), which the repair after routing is for. Its repair
+(``make eco-slice``, func round first) follows below.
 
 Strip at 52% with the regions
 -----------------------------
@@ -315,3 +314,73 @@ repair on them would leave most of the miss. The repair therefore stays on
 the extraction, and slew repair now also holds every net to 100 um
 (``-max_wire_length``), which bounds the wire that a new net can carry
 unseen. On the third top that buffered 566 long wires with 690 buffers.
+
+Third top: second repair
+------------------------
+
+``make eco-slice`` ran again on the third top's routed layout with the flow
+of commit e8115d0: split leaves placed by their loads' pins, and slew repair
+holding nets to 100 um. The func round split the same two scan_clk leaves,
+buffered 566 long wires, 196 slew and 4 capacitance misses with 690 buffers,
+resized 35 cells and swapped 25 pins for setup, and added 35 hold buffers;
+its estimate at the end was setup +20.6 ps and hold +10.1 ps. The shift
+round found 328 hold misses, added 561 hold buffers and 17 delay buffers at
+the partitions' inputs, and routed the whole top again (528,925 um of global
+routes; detailed routing from 23,155 markers to none in eight passes, 60
+minutes). The stock final report then read setup -81.6 ps and hold -4.6 ps.
+This layout (``build/flow/link_slice`` points at it) is the final layout
+that ``signoff/link_slice.toml`` names.
+
+=======================  ===================  ===================
+sign-off                 first repair         second repair
+=======================  ===================  ===================
+setup, func SS           -98.1 ps (67 ends)   -83.4 ps (98 ends,
+                                              -3.9 ns)
+hold, func FF            pass                 pass
+hold, shift FF           -98.0 ps (245 ends)  -23.1 ps (290 ends,
+                                              -4.4 ns)
+slew, func SS            810 pins             696 pins
+=======================  ===================  ===================
+
+The partitions' inputs now meet shift hold. The worst shift hold paths are
+host inputs (``host_down_data[247]`` into ``down_data[247]``, -23.1 ps at
+FF), which the round's estimate had above its margin. The worst setup path
+is unchanged: ``host_up_ready`` reaches the enables of the arbiter's output
+registers through ``load_slew12601``, a BUFx16f on 83 loads, with 245 ps
+from that buffer to the farthest. The wire limit did not split that net.
+The input arrives 450 ps into the 909 ps hclk cycle, and its fanout covers
+every register of the up beat, so the path has about 360 ps for the
+fanout tree and the enable mux. Registering the ready, with a two-beat skid
+buffer at the output, would take the pin off that path; that is an RTL
+change and has not been made.
+
+The worst slew pins are the scan enables of ``g_port[0].u_send``'s FIFO
+registers (0.42 ns against 0.32 at SS). Clocks is open on two clock pins
+at 72.4 ps against 60 ps at TT (``g_port[2].u_split/held_row[11]``), and
+electrical's port_buffers reads the same 704 PHY ports as before. The full
+``signoff run signoff/link_slice.toml -j 14 --record`` took 23 minutes and
+ended ``SIGNOFF OPEN link_slice (not signed off): 26 passed; open: slack,
+clocks, electrical``. The project's own checks on the same layout:
+
+=================================  ============================================
+check                              result
+=================================  ============================================
+``make flat-timing``               func setup -84.3 ps (SS), func hold +5.6 ps
+                                   (FF), shift setup passes, shift hold
+                                   -17.5 ps (FF, ``scan_out[10]``)
+``make gray-report``               pass at SS and FF, 80 buses (the top's 16,
+                                   16 in each partition)
+``make clock-budget``              pass: hclk 287.8 to 339.0 ps (skew 51.2),
+                                   lclk up to 498.8 ps from the top pin, skew
+                                   up to 67.2 ps through both levels
+``make clock-budget                fail: the partitions' four scan_clk pins
+CHECK_LEVEL=slice``                count as clock pins without a clock in func
+                                   mode
+``make targets-slice``             fail: own cells 40.5% of the strip, no fence
+                                   over the 3 channels, 1,137 cells in SRAM
+                                   keep-outs; chains, SLVT (2.4%), layers and
+                                   pins pass
+``make scan-shift-slice``          pass: 76 chains, 693 shift cycles
+``make ir-report``                 pass: 1.525% VDD and 1.513% VSS for both
+                                   levels together
+=================================  ============================================

@@ -16,8 +16,8 @@ run). Green and yellow: routing on M2 and M3; red: M4 and M5.*
 
 ![link_slice after routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
 
-*The second top after its repair and detailed routing (runs/slice_eco.rst,
-the flow of commit 404faf8). The partitions are their abstracts here. Blue:
+*The third top after its repair and detailed routing (runs/slice_regions.rst,
+the flow of commit e8115d0). The partitions are their abstracts here. Blue:
 M6 across the SRAM columns.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the
@@ -31,38 +31,28 @@ and its full `signoff run` is SIGNOFF PASS in both modes (commit e402167,
 runs/port_route.rst).
 
 The top `link_slice` has been through routing, GDS and a full `signoff run`,
-and is **not signed off**. The first top (SIGNOFF FAIL, 21 checks passing,
-runs/slice_route.rst) gave the misses that the flow now fixes
-(runs/slice_eco.rst): SRAM straps kept clear of the partitions' north pins,
-M5 straps at 2.7 um, scan chains of at most 600 flops that never end on a
-crossing's source, scan_clk held in functional mode, the PHY receive pins
-held in shift mode, and a scripted repair after detailed routing (`make
-eco-slice`). The second top, built by that flow (commit 404faf8), is the
-final layout that `signoff/link_slice.toml` names. Its full sign-off
-(figures in runs/signoff.csv) passes 23 checks, among them routing, LVS,
-drc, crossings, constrained, IR drop (1.2449% VDD, 1.2706% VSS against
-1.5%), bench, coverage, mutants, equivalence, gate-level simulation and
-power; slack (setup -381.5 ps at SS), electrical (2,863 slew misses) and
-clocks (348.6 ps of clock slew) are open in signoff/pending. Its verdict was
-SIGNOFF FAIL: routing, LVS and drc failed only on pending rows that had
-nothing left to hold, which are removed since. The repair's two rounds
-estimated setup +10.1 ps and hold +10.0 ps, but they read the parasitics of
-the layout before them, and the whole top is routed again after them, so the
-routed result missed. A third repair round on the routed result's complete
-extraction made it worse (-556.0 ps, runs/slice_eco.rst): the misses come
-from the placement, which drew every port's split and merge towards the
-middle of the strip, up to 230 um from their SRAMs.
+and is **not signed off**. The final layout that `signoff/link_slice.toml`
+names is the third top (the flow of commit e8115d0, runs/slice_regions.rst).
+Its sign-off verdict is SIGNOFF OPEN: 26 checks pass, among them routing,
+LVS, drc, crossings, constrained, IR drop (1.27% against the top's 1.5%
+share), bench, coverage, mutants, equivalence, gate-level simulation and
+power, and three are open in signoff/pending with their figures: slack
+(setup -83.4 ps at SS in func mode, hold -23.1 ps at FF in shift mode),
+electrical (696 slew misses) and clocks (2 clock pins at 72.4 ps against
+60).
 
-The flow now holds each port's own logic and SRAMs over its column for
-global placement (runs/slice_regions.rst). The first run with these regions
-read -0.8 ps after placement (the second top -74.4 ps) and routed globally
-with no overflow, but with the SRAMs outside the regions the placer put
-6,079 cells over them, and detailed routing found 35,925 markers in its
-first pass. The third top, with the SRAMs in the regions, is routed to GDS
-with no marker, and before any repair its stock final report reads setup
--91.4 ps (the second top -356.0 ps) and TNS -3.3 ns (-53.7 ns); its repair
-was running when this was written, and it has no sign-off yet. `signoff/link_slice.toml` still names
-the second top's repaired layout, whose figures follow.
+The third top places each port's own logic and SRAMs over its column
+(runs/slice_regions.rst). The first two tops had placed every port's split
+and merge towards the middle of the strip, up to 230 um from their SRAMs,
+and the second top missed setup by 381.5 ps after repair
+(runs/slice_eco.rst). The remaining setup miss is the host bus's
+`host_up_ready` input, which arrives 450 ps into the hclk cycle and enables
+every output register of the up beat through one 83-load buffer. The
+repair after routing runs on the routed layout's extraction, in which the
+nets that it adds have no parasitics. Its func round first read setup +20.6
+ps and hold +10.1 ps, and its split clock leaves are now placed by their
+loads' pins (they stood 100 um from the partitions' scan_clk pins, -98 ps of
+shift hold on the first repair).
 
 One sign-off item is open against the tool: electrical's port_buffers
 counts the 704 PHY ports that run straight to the partitions' pins as ports
@@ -83,22 +73,22 @@ partition's own sign-off, which passes port_buffers, stands in for it.
 | lane clock insertion and skew | 350 ps, 80 ps | 239 to 322 ps, at most 30 ps | `make clock-budget CHECK_LEVEL=port` |
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 289.9 to 315.6 ps from the cells behind the pin in the partition-level check; 283.5 to 324.9 ps on the first top's flat layout | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
-| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | second top (repaired, flow of 404faf8): **1 bus over at SS** (g_port[0].u_receive/u_read_sync, 102.9 ps), FF pass; first top: 3 over at SS | `make gray-report CHECK_LEVEL=flat` |
-| top setup at SS, hold at FF, both modes | met | second top (repaired, flow of 404faf8): **-381.5 ps** setup (func), **-57.2 ps** hold (func FF), **-41.8 ps** output hold (PHY outputs), **-14.6 ps** hold (shift FF); first top: -39.9 ps setup, -25.8 ps hold (shift), no repair | sign-off of link_slice |
-| top routing, LVS | clean | second top (repaired, flow of 404faf8): routing, LVS and drc pass; the same layout written after extraction (flow of fe6a1be) had lost the router's patches (15,187 M2 minimum area markers); first top: 2 M5 spacing markers and 1 M6 short | sign-off of link_slice |
-| static IR drop of both levels | 2.5% per rail | second top (repaired, flow of 404faf8): 1.529% VDD, 1.517% VSS together; the top alone 1.2449% and 1.2706% against its 1.5% share; first top: 1.79% and 2.11% | `make ir-report` on both sign-off runs |
-| top own utilization of the strip | 52% | **41.1%** (second top (repaired, flow of 404faf8): 5,701.2 of 13,859.7 um2): at 52% and 42% global routing did not converge | `make targets-slice`, runs/slice_route.rst |
-| hclk insertion and skew | 350 ps, 80 ps | second top (repaired, flow of 404faf8): **285.0 to 455.3 ps**, **170.3 ps**; first top: 290.3 to 350.4 ps, 60.0 ps | `make clock-budget CHECK_LEVEL=flat` |
-| lclk through both levels | 595 ps, 100 ps skew | second top (repaired, flow of 404faf8): 458.8 to **631.9 ps**, skew up to **111.2 ps** (port1); first top: 452.1 to 579.5 ps, 57.9 ps | `make clock-budget CHECK_LEVEL=flat` |
+| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | third top (flow of e8115d0): pass at SS and FF; second top: 1 bus over at SS (102.9 ps) | `make gray-report CHECK_LEVEL=flat` |
+| top setup at SS, hold at FF, both modes | met | third top (flow of e8115d0): **-83.4 ps** setup (func SS, `host_up_ready` into the arbiter), func hold passes, **-23.1 ps** hold (shift FF, host inputs); flat: **-84.3 ps** setup, **-17.5 ps** shift hold; second top: -381.5 ps setup, -57.2 ps func hold | sign-off of link_slice, `make flat-timing` |
+| top routing, LVS | clean | third top (flow of e8115d0): routing, LVS and drc pass (0 router markers); second top: the same | sign-off of link_slice |
+| static IR drop of both levels | 2.5% per rail | third top (flow of e8115d0): 1.525% VDD, 1.513% VSS together; the top alone 1.240% and 1.267% against its 1.5% share | `make ir-report` on both sign-off runs |
+| top own utilization of the strip | 52% | **40.5%** (third top (flow of e8115d0): 5,611.6 of 13,859.7 um2): three strips sized for 52% or near it did not converge in global routing | `make targets-slice`, runs/slice_route.rst, runs/slice_regions.rst |
+| hclk insertion and skew | 350 ps, 80 ps | third top (flow of e8115d0): 287.8 to 339.0 ps, 51.2 ps; second top: 285.0 to 455.3 ps, 170.3 ps | `make clock-budget CHECK_LEVEL=flat` |
+| lclk through both levels | 595 ps, 100 ps skew | third top (flow of e8115d0): 431.6 to 498.8 ps, skew up to 67.2 ps (port0); second top: up to 631.9 ps, 111.2 ps | `make clock-budget CHECK_LEVEL=flat` |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
-| SLVT cells | at most 32% per level | partition 0.3%, top 2.9% (second top (repaired, flow of 404faf8)) | `make targets-port`, `targets-slice` |
-| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the second top (repaired, flow of 404faf8), 693 shift cycles | `make scan-shift`, `scan-shift-slice` |
+| SLVT cells | at most 32% per level | partition 0.3%, top 2.4% (third top (flow of e8115d0)) | `make targets-port`, `targets-slice` |
+| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the third top (flow of e8115d0), 693 shift cycles | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | `signoff run --only mutants` on link_slice |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, second top (repaired, flow of 404faf8): **SIGNOFF FAIL** (23 pass; open: slack, electrical, clocks; routing, LVS and drc failed only on stale pending rows, since removed); first top: SIGNOFF FAIL (21 pass) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, third top (flow of e8115d0): **SIGNOFF OPEN** (26 pass; open: slack, clocks, electrical); second top: SIGNOFF FAIL (23 pass) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -106,33 +96,28 @@ table (runs/runs.rst) lists every run that decided something.
 
 Known open points:
 
-- From the top pin the second top's lclk trees take 458.8 to 631.9 ps,
-  over 595 ps for port 1.
-- The top's own cells fill 41% of the strip, not 52%: the host buses cross
-  each SRAM column on M6 only, and shorter strips did not route
-  (runs/slice_route.rst).
+- The top's own cells fill about 40% of the strip, not 52%: the host buses
+  cross each SRAM column on M6 only, and three strips sized for 52% or near
+  it did not route (runs/slice_route.rst, runs/slice_regions.rst).
 - The top's own logic synthesizes to about 36,000 cells against the plan's
   32,000 (the sign-off size check allows 48,000), and all levels to about
   170,000 against the 112,000 of the requirements.
 - The partition grid has no M4 straps (see the specification, section
   Floorplan).
-- The second top's misses each stand in signoff/pending with their
-  figures. The worst setup path is the same as before repair: the register
-  `g_port[0].u_split/second_pending` steers the write data of a send SRAM
-  through a buffer tree, at -356.0 ps before repair and -381.5 ps after.
-  Port 0's split was placed up to 200 um from its SRAMs; the port regions
-  cure that placement (runs/slice_regions.rst). The third top, built with
-  them, is routed but not yet repaired or signed off. The
-  functional round read setup at -152.7 ps where it began: the 2,530 nets
-  whose wires the shift round had taken off had no parasitics in its
-  extraction, and its own new nets had none either (EST-0027); its estimate
-  after repair was +10.1 ps. Routing the whole top again after the repair
-  also moved the clock budgets and clock slew. Keeping the untouched nets'
-  wires instead, the incremental detailed routing read over 500,000 markers
-  in its first pass, and the cause was not found (runs/slice_eco.rst).
-- The make signoff target (scripts/signoff_all.sh) has not yet been run from a
-  clean checkout in one go. Its steps were run one by one on both levels as
-  recorded in runs/.
+- The top's setup miss needs `host_up_ready` registered ahead of the
+  arbiter's output registers, an RTL change that has not been made. The
+  repair after routing cannot see the wires of the nets that it adds, and
+  routing the whole top again after it moves hold and clock slew by a few
+  tens of ps (runs/slice_regions.rst).
+- Five mutants of the top's draw survive (29 of 30 caught, 16 of 20 in
+  control logic, above the limits' 26 and 14), all in the partition's RTL and
+  the same five as before; runs/bench_mutants.rst gives each one's effect.
+  Three are expected to change no output, and the proof gave up on all five.
+- `make signoff` (scripts/signoff_all.sh) has not yet run from a clean
+  checkout to the end. It takes about eight hours, longer than one working
+  session, and keeps every step that passed, so a stopped run goes on where
+  it stopped. Its steps were run one by one on both levels as recorded in
+  runs/.
 
 ## RTL freeze
 
