@@ -29,10 +29,21 @@ for file in "${check_scripts[@]}"; do
   exclude+=(":(exclude)$file")
 done
 tools=$( { openroad -version; yosys -V; signoff --version; git -C "${FLOW_HOME:-/opt/orfs/flow}" rev-parse HEAD 2>/dev/null; } 2>&1)
-flow_key=$( { echo "$tools"; git ls-files -z -- rtl constraints flow designs design.json Makefile make scripts eco hier_rtlmp "${exclude[@]}" \
-  | sort -z | xargs -0 sha1sum; } | sha1sum | cut -c1-40)
-check_key=$( { echo "$flow_key"; git ls-files -z -- . ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md' \
-  | sort -z | xargs -0 sha1sum; } | sha1sum | cut -c1-40)
+# Each level's flow has its own key, so that a change to the top or its
+# repair keeps the partition's stages, and a change to the repair keeps the
+# top's flow
+hash_files() {
+  git ls-files -z -- "$@" | sort -z | xargs -0 sha1sum
+}
+flow_files=(rtl constraints flow designs design.json Makefile make scripts eco hier_rtlmp "${exclude[@]}"
+  ":(exclude)make/checks.mk" ":(exclude)make/targets.mk")
+top_only=(":(exclude)rtl/slice" ":(exclude)constraints/link_slice.*" ":(exclude)flow/link_slice"
+  ":(exclude)design.json" ":(exclude)scripts/link_slice_*" ":(exclude)make/eco.mk" ":(exclude)hier_rtlmp" ":(exclude)eco")
+repair_only=(":(exclude)make/eco.mk" ":(exclude)scripts/link_slice_eco.tcl")
+port_key=$( { echo "$tools"; hash_files "${flow_files[@]}" "${top_only[@]}"; } | sha1sum | cut -c1-40)
+slice_key=$( { echo "$tools"; hash_files "${flow_files[@]}" "${repair_only[@]}"; } | sha1sum | cut -c1-40)
+flow_key=$( { echo "$tools"; hash_files "${flow_files[@]}"; } | sha1sum | cut -c1-40)
+check_key=$( { echo "$flow_key"; hash_files . ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md'; } | sha1sum | cut -c1-40)
 
 # Kept: the step passed before on the same inputs, and nothing before it in
 # its chain ran again
@@ -89,22 +100,22 @@ verdict() {
 
 # Partition to GDS and its views, one corner a session
 port=kept
-step link_port_synth "$flow_key" port make synth-port
-step link_port_floorplan "$flow_key" port make floorplan-port
-step link_port_place "$flow_key" port make place-port
-step link_port_cts "$flow_key" port make cts-port
-step link_port_route "$flow_key" port make route-port
-step link_port_finish "$flow_key" port make finish-port
-step link_port_views "$flow_key" port make views-port
+step link_port_synth "$port_key" port make synth-port
+step link_port_floorplan "$port_key" port make floorplan-port
+step link_port_place "$port_key" port make place-port
+step link_port_cts "$port_key" port make cts-port
+step link_port_route "$port_key" port make route-port
+step link_port_finish "$port_key" port make finish-port
+step link_port_views "$port_key" port make views-port
 
 # Top to GDS on those views, then its repair
 slice=$port
-step link_slice_synth "$flow_key" slice make synth-slice
-step link_slice_floorplan "$flow_key" slice make floorplan-slice
-step link_slice_place "$flow_key" slice make place-slice
-step link_slice_cts "$flow_key" slice make cts-slice
-step link_slice_route "$flow_key" slice make route-slice
-step link_slice_finish "$flow_key" slice make finish-slice
+step link_slice_synth "$slice_key" slice make synth-slice
+step link_slice_floorplan "$slice_key" slice make floorplan-slice
+step link_slice_place "$slice_key" slice make place-slice
+step link_slice_cts "$slice_key" slice make cts-slice
+step link_slice_route "$slice_key" slice make route-slice
+step link_slice_finish "$slice_key" slice make finish-slice
 step link_slice_eco_func "$flow_key" slice make eco-slice-func
 step link_slice_eco_shift "$flow_key" slice make eco-slice-shift
 
