@@ -192,12 +192,19 @@ if {[catch {
     set sinks {}
     set edges {}
     set unclocked 0
+    set held 0
     foreach pin [all_registers -clock_pins] {
         set cell [get_name [get_lib_cells -of_objects [$pin instance]]]
         if {[string match ICG* $cell]} {
             continue
         }
         set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        # A clock pin that the mode's case analysis holds (a partition's
+        # scan_clk in func mode) has no clock by intent
+        if {![llength $clocks] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+            incr held
+            continue
+        }
         if {![llength $clocks]} {
             if {[incr unclocked] <= 10} {
                 puts "no clock: [get_full_name $pin]"
@@ -224,7 +231,7 @@ if {[catch {
             }
         }
     }
-    puts "register clock pins without a clock: $unclocked"
+    puts "register clock pins without a clock: $unclocked, held constant: $held"
     if {$unclocked} {
         fail "$unclocked register clock pins without a clock"
     }
