@@ -118,6 +118,7 @@ step link_slice_route "$slice_key" slice make route-slice
 step link_slice_finish "$slice_key" slice make finish-slice
 step link_slice_eco_func "$flow_key" slice make eco-slice-func
 step link_slice_eco_shift "$flow_key" slice make eco-slice-shift
+step link_slice_eco_final "$flow_key" slice make eco-slice-final
 
 # Sign-off of each level, the partition first; the checks run again whenever
 # either level was rebuilt
