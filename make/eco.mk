@@ -45,14 +45,16 @@ eco-slice-shift:
 # A second pair of rounds on the top routed again, whose extraction now has
 # every net: the first rounds' new nets had no parasitics, and the clock
 # leaves that they split made shift-mode hold at the host inputs read better
-# than it was. Only the nets that these rounds change are routed again.
+# than it was. The whole top is routed again here too, because with the
+# other nets' wires kept the detailed router's first pass read 1.2 million
+# markers.
 eco-slice-final:
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func2 \
 		ECO_MODE=func ECO_NAME=func2 ECO_ROUTE=0 ECO_MAX_WIRE=100 ECO_MAX_FANOUT=32 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
 		ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_shift_after.spef \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_shift.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func2.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift2 \
-		ECO_MODE=shift ECO_NAME=shift2 ECO_ROUTE=1 ECO_REROUTE_ALL=0 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_PARTITION_HOLD=20 \
+		ECO_MODE=shift ECO_NAME=shift2 ECO_ROUTE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_PARTITION_HOLD=20 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func2.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
