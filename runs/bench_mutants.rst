@@ -47,11 +47,10 @@ mutant    mutated line                                  what it changes         
           zero outside reset (port 3, lane 1)           is disabled. Power only.
 93        ``link_port`` 287, transmit gate enable       The transmit gate never closes. Power only.  survives, proof
           stuck open (port 1, lane 1)
-101       ``elastic_buffer`` 255, ``read_gray`` held    By our estimate the write side drops a SKP   survives
-          while the read side advances (port 3, lane    in most skip packets and the read side adds
-          1)                                            one back. Only a lane at -300 ppm drifts,
-                                                        by 0.3 symbol a skip interval, which takes
-                                                        about 20 us to reach an underflow.
+101       ``elastic_buffer`` 255, ``read_gray`` held    The write side drops a SKP in most skip      ``skew_extremes``
+          while the read side advances (port 3, lane    packets and the read side adds one back,     (idle links)
+          1)                                            so a lane at -300 ppm never makes up its
+                                                        drift and underflows after 10 to 15 us.
 105       ``elastic_buffer`` 230, ``RELEASE`` coded     The read side skips the wait for the         survives, proof
           as an unused state (port 3, lane 1)           acknowledge to fall. The fill wait that
                                                         follows outlasts it, and no run shows a
@@ -59,9 +58,51 @@ mutant    mutated line                                  what it changes         
 ========  ============================================  ===========================================  ==========================
 
 The proof gave up on every survivor within its time limit. We expect 92, 93
-and 105 to change no output and leave them to it. Mutants 3 and 101 do change
-outputs, but only as a two-cycle latency and as a drift that needs some 20 us
-of traffic on a slow lane, longer than the bench can spend.
+and 105 to change no output and leave them to it. Mutant 3 changes an output
+only as a two-cycle latency.
+
+Idle links at -300 ppm
+~~~~~~~~~~~~~~~~~~~~~~
+
+``skew_extremes`` now ends with 12 us of idle links, after its drain, and
+every link must still be up with no retrain. Each port's slow lane runs at
+-300 ppm. With no packets the far end's skip packets come exactly 990 words
+apart, and under mutant 101 the write side then drops a SKP in nearly every
+one, so the slow lane's fill falls by about 0.3 symbol a microsecond until it
+underflows. With traffic alone, 3 of 8 seeds did not fail within 30 us.
+
+==================  =====================  =====================
+run                 unmutated              mutant 101
+==================  =====================  =====================
+seeds 1 to 8        pass                   fail at 10.2 to 15.1 us
+default seed        pass                   fail at 11.1 us
+                                           (``host_link_up`` fell on
+                                           port 3)
+==================  =====================  =====================
+
+The catch rests on the far end's skip interval: with 990 words the mutant's
+seen fill lands near 28, inside its drop range of 10 to 31. A change to that
+interval needs this check tried again.
+
+``signoff run signoff/link_slice.toml --only mutants`` then caught 29 of 30
+and 17 of 20 in control logic (16 before), and ``--only design,bench``
+passed all 52 bench items, the runs taking 23.1 s together (21.6 s before;
+``skew_extremes`` went from 2.0 to 6.1 s).
+
+For the other four we found no check that sign-off accepts:
+
+* Mutant 3 moves the drop of ``link_up`` after a lane loses its lock from
+  8.35 to 8.73 ns to 10.35 to 10.73 ns (``+test=errors``, seeds 1 to 4), and
+  the drop of ``host_link_up`` at the pins from 9.9 to 10.9 ns to 12.6 to
+  12.8 ns. The specification states no latency for that drop, and a bound
+  between the two would leave under 1 ns either side, so we added none.
+* Mutants 92 and 93 leave a disabled lane's receive or transmit clock gate
+  open, and 105 lets the elastic buffer restart before the write side has
+  dropped its acknowledge. No output changes. A check on the gated clocks
+  and one on the restart handshake each failed on scratch copies of these
+  mutants and passed on the RTL, but sign-off's bench rule refuses
+  references into the design, and the mutant runs simulate a netlist without
+  assertions, so neither check could count.
 
 New checks
 ----------

@@ -1167,6 +1167,16 @@ module link_slice_tb;
              pair_adjust_count[0]);
     if (pair_adjust_count[0] == 0) fail("port 0: the paired lanes never adjusted in the same skip packet");
     drain_and_check(4000.0);
+
+    // Idle links for 12 us. With no packets the far ends' skip packets come exactly 990 words apart, and each slow
+    // lane's buffer must make up its drift of 0.3 symbol a skip interval with SKP adds, with every link up.
+    for (int p = 0; p < PORTS; p++) trainings_before[p] = far_trainings[p];
+    #12000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!port_up(p) || far_trainings[p] != trainings_before[p]) begin
+        fail($sformatf("port %0d: link went down on an idle link with a lane at -300 ppm", p));
+      end
+    end
   endtask
 
   // Worst delay from a host take to the new freed count at the transmit pins
