@@ -50,7 +50,7 @@ eco-slice-shift:
 # markers.
 eco-slice-final:
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func2 \
-		ECO_MODE=func ECO_NAME=func2 ECO_ROUTE=0 ECO_MAX_WIRE=100 ECO_MAX_FANOUT=32 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
+		ECO_MODE=func ECO_NAME=func2 ECO_ROUTE=0 ECO_MAX_WIRE=100 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
 		ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_shift_after.spef \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_shift.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func2.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift2 \

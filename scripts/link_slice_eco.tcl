@@ -381,12 +381,6 @@ if {$mode eq "func"} {
     # The extraction has no wire on a net that the repair adds: a BUFx16f that
     # slew repair put in drove 83 arbiter loads over 126 um, 259 ps once
     # routed, so nets are also kept short by length
-    # A second round reads such a net once it is routed: an 84-pin net of
-    # the arbiter, 46 um long on the lower layers, gave 245 ps. With
-    # ECO_MAX_FANOUT, slew repair also splits nets of more loads than that.
-    if {[info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) ne ""} {
-        set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
-    }
     # Slew repair leaves nets that case analysis holds constant, and both
     # modes hold scan_enable, so its tree is repaired with the case lifted
     unset_case_analysis [get_ports scan_enable]
