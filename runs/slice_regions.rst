@@ -384,3 +384,33 @@ CHECK_LEVEL=slice``                count as clock pins without a clock in func
 ``make ir-report``                 pass: 1.525% VDD and 1.513% VSS for both
                                    levels together
 =================================  ============================================
+
+Third top: repair rounds on the routed repair
+---------------------------------------------
+
+The second repair left two kinds of miss that its own estimate could not
+see. The nets that the func round adds have no parasitics in the extraction
+(EST-0027), and the one that set the setup miss is ``net12588`` behind
+``u_arbiter/load_slew12601``: 84 pins within 46 by 3.5 um next to the
+host_up pins, routed on the lower layers, 245 ps from the buffer to the
+farthest pin. The func round's split clock leaves were also without wires
+when the shift round repaired hold, so their registers' capture clocks read
+early and the host inputs' shift hold read better than it was (+10 ps at the
+repair, -23.1 ps at sign-off).
+
+Both are visible on the extraction of the top once it is routed again, so
+``make eco-slice`` now runs a second func round and a second shift round
+there (``eco-slice-final``). The slew misses at sign-off had a cause of
+their own: 666 of the 696 were SE pins, and both modes hold ``scan_enable``
+by case analysis, which slew repair leaves alone (its count rose from 196 to
+228 nets with the case lifted). Slew repair now runs with that case lifted.
+The second func round also splits every net of more than 32 loads, so that
+no new net carries many pins unseen.
+
+A first try kept the wires of every net that the second rounds did not
+touch and routed only the rest (3,119 nets from the func round, 1,662 from
+the shift round). The detailed router's first pass read 1.2 million markers
+at 90%, much as on the second top, and was stopped. The second shift round
+now routes the whole top again as the first one does. The same try, started
+again that way beside the full repair below, was killed for memory (15 GB)
+during detailed routing and gave no result.

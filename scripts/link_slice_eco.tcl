@@ -382,10 +382,12 @@ if {$mode eq "func"} {
     # slew repair put in drove 83 arbiter loads over 126 um, 259 ps once
     # routed, so nets are also kept short by length
     # Slew repair leaves nets that case analysis holds constant, and both
-    # modes hold scan_enable, so its tree is repaired with the case lifted
-    unset_case_analysis [get_ports scan_enable]
+    # modes hold scan_enable and test_mode, so their trees are repaired with
+    # the case lifted
+    set held_ports [get_ports {scan_enable test_mode}]
+    unset_case_analysis $held_ports
     repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(ECO_MAX_WIRE)
-    set_case_analysis 0 [get_ports scan_enable]
+    set_case_analysis 0 $held_ports
     repair_timing -setup -setup_margin $margin_setup -hold_margin $margin_hold -sequence "unbuffer,sizeup,swap,buffer"
     repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
 } else {

@@ -84,8 +84,8 @@ partition's own sign-off, which passes port_buffers, stands in for it.
 | SLVT cells | at most 32% per level | partition 0.3%, top 2.4% (third top (flow of e8115d0)) | `make targets-port`, `targets-slice` |
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the third top (flow of e8115d0), 693 shift cycles | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
-| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | `signoff run --only mutants` on link_slice |
-| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167 |
+| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | `signoff run --only mutants` on link_slice (bench of commit 68fb1bd) |
+| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167; the same with the bench of commit 68fb1bd (`--only design,bench,gatesim,coverage,mutants`) |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
 | sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, third top (flow of e8115d0): **SIGNOFF OPEN** (26 pass; open: slack, clocks, electrical); second top: SIGNOFF FAIL (23 pass) | `signoff run` on each level |
@@ -109,10 +109,12 @@ Known open points:
   repair after routing cannot see the wires of the nets that it adds, and
   routing the whole top again after it moves hold and clock slew by a few
   tens of ps (runs/slice_regions.rst).
-- Five mutants of the top's draw survive (29 of 30 caught, 16 of 20 in
-  control logic, above the limits' 26 and 14), all in the partition's RTL and
-  the same five as before; runs/bench_mutants.rst gives each one's effect.
-  Three are expected to change no output, and the proof gave up on all five.
+- Four mutants of the top's draw survive (29 of 30 caught, 17 of 20 in
+  control logic, above the limits' 26 and 14), all in the partition's RTL;
+  runs/bench_mutants.rst gives each one's effect. Three change no output but
+  a clock gate or a handshake inside the design, which sign-off's bench rule
+  keeps the bench from reading, and one moves the drop of `link_up` by two
+  lclk cycles, for which the specification gives no bound.
 - `make signoff` (scripts/signoff_all.sh) has not yet run from a clean
   checkout to the end. It takes about eight hours, longer than one working
   session, and keeps every step that passed, so a stopped run goes on where
@@ -148,7 +150,7 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 | `make synth-port floorplan-port place-port cts-port route-port finish-port` | partition flow stages, each saving its database |
 | `make views-port` | the partition's LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice` | top flow on the partition's views |
-| `make eco-slice` | repair of the routed top: Gray spreads, clock leaf slew, slew, capacitance, setup and hold in func mode on the routed layout's extraction without routing (`eco-slice-func`), then shift-mode hold, partition input delays and the whole top routed again (`eco-slice-shift`); the final top is its variant `eco` |
+| `make eco-slice` | repair of the routed top (make/eco.mk): Gray spreads, clock leaf slew, slew, capacitance, setup and hold in func mode on the routed layout's extraction without routing (`eco-slice-func`), then shift-mode hold, partition input delays and the whole top routed again (`eco-slice-shift`), then the same two rounds once more on the new extraction (`eco-slice-final`); the final top is its variant `eco` |
 | `make ci-flow` | partition through detailed placement with the constraint, macro and supply checks |
 | `make ci-early-port`, `ci-early-slice` | early sign-off of the placed partition and of the top's netlist |
 | `make ci-targets` | floorplan and scan targets on the placed partition |
