@@ -338,3 +338,33 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 528,925 um of global routes
      - slice_regions
+   * - third top, second rounds routing only the changed nets (flow of commit 9d0e82d)
+     - link_slice
+     - detailed routing, stopped in its first pass
+     - -81.9 (repair's extraction, func SS, before the rounds)
+     - not timed
+     - -25.6 (repair's extraction, shift FF, before the round)
+     - n/a
+     - 1.2 million markers at 90% of the first pass
+     - 3,119 and 1,662 nets to route
+     - slice_regions
+   * - third top, four rounds, nets over 32 loads split (make eco-slice, flow of commit 58f3b99)
+     - link_slice
+     - GDS and full sign-off
+     - -120.8 (sign-off, func SS)
+     - -10,030 (sign-off)
+     - -5.5 (sign-off, shift TT); func FF passes
+     - 0 (30 extra rounds)
+     - 0 (router)
+     - 466,780 um routed
+     - slice_regions
+   * - third top, four repair rounds (make eco-slice, flow of commit 365541c)
+     - link_slice
+     - GDS and full sign-off
+     - -125.6 (sign-off, func SS)
+     - -6,939 (sign-off)
+     - -0.9 (sign-off, shift FF); func FF passes
+     - 0 (30 extra rounds, twice)
+     - 0 (router)
+     - 455,630 um routed
+     - slice_regions

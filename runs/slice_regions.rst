@@ -400,17 +400,116 @@ repair, -23.1 ps at sign-off).
 
 Both are visible on the extraction of the top once it is routed again, so
 ``make eco-slice`` now runs a second func round and a second shift round
-there (``eco-slice-final``). The slew misses at sign-off had a cause of
-their own: 666 of the 696 were SE pins, and both modes hold ``scan_enable``
-by case analysis, which slew repair leaves alone (its count rose from 196 to
-228 nets with the case lifted). Slew repair now runs with that case lifted.
-The second func round also splits every net of more than 32 loads, so that
-no new net carries many pins unseen.
+there (``eco-slice-final``). The slew misses had a cause of their own: 666
+of the 696 were SE pins, and both modes hold ``scan_enable`` by case
+analysis, which slew repair leaves alone. With the case lifted, the first
+func round repaired 228 nets where it had repaired 196.
 
-A first try kept the wires of every net that the second rounds did not
-touch and routed only the rest (3,119 nets from the func round, 1,662 from
-the shift round). The detailed router's first pass read 1.2 million markers
-at 90%, much as on the second top, and was stopped. The second shift round
-now routes the whole top again as the first one does. The same try, started
-again that way beside the full repair below, was killed for memory (15 GB)
-during detailed routing and gave no result.
+We also noted that registering ``host_up_ready`` is no cure. The host bus
+takes a beat at every edge with valid and ready high, so the output
+registers must know the ready of the same cycle, and a registered ready
+would lose or repeat beats whenever it falls. The ready's fanout has to be
+built well instead.
+
+Four runs decided the form of these rounds:
+
+==========================  =================================================
+run                         result
+==========================  =================================================
+second rounds routing only  stopped: the detailed router's first pass read
+the changed nets (3,119      1.2 million markers at 90%, much as on the
+and 1,662)                  second top
+the same with the whole     killed for memory (15 GB, beside the run below)
+top routed again            during detailed routing, no result
+four rounds, second func    sign-off SIGNOFF FAIL, 27 passed: setup -120.8 ps
+round splitting nets of     (318 ends, -10.0 ns), shift hold -5.5 ps (3
+more than 32 loads          ends), 180 slew pins, clocks pass
+(flow of commit 58f3b99)
+four rounds without the     the final layout, below
+split (flow of commit
+365541c)
+==========================  =================================================
+
+The split of large nets was meant to keep new nets short, but slew repair
+built it from BUFx2 buffers of 19 to 32 loads on nets without parasitics.
+Four of them in a row took ``g_port[3].u_split/second_pending`` to the send
+SRAMs' write data 120.8 ps late, so the split was taken out again. That run
+did show the rest of the idea working: the clock pins all met 60 ps, shift
+hold was down to three endpoints, and 128 of the 180 slew pins left were
+SE pins. Among the others are pins on ``test_mode``'s tree
+(``place7956/A`` at 0.42 ns, and the hclk mux's select), which both modes
+hold by case analysis as well, so slew repair now lifts that case too
+(commit 7f1e5ad, not yet run on this top).
+
+Third top: four repair rounds
+-----------------------------
+
+``make eco-slice`` with the flow of commit 365541c ran the first two rounds
+as before and then the second pair on the top routed again. The second func
+round read setup -94.6 ps on the new extraction (``host_up_ready`` into
+``u_arbiter/host_up_data[35]``), buffered 44 slew misses and resized 174
+cells and swapped 68 pins for setup, to an estimate of +21.6 ps, and added
+14 hold buffers. The second shift round found hold at -25.1 ps, added 171
+hold buffers and 3 delay buffers at the partitions' inputs, and routed the
+whole top again (detailed routing from 22,988 markers to none). Its
+estimate after routing was shift hold +0.2 ps. This layout
+(``build/flow/link_slice`` points at it) is the final layout that
+``signoff/link_slice.toml`` names.
+
+=======================  ===================  ===================
+sign-off                 two rounds           four rounds
+                         (flow of e8115d0)    (flow of 365541c)
+=======================  ===================  ===================
+setup, func SS           -83.4 ps (98 ends,   -125.6 ps (116 ends,
+                         -3.9 ns)             -6.9 ns)
+setup, func TT           pass                 -5.7 ps (15 ends)
+hold, func FF            pass                 pass
+hold, shift FF           -23.1 ps (290 ends)  -0.9 ps (1 end)
+slew, SS                 696 pins             54 pins
+clock pin slew, TT       2 pins at 72.4 ps    pass
+checks passing           26                   27
+=======================  ===================  ===================
+
+Everything but setup improved. The setup path is still the up beat's
+enable, now with a hold buffer in front of it::
+
+    host_up_ready (in)                           0.7861
+    hold13510/Y (BUFx2_ASAP7_75t_R)              0.8378
+    input1303/Y (BUFx12f_ASAP7_75t_SL)           0.8569
+    u_arbiter/_5117_/Y (OR2x2_ASAP7_75t_L)       0.8883
+    u_arbiter/place6773/Y (BUFx10_ASAP7_75t_L)   0.9178
+    u_arbiter/load_slew12601/Y (BUFx16f, 83)     0.9531
+    u_arbiter/_5870_/Y (OA211x2_ASAP7_75t_R)     1.2042
+    host_up_data[42]$_SDFFE_PP0P_/D              1.2443   slack -0.1256
+
+The second func round reported every path met on the extraction after
+resizing and pin swaps, which leave the 84-pin net as it was. After the
+shift round's hold buffer (52 ps) and the whole top's routing again,
+sign-off reads this path at -125.6 ps. The shift round added ``hold13510``
+because in shift mode the input is held by the tester from the mean
+scan_clk arrival, and its repair sees shift setup only. Two changes follow
+from this, neither made yet: split that net by the place of its loads, as
+the repair already does for clock leaves, and keep shift-mode hold buffers
+off inputs that func setup needs.
+
+The own checks on this layout:
+
+=================================  ============================================
+check                              result
+=================================  ============================================
+``make flat-timing``               func setup -125.7 ps (SS), func hold +5.2 ps
+                                   (FF), shift setup passes, shift hold
+                                   -24.8 ps (FF, ``scan_out[10]``; -14.4 ps
+                                   across u_port0's edge)
+``make gray-report``               pass at SS and FF, 80 buses
+``make clock-budget``              pass: hclk 287.5 to 337.8 ps (skew 50.3),
+                                   lclk up to 502.3 ps from the top pin, skew
+                                   up to 66.4 ps through both levels
+``make clock-budget                pass (the partitions' four scan_clk pins
+CHECK_LEVEL=slice``                are held by case analysis in func mode)
+``make targets-slice``             fail: own cells 40.8% of the strip, no fence
+                                   over the 3 channels, 1,140 cells in SRAM
+                                   keep-outs; chains (518 to 565 flops), SLVT
+                                   (2.6%), layers and pins pass
+``make scan-shift-slice``          pass: 76 chains, 693 shift cycles
+=================================  ============================================

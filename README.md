@@ -16,8 +16,8 @@ run). Green and yellow: routing on M2 and M3; red: M4 and M5.*
 
 ![link_slice after routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
 
-*The third top after its repair and detailed routing (runs/slice_regions.rst,
-the flow of commit e8115d0). The partitions are their abstracts here. Blue:
+*The third top after four repair rounds and detailed routing
+(runs/slice_regions.rst, the flow of commit 365541c). The partitions are their abstracts here. Blue:
 M6 across the SRAM columns.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the
@@ -32,27 +32,29 @@ runs/port_route.rst).
 
 The top `link_slice` has been through routing, GDS and a full `signoff run`,
 and is **not signed off**. The final layout that `signoff/link_slice.toml`
-names is the third top (the flow of commit e8115d0, runs/slice_regions.rst).
-Its sign-off verdict is SIGNOFF OPEN: 26 checks pass, among them routing,
-LVS, drc, crossings, constrained, IR drop (1.27% against the top's 1.5%
-share), bench, coverage, mutants, equivalence, gate-level simulation and
-power, and three are open in signoff/pending with their figures: slack
-(setup -83.4 ps at SS in func mode, hold -23.1 ps at FF in shift mode),
-electrical (696 slew misses) and clocks (2 clock pins at 72.4 ps against
-60).
+names is the third top after four repair rounds (the flow of commit 365541c,
+runs/slice_regions.rst). Its sign-off verdict is SIGNOFF OPEN: 27 checks
+pass, among them routing, LVS, drc, clocks, crossings, constrained, IR drop,
+bench, coverage, mutants, equivalence, gate-level simulation and power, and
+two are open in signoff/pending with their figures: slack (setup -125.6 ps
+at SS in func mode, hold -0.9 ps at FF in shift mode on one endpoint) and
+electrical (54 slew pins at SS).
 
 The third top places each port's own logic and SRAMs over its column
-(runs/slice_regions.rst). The first two tops had placed every port's split
-and merge towards the middle of the strip, up to 230 um from their SRAMs,
-and the second top missed setup by 381.5 ps after repair
-(runs/slice_eco.rst). The remaining setup miss is the host bus's
-`host_up_ready` input, which arrives 450 ps into the hclk cycle and enables
-every output register of the up beat through one 83-load buffer. The
-repair after routing runs on the routed layout's extraction, in which the
-nets that it adds have no parasitics. Its func round first read setup +20.6
-ps and hold +10.1 ps, and its split clock leaves are now placed by their
-loads' pins (they stood 100 um from the partitions' scan_clk pins, -98 ps of
-shift hold on the first repair).
+(runs/slice_regions.rst). The repair after routing now runs twice, because
+the nets that a func round adds have no parasitics in the extraction that it
+repairs on, and the leaves that it splits had no wires when the shift round
+repaired hold. The second pair of rounds, on the top routed again, brought
+shift hold from -23.1 ps on 290 endpoints to -0.9 ps on one, every clock pin
+under its 60 ps slew limit, and the slew misses from 696 pins to 54, most of
+them scan enables that case analysis had hidden from slew repair. Setup got
+worse. The remaining miss is the host bus's `host_up_ready` input, which
+arrives 450 ps into the hclk cycle and enables every output register of the
+up beat through one 83-load buffer with 251 ps of wire. The second func
+round resized around that net but did not split it, and the second shift
+round put a 52 ps hold buffer on the input. The bus takes a beat at every
+edge with valid and ready high, so the ready cannot be registered; the net
+has to be split by place, and the shift round kept off it.
 
 One sign-off item is open against the tool: electrical's port_buffers
 counts the 704 PHY ports that run straight to the partitions' pins as ports
@@ -73,16 +75,16 @@ partition's own sign-off, which passes port_buffers, stands in for it.
 | lane clock insertion and skew | 350 ps, 80 ps | 239 to 322 ps, at most 30 ps | `make clock-budget CHECK_LEVEL=port` |
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 289.9 to 315.6 ps from the cells behind the pin in the partition-level check; 283.5 to 324.9 ps on the first top's flat layout | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
-| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | third top (flow of e8115d0): pass at SS and FF; second top: 1 bus over at SS (102.9 ps) | `make gray-report CHECK_LEVEL=flat` |
-| top setup at SS, hold at FF, both modes | met | third top (flow of e8115d0): **-83.4 ps** setup (func SS, `host_up_ready` into the arbiter), func hold passes, **-23.1 ps** hold (shift FF, host inputs); flat: **-84.3 ps** setup, **-17.5 ps** shift hold; second top: -381.5 ps setup, -57.2 ps func hold | sign-off of link_slice, `make flat-timing` |
+| Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | third top, four rounds (flow of 365541c): pass at SS and FF (80 buses of both levels); second top: 1 bus over at SS (102.9 ps) | `make gray-report CHECK_LEVEL=flat` |
+| top setup at SS, hold at FF, both modes | met | third top, four rounds (flow of 365541c): **-125.6 ps** setup (func SS, `host_up_ready` into the arbiter; -5.7 ps at TT), func hold passes, **-0.9 ps** hold (shift FF, 1 endpoint); flat: **-125.7 ps** setup, **-24.8 ps** shift hold (`scan_out[10]`); third top after one pair of rounds (flow of e8115d0): -83.4 ps setup, -23.1 ps shift hold | sign-off of link_slice, `make flat-timing` |
 | top routing, LVS | clean | third top (flow of e8115d0): routing, LVS and drc pass (0 router markers); second top: the same | sign-off of link_slice |
 | static IR drop of both levels | 2.5% per rail | third top (flow of e8115d0): 1.525% VDD, 1.513% VSS together; the top alone 1.240% and 1.267% against its 1.5% share | `make ir-report` on both sign-off runs |
-| top own utilization of the strip | 52% | **40.5%** (third top (flow of e8115d0): 5,611.6 of 13,859.7 um2): three strips sized for 52% or near it did not converge in global routing | `make targets-slice`, runs/slice_route.rst, runs/slice_regions.rst |
-| hclk insertion and skew | 350 ps, 80 ps | third top (flow of e8115d0): 287.8 to 339.0 ps, 51.2 ps; second top: 285.0 to 455.3 ps, 170.3 ps | `make clock-budget CHECK_LEVEL=flat` |
-| lclk through both levels | 595 ps, 100 ps skew | third top (flow of e8115d0): 431.6 to 498.8 ps, skew up to 67.2 ps (port0); second top: up to 631.9 ps, 111.2 ps | `make clock-budget CHECK_LEVEL=flat` |
+| top own utilization of the strip | 52% | **40.8%** (third top, four rounds (flow of 365541c): 5,650.3 of 13,859.7 um2): three strips sized for 52% or near it did not converge in global routing | `make targets-slice`, runs/slice_route.rst, runs/slice_regions.rst |
+| hclk insertion and skew | 350 ps, 80 ps | third top, four rounds (flow of 365541c): 287.5 to 337.8 ps, 50.3 ps; second top: 285.0 to 455.3 ps, 170.3 ps | `make clock-budget CHECK_LEVEL=flat` |
+| lclk through both levels | 595 ps, 100 ps skew | third top, four rounds (flow of 365541c): 434.3 to 502.3 ps, skew up to 66.4 ps (port0); second top: up to 631.9 ps, 111.2 ps | `make clock-budget CHECK_LEVEL=flat`; the top alone passes too (`CHECK_LEVEL=slice`) |
 | channels between partitions | at most 12 um | 11.664 um | runs/slice_placement.rst |
-| SLVT cells | at most 32% per level | partition 0.3%, top 2.4% (third top (flow of e8115d0)) | `make targets-port`, `targets-slice` |
-| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the third top (flow of e8115d0), 693 shift cycles | `make scan-shift`, `scan-shift-slice` |
+| SLVT cells | at most 32% per level | partition 0.3%, top 2.6% (third top, four rounds (flow of 365541c)) | `make targets-port`, `targets-slice` |
+| scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the third top, four rounds (flow of 365541c), 693 shift cycles | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | `signoff run --only mutants` on link_slice (bench of commit 68fb1bd) |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167; the same with the bench of commit 68fb1bd (`--only design,bench,gatesim,coverage,mutants`) |
@@ -104,11 +106,14 @@ Known open points:
   170,000 against the 112,000 of the requirements.
 - The partition grid has no M4 straps (see the specification, section
   Floorplan).
-- The top's setup miss needs `host_up_ready` registered ahead of the
-  arbiter's output registers, an RTL change that has not been made. The
-  repair after routing cannot see the wires of the nets that it adds, and
-  routing the whole top again after it moves hold and clock slew by a few
-  tens of ps (runs/slice_regions.rst).
+- The top's setup miss is the `host_up_ready` fanout. The repair after
+  routing cannot see the wires of the nets that it adds, each routing of the
+  whole top moves that 84-pin net by tens of ps, and the shift round's hold
+  repair does not know func setup. Splitting the net by the place of its
+  loads, as the repair does for clock leaves, and keeping shift-mode hold
+  buffers off the func-critical inputs are the next steps
+  (runs/slice_regions.rst). The slew repair of commit 7f1e5ad, which also
+  covers `test_mode`'s tree, has not yet run on the final layout.
 - Four mutants of the top's draw survive (29 of 30 caught, 17 of 20 in
   control logic, above the limits' 26 and 14), all in the partition's RTL;
   runs/bench_mutants.rst gives each one's effect. Three change no output but
@@ -117,9 +122,12 @@ Known open points:
   lclk cycles, for which the specification gives no bound.
 - `make signoff` (scripts/signoff_all.sh) has not yet run from a clean
   checkout to the end. It takes about eight hours, longer than one working
-  session, and keeps every step that passed, so a stopped run goes on where
-  it stopped. Its steps were run one by one on both levels as recorded in
-  runs/.
+  session, and keeps every step that passed while its inputs' content is
+  unchanged, each level's flow under its own key, so a stopped run goes on
+  where it stopped. A run of commit 7f1e5ad from a clean checkout has passed
+  both levels' flows to GDS and the first two repair rounds; its top
+  reproduced the third top's routed layout exactly (the same setup -86.7 ps
+  and hold -3.1 ps before repair).
 
 ## RTL freeze
 
