@@ -366,5 +366,5 @@ unless the row says otherwise. Area is standard-cell area.
      - -0.9 (sign-off, shift FF); func FF passes
      - 0 (30 extra rounds, twice)
      - 0 (router)
-     - 455,630 um routed
+     - 455,625 um routed
      - slice_regions

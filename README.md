@@ -34,9 +34,9 @@ The top `link_slice` has been through routing, GDS and a full `signoff run`,
 and is **not signed off**. The final layout that `signoff/link_slice.toml`
 names is the third top after four repair rounds (the flow of commit 365541c,
 runs/slice_regions.rst). Its sign-off verdict is SIGNOFF OPEN: 27 checks
-pass, among them routing, LVS, drc, clocks, crossings, constrained, IR drop,
-bench, coverage, mutants, equivalence, gate-level simulation and power, and
-two are open in signoff/pending with their figures: slack (setup -125.6 ps
+pass, among them routing, LVS, drc, clocks, crossings, constrained, IR
+drop (1.27% against the top's 1.5% share), bench, coverage, mutants,
+equivalence, gate-level simulation and power, and two are open in signoff/pending with their figures: slack (setup -125.6 ps
 at SS in func mode, hold -0.9 ps at FF in shift mode on one endpoint) and
 electrical (54 slew pins at SS).
 
@@ -77,8 +77,8 @@ partition's own sign-off, which passes port_buffers, stands in for it.
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
 | Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | third top, four rounds (flow of 365541c): pass at SS and FF (80 buses of both levels); second top: 1 bus over at SS (102.9 ps) | `make gray-report CHECK_LEVEL=flat` |
 | top setup at SS, hold at FF, both modes | met | third top, four rounds (flow of 365541c): **-125.6 ps** setup (func SS, `host_up_ready` into the arbiter; -5.7 ps at TT), func hold passes, **-0.9 ps** hold (shift FF, 1 endpoint); flat: **-125.7 ps** setup, **-24.8 ps** shift hold (`scan_out[10]`); third top after one pair of rounds (flow of e8115d0): -83.4 ps setup, -23.1 ps shift hold | sign-off of link_slice, `make flat-timing` |
-| top routing, LVS | clean | third top (flow of e8115d0): routing, LVS and drc pass (0 router markers); second top: the same | sign-off of link_slice |
-| static IR drop of both levels | 2.5% per rail | third top (flow of e8115d0): 1.525% VDD, 1.513% VSS together; the top alone 1.240% and 1.267% against its 1.5% share | `make ir-report` on both sign-off runs |
+| top routing, LVS | clean | third top, four rounds (flow of 365541c): routing, LVS and drc pass (0 router markers); earlier tops: the same | sign-off of link_slice |
+| static IR drop of both levels | 2.5% per rail | third top, four rounds (flow of 365541c): 1.525% VDD, 1.513% VSS together; the top alone 1.240% and 1.266% against its 1.5% share | `make ir-report` on both sign-off runs |
 | top own utilization of the strip | 52% | **40.8%** (third top, four rounds (flow of 365541c): 5,650.3 of 13,859.7 um2): three strips sized for 52% or near it did not converge in global routing | `make targets-slice`, runs/slice_route.rst, runs/slice_regions.rst |
 | hclk insertion and skew | 350 ps, 80 ps | third top, four rounds (flow of 365541c): 287.5 to 337.8 ps, 50.3 ps; second top: 285.0 to 455.3 ps, 170.3 ps | `make clock-budget CHECK_LEVEL=flat` |
 | lclk through both levels | 595 ps, 100 ps skew | third top, four rounds (flow of 365541c): 434.3 to 502.3 ps, skew up to 66.4 ps (port0); second top: up to 631.9 ps, 111.2 ps | `make clock-budget CHECK_LEVEL=flat`; the top alone passes too (`CHECK_LEVEL=slice`) |
@@ -90,7 +90,7 @@ partition's own sign-off, which passes port_buffers, stands in for it.
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port, commit e402167; the same with the bench of commit 68fb1bd (`--only design,bench,gatesim,coverage,mutants`) |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, third top (flow of e8115d0): **SIGNOFF OPEN** (26 pass; open: slack, clocks, electrical); second top: SIGNOFF FAIL (23 pass) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS; link_slice, third top, four rounds (flow of 365541c): **SIGNOFF OPEN** (27 pass; open: slack, electrical); the same top after two rounds: SIGNOFF OPEN (26 pass); second top: SIGNOFF FAIL (23 pass) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
