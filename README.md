@@ -124,10 +124,11 @@ Known open points:
   checkout to the end. It takes about eight hours, longer than one working
   session, and keeps every step that passed while its inputs' content is
   unchanged, each level's flow under its own key, so a stopped run goes on
-  where it stopped. A run of commit 7f1e5ad from a clean checkout has passed
-  both levels' flows to GDS and the first two repair rounds; its top
-  reproduced the third top's routed layout exactly (the same setup -86.7 ps
-  and hold -3.1 ps before repair).
+  where it stopped. A run from a clean checkout, restarted at commit 7f1e5ad
+  with the stages of commits d20295e and 68fb1bd kept by content, has passed
+  both levels' flows to GDS and the first two repair rounds. Its routed top
+  read the same figures before repair as the third top's (setup -86.7 ps,
+  hold -3.1 ps, 2,597 slew and capacitance misses).
 
 ## RTL freeze
 
