@@ -1,6 +1,9 @@
 # Project timing checks on the final netlists and parasitics: flat timing,
 # Gray buses and clock budgets. Included from the Makefile.
 
+# The last repair stage, which makes the final layout of the top
+include make/eco_fix.mk
+
 CHECK_BUILD ?= $(PROJECT_DIR)/build/checks
 CHECK_TIMEOUT ?= 3600
 CHECK_STA = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit
@@ -19,9 +22,9 @@ else
 PORT_NETLIST ?= $(PORT_RESULTS)/6_final.v
 PORT_SPEF_SS ?= $(PORT_RESULTS)/6_final.spef
 PORT_SPEF_FF ?= $(PORT_RESULTS)/6_final.spef
-SLICE_NETLIST ?= $(SLICE_ECO_RESULTS)/6_final.v
-SLICE_SPEF_SS ?= $(SLICE_ECO_RESULTS)/6_final.spef
-SLICE_SPEF_FF ?= $(SLICE_ECO_RESULTS)/6_final.spef
+SLICE_NETLIST ?= $(SLICE_FINAL_RESULTS)/6_final.v
+SLICE_SPEF_SS ?= $(SLICE_FINAL_RESULTS)/6_final.spef
+SLICE_SPEF_FF ?= $(SLICE_FINAL_RESULTS)/6_final.spef
 endif
 
 # Libraries of each corner. OpenSTA passes no clock edge through an ICG whose

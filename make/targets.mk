@@ -7,7 +7,7 @@
 TARGETS_WORK ?= $(CHECK_BUILD)/targets
 TARGETS_PORT_ODB ?= $(PORT_RESULTS)/6_final.odb
 TARGETS_PORT_CHAINS ?= $(PORT_WORK)/scan_chains.txt
-TARGETS_SLICE_ODB ?= $(SLICE_ECO_RESULTS)/6_final.odb
+TARGETS_SLICE_ODB ?= $(SLICE_FINAL_RESULTS)/6_final.odb
 TARGETS_SLICE_CHAINS ?= $(SLICE_WORK)/scan_chains.txt
 
 targets-port:

@@ -35,15 +35,23 @@ tools=$( { openroad -version; yosys -V; signoff --version; git -C "${FLOW_HOME:-
 hash_files() {
   git ls-files -z -- "$@" | sort -z | xargs -0 sha1sum
 }
+# The last repair stage has its own files, and its own key after the others
+fix_files=(make/eco_fix.mk scripts/link_slice_eco_fix.tcl)
 flow_files=(rtl constraints flow designs design.json Makefile make scripts eco hier_rtlmp "${exclude[@]}"
-  ":(exclude)make/checks.mk" ":(exclude)make/targets.mk")
+  ":(exclude)make/checks.mk" ":(exclude)make/targets.mk" ":(exclude)make/eco_fix.mk"
+  ":(exclude)scripts/link_slice_eco_fix.tcl")
 top_only=(":(exclude)rtl/slice" ":(exclude)constraints/link_slice.*" ":(exclude)flow/link_slice"
   ":(exclude)design.json" ":(exclude)scripts/link_slice_*" ":(exclude)make/eco.mk" ":(exclude)hier_rtlmp" ":(exclude)eco")
 repair_only=(":(exclude)make/eco.mk" ":(exclude)scripts/link_slice_eco.tcl")
 port_key=$( { echo "$tools"; hash_files "${flow_files[@]}" "${top_only[@]}"; } | sha1sum | cut -c1-40)
 slice_key=$( { echo "$tools"; hash_files "${flow_files[@]}" "${repair_only[@]}"; } | sha1sum | cut -c1-40)
 flow_key=$( { echo "$tools"; hash_files "${flow_files[@]}"; } | sha1sum | cut -c1-40)
-check_key=$( { echo "$flow_key"; hash_files . ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md'; } | sha1sum | cut -c1-40)
+fix_key=$( { echo "$flow_key"; hash_files "${fix_files[@]}"; } | sha1sum | cut -c1-40)
+check_key=$( { echo "$fix_key"; hash_files . ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md'; } | sha1sum | cut -c1-40)
+# The own checks read no pending row; the drop of both levels reads the
+# sign-off runs, and keeps their key
+own_key=$( { echo "$fix_key"; hash_files . ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md' \
+  ':(exclude)signoff/pending'; } | sha1sum | cut -c1-40)
 
 # Kept: the step passed before on the same inputs, and nothing before it in
 # its chain ran again
@@ -119,6 +127,7 @@ step link_slice_finish "$slice_key" slice make finish-slice
 step link_slice_eco_func "$flow_key" slice make eco-slice-func
 step link_slice_eco_shift "$flow_key" slice make eco-slice-shift
 step link_slice_eco_final "$flow_key" slice make eco-slice-final
+step link_slice_eco_fix "$fix_key" slice make eco-slice-fix
 
 # Sign-off of each level, the partition first; the checks run again whenever
 # either level was rebuilt
@@ -134,15 +143,15 @@ own() {
   local one=$checks
   step "$@"
 }
-own flat_timing "$check_key" one make flat-timing
-own gray_report "$check_key" one make gray-report
-own clock_budget "$check_key" one make clock-budget
-own targets_port "$check_key" one make targets-port
-own targets_slice "$check_key" one make targets-slice
-own scan_shift_port "$check_key" one make scan-shift SHIFT_STAGE=6_final.odb
-own scan_shift_slice "$check_key" one make scan-shift-slice SHIFT_STAGE=6_final.odb \
-  SHIFT_SLICE_ODB=build/flow/link_slice/results/asap7/link_slice/eco/6_final.odb
-own four_state "$check_key" one make four-state
+own flat_timing "$own_key" one make flat-timing
+own gray_report "$own_key" one make gray-report
+own clock_budget "$own_key" one make clock-budget
+own targets_port "$own_key" one make targets-port
+own targets_slice "$own_key" one make targets-slice
+own scan_shift_port "$own_key" one make scan-shift SHIFT_STAGE=6_final.odb
+own scan_shift_slice "$own_key" one make scan-shift-slice SHIFT_STAGE=6_final.odb \
+  SHIFT_SLICE_ODB=build/flow/link_slice/results/asap7/link_slice/fix/6_final.odb
+own four_state "$own_key" one make four-state
 own ir_both_levels "$check_key" one make ir-report
 
 echo "commit $commit" >> "$table"

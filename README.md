@@ -159,7 +159,8 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 | `make synth-port floorplan-port place-port cts-port route-port finish-port` | partition flow stages, each saving its database |
 | `make views-port` | the partition's LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice` | top flow on the partition's views |
-| `make eco-slice` | repair of the routed top (make/eco.mk): Gray spreads, clock leaf slew, slew, capacitance, setup and hold in func mode on the routed layout's extraction without routing (`eco-slice-func`), then shift-mode hold, partition input delays and the whole top routed again (`eco-slice-shift`), then the same two rounds once more on the new extraction (`eco-slice-final`); the final top is its variant `eco` |
+| `make eco-slice` | repair of the routed top (make/eco.mk): Gray spreads, clock leaf slew, slew, capacitance, setup and hold in func mode on the routed layout's extraction without routing (`eco-slice-func`), then shift-mode hold, partition input delays and the whole top routed again (`eco-slice-shift`), then the same two rounds once more on the new extraction (`eco-slice-final`); its result is the variant `eco` |
+| `make eco-slice-fix` | the last repair stage (make/eco_fix.mk): wide nets split by the place of their loads, a func round's repair and dont-touch marks on func-critical nets, then a shift round that routes the whole top again; the final top is its variant `fix` |
 | `make ci-flow` | partition through detailed placement with the constraint, macro and supply checks |
 | `make ci-early-port`, `ci-early-slice` | early sign-off of the placed partition and of the top's netlist |
 | `make ci-targets` | floorplan and scan targets on the placed partition |
@@ -170,5 +171,5 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 | `make scan-shift`, `scan-shift-slice` | shift through every chain of the partition, and of the top with its partitions |
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
 | `make ir-report` | both levels' static drops added per rail against 2.5% |
-| `make picture-port`, `picture-slice`, `picture-routed` | the layout pictures in doc/images |
+| `make picture-port`, `picture-slice`, `picture-routed`, `picture-routed-fix` | the layout pictures in doc/images (`picture-routed-fix`: the final top) |
 | `make model` | the two Murphi models (outside CI) |
