@@ -368,3 +368,43 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 455,625 um routed
      - slice_regions
+   * - make signoff from a clean checkout (commit 7f1e5ad)
+     - both levels
+     - GDS, full sign-off of both levels and the own checks
+     - -108.1 (sign-off, func SS)
+     - -4,853 (sign-off)
+     - -14.7 (sign-off, shift FF); func FF passes
+     - 0 (30 extra rounds, twice)
+     - 0 (router)
+     - 5,458.3 um2 (top)
+     - signoff_all
+   * - last repair stage, first version: buffer copies fed from the buffer's input (trial of commit 08dd682's stage)
+     - link_slice
+     - GDS, sign-off of slack, electrical and clocks
+     - -135.7 (sign-off, func SS)
+     - -23,260 (sign-off)
+     - passes (sign-off, every corner and mode)
+     - 0 (30 extra rounds)
+     - 0 (router)
+     - 268 split buffers
+     - slice_fix
+   * - last repair stage (make eco-slice-fix, commit 08dd682, from a clean checkout)
+     - link_slice
+     - GDS and full sign-off
+     - -1.5 (sign-off, func SS)
+     - -3.1 (sign-off)
+     - passes (sign-off, every corner and mode)
+     - 0 (30 extra rounds)
+     - 0 (router)
+     - 5,577.8 um2
+     - slice_fix
+   * - a further func round with incremental routing (trial, not taken)
+     - link_slice
+     - detailed routing, 64 passes
+     - +6.6 (repair's extraction, func SS, before routing)
+     - not timed
+     - not timed
+     - n/a
+     - 536 markers
+     - 51 nets routed again
+     - slice_fix

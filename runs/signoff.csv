@@ -18,16 +18,16 @@ link_port,wire_length_um,166694
 link_slice,bench_credit_loop_ps,11816
 link_slice,bench_host_beats_pct,99.65
 link_slice,bench_link_words_pct,99.57
-link_slice,cell_area_um2,5469.07
+link_slice,cell_area_um2,5577.81
 link_slice,core_area_um2,75466.2
 link_slice,die_area_um2,76611.6
 link_slice,excepted_endpoints,642
 link_slice,exceptions,16
-link_slice,hold_slack_ns,-0.000916
+link_slice,hold_slack_ns,0.000785
 link_slice,max_delays_ns,1.227
 link_slice,period_ns,1
-link_slice,power_mw,281.435
-link_slice,setup_slack_ns,-0.125554
+link_slice,power_mw,281.867
+link_slice,setup_slack_ns,-0.001468
 link_slice,synth_cells,35908
 link_slice,timed_endpoints,31196
-link_slice,wire_length_um,455625
+link_slice,wire_length_um,464537
