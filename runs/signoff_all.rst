@@ -54,3 +54,48 @@ hold -14.7 ps at FF (213 endpoints), 2 clock pins at 75.0 ps of slew at TT,
 runs/signoff.csv at that commit held the setup slack of the layout before
 (-83.4 ps). The partition's sign-off passed on the bench of commit 68fb1bd.
 This top is the input of the last repair stage (runs/slice_fix.rst).
+
+Commit 08dd682
+--------------
+
+Called at commit 08dd682 in the same clone, with the locked limits in
+place. The first sixteen steps, both flows to the fourth repair round, were
+kept by content (the last repair stage has its own key, so adding it left
+theirs unchanged); the last repair stage, both sign-off runs and every own
+check ran. It ran to the end; the table is in the README.
+
+======================  =====================================================
+step                    result
+======================  =====================================================
+link_slice_eco_fix      pass (runs/slice_fix.rst)
+link_port_signoff       SIGNOFF PASS link_port: 27 passed
+link_slice_signoff      SIGNOFF FAIL link_slice: 26 passed; failed: clocks,
+                        record; open: slack, electrical
+flat_timing             FAIL: func setup -1.8 ps (SS), shift hold -26.3 ps
+                        (FF, ``scan_out[11]``); every path across the
+                        partitions' edges passes (36.3 ps or more); func hold
+                        +6.4 ps and shift setup pass
+gray_report             pass (80 buses)
+clock_budget            pass: hclk 290.9 to 341.6 ps, skew 50.6 ps; lclk
+                        up to 503.4 ps through both levels, skew up to
+                        73.5 ps
+targets_port            pass
+targets_slice           FAIL: no fence over the 3 channels, 1,140 cells in
+                        SRAM keep-outs; own utilization 41.6%, SLVT 2.4%,
+                        chains 518 to 565 flops
+scan_shift_port         pass
+scan_shift_slice        pass: 76 chains, 693 shift cycles
+four_state              pass
+ir_both_levels          pass: VDD 1.525%, VSS 1.514% (top 1.240%, 1.267%)
+======================  =====================================================
+
+At this commit signoff/pending and runs/signoff.csv still described the
+layout before the last stage: the clock pin at 60.006 ps had no pending
+row, and the record held -125.6 ps of setup. A ``signoff run --record`` of
+signoff/link_slice.toml in the clone then wrote the final top's figures,
+and commit 3b26e25 carries them with the new pending rows.
+
+``signoff run signoff/link_slice.toml`` at commit 3b26e25, on the clone's
+build (8 threads, locked limits in place): **SIGNOFF OPEN** link_slice,
+27 passed (record among them); open: slack, clocks, electrical, each under
+its pending row.
