@@ -37,3 +37,10 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at the specified 58% utilization of the L: the signed-off partition
+# routed 5,133 um2 of cells into a 12,896 um2 bounding box at 55.5% of the L,
+# so the L at 58% is a bounding box of about 12,340 um2
+[[goal]]
+figure = "die_area_um2"
+max = 12400

@@ -75,7 +75,8 @@ top_supply_layer = "M7"
 [power]
 macro_mw = { fakeregfile_128x64 = 4.0 }
 
-# Sustained workload: non-idle link words per lclk cycle, lowest port and direction
+# Sustained workload: data-packet words (header, payload and CRC) per lclk
+# cycle, lowest port and direction
 [[goal]]
 figure = "bench_link_words_pct"
 min = 99.0
@@ -84,3 +85,11 @@ min = 99.0
 [[goal]]
 figure = "bench_host_beats_pct"
 min = 99.0
+
+# Outline at the specified utilizations: four partitions at 58% of their L
+# (about 79.9 x 154.5 um each), channels of 12 um at most, and a strip whose
+# free area the top's own cells (5,759 um2 routed) fill to 52% beside the 16
+# SRAMs and their keep-outs (about 15,600 um2 of strip)
+[[goal]]
+figure = "die_area_um2"
+max = 71800

@@ -24,11 +24,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/scripts/wire_rc.tcl
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
-# Floorplan: the L, three quarters of a 79.9 x 155.8 um core (9,340 um2). The
-# routed cells (5,170 um2 with taps and repair, 61.9% of the first run's
-# 72.1 um wide L) then fill it to about 56%.
-export DIE_AREA = 0 0 81.648 157.95
-export CORE_AREA = 0.864 1.08 80.784 156.87
+# Floorplan: the L, three quarters of a 79.9 x 149.6 um core. The die
+# (81.6 x 151.7 um, 12,389 um2) is the specification's outline for 58% of the
+# L: the routed cells of the last partition (5,133 um2) filled the 157.9 um
+# high L to 55.5%, and the PHY edge keeps its width.
+export DIE_AREA = 0 0 81.648 151.74
+export CORE_AREA = 0.864 1.08 80.784 150.66
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/link_port_floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/scripts/link_port_pdn.tcl
 export MAX_ROUTING_LAYER = M5
