@@ -100,12 +100,24 @@ GRAY_BUSES_flat = 80
 GRAY_BUSES ?= $(GRAY_BUSES_$(CHECK_LEVEL))
 GRAY_SDC ?= constraints/$(level_top_$(CHECK_LEVEL)).func.sdc
 GRAY_DIR = $(CHECK_BUILD)/gray_report/$(CHECK_LEVEL)
+GRAY_CORNERS = SS FF
 
-gray-report: gray-report-SS gray-report-FF
-	$(call check_logs,gray report,$(GRAY_DIR)/SS.log $(GRAY_DIR)/FF.log)
+# The report of both corners. Only the flat run, which holds every bus of both
+# levels, writes doc/gray_report.rst. Its first line names the layouts by
+# GRAY_LAYOUT_NOTE (for example "commit 08dd682, as make signoff built them").
+GRAY_DOCUMENT ?= $(if $(filter flat,$(CHECK_LEVEL)),$(PROJECT_DIR)/doc/gray_report.rst,$(GRAY_DIR)/gray_report.rst)
+GRAY_LAYOUT_NOTE ?= commit $(shell git -C $(PROJECT_DIR) rev-parse --short HEAD)
+
+gray-report: $(addprefix gray-report-,$(GRAY_CORNERS))
+	rm -f $(GRAY_DIR)/document.log
+	PROJECT_DIR=$(PROJECT_DIR) GRAY_DOCUMENT=$(GRAY_DOCUMENT) GRAY_LAYOUT_NOTE="$(GRAY_LAYOUT_NOTE)" \
+		GRAY_ROWS="$(foreach corner,$(GRAY_CORNERS),$(GRAY_DIR)/$(corner).rows)" \
+		$(CHECK_STA) $(PROJECT_DIR)/scripts/gray_report.tcl > $(GRAY_DIR)/document.log 2>&1; echo "exit $$?" >> $(GRAY_DIR)/document.log
+	grep -E "^(fail|written)" $(GRAY_DIR)/document.log || true
+	$(call check_logs,gray report,$(foreach log,$(GRAY_CORNERS) document,$(GRAY_DIR)/$(log).log))
 
 gray-report-%: $(CHECK_SEQ_LIBS)
-	$(call check_session,$(CHECK_LEVEL),func,$*,$(GRAY_SDC),gray_report.tcl,$(GRAY_DIR)/$*.log,GRAY_SYNCS="$(GRAY_SYNCS)" GRAY_BUSES=$(GRAY_BUSES))
+	$(call check_session,$(CHECK_LEVEL),func,$*,$(GRAY_SDC),gray_report.tcl,$(GRAY_DIR)/$*.log,GRAY_SYNCS="$(GRAY_SYNCS)" GRAY_BUSES=$(GRAY_BUSES) GRAY_ROWS=$(GRAY_DIR)/$*.rows)
 	sed -n '/^bus /,$$p' $(GRAY_DIR)/$*.log
 
 # Clock insertion and skew at SS against the budgets
