@@ -87,8 +87,11 @@ FLAT_RUNS = func_SS func_FF shift_SS shift_FF
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 	$(call check_logs,flat timing,$(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log))
 
+# In shift mode the top's scan ports count from the top's own reference
+# register, which a session on the top alone finds first
 flat-timing-%: $(CHECK_SEQ_LIBS)
-	$(call check_session,flat,$(call run_mode,$*),$(call run_corner,$*),$(FLAT_SDC_$(call run_mode,$*)),flat_timing.tcl,$(FLAT_DIR)/$*.log)
+	$(if $(filter shift,$(call run_mode,$*)),$(call check_session,slice,shift,$(call run_corner,$*),$(FLAT_SDC_shift),scan_reference.tcl,$(FLAT_DIR)/$*_reference.log))
+	$(call check_session,flat,$(call run_mode,$*),$(call run_corner,$*),$(FLAT_SDC_$(call run_mode,$*)),flat_timing.tcl,$(FLAT_DIR)/$*.log,SCAN_REFERENCE="$(if $(filter shift,$(call run_mode,$*)),$$(sed -n 's/^scan reference: //p' $(FLAT_DIR)/$*_reference.log))")
 	grep -E "^(fail|worst|across|parasitics|register|flat timing)" $(FLAT_DIR)/$*.log || true
 
 # Gray buses at SS and FF, on one level (CHECK_LEVEL = port, slice or flat),

@@ -130,8 +130,15 @@ if {[catch {
     }
 
     # The top's SDC for this mode, on built trees. at_mean_arrival then takes
-    # its reference pins from every register of both levels.
+    # its reference pins from every register of both levels, except for the
+    # top's scan ports, which keep the top's own (scan_reference.tcl).
     set ::clock_tree_built 1
+    if {[info exists ::env(SCAN_REFERENCE)] && $::env(SCAN_REFERENCE) ne ""} {
+        set ::scan_reference $::env(SCAN_REFERENCE)
+        puts "scan reference: $::scan_reference"
+    } elseif {$mode eq "shift"} {
+        fail "no scan reference register from the top alone"
+    }
     set text [captured {
         foreach file $constraints {
             read_sdc $file
@@ -209,6 +216,22 @@ if {[catch {
         puts "across u_port$port: worst $check slack [expr {$slack eq "inf" ? "none" : "[ps $slack] ps"}] ([llength $ends] path groups)"
         if {![llength $ends]} {
             fail "no timed path across u_port$port"
+        }
+    }
+
+    # Scan ports in shift mode, into the first flop of each chain and out of the last
+    if {$mode eq "shift"} {
+        foreach {label direction ports} {inputs -from {scan_in* port*_scan_in*} outputs -to {scan_out* port*_scan_out*}} {
+            set ends [sta::find_timing_paths -path_delay $side $direction [get_ports $ports] -group_path_count 1 -endpoint_path_count 1]
+            set found none
+            set least inf
+            foreach end $ends {
+                if {[$end slack] < $least} {
+                    set least [$end slack]
+                    set found "[ps $least] ps, [get_full_name [get_property $end startpoint]] to [get_full_name [$end pin]]"
+                }
+            }
+            puts "worst $check slack at the scan $label: $found"
         }
     }
 
