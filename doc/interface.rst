@@ -185,8 +185,9 @@ Status and resets
 asynchronous assertion of its reset synchronizer and then two plain ``hclk``
 flops. It rises only when both sides of port P's buffers are out of
 reset. ``host_link_up[P]`` is ``link_up`` of port P through a two-flop
-synchronizer. It shows a retrain without reset, and it is low while the port
-is in reset.
+synchronizer and an output register, so it follows ``link_up`` on the third
+``hclk`` edge after ``link_up`` changes. It shows a retrain without reset, and
+it is low while the port is in reset.
 
 A packet of P that was leaving on the up bus when P's reset reached ``hclk``
 ends with a beat that has ``host_up_last`` and ``host_up_error`` high. That

@@ -168,6 +168,13 @@ inverted. The training steps are:
    packets that is none of header, COM, SKP, IDL and TS takes the link back to
    ``down``. A packet in progress is dropped.
 
+A lane that loses lock also takes the link back to ``down``. When
+``phy_rx_valid`` falls on a lane of an up link, ``link_up`` falls no later
+than the third lclk edge after the fifth rx_clk edge that follows the one at
+which the lane first samples it low, because the lock takes five rx_clk
+cycles to leave the lane receiver and three lclk cycles through its
+synchronizer and the training state.
+
 If the link is not ``up`` within 4,096 lclk cycles (``RETRAIN_TIMEOUT``) of
 leaving ``up`` after a lane-enable or polarity write, the port returns to all
 lanes enabled and the detected polarity, and trains again.
@@ -368,6 +375,14 @@ different ports interleave. Every beat carries its port, ``host_up_count``
 hclk cycle, so the bus runs at one beat per cycle when two or more ports are
 busy.
 
+Because ``host_up_ready`` arrives 450 ps into the 909 ps hclk cycle, it must
+not enable the 263 pin registers. The granted beat therefore goes into one of
+two pin-register banks, written and read in turn, and the ``host_up`` outputs
+are a multiplexer after the banks, selected by a ``read_bank`` flop. A bank is
+written only while its valid flag is low, so ``host_up_ready`` reaches just
+the two valid flags and ``read_bank``, and the bus still carries one beat per
+cycle while the adapter holds it high.
+
 Down split and credits
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -533,6 +548,95 @@ cover it. Every Gray bus keeps the spread of its bits' arrival at the first
 synchronizer stage within 100 ps and each bit's delay within 0.8 of the faster
 period, at SS and FF.
 
+Size
+----
+
+The requirements estimated 24,000 cells for a partition, 16,000 for the top's
+own logic and 112,000 for all levels. With ``DESKEW_DEPTH`` at 10 a partition
+synthesizes to 33,636 cells, the top's own logic to 35,908 and all levels to
+170,452. The design was neither padded nor cut to meet the estimate, so the
+figures below replace it for planning.
+
+The counts come from ``scripts/cell_census.py`` on the last complete build,
+which ``make signoff`` made in a clean checkout at commit 08dd682. That run
+kept the partition's flow and the top's synthesis from commit d20295e, so the
+partition's netlists and the top's synthesized netlist are those of commit
+d20295e, and the top's routed netlist is that of the last repair stage
+(variant ``fix``) at commit 08dd682. Synthesized counts are read from the
+hierarchical netlists (``1_2_yosys.v``) and routed counts from ``6_final.v``,
+in which the cells that the flow adds are told apart by their name prefix
+(``hold``, ``clkbuf_``, ``place`` and so on) and hold buffers by the cells
+they feed. A unit's count covers all its instances, and a partition's rows are
+for one partition. Neither netlist holds tap or filler cells, and the top's 16
+SRAMs and four partitions are not counted as its cells.
+
+==============================================  ==============  ===========  ======  =======
+unit                                            estimate        synthesized  flops   routed
+==============================================  ==============  ===========  ======  =======
+``lane_receiver`` (8)                                                 5,978     912    5,482
+``elastic_buffer`` (8)                                               10,408   1,904    9,544
+``deskew``                                                            5,787   1,084    5,339
+``receive_link``, without its ``crc32_word``                          1,804     516    1,721
+``crc32_word`` (2)                                                    1,978     132    1,886
+``transmit_link``, without its ``crc32_word``                         4,749     973    4,348
+``lane_transmitter`` (8)                                              1,344      96    1,264
+``port_registers``                                                      827     141      746
+``link_training``                                                       461      72      422
+``link_port`` glue                                                      173      48      169
+clock muxes, gates, resets, synchronizers                               127      66      127
+hold buffers                                                                             2,915
+clock tree                                                                               1,018
+input and output buffers                                                                   353
+timing and slew repair                                                                     998
+**link_port, one partition**                    24,000               33,636   5,944   36,332
+``receive_buffer`` (4)                                                2,616     652    2,968
+``send_buffer`` (4)                                                  12,581   2,312   10,354
+``up_merge`` (4)                                                     12,157   2,124    9,116
+``up_arbiter``                                                        3,456     537    2,578
+``down_split`` (4)                                                    3,428     520    3,132
+``down_credit``                                                         697     102      675
+``link_slice`` glue                                                     902     283      864
+clock muxes, resets, synchronizers                                       71      34       71
+hold buffers at the SRAMs                       about 6,000                                273
+hold buffers at the partitions' inputs                                                     812
+other hold buffers                                                                       4,516
+clock tree                                                                               1,037
+scan lockup latches                                                                          3
+input and output buffers                                                                   696
+timing and slew repair                                                                   3,444
+**link_slice, own logic**                       16,000               35,908   6,564   40,539
+**all levels** (four partitions and the top)    112,000             170,452  30,340  185,867
+==============================================  ==============  ===========  ======  =======
+
+The estimate for the SRAMs' hold buffers is the design review's, which the
+plan's size for the top left out.
+
+Most of a partition is per-lane storage and the multiplexers around it. The
+eight elastic buffers take 10,408 cells, 1,301 a lane around a ring of 16
+ten-bit symbols (160 of the lane's 238 flops). The lane receivers take 5,978
+and the deskew 5,787, whose eight FIFOs of 10 eleven-bit entries are 880 of
+its 1,084 flops. The transmit link's eight-entry word FIFO is 584 of its 973
+flops, and the two CRC-32 units add 1,978 cells. Routing adds 8% to the
+partition. Global placement removes 2,591 of the 2,607 buffers that synthesis
+put in (``RSZ-0026`` in the placement log of the same run), and the flow adds
+2,915 hold buffers, 1,087 of them into the lane receivers, along with 1,018
+clock tree cells, 998 repair buffers and 353 port buffers.
+
+The top's own logic is more than twice its estimate, and its 256-bit paths
+are most of it. The four send buffers (a three-row prefetch FIFO of 128 bits
+a port) and the four up merges (a two-beat FIFO of 256 bits a port) are 69%
+of the top's cells as synthesized. Synthesis put 7,169 buffers into the top,
+3,041 of them in the up merges and 2,731 in the send buffers, and global
+placement removes 7,157 of them, so those units are smaller once routed. The
+flow then adds 10,781 cells, 5,601 of them hold buffers. Only 273 of those
+feed SRAM pins, against the design review's estimate of about 6,000. Most
+feed the partitions' inputs (1,202), the send buffers (1,029), the down
+splits (954) and the top's glue logic (693).
+
+For planning, a partition is therefore about 33,600 cells synthesized and
+36,300 routed, the top's own logic about 35,900 and 40,500, and all levels
+about 170,500 and 185,900.
+
 Clocks, resets and test
 -----------------------
 
@@ -597,6 +701,24 @@ lclk trees of 648 flops each share five chains, tree after tree, with three
 lockup latches. No top chain ends on a register that is the source of a
 synchronized crossing: the top's scan outputs are timed on hclk in
 functional mode, so such an end would be a crossing into a port.
+
+The tester shifts at 100 MHz and takes 40% of the period on each side of the
+scan ports: an input settles at most 4.0 ns after the edge and an output must
+be stable 4.0 ns before the next one, and neither has a hold allowance (both
+minimums are 0). Each level counts these budgets from the mean ``scan_clk``
+arrival at its own registers, as its sign-off does: the partition from its
+sinks, the top from the top's own sinks, with the partitions seen as their
+views. The flat run of both levels keeps that point for the top's scan ports.
+Its own mean would take in every partition register, which at FF lies about
+50 ps later in the tree than the top's, and on the last layout that turned
+the top's 19.4 ps of hold at ``scan_out[11]`` into a 26.3 ps miss. So ``make
+flat-timing`` first finds the top's reference register on the top alone
+(``scripts/scan_reference.tcl``, ``at_mean_arrival scan_clk``) and then times
+the top's scan ports against it flat. The clock pin itself was tried as the
+reference as well. It would have made the three runs agree by construction,
+but every scan input would then need its whole insertion delay (up to 365 ps
+at SS) in hold buffers, and the sign-off of the top does not take a pin
+reference for these ports.
 
 Power
 -----

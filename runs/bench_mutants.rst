@@ -378,3 +378,116 @@ Not run or not checked
 * An overflow forced by extra clock cycles on one lane. ``clock_gap`` forces
   only underflows, and 107 survived a gap on lane 0 as well (it read one
   stale symbol, which the deskew cleared).
+
+Host up stalls and the lock-loss drop
+-------------------------------------
+
+The bench already lists the twelve runs it may have, so both additions sit in
+existing runs.
+
+``host_rate`` now ends with two stall phases on the up bus. In the first,
+for 4 us, the host adapter holds ``host_up_ready`` low for stretches of 20 to
+400 hclk cycles, one starting in about 1% of the cycles outside a stretch,
+and drops it at random in 20% of the other cycles. In the second, ready stays
+low until every far end is out of credit and for 300 hclk cycles after that,
+and no far end may see new credit meanwhile. The stretches then go on for
+1.5 us more before the drain. The existing scoreboard checks every up beat against its
+packet, so a lost, repeated or reordered beat shows as a wrong header or a
+wrong word. The run fails if ready was held low fewer than 10 times or if no
+stretch lasted until every far end was out of credit. With the default seed:
+
+::
+
+  host_up_ready held low 23 times for 20 to 400 cycles, 13 of them until every far end was out of credit
+
+Seeds 2 to 7 gave 15 to 22 stretches, 13 to 17 of them filling every buffer.
+``workload`` is unchanged, and ready stays high in its up window and in its
+link rate window (``bench_host_beats_pct`` 99.65, ``bench_link_words_pct``
+99.57).
+
+The adapter now also checks the valid and ready rule of the *Link port slice
+interface* (Host bus, Beats) in every run. A beat that is offered while
+``host_up_ready`` is low must be on the bus at the next edge with the same
+data, port, last, count and error. Only an edge with ``host_rst_n`` low is
+exempt, because the pin registers clear on the first edge of a host reset.
+``port_reset``, ``reset_sweep`` and ``errors`` put port resets and link loss
+under random ready drops, and all of them pass the rule.
+
+The drop of ``link_up`` after a lane loses lock had no stated bound, and
+mutant 3 of the record above (``link_training`` 89, ``lanes_locked[2]`` stuck
+at 1 in port 2) made it later. We timed it from the pins in ``errors``, where
+``phy_rx_valid`` of lane 2 falls on every port while its link is up. Counting
+from the rx_clk edge that first samples ``phy_rx_valid`` low, the lock leaves
+the lane receiver on the fifth rx_clk edge after it, ``link_up`` falls on the
+third lclk edge after that, and ``host_link_up`` on the third hclk edge after
+``link_up``. A scratch copy of the bench that watched the partition's
+``link_up`` directly confirmed both counts on all four ports. The *Link port
+slice specification* (Training) now gives the lclk bound, and the interface
+description (Status and resets) the three hclk edges of ``host_link_up``.
+
+``errors`` checks that ``host_link_up[P]`` is low by the third hclk edge after
+the third lclk edge after the fifth rx_clk edge, and works out from the hclk
+edge of its fall which lclk edge ``link_up`` fell on. Because the bound counts
+edges of the actual clocks, the phases of rx_clk, lclk and hclk no longer
+spread it, which is what left under 1 ns of margin for a bound in
+nanoseconds above. The lclk and hclk phases of ``errors`` are fixed, and
+their edges never coincide, so the count does not rest on the order of two
+edges at the same time.
+
+::
+
+  port 2 lane 2: link_up fell on lclk edge 3 after the lock (at most 3), host_link_up 10.040 ns after phy_rx_valid was sampled low
+
+All four ports gave edge 3 with the default seed and with seeds 2 to 7.
+
+===========================================  ==============  ===========================
+case (``+test=errors``)                      lclk edge       result
+===========================================  ==============  ===========================
+RTL as it stands                             3               pass
+bound tightened to 2, scratch copy           3               fails on all four ports
+mutant on lane 2 of every port, scratch      5               fails on all four ports
+mutant in port 2 only (sign-off draw)        5 on port 2     fails, ``test=errors``
+===========================================  ==============  ===========================
+
+With the bound at 2 the first failure reads ``port 0 lane 2: host_link_up
+fell at 5530.191 ns, after the bound at 5528.373 ns``. The other checks were
+also seen to fail on scratch copies. With the stretches switched off,
+``host_rate`` fails with ``host_up_ready held low 0 times``. An
+``up_arbiter`` that loads its shown pin-register bank while it is waiting
+fails ``host_rate`` and ``workload`` at about 335 ns with ``beat changed while
+host_up_ready was low``, and the scoreboard then reports wrong headers.
+
+``signoff run signoff/link_slice.toml --only mutants`` on the RTL of the
+working tree, which has the two-bank ``up_arbiter``, numbers the drawn
+mutants differently, and the lock mutant is mutant 2:
+
+::
+
+  2,all,caught,test=errors,"rtl/port/link_training.sv:89: u_port2.u_link_training.lanes_locked[2] stuck at 1 in '&lanes_locked', ..."
+  all      100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+  control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+=================  ==============  ==============  =====
+draw               before          after           bar
+=================  ==============  ==============  =====
+all modules        29 of 30        30 of 30        26
+control logic      17 of 20        17 of 20        14
+=================  ==============  ==============  =====
+
+The "before" column is the run recorded above, whose survivors were 3, 92,
+93 and 105. The survivors are now 92, 93 and 105. ``design,bench``
+passes all 52 bench items. The runs' simulation time, as the bench check
+reports it, went from 21.6 s to 31.7 s, but the second figure was taken with
+about eleven other jobs on the machine. Run one after the other in the same
+minute, the old and new benches took 27.7 s and 30.3 s of CPU, and the 1.8 s
+more of ``host_rate`` accounts for most of the difference.
+
+Not run or not checked:
+
+* Gate level. The synthesized netlist in the build predates the two-bank
+  ``up_arbiter``.
+* Coverage.
+* A lock lost to code violations. Only the fall of ``phy_rx_valid`` is timed,
+  and the bound is stated only for that case.
+* The bad inputs above stay on scratch copies and are not kept in the
+  repository.

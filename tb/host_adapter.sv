@@ -2,7 +2,8 @@
 // Behavioural memory bus adapter on the host bus.
 // Down, it sends each port at most one beat in two hclk cycles, only against the port's credit, and holds
 // that credit at zero while host_port_ready is low. On request it offers one beat to a port in reset, which the
-// slice must take and drop. Up, it drives a ready pattern and checks every beat.
+// slice must take and drop. Up, it drives a ready pattern, which can hold ready low for long stretches, and checks
+// every beat and that a beat not taken holds.
 module host_adapter
   import link_pkg::*;
   import link_reference::*;
@@ -55,6 +56,15 @@ module host_adapter
   logic [1:0]   beat_count = 2'd0;
   logic         beat_stray = 1'b0;
   logic         up_ready = 1'b0;
+  int           stretch_left = 0;
+
+  // Up beat that was offered and not taken
+  logic         held_valid = 1'b0;
+  logic [255:0] held_data = '0;
+  logic [1:0]   held_port = 2'd0;
+  logic         held_last = 1'b0;
+  logic [1:0]   held_count = 2'd0;
+  logic         held_error = 1'b0;
 
   initial begin
     host_up_ready = 1'b0;
@@ -172,10 +182,53 @@ module host_adapter
     if (host_up_last || up_index[port] >= up_words[port]) up_open[port] = 1'b0;
   endfunction
 
+  // Valid and ready: a beat that was not taken stays on the bus unchanged until it moves. The pin registers may
+  // clear on the first edge of a host reset.
+  function automatic void check_held_beat();
+    if (held_valid && host_rst_n) begin
+      if (!host_up_valid) begin
+        fail($sformatf("port %0d up: host_up_valid fell before the beat was taken", held_port));
+      end else if (host_up_port != held_port || host_up_last != held_last || host_up_count != held_count ||
+                   host_up_error != held_error || host_up_data != held_data) begin
+        fail($sformatf("port %0d up: beat changed while host_up_ready was low (port %0d, last %0b, count %0d, error %0b, data %0s)",
+                       held_port, host_up_port, host_up_last, host_up_count, host_up_error,
+                       host_up_data == held_data ? "held" : "changed"));
+      end
+    end
+    held_valid = host_up_valid && !up_ready && host_rst_n;
+    held_data = host_up_data;
+    held_port = host_up_port;
+    held_last = host_up_last;
+    held_count = host_up_count;
+    held_error = host_up_error;
+  endfunction
+
+  // Ready low for a stretch of random length, or low at random in single cycles
+  function automatic logic next_ready();
+    if (stretch_left > 0) begin
+      stretch_left--;
+      if (stretch_left == 0) begin
+        logic filled;
+        filled = 1'b1;
+        for (int port = 0; port < PORTS; port++) if (!far_blocked[port]) filled = 1'b0;
+        if (filled) up_stretches_filled++;
+      end
+      return 1'b0;
+    end
+    if (up_stretch_per_mille > 0 && int'($urandom_range(999, 0)) < up_stretch_per_mille) begin
+      stretch_left = int'($urandom_range(up_stretch_longest, up_stretch_shortest)) - 1;
+      up_stretches++;
+      return 1'b0;
+    end
+    return int'($urandom_range(99, 0)) < up_ready_percent;
+  endfunction
+
   always @(posedge hclk) begin
     logic transfer;
     int   sent_port;
     logic window_cycle;
+
+    check_held_beat();
 
     // Strobes count from the fourth hclk edge of the first reset, once host_port_ready has fallen
     if (!host_rst_n && reset_edges < 4) reset_edges++;
@@ -300,7 +353,7 @@ module host_adapter
         end
       end
     end else begin
-      up_ready = int'($urandom_range(99, 0)) < up_ready_percent;
+      up_ready = next_ready();
     end
 
     host_down_valid <= beat_valid;

@@ -346,11 +346,13 @@ module link_slice_tb;
     assign lclk[p] = test_mode ? scan_clk : pin_lclk[p];
   end
 
+  localparam real HCLK_NS = 0.909;
+
   initial begin
     wait (clocks_set);
     #(hclk_phase);
     forever begin
-      #0.4545;
+      #(HCLK_NS / 2.0);
       if (!clocks_stopped || pin_hclk) pin_hclk = ~pin_hclk;
     end
   end
@@ -383,6 +385,66 @@ module link_slice_tb;
     end
     link_up_before <= host_link_up;
   end
+
+  // Link drop when phy_rx_valid falls on a lane of an up link. The lane's lock falls on the fifth rx clock edge
+  // after the one that samples phy_rx_valid low, link_up falls by the third lclk edge after that, and
+  // host_link_up follows on the third hclk edge after link_up.
+  localparam int DROP_RX_EDGES = 5;
+  localparam int DROP_LCLK_EDGES = 3;
+  localparam int DROP_HCLK_EDGES = 3;
+  localparam int DROP_WATCH_EDGES = 16;
+  realtime drop_fall [PORTS] = '{default: 0.0};
+  int      drops_measured [PORTS] = '{default: 0};
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_link_fall
+    always @(negedge host_link_up[p]) drop_fall[p] = $realtime;
+  end
+
+  task automatic watch_link_drop(input int p, input int l);
+    realtime sampled;
+    realtime lock_lost;
+    realtime deadline;
+    realtime lclk_edges [DROP_WATCH_EDGES];
+    int      edges;
+    @(negedge rx_valid[p][l]);
+    drops_measured[p]++;
+    @(posedge pin_rx_clk[p][l]);
+    sampled = $realtime;
+    if (!host_link_up[p]) begin
+      fail($sformatf("port %0d lane %0d: link not up when phy_rx_valid fell", p, l));
+      return;
+    end
+    repeat (DROP_RX_EDGES) @(posedge pin_rx_clk[p][l]);
+    lock_lost = $realtime;
+    fork
+      for (int i = 0; i < DROP_WATCH_EDGES; i++) begin
+        @(posedge pin_lclk[p]);
+        lclk_edges[i] = $realtime;
+      end
+      begin
+        repeat (DROP_LCLK_EDGES) @(posedge pin_lclk[p]);
+        repeat (DROP_HCLK_EDGES) @(posedge pin_hclk);
+        deadline = $realtime;
+      end
+    join
+
+    // link_up fell on the last lclk edge before the hclk edge two before the fall of host_link_up
+    if (drop_fall[p] <= sampled) begin
+      fail($sformatf("port %0d lane %0d: host_link_up still high %0d lclk cycles after the lane lost lock", p, l,
+                     DROP_WATCH_EDGES));
+      return;
+    end
+    edges = 0;
+    for (int i = 0; i < DROP_WATCH_EDGES; i++) begin
+      if (lclk_edges[i] < drop_fall[p] - real'(DROP_HCLK_EDGES - 1) * HCLK_NS) edges = i + 1;
+    end
+    $display("port %0d lane %0d: link_up fell on lclk edge %0d after the lock (at most %0d), host_link_up %0.3f ns after phy_rx_valid was sampled low",
+             p, l, edges, DROP_LCLK_EDGES, drop_fall[p] - sampled);
+    if (drop_fall[p] > deadline) begin
+      fail($sformatf("port %0d lane %0d: host_link_up fell at %0.3f ns, after the bound at %0.3f ns", p, l,
+                     drop_fall[p], deadline));
+    end
+  endtask
 
   // Common steps
   localparam real RESET_NS = 20.0;
@@ -506,6 +568,7 @@ module link_slice_tb;
     realtime limit;
     traffic(1'b0);
     up_ready_percent = 100;
+    up_stretch_per_mille = 0;
     limit = $realtime + timeout_ns;
     while (!drained() && $realtime < limit) @(posedge hclk);
     #100.0;
@@ -639,7 +702,8 @@ module link_slice_tb;
     drain_and_check(4000.0);
   endtask
 
-  // Host bus windows, then random lengths behind a busy ready
+  // Host bus windows, then random lengths behind a busy ready, and ready held low for stretches of 20 to 400 hclk
+  // cycles. The longer stretches fill every receive buffer, so that the far ends run out of credit.
   task automatic run_host_rate();
     set_lanes(300, 3);
     reset_all();
@@ -655,6 +719,32 @@ module link_slice_tb;
     #1500.0;
     up_ready_percent = 85;
     #1000.0;
+
+    // Stretches among single-cycle drops
+    up_ready_percent = 80;
+    up_stretch_shortest = 20;
+    up_stretch_longest = 400;
+    up_stretch_per_mille = 10;
+    #4000.0;
+
+    // Ready low until every far end is out of credit, and a while longer
+    up_stretch_per_mille = 0;
+    up_ready_percent = 0;
+    wait_all_blocked(3000.0);
+    repeat (300) @(posedge hclk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!far_blocked[p]) fail($sformatf("port %0d: far end got credit while host_up_ready was held low", p));
+    end
+    up_ready_percent = 80;
+    up_stretch_per_mille = 10;
+    #1500.0;
+
+    $display("host_up_ready held low %0d times for %0d to %0d cycles, %0d of them until every far end was out of credit",
+             up_stretches, up_stretch_shortest, up_stretch_longest, up_stretches_filled);
+    if (up_stretches < 10 || up_stretches_filled == 0) begin
+      fail($sformatf("host_up_ready held low %0d times, %0d of them until every far end was out of credit, expected 10 and 1",
+                     up_stretches, up_stretches_filled));
+    end
     drain_and_check(4000.0);
   endtask
 
@@ -791,6 +881,12 @@ module link_slice_tb;
       far_valid_lane[p] = 2;
       far_valid_delay[p] = 3 + 2 * p;
     end
+    fork
+      watch_link_drop(0, 2);
+      watch_link_drop(1, 2);
+      watch_link_drop(2, 2);
+      watch_link_drop(3, 2);
+    join_none
     limit = $realtime + 3000.0;
     for (int p = 0; p < PORTS; p++) begin
       while (far_valid_delay[p] >= 0 && $realtime < limit) @(posedge lclk[p]);
@@ -798,6 +894,9 @@ module link_slice_tb;
     end
     settle_all("after phy_rx_valid fell");
     check_retrained(4'hF);
+    for (int p = 0; p < PORTS; p++) begin
+      if (drops_measured[p] != 1) fail($sformatf("port %0d: %0d link drops measured, expected 1", p, drops_measured[p]));
+    end
 
     drain_and_check(4000.0);
     check_counter(0, REG_CRC_ERRORS, 1, "CRC error");

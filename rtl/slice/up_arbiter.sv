@@ -1,10 +1,11 @@
 // Host up bus: per-beat round robin over the ports
 //
 // Every cycle the arbiter grants one ready beat, starting after the last port granted, and
-// pushes it into a skid buffer in front of the host_up pin registers. The skid register
-// takes the pushed beat whenever it is empty, so host_up_ready only steers the pin
-// registers. A port that is reset while its packet is open on the bus owes an error beat,
-// which is sent before any new beat of that port.
+// writes it into the free one of two pin-register banks, which are written and read in turn.
+// The host_up outputs are the bank at read_bank, so host_up_ready only clears that bank's
+// valid flag and steps read_bank, and no data register waits on it. A port that is reset
+// while its packet is open on the bus owes an error beat, which is sent before any new beat
+// of that port.
 module up_arbiter (
   input  logic              hclk,
   input  logic              reset,
@@ -24,26 +25,29 @@ module up_arbiter (
   output logic              host_up_error
 );
 
-  logic [3:0]   open;
-  logic [3:0]   abandon;
-  logic [3:0]   request;
-  logic [3:0]   grant;
-  logic [3:0]   priority_mask;
-  logic [3:0]   masked;
-  logic [3:0]   candidates;
-  logic         push;
-  logic [255:0] push_data;
-  logic [1:0]   push_port;
-  logic         push_last;
-  logic [1:0]   push_count;
-  logic         push_error;
-  logic         skid_valid;
-  logic [255:0] skid_data;
-  logic [1:0]   skid_port;
-  logic         skid_last;
-  logic [1:0]   skid_count;
-  logic         skid_error;
-  logic         output_free;
+  logic [3:0]        open;
+  logic [3:0]        abandon;
+  logic [3:0]        request;
+  logic [3:0]        grant;
+  logic [3:0]        priority_mask;
+  logic [3:0]        masked;
+  logic [3:0]        candidates;
+  logic              push;
+  logic [255:0]      push_data;
+  logic [1:0]        push_port;
+  logic              push_last;
+  logic [1:0]        push_count;
+  logic              push_error;
+  logic [1:0]        bank_valid;
+  logic [1:0][255:0] bank_data;
+  logic [1:0][1:0]   bank_port;
+  logic [1:0]        bank_last;
+  logic [1:0][1:0]   bank_count;
+  logic [1:0]        bank_error;
+  logic              write_bank;
+  logic              read_bank;
+  logic              bank_free;
+  logic              pop;
 
   // Requests
   for (genvar port = 0; port < 4; port++) begin : g_request
@@ -54,10 +58,12 @@ module up_arbiter (
   assign masked = request & priority_mask;
   assign candidates = (masked != '0) ? masked : request;
 
-  assign grant[0] = !skid_valid && candidates[0];
-  assign grant[1] = !skid_valid && candidates[1] && !candidates[0];
-  assign grant[2] = !skid_valid && candidates[2] && candidates[1:0] == '0;
-  assign grant[3] = !skid_valid && candidates[3] && candidates[2:0] == '0;
+  assign bank_free = !bank_valid[write_bank];
+
+  assign grant[0] = bank_free && candidates[0];
+  assign grant[1] = bank_free && candidates[1] && !candidates[0];
+  assign grant[2] = bank_free && candidates[2] && candidates[1:0] == '0;
+  assign grant[3] = bank_free && candidates[3] && candidates[2:0] == '0;
 
   assign push = grant != '0;
   assign beat_taken = grant & ~abandon;
@@ -99,46 +105,60 @@ module up_arbiter (
     end
   end
 
-  // Skid register, loaded whenever it is empty
-  assign output_free = !host_up_valid || host_up_ready;
+  // Bank flags and pointers
+  assign pop = host_up_valid && host_up_ready;
 
   always_ff @(posedge hclk) begin
     if (reset) begin
-      skid_valid <= 1'b0;
-      skid_data <= '0;
-      skid_port <= '0;
-      skid_last <= 1'b0;
-      skid_count <= '0;
-      skid_error <= 1'b0;
+      bank_valid <= '0;
+      write_bank <= 1'b0;
+      read_bank <= 1'b0;
     end else begin
-      skid_valid <= skid_valid ? !output_free : (push && !output_free);
-      if (!skid_valid) begin
-        skid_data <= push_data;
-        skid_port <= push_port;
-        skid_last <= push_last;
-        skid_count <= push_count;
-        skid_error <= push_error;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (push && write_bank == 1'(bank)) begin
+          bank_valid[bank] <= 1'b1;
+        end else if (pop && read_bank == 1'(bank)) begin
+          bank_valid[bank] <= 1'b0;
+        end
+      end
+      if (push) begin
+        write_bank <= !write_bank;
+      end
+      if (pop) begin
+        read_bank <= !read_bank;
       end
     end
   end
 
-  // Pin registers
+  // Pin-register banks
+  // A bank loads whenever its valid flag is low, with zeros when nothing is granted, so its
+  // enable is a single flop and an idle bus shows zeros.
   always_ff @(posedge hclk) begin
     if (reset) begin
-      host_up_valid <= 1'b0;
-      host_up_data <= '0;
-      host_up_port <= '0;
-      host_up_last <= 1'b0;
-      host_up_count <= '0;
-      host_up_error <= 1'b0;
-    end else if (output_free) begin
-      host_up_valid <= skid_valid || push;
-      host_up_data <= skid_valid ? skid_data : push_data;
-      host_up_port <= skid_valid ? skid_port : push_port;
-      host_up_last <= skid_valid ? skid_last : push_last;
-      host_up_count <= skid_valid ? skid_count : push_count;
-      host_up_error <= skid_valid ? skid_error : push_error;
+      bank_data <= '0;
+      bank_port <= '0;
+      bank_last <= '0;
+      bank_count <= '0;
+      bank_error <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (!bank_valid[bank]) begin
+          bank_data[bank] <= push_data;
+          bank_port[bank] <= push_port;
+          bank_last[bank] <= push_last;
+          bank_count[bank] <= push_count;
+          bank_error[bank] <= push_error;
+        end
+      end
     end
   end
+
+  // Pins
+  assign host_up_valid = bank_valid[read_bank];
+  assign host_up_data = bank_data[read_bank];
+  assign host_up_port = bank_port[read_bank];
+  assign host_up_last = bank_last[read_bank];
+  assign host_up_count = bank_count[read_bank];
+  assign host_up_error = bank_error[read_bank];
 
 endmodule
