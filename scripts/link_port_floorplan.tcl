@@ -5,7 +5,14 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+
+# The notch's north side falls in the middle of a row. On a row edge, the
+# rail there lay just outside the straps that end at the notch, so the row
+# above it was fed from the west end alone, 40 um away (1.48% of drop).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y [[$block getCoreArea] yMin]
 set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set notch_y [expr {$core_y + (($notch_y - $core_y) / $row_height) * $row_height + $row_height / 2}]
 
 # Rows: those that reach into the notch end at its west side
 foreach row [$block getRows] {

@@ -40,6 +40,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_port_pins.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_LIST = $(WORK_HOME)/scan_chains.txt
+# No chain ends on a synchroniser crossing's source (the sources listed in
+# signoff/link_port.toml), whose scan output would be a crossing
+export SCAN_END_AVOID = */write_gray* */write_pointer* */read_gray* */halt_request* */halt_acknowledge* */locked_launch* *u_receiver/locked* *u_port_registers/lane_enable* *u_port_registers/polarity*
 
 # Clock tree, with the SDC read again once the tree is built
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
