@@ -172,6 +172,7 @@ include make/eco.mk
 include make/targets.mk
 include make/checks.mk
 include make/handoff.mk
+include make/hold_census.mk
 
 # Full sign-off from the checkout: both levels to GDS, the sign-off command
 # on each and the own checks above. It takes hours and runs outside CI.
