@@ -23,6 +23,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/scripts/wire_rc.tcl
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
+# Slew and capacitance repaired with 20% to spare: a 36-load net of a lane's
+# elastic buffer that global-route repair passed routed to 0.332 ns at SS
+# against 0.32
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Floorplan: the L, three quarters of a 79.9 x 149.6 um core. The die
 # (81.6 x 151.7 um, 12,389 um2) is the specification's outline for 58% of the
