@@ -13,3 +13,15 @@ set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_
 # slew broke the fast corner's limit.
 set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports {test_mode scan_enable}]
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {test_mode scan_enable}]
+
+# Shift data enters every scan flop at SI, and scan_enable deselects D while
+# shifting, as the sign-off shift mode has by case analysis. Here
+# scan_enable is free, so D pins would be timed on scan_clk between trees
+# that never meet in either mode, and hold repair chased those paths without
+# end. The exception goes through the D pins: one from scan_clk instead
+# entered every clock path's tag, and at_mean_arrival, which reads the tags,
+# then took over ten minutes.
+set_false_path -through [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"] -to [get_clocks scan_clk]
+
+# Clock pins: the tree is built to 50 ps against the specification's 60
+set_max_transition 50 -clock_path [all_clocks]

@@ -204,3 +204,82 @@ bound to every Gray bus of the RTL, and the Murphi models are described in
      - H
      - The packet start (STP) rides in lane 0 of the header word.
      - ``workload``
+
+Review of the first implementation
+----------------------------------
+
+Once both levels had been through routing and a full sign-off run, the
+implementation was reviewed by reading the layouts, reports and scripts. Each
+finding is fixed at its cause where the fix is known; what is still open
+stands in signoff/pending with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 6 34 22
+
+   * - failing case
+     - sev
+     - fix or reason for none
+     - covered by
+   * - ``host_up_ready`` arrives 450 ps into the 909 ps ``hclk`` cycle and
+       enabled all 263 ``host_up`` pin registers along the north edge. That
+       was the top's worst setup path (-108 ps before extra buffering).
+     - H
+     - Two pin-register banks loaded from registered state, with a registered
+       read select in front of the pins. ``host_up_ready`` reaches 3 flops,
+       and the new arbiter is proved cycle-equivalent to the old one at its
+       outputs.
+     - ``host_rate`` (ready held low for stretches until every far end is out
+       of credit), the valid/ready hold check in every run, ``workload``;
+       sign-off slack of the top
+   * - The top closed by four repair rounds and a last stage after detailed
+       routing, each routing the whole top again, and func and shift repairs
+       undid each other. Global-route repair had been turned off after it
+       took 22 minutes on shift-mode hold paths it could not mend.
+     - M
+     - One implementation SDC holds both modes. Its shift paths into D and
+       clock gate enable pins, which ``scan_enable`` deselects, are false on
+       ``scan_clk``: those were the paths global-route repair chased.
+       Repair runs at global routing again, and one ECO stage on the routed
+       top routes only the nets it changes.
+     - ``make signoff`` (runs/signoff_all.rst)
+   * - Three strips sized for the top's 52% all kept upright SRAM columns,
+       over which only M6 runs across.
+     - M
+     - A fourth arrangement laid the SRAMs on their side in two rows under a
+       macro-free host band. The router found no access to an M4 pin on a
+       horizontal edge (DRT-0073), so the upright pairs stay and the target
+       is open after three different arrangements.
+     - runs/slice_rows.rst, ``make targets-slice``
+   * - The SRAMs moved after global placement, leaving 1,140 cells inside
+       their keep-outs, and the channel fences came off at global routing.
+     - M
+     - Each SRAM is placed on the tracks in the macro script, with rows and
+       grid built around it, and the fences stay on through routing.
+     - ``make targets-slice``
+   * - Flat timing referenced the scan outputs to the ``scan_clk`` mean over
+       both levels, the top alone to its own sinks' mean (-26.3 ps of hold at
+       ``scan_out[11]`` flat, +19.4 ps in the top).
+     - M
+     - Each level's scan ports count from the mean arrival at its own
+       registers, and the flat run takes the top's reference register from
+       a session on the top alone.
+     - ``make flat-timing`` (+19.4 ps at ``scan_out[11]`` on the same layout)
+   * - Slew and clock-pin misses sat on nets that the last whole-top routing
+       lengthened after the repair judged them.
+     - M
+     - The ECO stage routes only what it changes, and the clock trees are
+       built to 50 ps against the 60 ps clock-pin limit.
+     - sign-off ``electrical`` and ``clocks`` of the top
+   * - The partition filled 55.5% of an L sized without the outline target,
+       with 2,856 hold buffers (8.5% of its cells).
+     - L
+     - The L is sized to the outline of 58% (12,389 um2). The hold buffers
+       are counted by class in runs/port_hold.rst.
+     - sign-off of ``link_port`` (``die_area_um2``)
+   * - A mutant that drops ``link_up`` two ``lclk`` cycles late survived,
+       since no bound was given. Three more survived the draw.
+     - L
+     - The specification bounds the drop (third ``lclk`` edge after the lock
+       is lost), and the other three are answered in runs/mutant_proofs.rst.
+     - ``errors``, ``make mutant-proofs``

@@ -423,19 +423,22 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-``link_port`` is an L. Its bounding box is 81.6 x 158.0 um (core 79.9 x
-155.8 um), and the south-east quarter of the box is a notch that holds the
-PHY's calibration logic. The notch has no rows, a hard placement blockage and
-routing obstructions on M1 to M5. The L's core is 9,340 um2.
+``link_port`` is an L. Its bounding box is 81.6 x 151.7 um (core 79.9 x
+149.6 um, 12,389 um2 against the specification's outline of at most 12,400
+um2), and the south-east quarter of the box is a notch that holds the PHY's
+calibration logic. The notch has no rows, a hard placement blockage and
+routing obstructions on M1 to M5. Its north side lies in the middle of a row:
+on a row edge, the rail there lay just outside the straps that end at the
+notch, and the row above was fed from 40 um away (1.48% of drop on VDD in
+the first L of this size).
 
 The size follows from the routed area. At a deskew depth of 10 the partition
 synthesizes to about 33,700 cells and 4,430 um2. The scan swap adds about 430
 um2 (5,944 flops at 0.073 um2 more each), and the clock trees, hold buffers
 and timing repair about 300 um2 more. The first routed run, on a 72.1 um wide
 core, ended at 61.9% of its L (runs/port_route.rst), so the core was widened
-to 79.9 um, which puts the same cells at about 56% of the L, under the 58%
-target. Widening rather than lengthening also widens the strip behind the
-partitions, where the top's own logic sits.
+to 79.9 um, which put the same cells at 55.5% of the L. The L was then
+shortened to the outline that 58% gives, 151.7 um, keeping the PHY edge.
 
 The PHY pins (184 of them) sit on the 40 um of south edge that the notch
 leaves, lane 0 at the west end and lane 7 next to the notch, each lane's
@@ -477,12 +480,17 @@ serves all four ports takes that band along the host pins. The regions come
 off after global placement, so that legalization and repair are free.
 Without them the placer drew every port's split and merge towards the middle
 of the strip, since the host bus reaches all four, and port 0's split stood
-up to 200 um from its SRAMs (runs/slice_regions.rst). After global placement each SRAM
-is moved 42 nm up, so that its M4 pins are centred on the M4 tracks, and by
-less than one M5 pitch into its gap, so that its pin edge stands 4 nm inside
-an M5 track. The grid is then built again around them. Off the tracks, the router
-left thousands of markers in the pin fields, and at other M5 offsets it found
-no path to some pins of one SRAM (runs/slice_route.rst). The partitions'
+up to 200 um from its SRAMs (runs/slice_regions.rst). Each SRAM is placed at its final
+position in the macro script, before rows, taps and grid are built around
+it: 42 nm up, so that its M4 pins are centred on the M4 tracks, and by less
+than one M5 pitch into its gap, so that its pin edge stands 4 nm inside an
+M5 track. Off the tracks, the router left thousands of markers in the pin
+fields, and at other M5 offsets it found no path to some pins of one SRAM
+(runs/slice_route.rst). Earlier tops moved the SRAMs after global placement,
+because with them at their final places the placer's routability mode
+reverted to its snapshot without end. That mode is off now (overflow 0.46
+to 1.0 through five reverts in 1,150 iterations), and global routing judges
+congestion. The partitions'
 north pins lie 42 nm below the SRAMs, and each reaches the top through a V5
 onto an M6 track, so pins under one M6 track stand apart on short M5 stubs
 going north. An SRAM strap within 0.3 um of such a pin therefore begins at
@@ -497,30 +505,34 @@ beside the widened partitions) global routing did not converge; 50.5 um did
 (runs/slice_route.rst). A third strip sized for 52% (42.9 um), with the port
 regions below, still left 900 gcells over capacity after 20 extra rounds,
 almost all of them horizontal over the middle SRAM columns
-(runs/slice_regions.rst). The top's own cells therefore fill about 41% of the
-strip's free area. The top adds M6 and M7 straps to the partitions' M5 grid
+(runs/slice_regions.rst). A fourth arrangement laid each port's SRAMs on
+their side in two rows under a macro-free host band 18 um high, in a 43.2 um
+strip that met both the 52% and the die area of 71,800 um2 on paper, but the
+router found no access point on an SRAM pin along a horizontal edge
+(DRT-0073, runs/slice_rows.rst). The top's own cells therefore fill about
+41% of the strip's free area. The top adds M6 and M7 straps to the partitions' M5 grid
 and reaches the SRAMs' M4 supply stripes, and routes on M1 to M7. Its own M5
 straps stand at a 2.7 um pitch: at 5.4 um the rails ran up to 4.7 um from a
 strap to the clock buffers at the row ends beside the SRAMs, and the first
 routed top dropped 1.86% there against its 1.5% share.
 
-The top's timing, slew and Gray bus spreads are repaired after detailed
-routing by two scripted rounds on the routed database (``make eco-slice``).
-The functional round comes first, on the routed layout's complete
-extraction: it gives the early bits of a Gray bus whose spread exceeds 60 ps
-delay buffers, gives clock leaf nets whose register pins exceed 55 ps of
-slew a second leaf buffer, placed at the mean of their farther half's pins,
-and repairs slew, capacitance and wire length (100 um at most), setup (to
-20 ps) and hold, without routing. A net that the round adds has no
-parasitics in the extraction, and one of them, a slew buffer's net to 83
-arbiter loads over 126 um, missed setup by 98 ps once routed
-(runs/slice_regions.rst), hence the length limit. Placement estimates read
-the same layout 109 ps better than the extraction, and a round on
-global-route estimates stopped in the resizer (EST-0104, then RSZ-0074).
-The shift-mode round then repairs hold at FF and puts delay buffers at the
-partitions' inputs and at the register pins that hold repair leaves under
-its margin; it takes every signal wire off and routes the whole top again,
-globally (pin access and 30 extra rounds, as the flow) and in detail.
+The top closes in one pass. One implementation SDC
+(``constraints/link_slice.flow.sdc``) holds both modes: ``scan_clk`` and
+the functional clocks meet only at the clock muxes, as physically exclusive
+clocks, and ``scan_enable`` and ``test_mode`` are left free, so that one
+repair sees shift-mode hold and functional setup on the same nets. Its
+shift paths into D pins are false on ``scan_clk``, because ``scan_enable``
+deselects D while shifting (the sign-off shift mode holds it by case
+analysis); timed, they drew hold repair between trees that never meet in
+either mode, and global-route repair had once been switched off for it.
+Repair of slew, capacitance, setup and hold then runs after the tree and
+again on global-route parasitics before detailed routing. The clock trees
+are built against a 50 ps clock-pin slew in that SDC, below the 60 ps
+limit. Sign-off stays per mode on the per-mode SDCs. The ECO stage
+(``make eco-slice``) then repairs the routed top on its own extraction, a
+functional round and a shift round, and routes only the nets it changed.
+Earlier tops repaired everything after detailed routing in five rounds,
+each routing the whole top again (runs/slice_eco.rst, runs/slice_fix.rst).
 
 Clocking
 ~~~~~~~~

@@ -1,9 +1,6 @@
 # Project timing checks on the final netlists and parasitics: flat timing,
 # Gray buses and clock budgets. Included from the Makefile.
 
-# The last repair stage, which makes the final layout of the top
-include make/eco_fix.mk
-
 CHECK_BUILD ?= $(PROJECT_DIR)/build/checks
 CHECK_TIMEOUT ?= 3600
 CHECK_STA = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit

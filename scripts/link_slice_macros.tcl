@@ -69,6 +69,44 @@ dict for {port inst} $partitions {
     puts "link_slice macros: port $port SRAM gaps [microns $gap] and [microns [expr {$column_east - $sram_width - $middle - $sram_width}]] um"
 }
 
+# SRAM pins against the tracks. The pins are 24 nm squares on M4, at
+# multiples of 48 nm from the master's origin and centred 12 nm above them.
+# Straight on the partitions they stood 6 nm off the M4 tracks, so every wire
+# to a pin made a jog, and the first passes of detailed routing left about
+# 17,000 markers in the pin fields (non-rectangular M4, M4 and M5 end-of-line
+# and spacing). At one SRAM the first pass also found no path for five pins
+# (DRT-0255). Replayed with the same guides, it found every path with an M5
+# track 4 nm outside the pin edge, and failed at the eleven other offsets
+# tried within one pitch. Each SRAM therefore moves up by less than one M4
+# pitch, and by less than one M5 pitch into its pin gap, away from the SRAM
+# that it stands back to back with, where the rows' 2 um halo leaves room.
+# The move is made here, so that rows, taps and the grid are built around
+# the final position.
+set m5_grid [lindex [$block getTrackGrids] [lsearch -exact [lmap grid [$block getTrackGrids] {[$grid getTechLayer] getName}] M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+set m4_grid [lindex [$block getTrackGrids] [lsearch -exact [lmap grid [$block getTrackGrids] {[$grid getTechLayer] getName}] M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+set pin_gap [ord::microns_to_dbu 0.004]
+set pin_center [ord::microns_to_dbu 0.012]
+dict for {port sides} $srams {
+    dict for {side words} $sides {
+        dict for {word inst} $words {
+            lassign [$inst getLocation] x y
+            # The master's pins are on its west edge, so east once mirrored
+            if {[$inst getOrient] eq "MY"} {
+                set edge [expr {$x + [$sram_master getWidth]}]
+                set x [expr {$x + (-$pin_gap - ($edge - $m5_origin)) % $m5_pitch}]
+            } else {
+                set x [expr {$x - ($x - $m5_origin - $pin_gap) % $m5_pitch}]
+            }
+            set y [expr {$y + ($m4_origin - $y - $pin_center) % $m4_pitch}]
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
 # Rows: cut around the macros before the taps go in. cut_rows left eight rows
 # inside u_port0, under the gap between two SRAM halos, so rows that still
 # fall within a macro's halo are removed.
@@ -128,7 +166,7 @@ foreach channel_index {0 1 2} {
 # cells (g_port[p]) are held over the column of its partition and SRAMs, up
 # to SLICE_PORT_RESERVE below the core's north edge, where the host logic
 # that serves all four ports stands with the north pins. The regions shape
-# global placement only: link_slice_sram_align.tcl takes them off after it,
+# global placement only: link_slice_post_place.tcl takes them off after it,
 # so that legalization and later repair buffers are free. The port's four
 # SRAMs are members too: with them outside the groups the placer saw no
 # fixed cell in a region (GPL-0008), put 6,079 cells (892 um2) over the

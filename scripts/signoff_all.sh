@@ -16,8 +16,8 @@ failed=0
 commit=$(git rev-parse --short HEAD)
 
 {
-  echo "| step | result |"
-  echo "|---|---|"
+  echo "| step | result | minutes |"
+  echo "|---|---|---|"
 } > "$table"
 
 # Inputs by content
@@ -35,22 +35,18 @@ tools=$( { openroad -version; yosys -V; signoff --version; git -C "${FLOW_HOME:-
 hash_files() {
   git ls-files -z -- "$@" | sort -z | xargs -0 sha1sum
 }
-# The last repair stage has its own files, and its own key after the others
-fix_files=(make/eco_fix.mk scripts/link_slice_eco_fix.tcl)
 flow_files=(rtl constraints flow designs design.json Makefile make scripts eco hier_rtlmp "${exclude[@]}"
-  ":(exclude)make/checks.mk" ":(exclude)make/targets.mk" ":(exclude)make/eco_fix.mk"
-  ":(exclude)scripts/link_slice_eco_fix.tcl")
+  ":(exclude)make/checks.mk" ":(exclude)make/targets.mk")
 top_only=(":(exclude)rtl/slice" ":(exclude)constraints/link_slice.*" ":(exclude)flow/link_slice"
   ":(exclude)design.json" ":(exclude)scripts/link_slice_*" ":(exclude)make/eco.mk" ":(exclude)hier_rtlmp" ":(exclude)eco")
 repair_only=(":(exclude)make/eco.mk" ":(exclude)scripts/link_slice_eco.tcl")
 port_key=$( { echo "$tools"; hash_files "${flow_files[@]}" "${top_only[@]}"; } | sha1sum | cut -c1-40)
 slice_key=$( { echo "$tools"; hash_files "${flow_files[@]}" "${repair_only[@]}"; } | sha1sum | cut -c1-40)
 flow_key=$( { echo "$tools"; hash_files "${flow_files[@]}"; } | sha1sum | cut -c1-40)
-fix_key=$( { echo "$flow_key"; hash_files "${fix_files[@]}"; } | sha1sum | cut -c1-40)
-check_key=$( { echo "$fix_key"; hash_files . ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md'; } | sha1sum | cut -c1-40)
+check_key=$( { echo "$flow_key"; hash_files . ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md'; } | sha1sum | cut -c1-40)
 # The own checks read no pending row; the drop of both levels reads the
 # sign-off runs, and keeps their key
-own_key=$( { echo "$fix_key"; hash_files . ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md' \
+own_key=$( { echo "$flow_key"; hash_files . ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md' \
   ':(exclude)signoff/pending'; } | sha1sum | cut -c1-40)
 
 # Kept: the step passed before on the same inputs, and nothing before it in
@@ -71,16 +67,18 @@ step() {
   local chain="${!chain_var}"
   echo "=== $name"
   if kept "$name" "$key" "$chain"; then
-    echo "| $name | pass (kept from commit $(sed -n 2p "$stamps/$name")) |" >> "$table"
+    echo "| $name | pass (kept from commit $(sed -n 2p "$stamps/$name")) | $(sed -n 3p "$stamps/$name") |" >> "$table"
     return
   fi
   printf -v "$chain_var" ran
   rm -f "$stamps/$name"
+  local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    echo "| $name | pass |" >> "$table"
-    printf '%s\n%s\n' "$key" "$commit" > "$stamps/$name"
+    local minutes=$(( (SECONDS - start + 30) / 60 ))
+    echo "| $name | pass | $minutes |" >> "$table"
+    printf '%s\n%s\n%s\n' "$key" "$commit" "$minutes" > "$stamps/$name"
   else
-    echo "| $name | FAIL (see $out/$name.log) |" >> "$table"
+    echo "| $name | FAIL (see $out/$name.log) | $(( (SECONDS - start + 30) / 60 )) |" >> "$table"
     failed=$((failed + 1))
   fi
 }
@@ -92,16 +90,18 @@ verdict() {
   local config="$3"
   echo "=== $name"
   if kept "$name" "$key" "$checks"; then
-    echo "| $name | $(sed -n 3p "$stamps/$name") (kept from commit $(sed -n 2p "$stamps/$name")) |" >> "$table"
+    echo "| $name | $(sed -n 3p "$stamps/$name") (kept from commit $(sed -n 2p "$stamps/$name")) | $(sed -n 4p "$stamps/$name") |" >> "$table"
     return
   fi
   rm -f "$stamps/$name"
+  local start=$SECONDS
   signoff run "$config" > "$out/$name.log" 2>&1
+  local minutes=$(( (SECONDS - start + 30) / 60 ))
   local line
   line=$(grep "^SIGNOFF " "$out/$name.log" | tail -1)
-  echo "| $name | ${line:-no verdict (see $out/$name.log)} |" >> "$table"
+  echo "| $name | ${line:-no verdict (see $out/$name.log)} | $minutes |" >> "$table"
   case "$line" in
-    "SIGNOFF PASS"*) printf '%s\n%s\n%s\n' "$key" "$commit" "$line" > "$stamps/$name" ;;
+    "SIGNOFF PASS"*) printf '%s\n%s\n%s\n%s\n' "$key" "$commit" "$line" "$minutes" > "$stamps/$name" ;;
     *) failed=$((failed + 1)) ;;
   esac
 }
@@ -124,10 +124,7 @@ step link_slice_place "$slice_key" slice make place-slice
 step link_slice_cts "$slice_key" slice make cts-slice
 step link_slice_route "$slice_key" slice make route-slice
 step link_slice_finish "$slice_key" slice make finish-slice
-step link_slice_eco_func "$flow_key" slice make eco-slice-func
-step link_slice_eco_shift "$flow_key" slice make eco-slice-shift
-step link_slice_eco_final "$flow_key" slice make eco-slice-final
-step link_slice_eco_fix "$fix_key" slice make eco-slice-fix
+step link_slice_eco "$flow_key" slice make eco-slice
 
 # Sign-off of each level, the partition first; the checks run again whenever
 # either level was rebuilt
@@ -150,7 +147,7 @@ own targets_port "$own_key" one make targets-port
 own targets_slice "$own_key" one make targets-slice
 own scan_shift_port "$own_key" one make scan-shift SHIFT_STAGE=6_final.odb
 own scan_shift_slice "$own_key" one make scan-shift-slice SHIFT_STAGE=6_final.odb \
-  SHIFT_SLICE_ODB=build/flow/link_slice/results/asap7/link_slice/fix/6_final.odb
+  SHIFT_SLICE_ODB=build/flow/link_slice/results/asap7/link_slice/eco/6_final.odb
 own four_state "$own_key" one make four-state
 own ir_both_levels "$check_key" one make ir-report
 

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/link_slice/results/asap7/link_slice/base/1_2_yosys.v"
-odb = "build/flow/link_slice/results/asap7/link_slice/fix/6_final.odb"
-gds = "build/flow/link_slice/results/asap7/link_slice/fix/6_final.gds"
+odb = "build/flow/link_slice/results/asap7/link_slice/eco/6_final.odb"
+gds = "build/flow/link_slice/results/asap7/link_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -36,13 +36,8 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/scripts/link_slice_grt.tcl
-# No repair at global routing: with the M5 straps at 2.7 um, global routing
-# converged after 30 extra rounds, the stage's repair took 22 minutes (1,226
-# hold endpoints, the worst on shift-mode paths into the synchronizers that
-# it could not mend), and the incremental pass after it had not ended after
-# 60 minutes. Repair is done after detailed routing instead, on extracted
-# parasitics (make eco-slice).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair of slew, capacitance, setup and hold on global-route parasitics,
+# in both modes at once (link_slice.flow.sdc), before detailed routing
 
 # The stock stage reports never finished their reg-to-reg paths once the
 # SDC had its reference pins (behind the clock muxes), so they are left out

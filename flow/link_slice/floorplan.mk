@@ -30,11 +30,15 @@ export PDN_TCL = $(PROJECT_DIR)/scripts/link_slice_pdn.tcl
 # fell from 0.67% to 0.33% at 2.7 um, and global routing still converged
 export SLICE_M5_PITCH ?= 2.7
 
-# Placement
+# Placement. The routability mode reverted to its snapshot five times in
+# 1,150 iterations with the SRAMs at their final places (overflow 0.46 to
+# 1.0), and the earlier tops met it only with the SRAMs moved afterwards;
+# global routing judges the congestion instead.
 export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_slice_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/link_slice_sram_align.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/link_slice_post_place.tcl
 # SRAM straps near the partitions' north pins begin 1.2 um into the SRAM
 export SLICE_STRAP_TRIM = 1.2
 export SLICE_STRAP_CLEARANCE = 0.3
