@@ -697,7 +697,9 @@ packet of P that was leaving on the host bus ends with a beat that has
 Minimum reset length: 20 ns for ``port<P>_rst_n`` and ``host_rst_n``. That is
 20 cycles of the slowest functional clock, enough for the two-edge reset
 synchronizers, the two further hclk flops and every pipeline and handshake to
-clear. Retraining after release takes up to about 200 lclk cycles.
+clear. Retraining after release takes up to about 200 lclk cycles. Two ports
+that see the same inputs on the same clock edges, and whose resets are
+asserted and released together, raise ``host_link_up`` in the same hclk cycle.
 
 Scan
 ~~~~

@@ -20,8 +20,7 @@ a 5.4 um pitch, and the SRAMs were placed at their final positions in the
 macro script, their pin centres on the M5 and M4 tracks (checked on the
 floorplan: every pin offset 0 nm, no M5 strap over an SRAM, 4,284 stacked
 vias from the SRAMs' M4 stripes to the M6 straps). The scripts of this
-attempt are not kept in the tree; they are in the history before the commit
-that records this run.
+attempt were not kept, since the arrangement was given up.
 
 Runs, in the worktree of commit 71cb5c4 with the partition of this outline
 (views from its placed database):
