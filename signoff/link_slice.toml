@@ -2,10 +2,14 @@
 include = "signoff/link_slice.limits.toml"
 design = "design.json"
 
+# The ECO stage's layout; -D variant=base reads the routed top before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/link_slice/results/asap7/link_slice/base/1_2_yosys.v"
-odb = "build/flow/link_slice/results/asap7/link_slice/eco/6_final.odb"
-gds = "build/flow/link_slice/results/asap7/link_slice/eco/6_final.gds"
+odb = "build/flow/link_slice/results/asap7/link_slice/$variant/6_final.odb"
+gds = "build/flow/link_slice/results/asap7/link_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
