@@ -491,3 +491,119 @@ Not run or not checked:
   and the bound is stated only for that case.
 * The bad inputs above stay on scratch copies and are not kept in the
   repository.
+
+Twin port resets
+----------------
+
+Mutant 92 (``link_port`` 221, ``lane_reset[1]`` inverted as the condition of
+``lane_off_delayed`` in port 3) survived every run. It closes the receive gate
+of port 3's lane 1 a few edges into a reset, so the lane receiver keeps a
+stale symbol until the release and misses a comma that straddles the release
+(*Surviving mutants 92, 93 and 105*, Mutant 92: receive gate delay held at
+zero). That record also showed a test that sees it: ports 2 and 3 made
+identical, reset together and required to raise ``host_link_up`` in the same
+hclk cycle. The bench has its twelve runs, so the test now sits at the start
+of ``reset_sweep``, after the first training and before that run's traffic.
+The specification states the rule in Clocks, resets and test.
+
+How the check works
+~~~~~~~~~~~~~~~~~~~
+
+``set_lanes`` already gives every port the same lane clocks. ``reset_sweep``
+then gives ports 2 and 3 the same skews (lane 1 at 6 symbols, the others at
+0), the same comma offsets and the same lclk phase, and lane 1's commas start
+one bit into a symbol. Each twin reset holds both ports for 20 ns and then
+watches lane 1 of port 3 at the pins. Once two commas of the far end's
+training have come 16 symbols apart, both resets are released half a cycle
+after the lane 1 edge that comes 3, 4 or 5 edges before the next comma
+window. The bench counts hclk edges from the release to each rise of
+``host_link_up``, and the two counts must be equal. Both links must also have
+retrained.
+
+We did not use the stepped reset lengths of that record (24 resets of 400 +
+1.0003 k ns). They caught the mutant at seeds 1 and 2 of 1 to 4, and their
+scratch run ended at 28 us, where ``reset_sweep`` takes 10 us. A debug copy
+of the bench showed what decides a hit. The unmutated receiver counts the
+comma window made of the symbol on the last edge of lane 1's reset and the
+one after it. The mutant's receiver gets its first edge one symbol later,
+with the stale symbol in place of the earlier one, so only the release 4
+edges before the comma separates the two. The comma offset decides the rest.
+Before it was fixed, seed 7 drew an offset of 9 bits, so only one bit of the
+comma lay in the missed symbol. The stale symbol had the same bit, and the
+mutant counted that comma too. With the offset at 1 bit, nine bits lie in the
+missed symbol.
+
+With a release 4 edges before the comma, the unmutated port locks lane 1 one
+training cycle before the mutant and still comes up later, 322 or 323 hclk
+cycles after the release against 251 to 253. In the debug copy its deskew
+reported alignment and lost it three times before it held. That is about 294
+lclk cycles of retraining, more than the specification's "up to about 200
+lclk cycles".
+
+=========================================  ====================  ==========================================
+case (``+test=reset_sweep``)               unmutated             mutant 92
+=========================================  ====================  ==========================================
+seeds 1 to 8, all-ones start               3 of 3 equal          release 4 edges ahead differs at every
+                                                                 seed: port 2 up after 322 or 323 hclk
+                                                                 cycles, port 3 after 251 to 253
+seeds 1 to 8, random start                 3 of 3 equal          seeds 1 and 2 run, both differ
+seeds 1 to 3, zero start                   3 of 3 equal          seeds 1 and 2 run, both differ
+sign-off bench (seed 1, zero start)        3 of 3 equal          not applicable
+sign-off mutant run                        not applicable        caught, ``test=reset_sweep``
+=========================================  ====================  ==========================================
+
+The scratch mutant was a copy of the RTL with the sign-off's change written
+by ``tests/proofs/mutate.py`` into a second ``link_port`` module for port 3
+only. It ran with ``+verilator+noassert``, because the sign-off's mutant runs
+read the RTL without assertions. The sign-off's own run of the mutant
+(``+verilator+seed+1 +verilator+rand+reset+1``) reads:
+
+::
+
+  twin reset, lead 3: host_link_up of port 2 after 252 hclk cycles, of port 3 after 252
+  twin reset, lead 4: host_link_up of port 2 after 323 hclk cycles, of port 3 after 253
+  BENCH FAIL at 1109.326 ns: twin ports 2 and 3 reset together (lead 4): host_link_up rose 323 and 253 hclk cycles after the release
+  twin reset, lead 5: host_link_up of port 2 after 322 hclk cycles, of port 3 after 322
+
+The catch rests on the lane's reset, which falls on the third lane 1 edge
+after the pin is released, and on the far end's training cycle of 16 symbols.
+The releases 3 and 5 edges ahead keep one release on the comma if either
+moves by one symbol, for example when the far end adds or drops a SKP in that
+cycle.
+
+Results
+~~~~~~~
+
+``signoff run signoff/link_slice.toml --only mutants``:
+
+::
+
+  92,control,caught,test=reset_sweep,"rtl/port/link_port.sv:221: u_port3.lane_reset[1] inverted as the condition of ..."
+  all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+  control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+=================  ==============  ==============  =====
+draw               before          after           bar
+=================  ==============  ==============  =====
+all modules        30 of 30        30 of 30        26
+control logic      17 of 20        18 of 20        14
+=================  ==============  ==============  =====
+
+The survivors are now 93 and 105. The "before" column is the run recorded
+above. Its draw had an ``up_arbiter`` compare as mutant 16, proved
+equivalent, where this one has a ``down_credit`` compare, which ``framing``
+catches. ``framing`` is unchanged, so the old bench would catch it as well.
+
+``--only design,bench`` passes all 52 bench items, and the twelve runs take
+36.4 s together (37.7 s in a second run). Both figures were taken with a load
+average of 20 to 32 on the 15 cores. The unchanged bench took 41.4 s earlier,
+under a load of about 14. Run one after the other in the same minute, ``reset_sweep`` went from
+10.2 to 11.9 us of simulated time and from 4.0 to 4.6 s of CPU.
+
+Not run or not checked:
+
+* Gate level. The twin check has not been run on the netlists, whose random
+  starts leave the registers without reset different in the two ports.
+* Coverage, and the partition's own mutant draw.
+* The bad input is the sign-off's mutant 92 and the scratch copy made from
+  it. Neither is kept in the repository.

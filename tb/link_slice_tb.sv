@@ -1315,14 +1315,107 @@ module link_slice_tb;
     drain_and_check(3000.0);
   endtask
 
+  // Ports 2 and 3 as twins. set_lanes already gives them the same lane clocks, and here they also get the same
+  // skews, comma offsets and lclk phase. Lane 1 is the latest lane, and its commas start one bit into a symbol, so
+  // that 9 of a comma's 10 bits are in the earlier symbol.
+  task automatic make_twins();
+    for (int l = 0; l < LANES; l++) begin
+      lane_skew[3][l] = l == 1 ? 6 : 0;
+      if (l == 1) lane_slip[3][l] = 1;
+      lane_skew[2][l] = lane_skew[3][l];
+      lane_slip[2][l] = lane_slip[3][l];
+    end
+    lclk_phase[2] = lclk_phase[3];
+  endtask
+
+  // Release both twins half a cycle after the lane 1 edge that comes lead edges before a comma window of the far
+  // end's training. The release waits for two commas 16 symbols apart, so that a skip packet's COM from before the
+  // link went down can't set the count.
+  localparam int TRAINING_SYMBOLS = 16;
+
+  task automatic release_twins(input int lead);
+    logic [9:0]  previous;
+    logic [18:0] window;
+    int          since_comma;
+    logic        seen;
+    logic        training;
+    realtime     limit;
+    previous = rx_data[3][1];
+    since_comma = 0;
+    seen = 1'b0;
+    training = 1'b0;
+    limit = $realtime + 300.0;
+    while (!(training && since_comma == TRAINING_SYMBOLS - lead) && $realtime < limit) begin
+      @(posedge pin_rx_clk[3][1]);
+      window = {rx_data[3][1][8:0], previous};
+      previous = rx_data[3][1];
+      since_comma++;
+      for (int offset = 0; offset < 10; offset++) begin
+        if (window[offset +: 10] == COMMA_MINUS || window[offset +: 10] == COMMA_PLUS) begin
+          training = seen && since_comma == TRAINING_SYMBOLS;
+          seen = 1'b1;
+          since_comma = 0;
+        end
+      end
+    end
+    if (!training) fail("port 3 lane 1: no training commas from the far end while the port was in reset");
+    #0.5;
+    for (int p = 2; p < 4; p++) begin
+      port_rst_n[p] = 1'b1;
+      reset_registers(p);
+    end
+  endtask
+
+  // Twins reset and released together must raise host_link_up in the same hclk cycle. With lead 4, nine bits of the
+  // comma arrive on the last edge of lane 1's reset, so only a receiver whose clock gate stayed open through the
+  // reset counts that comma. Leads 3 and 5 keep a release on the comma if the reset path gains or loses an edge.
+  task automatic check_twin_resets();
+    for (int lead = 3; lead <= 5; lead++) begin
+      longint  up_cycle [2];
+      longint  cycle;
+      realtime limit;
+      for (int p = 2; p < 4; p++) begin
+        allow_loss(p);
+        trainings_before[p] = far_trainings[p];
+        port_rst_n[p] = 1'b0;
+      end
+      #(RESET_NS);
+      release_twins(lead);
+
+      // hclk edges from the release to each host_link_up
+      cycle = 0;
+      up_cycle = '{-1, -1};
+      limit = $realtime + 3000.0;
+      while ((up_cycle[0] < 0 || up_cycle[1] < 0) && $realtime < limit) begin
+        @(posedge hclk);
+        cycle++;
+        if (up_cycle[0] < 0 && host_link_up[2]) up_cycle[0] = cycle;
+        if (up_cycle[1] < 0 && host_link_up[3]) up_cycle[1] = cycle;
+      end
+      $display("twin reset, lead %0d: host_link_up of port 2 after %0d hclk cycles, of port 3 after %0d", lead,
+               up_cycle[0], up_cycle[1]);
+      if (up_cycle[0] != up_cycle[1]) begin
+        fail($sformatf("twin ports 2 and 3 reset together (lead %0d): host_link_up rose %0d and %0d hclk cycles after the release",
+                       lead, up_cycle[0], up_cycle[1]));
+      end
+      for (int p = 2; p < 4; p++) wait_port(p, 5000.0, "after a twin reset");
+      for (int p = 2; p < 4; p++) close_loss_window(UP, p);
+      #200.0;
+      for (int p = 2; p < 4; p++) far_link_loss_allowed[p] = 1'b0;
+      check_retrained(4'b1100);
+    end
+  endtask
+
   // Each reset at its minimum length, alone and together, in each hclk cycle after a down beat while its rows
   // cross to lclk. The clocks start at random phases and the first reset is also at its minimum length.
   task automatic run_reset_sweep();
     for (int p = 0; p < PORTS; p++) lclk_phase[p] = real'($urandom_range(999, 0)) / 1000.0;
     hclk_phase = real'($urandom_range(908, 0)) / 1000.0;
     set_lanes(300, 4);
+    make_twins();
     reset_all(RESET_NS);
     wait_links(5000.0, "after a reset of minimum length");
+    check_twin_resets();
     for (int p = 0; p < PORTS; p++) begin
       far_lengths[p] = LENGTH_ANY;
       down_lengths[p] = LENGTH_ANY;
