@@ -47,3 +47,44 @@ broken nets across the partition. It was not pursued. The partition's
 repair now keeps 20% of slew and capacitance margin (``SLEW_MARGIN``,
 ``CAP_MARGIN``), and the second run's tree was routed again from global
 routing with it.
+
+Third run (commit 715cc5c)
+--------------------------
+
+The second run's tree (``4_cts.odb``) routed again from global routing with
+the 20% margins: 47 minutes to GDS. Its sign-off passes ``electrical`` (13 of
+13), ``slack`` (setup +37.3 ps at SS in func mode, hold +8.5 ps at FF),
+``ir`` (0.26% VDD, 0.29% VSS against 1.0%), ``crossings``, ``routing``,
+``lvs`` and the outline goal (12,389 um2). This is the partition that the top
+is built on; its views are written from this run's ``6_final.odb``, one
+corner a session.
+
+Hold buffers by class
+---------------------
+
+``make hold-census`` (runs/port_hold.rst) on each routed partition, on its
+own extraction. A buffer counts once in every class that its sinks need it
+for, so the classes add up to a little more than the total.
+
+=========================================  ===============  ==========
+class                                      commit 08dd682   this run
+=========================================  ===============  ==========
+PHY receive inputs                         1,013            956
+scan (shift in one tree, ``scan_in``)      1,209            1,168
+first synchronizer stages on scan_clk      181              258
+inputs from the top                        535              494
+other                                      39               44
+all hold buffers                           2,915            2,837
+=========================================  ===============  ==========
+
+The lane trees still take 249 to 323 ps at SS (mean insertion from the pin)
+against the 100 ps that the specification planned, so the PHY receive inputs
+keep about a third of the buffers. The tree variants tried at the clock tree
+stage (runs/port_hold.rst) shortened the trees by 40 ps at most, and none
+reached the plan, since the pin, the mux, two tree buffers and the gate take
+about 150 ps before the first tree level. Shortening them further needs the
+lane's receive registers placed over its pins with a tree of its own, which
+this run did not try; the repair changes that runs/port_hold.rst proposes
+(PHY inputs repaired first with the kit's hold buffers, and the clock wire
+estimate fitted to the extraction, 901 fewer cells at the clock tree stage)
+are not in this run either.
