@@ -1,0 +1,69 @@
+Top closure in one pass
+=======================
+
+The fourth top is built on the partition at its new outline (runs/port_outline.rst)
+and on the host bus with two pin-register banks, in the second top's
+arrangement (upright SRAM pairs over each partition, 51.0 um strip, die
+363.3 x 204.9 um). It replaces the five rounds of repair after detailed
+routing with one pass: repair after the tree and again on global-route
+parasitics, in both modes at once, before detailed routing.
+
+Causes found on the way
+-----------------------
+
+Global-route repair had been switched off after it took 22 minutes on
+shift-mode hold paths that it could not mend. Those paths ran into D pins
+and clock gate enables on ``scan_clk``, which the flow SDC timed because it
+leaves ``scan_enable`` free, between trees that never meet in either mode.
+The flow SDC now makes paths through the D pins false on ``scan_clk``. Its
+first form, ``-from [get_clocks scan_clk] -to`` the D pins, entered the tag
+of every clock path, and ``at_mean_arrival``, which parses the tags, ran
+for over ten minutes when the tree stage read the SDC again (the stack was
+in ``Tag::to_string``); the form ``-through`` the D pins ``-to scan_clk``
+reads in 8 s. Note that ORFS copies the SDC at synthesis and every later
+stage reads that copy, so a change to it needs synthesis run again.
+
+With the SRAMs placed on their tracks before placement, the placer's
+routability mode reverted to its snapshot five times in 1,150 iterations
+(overflow between 0.46 and 1.0); the earlier tops met that only by moving
+the SRAMs after placement. The mode is now off and global routing judges
+congestion.
+
+Run
+---
+
+Commit 04efb57 (flow) with the partition views of commit 715cc5c, 8
+threads:
+
+======================  ============  ==============================================
+stage                   minutes       result
+======================  ============  ==============================================
+synthesis to placement  9             GPL converged in 262 s, legalization clean
+clock tree              11            2,625 hold endpoints after the tree, 3,489 hold
+                                      buffers; setup met
+global routing          10            no overflow (15.4% of the resources used);
+                                      repair: 56 slew nets (60 buffers), 176 setup
+                                      endpoints (4 buffers, 57 resized), 188 hold
+                                      buffers; setup met with its 20 ps margin
+detailed routing        64            107 markers left after 64 passes (20,133 after
+                                      the first, 168 after the seventh), every one
+                                      at the partitions' north edge
+======================  ============  ==============================================
+
+The 107 markers all lie between y = 152.8 and 153.3 um, the partitions'
+north edge under the SRAMs: 85 are M5 (and some M4 and M3) spacing and
+shorts between signal wires and VDD or VSS, the SRAM grid's straps, and 22
+are M4 spacing to a partition's obstruction at its pins. The earlier tops
+routed clean there with the SRAMs moved and the grid built again after
+placement; the strap trim near the partitions' pins (link_slice_post_place.tcl)
+keys on straps that begin inside an SRAM, and with the grid now built at the
+floorplan the straps near those pins may begin in the halo below it. That is
+the first thing to check in the next run; this run was not repaired further.
+
+What was not run
+----------------
+
+The ECO stage (``make eco-slice``) was not run on this top, and ``make
+signoff`` was not run from a clean checkout with this flow. The sign-off of
+this top is judged on the routed layout before the ECO stage (``signoff run
+signoff/link_slice.toml -D variant=base``).

@@ -27,44 +27,34 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The partition `link_port` is routed to GDS,
-and its full `signoff run` is SIGNOFF PASS in both modes (27 checks; `make
-signoff` from a clean checkout at commit 08dd682, runs/signoff_all.rst; first
-at commit e402167, runs/port_route.rst).
+The design is **not signed off**.
 
-The top `link_slice` has been through routing, GDS and a full `signoff run`,
-and is **not signed off**. The final layout that `signoff/link_slice.toml`
-names is the third top after four repair rounds and the last repair stage
-(`make eco-slice-fix`), as `make signoff` built it from a clean checkout at
-commit 08dd682 (runs/slice_fix.rst). Its sign-off verdict, from `signoff
-run signoff/link_slice.toml` at commit 3b26e25 on that build, is SIGNOFF
-OPEN: 27 checks pass, among them routing, LVS, drc, crossings, constrained,
-IR drop, record, bench, coverage, mutants, equivalence, gate-level
-simulation and power, and three are open in signoff/pending with their
-figures: slack (setup -1.5 ps at SS in func mode on 4 of 15,100
-endpoints; every hold check passes in both modes), clocks (one clock pin at
-60.006 ps against 60 ps at TT) and electrical (10 slew pins at SS, one
-capacitance pin).
+The partition `link_port` is SIGNOFF PASS in both modes (27 checks) at the
+specification's outline: the L is now 81.6 x 151.7 um (12,389 um2 against
+the goal of at most 12,400), filled to 57.8%, with setup +37.3 ps at SS and
+hold +8.5 ps at FF on its extraction, and 0.26%/0.29% of static drop
+(`signoff run signoff/link_port.toml --record` at commit 715cc5c,
+runs/port_outline.rst). Its hold buffers, by class, are in
+runs/port_outline.rst: 2,837, of which 956 delay the PHY receive inputs,
+because the lane trees still take 249 to 323 ps against the 100 ps planned.
 
-The third top places each port's own logic and SRAMs over its column
-(runs/slice_regions.rst). Four repair rounds after routing (`make
-eco-slice`) left setup 108.1 ps short through the host bus's
-`host_up_ready`, which arrives 450 ps into the hclk cycle and enables every
-output register of the up beat through one buffer on 83 loads, whose
-farthest load it reached 108 ps late at 0.34 ns of slew once the whole top
-had been routed again. The last stage splits such wide nets by the place of
-their loads (87 nets, 268 buffers), repairs in func mode, and marks the
-func-critical nets dont-touch for one more shift round, so that the shift
-round's hold buffers, which had put 52 ps on that input, go elsewhere. Setup
-came to -1.5 ps, shift-mode hold from -14.7 ps on 213 endpoints to passing,
-and the slew misses from 36 pins at SS and 83 at FF to 10 at SS
-(runs/slice_fix.rst). A further round that routes only the nets it changes
-left 536 router markers, so it was not taken.
+The top `link_slice` was rebuilt this round on that partition, with the
+host bus pin stage that no longer fans `host_up_ready` out (two pin-register
+banks, 3 flops on that input instead of 264), the SRAMs placed on their
+tracks before placement, the channel fences kept through routing, and one
+closure pass: repair after the tree and again at global routing, in both
+modes at once, before detailed routing (runs/slice_closure.rst). Global
+routing converged with no overflow in 10 minutes, its repair included, and
+setup met its 20 ps margin there. Detailed routing then left 107 markers at the
+partitions' north edge under the SRAMs (runs/slice_closure.rst), so the top
+is not yet clean, and the ECO stage was not run on it. The sign-off items
+that the top misses stand in signoff/pending with their figures.
 
-One sign-off item is open against the tool: electrical's port_buffers
-counts the 704 PHY ports that run straight to the partitions' pins as ports
-without a buffer, because it stops at the hardened block's pins; the
-partition's own sign-off, which passes port_buffers, stands in for it.
+The top's own utilization (52%) and its die area (at most 71,800 um2) are
+open after three different arrangements: the upright SRAM columns route
+only in the 51.0 um strip (about 41% own utilization, 74,454 um2), and the SRAMs
+laid on their side under a macro-free host band, which met both on paper
+in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -73,11 +63,11 @@ partition's own sign-off, which passes port_buffers, stands in for it.
 | credit loop, freed word to new credit at the pins | 12 lclk + 1 hclk (12.909 ns) | 11.82 ns worst | bench `+test=credit_loop` |
 | tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10) | bench `+test=skew_extremes` |
 | partition cells | 24,000 estimated, 48,000 ceiling | 33,636 synthesized | sign-off of link_port, commit c78abd0 |
-| partition utilization of the L | 58% | 55.5% routed | `make targets-port`, runs/port_route.rst |
-| partition setup at SS, hold at FF, both modes | met | +22.8 ps, +7.3 ps (extracted) | sign-off of link_port, commit c78abd0 |
-| partition routing, DRC, LVS | clean | clean | sign-off of link_port, commit c78abd0 |
-| partition static IR drop | 1.0% (its share of 2.5%) | 0.28% VDD, 0.25% VSS | sign-off of link_port, commit c78abd0 |
-| lane clock insertion and skew | 350 ps, 80 ps | 239 to 322 ps, at most 30 ps | `make clock-budget CHECK_LEVEL=port` |
+| partition utilization of the L, outline | 58%, at most 12,400 um2 | 57.8% routed, 12,389 um2 | `make targets-port`, sign-off of link_port (goals), commit 715cc5c |
+| partition setup at SS, hold at FF, both modes | met | +37.3 ps, +8.5 ps (extracted) | sign-off of link_port, commit 715cc5c |
+| partition routing, DRC, LVS | clean | clean | sign-off of link_port, commit 715cc5c |
+| partition static IR drop | 1.0% (its share of 2.5%) | 0.26% VDD, 0.29% VSS | sign-off of link_port, commit 715cc5c |
+| lane clock insertion and skew | 350 ps, 80 ps | 249 to 323 ps (mean at SS), at most 35 ps | `make hold-census`, commit 715cc5c |
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 289.9 to 315.6 ps from the cells behind the pin in the partition-level check; 283.5 to 324.9 ps on the first top's flat layout | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
 | Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | final top (last repair stage, commit 08dd682): pass at SS and FF (80 buses of both levels); second top: 1 bus over at SS (102.9 ps) | `make gray-report CHECK_LEVEL=flat` |
@@ -91,7 +81,7 @@ partition's own sign-off, which passes port_buffers, stands in for it.
 | SLVT cells | at most 32% per level | partition 0.3%, top 2.4% (final top (last repair stage, commit 08dd682)) | `make targets-port`, `targets-slice` |
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the final top, 693 shift cycles (`make signoff` at commit 08dd682) | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
-| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | sign-off of link_slice in `make signoff` at commit 08dd682 (bench of commit 68fb1bd) |
+| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors 93, proved equivalent by `make mutant-proofs`, and 105, undecided) | `signoff run --only mutants` on link_slice, commit 756ca94 |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port in `make signoff` at commit 08dd682 (bench of commit 68fb1bd); first at commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
@@ -103,41 +93,27 @@ table (runs/runs.rst) lists every run that decided something.
 
 Known open points:
 
-- The top's own cells fill about 40% of the strip, not 52%: the host buses
-  cross each SRAM column on M6 only, and three strips sized for 52% or near
-  it did not route (runs/slice_route.rst, runs/slice_regions.rst).
-- The top's own logic synthesizes to about 36,000 cells against the plan's
-  32,000 (the sign-off size check allows 48,000), and all levels to about
-  170,000 against the 112,000 of the requirements.
-- The partition grid has no M4 straps (see the specification, section
-  Floorplan).
-- The top's last misses (setup -1.5 ps on 4 endpoints, one clock pin
-  0.006 ps over its limit, 10 slew pins and one capacitance pin) lie on
-  nets that the last routing of the whole top made longer than the repair
-  before it judged them. A repair round after it would need the whole top
-  routed again, which moves other nets; routing only the changed nets left
-  536 markers (runs/slice_fix.rst).
-- Flat timing of both levels reads shift-mode hold at the top's scan
-  outputs worse than the top alone does (-26.3 ps at `scan_out[11]`): flat,
-  the outputs' reference pin is a partition register at the scan_clk tree's
-  mean over both levels. Every shift-mode path across the partitions' edges
-  passes flat now (36.3 ps or more), since the last stage pads their inputs
-  to 60 ps on the views.
-- Four mutants of the top's draw survive (29 of 30 caught, 17 of 20 in
-  control logic, above the limits' 26 and 14), all in the partition's RTL;
-  runs/bench_mutants.rst gives each one's effect. Three change no output but
-  a clock gate or a handshake inside the design, which sign-off's bench rule
-  keeps the bench from reading, and one moves the drop of `link_up` by two
-  lclk cycles, for which the specification gives no bound.
-- `make signoff` (scripts/signoff_all.sh) takes about eight hours from
-  nothing, longer than one working session, and keeps every step that
-  passed while its inputs' content is unchanged, each level's flow and the
-  repair's stages under keys of their own, so a stopped run goes on where it
-  stopped. From a clean checkout it ran to the end at commit 7f1e5ad and at
-  commit 08dd682 (runs/signoff_all.rst); the table of the second run is
-  below.
+- The top's detailed routing leaves 107 markers, all at the partitions'
+  north edge under the SRAMs, against the SRAM grid's M5 straps and the
+  partitions' pin obstructions (runs/slice_closure.rst). The ECO stage was
+  not run on this top.
+- `make signoff` was not run from a clean checkout with this flow, so its
+  five-hour run and table are still to come; the table below is of the
+  previous flow (commit 08dd682).
+- The top's own utilization (about 41%) and die area (74,454 um2) miss the
+  specification's 52% and 71,800 um2 after three different arrangements.
+- The lane trees take 249 to 323 ps against the 100 ps planned; the PHY
+  receive inputs carry 956 hold buffers for it (runs/port_hold.rst).
+- Mutant 105 survives, and its equivalence proof did not finish in an hour
+  (runs/mutant_proofs.rst), so `make mutant-proofs` fails.
+- A port released four lane edges before a comma retrains in about 294
+  lclk cycles, more than the roughly 200 that the specification gives
+  (runs/bench_mutants.rst).
+- The top's own logic synthesizes to about 36,000 cells against the 16,000
+  estimated, and all levels to about 171,000 against 112,000 (the
+  specification, section Size).
 
-### make signoff from a clean checkout, commit 08dd682
+### make signoff from a clean checkout, commit 08dd682 (previous flow)
 
 | step | result |
 |---|---|
@@ -183,7 +159,9 @@ the channel fences and SRAM keep-outs; both stand in signoff/pending.
 ## RTL freeze
 
 The RTL is frozen at commit 9282082. Later RTL changes need a reason from a
-report, a review or a failing test, given in their commit message.
+report, a review or a failing test, given in their commit message. Since the
+freeze, commit 71cb5c4 changed the host up bus pin stage for the sign-off
+slack report's worst path, with a proof of equivalence at its outputs.
 
 ## Required tools
 
@@ -205,12 +183,11 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then every own check below; writes build/signoff_all/results.md (about eight hours, outside CI). A step that passed is kept on a later call while its inputs' content is unchanged, so a stopped run goes on where it stopped |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then every own check below; writes build/signoff_all/results.md with each step's minutes (outside CI). A step that passed is kept on a later call while its inputs' content is unchanged, so a stopped run goes on where it stopped |
 | `make synth-port floorplan-port place-port cts-port route-port finish-port` | partition flow stages, each saving its database |
 | `make views-port` | the partition's LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice` | top flow on the partition's views |
-| `make eco-slice` | repair of the routed top (make/eco.mk): Gray spreads, clock leaf slew, slew, capacitance, setup and hold in func mode on the routed layout's extraction without routing (`eco-slice-func`), then shift-mode hold, partition input delays and the whole top routed again (`eco-slice-shift`), then the same two rounds once more on the new extraction (`eco-slice-final`); its result is the variant `eco` |
-| `make eco-slice-fix` | the last repair stage (make/eco_fix.mk): wide nets split by the place of their loads, a func round's repair and dont-touch marks on func-critical nets, then a shift round that routes the whole top again; the final top is its variant `fix` |
+| `make eco-slice` | the ECO stage on the routed top (make/eco.mk): a func round (Gray spreads, clock leaf slew, slew, capacitance, setup and hold) and a shift round (hold, partition input delays) on the layout's extraction, routing only the nets they changed; its result is the variant `eco` |
 | `make ci-flow` | partition through detailed placement with the constraint, macro and supply checks |
 | `make ci-early-port`, `ci-early-slice` | early sign-off of the placed partition and of the top's netlist |
 | `make ci-targets` | floorplan and scan targets on the placed partition |
@@ -221,5 +198,8 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 | `make scan-shift`, `scan-shift-slice` | shift through every chain of the partition, and of the top with its partitions |
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
 | `make ir-report` | both levels' static drops added per rail against 2.5% |
-| `make picture-port`, `picture-slice`, `picture-routed`, `picture-routed-fix` | the layout pictures in doc/images (`picture-routed-fix`: the final top) |
+| `make handoff`, `handoff-check`, `handoff-check-bad` | each level's hand-off views with a manifest in build/handoff, read back, and the check's two bad cases |
+| `make hold-census` | a partition database's hold buffers by class, and its lane trees' insertion |
+| `make mutant-proofs` | equivalence proofs of surviving mutants at the partition's pins (outside CI) |
+| `make picture-port`, `picture-slice`, `picture-routed` | the layout pictures in doc/images |
 | `make model` | the two Murphi models (outside CI) |
