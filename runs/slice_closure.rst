@@ -60,6 +60,24 @@ keys on straps that begin inside an SRAM, and with the grid now built at the
 floorplan the straps near those pins may begin in the halo below it. That is
 the first thing to check in the next run; this run was not repaired further.
 
+Sign-off of this layout
+-----------------------
+
+``signoff run signoff/link_slice.toml -D variant=base`` (8 threads) on this
+layout, read as far as this record: setup -11.3 ps at SS in func mode on 4
+endpoints (``g_port[3].u_merge/head_slot`` into the new pin banks,
+``u_arbiter/bank_data[213]``), shift-mode hold -78.0 ps at SS and -53.1 ps
+at FF on 59 to 64 endpoints into synchronizer first stages
+(``g_port[1].u_send/read_gray[2]`` to ``u_read_sync/g_bit[2].u_first/D``),
+and 613 slew pins over 0.32 ns at SS (worst 0.4397 ns). Crossings, macros,
+bench, coverage, equivalence, grid and placement pass.
+
+The hold misses come from the flow SDC's new exception. It makes the paths
+through every register's D pin false on ``scan_clk``, but the synchronizer
+flops have no SI pin and capture at D in shift mode too, so their hold was
+left to nobody. The exception must name only the D pins of scan flops (those
+with an SI pin). The slew misses are for the ECO stage, which was not run.
+
 What was not run
 ----------------
 

@@ -47,8 +47,12 @@ modes at once, before detailed routing (runs/slice_closure.rst). Global
 routing converged with no overflow in 10 minutes, its repair included, and
 setup met its 20 ps margin there. Detailed routing then left 107 markers at the
 partitions' north edge under the SRAMs (runs/slice_closure.rst), so the top
-is not yet clean, and the ECO stage was not run on it. The sign-off items
-that the top misses stand in signoff/pending with their figures.
+is not yet clean, and the ECO stage was not run on it. Its sign-off before the ECO stage
+misses setup by 11.3 ps on 4 endpoints, shift-mode hold by 78 ps at
+synchronizer first stages (the flow SDC's new false path through D pins
+also covers the synchronizer flops, which have no SI, so their hold was
+never repaired), and slew on 613 pins; these stand in signoff/pending with
+their figures.
 
 The top's own utilization (52%) and its die area (at most 71,800 um2) are
 open after three different arrangements: the upright SRAM columns route
