@@ -241,7 +241,10 @@ stands in signoff/pending with its figure.
        clock gate enable pins, which ``scan_enable`` deselects, are false on
        ``scan_clk``: those were the paths global-route repair chased.
        Repair runs at global routing again, and one ECO stage on the routed
-       top routes only the nets it changes.
+       top routes only the nets it changes. The first top of this flow
+       showed that the exception also covers the synchronizer flops, which
+       have no SI and capture at D in shift mode (-78 ps of hold), so it
+       must name the scan flops' D pins only.
      - ``make signoff`` (runs/signoff_all.rst)
    * - Three strips sized for the top's 52% all kept upright SRAM columns,
        over which only M6 runs across.
