@@ -15,13 +15,28 @@ set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports {test_mode sc
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {test_mode scan_enable}]
 
 # Shift data enters every scan flop at SI, and scan_enable deselects D while
-# shifting, as the sign-off shift mode has by case analysis. Here
-# scan_enable is free, so D pins would be timed on scan_clk between trees
-# that never meet in either mode, and hold repair chased those paths without
-# end. The exception goes through the D pins: one from scan_clk instead
-# entered every clock path's tag, and at_mean_arrival, which reads the tags,
-# then took over ten minutes.
-set_false_path -through [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"] -to [get_clocks scan_clk]
+# shifting. Sign-off's shift mode still times every D pin on scan_clk (the
+# scan flop's Liberty gives D a setup and hold check with no condition on
+# SE, beside the conditioned ones), and those
+# checks stand for the capture cycle too, where D is selected and the flops
+# are clocked from scan_clk behind the clock muxes. Timed here with
+# scan_enable free, the D pins drew hold repair on functional paths whose
+# own logic covers the skew between the scan_clk trees in sign-off, and
+# global-route repair once chased them for 22 minutes. Those paths are false
+# here, through their D pins; one from scan_clk instead entered every clock
+# path's tag, and at_mean_arrival, which reads the tags, then took over ten
+# minutes. The synchronizer stages (sync_bits) stay timed: their D is a bare
+# wire from another clock's register, with no logic to cover that skew, and
+# the fourth top, with them excepted too, missed shift hold by 78 ps at
+# their first stages in sign-off.
+set flow_false_d {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"] {
+    set name [get_full_name $pin]
+    if {![string match *.u_first/D $name] && ![string match *.u_second/D $name]} {
+        lappend flow_false_d $pin
+    }
+}
+set_false_path -through $flow_false_d -to [get_clocks scan_clk]
 
 # Clock pins: the tree is built to 50 ps against the specification's 60
 set_max_transition 50 -clock_path [all_clocks]

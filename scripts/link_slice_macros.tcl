@@ -77,8 +77,8 @@ dict for {port inst} $partitions {
 # and spacing). At one SRAM the first pass also found no path for five pins
 # (DRT-0255). Replayed with the same guides, it found every path with an M5
 # track 4 nm outside the pin edge, and failed at the eleven other offsets
-# tried within one pitch. Each SRAM therefore moves up by less than one M4
-# pitch, and by less than one M5 pitch into its pin gap, away from the SRAM
+# tried within one pitch. Each SRAM therefore moves up by less than two M4
+# pitches, and by less than one M5 pitch into its pin gap, away from the SRAM
 # that it stands back to back with, where the rows' 2 um halo leaves room.
 # The move is made here, so that rows, taps and the grid are built around
 # the final position.
@@ -100,6 +100,13 @@ dict for {port sides} $srams {
                 set x [expr {$x - ($x - $m5_origin - $pin_gap) % $m5_pitch}]
             }
             set y [expr {$y + ($m4_origin - $y - $pin_center) % $m4_pitch}]
+            # At least SLICE_SRAM_GAP_MIN above the partition's edge: the
+            # 151.74 um partition left 12 nm there, and the wires to each
+            # SRAM's lowest pins broke M4 spacing to the partition's
+            # obstruction (19 markers in the fourth top); 42 nm routed clean
+            if {$y - $strip_bottom < [ord::microns_to_dbu $::env(SLICE_SRAM_GAP_MIN)]} {
+                incr y $m4_pitch
+            }
             $inst setPlacementStatus PLACED
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM

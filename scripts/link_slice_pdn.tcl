@@ -15,7 +15,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # Straps
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SLICE_M5_PITCH) -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_core_ring
+# M6 pairs (VSS, then VDD 0.384 um above) at 5.4 um, placed so that the
+# partitions' north edge lies midway between two pairs. The partitions' pins
+# on that edge leave through V5 onto M6; with the 151.74 um partition a pair
+# sat on the edge itself (VSS from 152.649 to 152.937 um against the edge at
+# 152.82), and the fourth top's detailed routing kept 85 markers there
+# against the pair and the M5 straps that end on it.
+set port_height [ord::dbu_to_microns [[[ord::get_db] findMaster link_port] getHeight]]
+set m6_pitch 5.4
+set m6_offset [expr {fmod($port_height + $m6_pitch / 2 - 0.192, $m6_pitch)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -112,3 +112,27 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "link_slice SRAM align: $trimmed SRAM straps over partition pins begin higher, $removed_vias vias taken off them"
+
+# The core grid's M6 pairs stand clear of the partitions' north edge
+# (link_slice_pdn.tcl): the pins there leave on M6
+set port_tops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "link_port"} {
+        lappend port_tops [[$inst getBBox] yMax]
+    }
+}
+set m6_clearance [ord::microns_to_dbu 1.0]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+                continue
+            }
+            foreach top [lsort -unique $port_tops] {
+                if {[$box yMax] > $top - $m6_clearance && [$box yMin] < $top + $m6_clearance} {
+                    error "link_slice post place: $net_name M6 strap at [ord::dbu_to_microns [$box yMin]] um lies within 1 um of the partitions' north edge"
+                }
+            }
+        }
+    }
+}

@@ -42,6 +42,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/link_slice_post_place.tcl
 # SRAM straps near the partitions' north pins begin 1.2 um into the SRAM
 export SLICE_STRAP_TRIM = 1.2
 export SLICE_STRAP_CLEARANCE = 0.3
+# SRAMs stand at least this far (um) above the partitions' north edge
+export SLICE_SRAM_GAP_MIN = 0.04
 export SCAN_CHAINS = 12
 export SCAN_CHAIN_LIST = $(WORK_HOME)/scan_chains.txt
 # Chains of at most 600 flops: the four lclk trees (648 flops each) share five chains
