@@ -237,14 +237,15 @@ stands in signoff/pending with its figure.
        undid each other. Global-route repair had been turned off after it
        took 22 minutes on shift-mode hold paths it could not mend.
      - M
-     - One implementation SDC holds both modes. Its shift paths into D and
-       clock gate enable pins, which ``scan_enable`` deselects, are false on
-       ``scan_clk``: those were the paths global-route repair chased.
-       Repair runs at global routing again, and one ECO stage on the routed
-       top routes only the nets it changes. The first top of this flow
-       showed that the exception also covers the synchronizer flops, which
-       have no SI and capture at D in shift mode (-78 ps of hold), so it
-       must name the scan flops' D pins only.
+     - One implementation SDC holds both modes. Its shift paths into D
+       pins, which ``scan_enable`` deselects, are false on ``scan_clk``:
+       those were the paths global-route repair chased. Repair runs at
+       global routing again, and one ECO stage on the routed top routes
+       only the nets it changes. The first top of this flow showed that
+       sign-off's shift mode times D pins too, and that the exception hid
+       the synchronizer first stages, whose D is a bare wire from another
+       clock's register (-78 ps of hold); the synchronizer stages are now
+       left out of it.
      - ``make signoff`` (runs/signoff_all.rst)
    * - Three strips sized for the top's 52% all kept upright SRAM columns,
        over which only M6 runs across.

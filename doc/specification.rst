@@ -520,11 +520,18 @@ The top closes in one pass. One implementation SDC
 (``constraints/link_slice.flow.sdc``) holds both modes: ``scan_clk`` and
 the functional clocks meet only at the clock muxes, as physically exclusive
 clocks, and ``scan_enable`` and ``test_mode`` are left free, so that one
-repair sees shift-mode hold and functional setup on the same nets. Its
-shift paths into D pins are false on ``scan_clk``, because ``scan_enable``
-deselects D while shifting (the sign-off shift mode holds it by case
-analysis); timed, they drew hold repair between trees that never meet in
-either mode, and global-route repair had once been switched off for it.
+repair sees shift-mode hold and functional setup on the same nets. Sign-off's
+shift mode times every D pin on ``scan_clk`` (the scan flop's Liberty gives D
+a check with no condition on ``scan_enable``), and those checks stand for the
+capture cycle, where D is selected and the flops run on ``scan_clk``. In the
+flow SDC the paths through D pins are false on ``scan_clk`` except at the
+synchronizer stages: elsewhere the functional logic ahead of D covers the
+skew between the ``scan_clk`` trees, and timed with ``scan_enable`` free
+those paths had drawn hold repair that global-route repair once chased for
+22 minutes. A synchronizer's first stage takes a bare wire from another
+clock's register, so it stays timed; with it excepted too, the fourth top
+missed shift hold by 78 ps there in sign-off. The ECO stage's shift round
+then times every D pin, as sign-off does.
 Repair of slew, capacitance, setup and hold then runs after the tree and
 again on global-route parasitics before detailed routing. The clock trees
 are built against a 50 ps clock-pin slew in that SDC, below the 60 ps

@@ -73,10 +73,15 @@ and 613 slew pins over 0.32 ns at SS (worst 0.4397 ns). Crossings, macros,
 bench, coverage, equivalence, grid and placement pass.
 
 The hold misses come from the flow SDC's new exception. It makes the paths
-through every register's D pin false on ``scan_clk``, but the synchronizer
-flops have no SI pin and capture at D in shift mode too, so their hold was
-left to nobody. The exception must name only the D pins of scan flops (those
-with an SI pin). The slew misses are for the ECO stage, which was not run.
+through every register's D pin false on ``scan_clk``, but sign-off's shift
+mode times D pins as well (the scan flop's Liberty gives D a hold check with
+no condition on ``scan_enable``), so the hold of those pins was left to
+nobody. The synchronizer flops are scan flops too (SDFH in the netlist); an
+earlier reading of this run took them for flops without SI. Elsewhere the
+logic ahead of D covers the skew between the ``scan_clk`` trees, but a
+synchronizer's first stage takes a bare wire from another clock's register,
+so the fifth top keeps the synchronizer stages out of the exception. The
+slew misses are for the ECO stage, which was not run.
 
 What was not run
 ----------------
