@@ -14,7 +14,11 @@ set core_y [[$block getCoreArea] yMin]
 set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set notch_y [expr {$core_y + (($notch_y - $core_y) / $row_height) * $row_height + $row_height / 2}]
 
-# Rows: those that reach into the notch end at its west side
+# Rows: those that reach into the notch end four sites short of its west
+# side. Cut at the side itself, a cell that abutted the notch had its pin's
+# M2 access 13 nm from the notch's M2 obstruction, a spacing marker that
+# detailed routing could not clear.
+set notch_margin_sites 4
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $notch_y || [$box xMax] <= $notch_x} {
@@ -24,7 +28,7 @@ foreach row [$block getRows] {
     set origin [$row getOrigin]
     set name [$row getName]
     set orient [$row getOrient]
-    set site_count [expr {($notch_x - [lindex $origin 0]) / [$site getWidth]}]
+    set site_count [expr {($notch_x - [lindex $origin 0]) / [$site getWidth] - $notch_margin_sites}]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $site_count [$site getWidth]
 }
