@@ -1,10 +1,11 @@
 # Included from the Makefile, after the top's flow.
 #
 # The ECO stage on the routed top (scripts/link_slice_eco.tcl), on its
-# extracted parasitics: a func-mode round (Gray bus spreads, clock leaf slew,
-# slew and capacitance, setup and hold) without routing, then a shift-mode
-# round (hold, delay buffers at the partitions' inputs) that routes only the
-# nets that either round changed, globally and in detail. The result is the
+# extracted parasitics, each extraction in a run of its own: a func-mode
+# round (Gray bus spreads, clock leaf slew, slew and capacitance, setup and
+# hold) without routing, then a shift-mode round (hold, delay buffers at the
+# partitions' inputs) that routes only the nets that either round changed,
+# globally and in detail. The result is the
 # flow's variant "eco", whose final report and GDS come from the stock steps.
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/link_slice/eco
 SLICE_FINAL_RESULTS = $(SLICE_ECO_RESULTS)
@@ -19,11 +20,19 @@ eco-slice:
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice/eco
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice
 	cp -a $(SLICE_WORK)/objects/asap7/link_slice/base $(SLICE_WORK)/objects/asap7/link_slice/eco
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func_extract \
+		ECO_MODE=func ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func \
 		ECO_MODE=func ECO_ROUTE=0 ECO_MAX_WIRE=100 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
-		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
+		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_func_before.spef \
+		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift_extract \
+		ECO_MODE=shift ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift \
 		ECO_MODE=shift ECO_ROUTE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_PARTITION_HOLD=20 \
-		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
+		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_shift_before.spef \
+		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds

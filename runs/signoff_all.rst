@@ -99,3 +99,54 @@ and commit 3b26e25 carries them with the new pending rows.
 build (8 threads, locked limits in place): **SIGNOFF OPEN** link_slice,
 27 passed (record among them); open: slack, clocks, electrical, each under
 its pending row.
+
+Commit e6f2d2a
+--------------
+
+A new clean clone at commit e6f2d2a, with the locked limits beside it, run
+from the start (8 threads for the flows, 12 for the ECO stage). Both flows
+reached GDS. The ECO stage stopped, so the top's sign-off and every own
+check on the top had no layout to read.
+
+======================  ===========  =========================================
+step                    minutes      result
+======================  ===========  =========================================
+link_port_synth to      53           pass (route 38 minutes)
+link_port_views
+link_slice_synth to     83           pass: detailed routing ends with 0
+link_slice_finish                    markers (route 57 minutes)
+link_slice_eco          23           FAIL: the shift round's detailed routing
+                                     stopped (``checkConnectivity break, net
+                                     host_up_valid``) and crashed
+link_port_signoff       10           SIGNOFF FAIL link_port: 27 passed; failed:
+                                     routing (one M2 spacing marker)
+link_slice_signoff      6            SIGNOFF FAIL: no ECO layout to read
+flat_timing and the     0 each       FAIL: no ECO layout to read
+top's own checks
+targets_port,           0, 1, 1      pass
+scan_shift_port,
+four_state
+======================  ===========  =========================================
+
+The routed top before the ECO stage read setup -36.1 ps (TNS -546.3 ps) at
+SS and hold +3.8 ps at FF on its extraction in func mode, with 488 slew and
+capacitance violations (worst 382.7 ps at ``g_port[1].u_send``).
+
+**The partition's marker.** Sign-off's routing check found one M2 spacing
+marker, ``g_lane[6].u_receiver/net2891`` against the notch's obstruction at
+(40.817, 69.345) um, which the router's last passes also reported and could
+not clear. The net's M2 wire ends 13 nm from the obstruction, at a cell
+that abuts the notch: the cut rows ended exactly at its west side. The
+partition that passed sign-off earlier was built before the placement
+repair kept its 20% margins, so its cells lay otherwise. The rows that
+reach into the notch now end four sites (0.216 um) short of it; the notch,
+its blockages and the L's area are unchanged.
+
+**The ECO stage's stop.** The func round read the layout, extracted it and
+then wrote its database, and the shift round extracted again before its
+detailed routing. The extraction takes the detailed router's patches off
+the wires in memory: ``host_up_valid`` had a patch joining its M5 wire to
+the port's pin in the routed top and none in the func round's database, so
+the shift round's router found the port unreached and stopped. Each
+extraction now runs on its own (``ECO_EXTRACT 1``, writing only the SPEF),
+and each round reads that SPEF and never extracts before it writes.

@@ -74,13 +74,20 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 remove_fillers
 
-if {[info exists ::env(ECO_SPEF_BEFORE)] && $::env(ECO_SPEF_BEFORE) ne ""} {
-    # A SPEF already extracted from ECO_INPUT
-    foreach corner {slow typical fast} {
-        read_spef -corner $corner $::env(ECO_SPEF_BEFORE)
-    }
-} else {
+# The extraction takes the detailed router's patches off the wires in
+# memory, so a round that extracted for itself wrote its database without
+# them: the shift round's detailed routing then found host_up_valid's M5
+# port no longer reached and stopped (checkConnectivity). With ECO_EXTRACT 1
+# the run only writes the SPEF of ECO_INPUT, and each round reads it.
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
     eco_extract before
+    exit
+}
+if {![info exists ::env(ECO_SPEF_BEFORE)] || ![file exists $::env(ECO_SPEF_BEFORE)]} {
+    error "link_slice eco: ECO_SPEF_BEFORE must name the SPEF extracted from ECO_INPUT"
+}
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_BEFORE)
 }
 
 proc eco_report {stage} {
