@@ -287,3 +287,19 @@ stands in signoff/pending with its figure.
      - The specification bounds the drop (third ``lclk`` edge after the lock
        is lost), and the other three are answered in runs/mutant_proofs.rst.
      - ``errors``, ``make mutant-proofs``
+   * - The ECO rounds extracted the routed top and then wrote it. The
+       extraction takes the detailed router's patches off the wires in
+       memory, so the shift round's router found the M5 port of
+       ``host_up_valid`` unreached and stopped (clean-checkout run of
+       commit e6f2d2a).
+     - H
+     - Each extraction runs on its own and writes only the SPEF, which the
+       round then reads; no round extracts before it writes its database.
+     - ``make eco-slice``, sign-off ``routing`` and ``drc`` of the top
+   * - Rows cut exactly at the notch let a cell abut the notch's
+       obstruction. One M2 wire ended 13 nm from it, a marker that the
+       router could not clear, in the partition built from a clean checkout.
+     - M
+     - The cut rows end four sites short of the notch; the notch and the
+       L's area are unchanged.
+     - sign-off ``routing`` of ``link_port``
