@@ -3,10 +3,11 @@
 # The ECO stage on the routed top (scripts/link_slice_eco.tcl), on its
 # extracted parasitics, each extraction in a run of its own: a func-mode
 # round (Gray bus spreads, clock leaf slew, slew and capacitance, setup and
-# hold) without routing, then a shift-mode round (hold, delay buffers at the
-# partitions' inputs) that routes only the nets that either round changed,
-# globally and in detail. The result is the
-# flow's variant "eco", whose final report and GDS come from the stock steps.
+# hold), then a shift-mode round (hold, delay buffers at the partitions'
+# inputs), each routing only the nets that it changed, globally and in
+# detail, so that the shift round's extraction sees the func round's nets
+# routed. The result is the flow's variant "eco", whose final report and GDS
+# come from the stock steps.
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/link_slice/eco
 SLICE_FINAL_RESULTS = $(SLICE_ECO_RESULTS)
 # The stage runs alone, on 12 threads (pinned, as routing repeats exactly
@@ -24,7 +25,7 @@ eco-slice:
 		ECO_MODE=func ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func \
-		ECO_MODE=func ECO_ROUTE=0 ECO_MAX_WIRE=100 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+		ECO_MODE=func ECO_ROUTE=1 ECO_MAX_WIRE=100 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_func_before.spef \
 		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift_extract \

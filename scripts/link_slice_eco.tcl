@@ -13,7 +13,9 @@
 # off every net whose pins changed or whose cells moved. With ECO_ROUTE 1 it
 # routes those nets again, with those that an earlier round left without
 # wires (incremental global and detailed routing), and puts the fillers
-# back; with ECO_ROUTE 0 the next round does. With ECO_REROUTE_ALL 1 the
+# back; with ECO_ROUTE 0 the next round does, but only for nets that were
+# there before: a net that an earlier session added has no guides, and the
+# next round's incremental global routing left all 511 such nets open. With ECO_REROUTE_ALL 1 the
 # detailed router routes every signal net again on the global routes.
 #
 # ECO_INPUT is the routed database, ECO_OUTPUT the one written.
