@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Slack is at SS for setup and FF for
 hold, from the flow's own timing with ideal clocks and placement parasitics
-unless the row says otherwise. Area is standard-cell area.
+unless the row says otherwise. Area is standard-cell area. Rows marked
+superseded describe layouts or flows that a later run replaced; they stay
+as the record of what each run decided.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +20,7 @@ unless the row says otherwise. Area is standard-cell area.
      - DRC
      - cells / area (um2)
      - record
-   * - depth 12, first synthesis
+   * - depth 12, first synthesis (superseded)
      - link_port
      - synthesis
      - not timed
@@ -28,7 +30,7 @@ unless the row says otherwise. Area is standard-cell area.
      - n/a
      - 37,990 / 4,889
      - port_synth_depth
-   * - depth 10
+   * - depth 10 (superseded)
      - link_port
      - synthesis
      - not timed
@@ -38,7 +40,7 @@ unless the row says otherwise. Area is standard-cell area.
      - n/a
      - 36,212 / 4,736
      - port_synth_depth
-   * - first placement
+   * - first placement (superseded)
      - link_port
      - detailed placement
      - 0 (worst +116)
@@ -48,7 +50,7 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed
      - 35,574 instances / 5,027
      - port_placement
-   * - storage resets removed, training to the specification
+   * - storage resets removed, training to the specification (superseded)
      - link_port
      - detailed placement
      - 0 (worst +101)
@@ -58,7 +60,7 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed
      - 33,793 synthesized / 4,784 placed
      - port_placement
-   * - first top placement, placed partition views
+   * - first top placement, placed partition views (superseded)
      - link_slice
      - detailed placement
      - -51.4 (-14.3 with scan held)
@@ -68,7 +70,7 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed
      - 32,244 / 4,837 (own cells)
      - slice_placement
-   * - partition clock tree and repair
+   * - partition clock tree and repair (superseded)
      - link_port
      - clock tree
      - 0 (worst +32)
@@ -78,7 +80,7 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed
      - 4,993 placed, 2,950 hold buffers
      - port_placement
-   * - first routed partition (elastic buffer resets from the synchronizers)
+   * - first routed partition (elastic buffer resets from the synchronizers) (superseded)
      - link_port
      - GDS, full sign-off
      - 0 (worst +29.3, extracted)
@@ -88,7 +90,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 8 router markers, 6 shorts (pins on straps)
      - 5,169 cells area / 61.9% of the L
      - port_route
-   * - pins off the straps, test controls on scan_clk
+   * - pins off the straps, test controls on scan_clk (superseded)
      - link_port
      - GDS, layout sign-off
      - 0 (worst +29.7, extracted)
@@ -98,7 +100,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0
      - 61.9% of the L
      - port_route
-   * - training fix, L widened to 79.9 um
+   * - training fix, L widened to 79.9 um (superseded)
      - link_port
      - GDS, full sign-off
      - 0 (worst +22.8, extracted)
@@ -108,7 +110,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0
      - 33,636 synthesized / 5,133 um2, 55.5% of the L
      - port_route
-   * - same database, bench with clock_gap
+   * - same database, bench with clock_gap (superseded)
      - link_port
      - full sign-off, SIGNOFF PASS
      - 0 (worst +22.8, extracted)
@@ -118,7 +120,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0
      - 33,636 synthesized / 5,133 um2, 55.5% of the L
      - port_route
-   * - top on the routed partition's views, strip at 42%
+   * - top on the routed partition's views, strip at 42% (superseded)
      - link_slice
      - global routing, stopped
      - +20.5 after the tree (flow SDC)
@@ -128,7 +130,7 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed
      - own cells at 42% of a 46.2 um strip
      - slice_route
-   * - top, strip at 37%
+   * - top, strip at 37% (superseded)
      - link_slice
      - detailed routing, stopped by DRT-0255
      - +19.5 (global route, flow SDC)
@@ -138,7 +140,7 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed: 5 nets to one SRAM found no path
      - own cells at 37% of a 50.8 um strip
      - slice_route
-   * - top, M5 derated at the SRAM pin columns
+   * - top, M5 derated at the SRAM pin columns (superseded)
      - link_slice
      - detailed routing, stopped by DRT-0255
      - +19.7 (global route, flow SDC)
@@ -148,7 +150,7 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed: the same 5 nets
      - own cells at 37% of a 50.8 um strip
      - slice_route
-   * - top, SRAMs moved before the rows are cut
+   * - top, SRAMs moved before the rows are cut (superseded)
      - link_slice
      - placement, stopped (DPL-0036)
      - not timed
@@ -158,7 +160,7 @@ unless the row says otherwise. Area is standard-cell area.
      - not routed
      - 63 flops not legalized, placer diverged
      - slice_route
-   * - second run's global route, all SRAMs on the M5 offset
+   * - second run's global route, all SRAMs on the M5 offset (superseded)
      - link_slice
      - detailed routing, first pass (experiment)
      - not timed
@@ -168,7 +170,7 @@ unless the row says otherwise. Area is standard-cell area.
      - first pass past 40% (was stopped at 20%)
      - as the second run
      - slice_route
-   * - top, SRAMs on the M5 offset only, whole flow
+   * - top, SRAMs on the M5 offset only, whole flow (superseded)
      - link_slice
      - detailed routing, stopped after 3 passes
      - not read
@@ -178,7 +180,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 34,921, 17,729, 17,194 markers after passes 0 to 2
      - own cells at 37% of a 50.8 um strip
      - slice_route
-   * - top, SRAMs on the M4 tracks and the M5 offset, grid rebuilt
+   * - top, SRAMs on the M4 tracks and the M5 offset, grid rebuilt (superseded)
      - link_slice
      - GDS, first full sign-off (not signed off)
      - -39.9 (sign-off, func SS)
@@ -188,7 +190,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 3 after detailed routing (2 M5 spacing, 1 M6 short at sign-off)
      - 38,839 logic cells / 5,693 um2, 41.1% of the strip
      - slice_route
-   * - second top's floorplan, M5 straps at 5.4 um
+   * - second top's floorplan, M5 straps at 5.4 um (superseded)
      - link_slice
      - clock tree
      - +19.8 (flow, after the tree)
@@ -198,7 +200,7 @@ unless the row says otherwise. Area is standard-cell area.
      - n/a
      - as the first top
      - slice_eco
-   * - second top's floorplan, M5 straps at 2.7 um
+   * - second top's floorplan, M5 straps at 2.7 um (superseded)
      - link_slice
      - global routing (drop estimate 0.33% against 0.67% at 5.4 um)
      - +21.9 (flow, after the tree)
@@ -208,7 +210,7 @@ unless the row says otherwise. Area is standard-cell area.
      - n/a
      - as the first top
      - slice_eco
-   * - second top, new stitching and strap trim, repair at global routing
+   * - second top, new stitching and strap trim, repair at global routing (superseded)
      - link_slice
      - global routing, stopped in the incremental pass after 60 minutes
      - -36.7 (flow, global routing)
@@ -218,7 +220,7 @@ unless the row says otherwise. Area is standard-cell area.
      - n/a
      - n/a
      - slice_eco
-   * - second top, no repair at global routing
+   * - second top, no repair at global routing (superseded)
      - link_slice
      - GDS (before the repair stage)
      - -356.0 (flow SDC, extracted)
@@ -228,7 +230,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 after detailed routing (64 minutes)
      - 111,588 cells with fill / 71,625 um2 with macros
      - slice_eco
-   * - second top, repair after routing (func round)
+   * - second top, repair after routing (func round) (superseded)
      - link_slice
      - detailed routing of the repair, stopped (567,436 markers at 30% of the first pass)
      - -35.1 (estimate before routing)
@@ -238,7 +240,7 @@ unless the row says otherwise. Area is standard-cell area.
      - stopped
      - 1,297 cells changed
      - slice_eco
-   * - second top before repair, sign-off of the fixed checks
+   * - second top before repair, sign-off of the fixed checks (superseded)
      - link_slice
      - ``signoff run --only`` on the stock final layout
      - -356.0 (sign-off, func SS)
@@ -248,7 +250,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (routing and LVS pass; drop 1.2451% / 1.2706%)
      - 111,588 cells with fill
      - slice_eco
-   * - second top, two repair rounds, capped incremental global routing
+   * - second top, two repair rounds, capped incremental global routing (superseded)
      - link_slice
      - detailed routing of the whole top
      - -1,001.9 (repair stage's extraction, func SS)
@@ -258,7 +260,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 1,442 cells changed in shift mode, 959 in func mode
      - slice_eco
-   * - second top, two repair rounds, flow's global routing (flow of fe6a1be)
+   * - second top, two repair rounds, flow's global routing (flow of fe6a1be) (superseded)
      - link_slice
      - GDS and full sign-off
      - -381.5 (sign-off, func SS)
@@ -268,7 +270,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router); sign-off: 16 rule groups, patches lost
      - 5,519.9 um2 (sign-off)
      - slice_eco
-   * - the same, database written before extraction (flow of 404faf8)
+   * - the same, database written before extraction (flow of 404faf8) (superseded)
      - link_slice
      - GDS and full sign-off
      - -381.5 (sign-off, func SS)
@@ -278,7 +280,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router and sign-off: routing, LVS and drc pass)
      - 5,519.9 um2 (sign-off)
      - slice_eco
-   * - second top, a third round (func, on the routed result's extraction)
+   * - second top, a third round (func, on the routed result's extraction) (superseded)
      - link_slice
      - GDS (stock final report)
      - -556.0 (stock final report, func SS)
@@ -288,7 +290,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 1,342 cells changed
      - slice_eco
-   * - port regions for global placement, SRAMs outside them (commit 3b32c3d)
+   * - port regions for global placement, SRAMs outside them (commit 3b32c3d) (superseded)
      - link_slice
      - detailed routing, stopped after three passes
      - -0.8 (after placement)
@@ -298,7 +300,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 13,237 markers after the third pass
      - 626,540 um of global routes
      - slice_regions
-   * - third top: port regions with their SRAMs (flow of commit b48735a)
+   * - third top: port regions with their SRAMs (flow of commit b48735a) (superseded)
      - link_slice
      - GDS, before repair (stock final report)
      - -91.4 (stock final report, SS)
@@ -308,7 +310,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 520,695 um of global routes
      - slice_regions
-   * - strip at 52% with port regions, 42.93 um (flow of commit bab0f54, 4 threads)
+   * - strip at 52% with port regions, 42.93 um (flow of commit bab0f54, 4 threads) (superseded)
      - link_slice
      - global routing, stopped after 20 extra rounds
      - not timed
@@ -318,7 +320,7 @@ unless the row says otherwise. Area is standard-cell area.
      - n/a
      - 3,975 hold buffers after the tree
      - slice_regions
-   * - third top, repaired (make eco-slice, flow of commit b48735a)
+   * - third top, repaired (make eco-slice, flow of commit b48735a) (superseded)
      - link_slice
      - GDS, sign-off timing checks only
      - -98.1 (sign-off, func SS)
@@ -328,7 +330,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 526,286 um of global routes
      - slice_regions
-   * - third top, second repair (make eco-slice, flow of commit e8115d0)
+   * - third top, second repair (make eco-slice, flow of commit e8115d0) (superseded)
      - link_slice
      - GDS and full sign-off
      - -83.4 (sign-off, func SS)
@@ -338,7 +340,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 528,925 um of global routes
      - slice_regions
-   * - third top, second rounds routing only the changed nets (flow of commit 9d0e82d)
+   * - third top, second rounds routing only the changed nets (flow of commit 9d0e82d) (superseded)
      - link_slice
      - detailed routing, stopped in its first pass
      - -81.9 (repair's extraction, func SS, before the rounds)
@@ -348,7 +350,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 1.2 million markers at 90% of the first pass
      - 3,119 and 1,662 nets to route
      - slice_regions
-   * - third top, four rounds, nets over 32 loads split (make eco-slice, flow of commit 58f3b99)
+   * - third top, four rounds, nets over 32 loads split (make eco-slice, flow of commit 58f3b99) (superseded)
      - link_slice
      - GDS and full sign-off
      - -120.8 (sign-off, func SS)
@@ -358,7 +360,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 466,780 um routed
      - slice_regions
-   * - third top, four repair rounds (make eco-slice, flow of commit 365541c)
+   * - third top, four repair rounds (make eco-slice, flow of commit 365541c) (superseded)
      - link_slice
      - GDS and full sign-off
      - -125.6 (sign-off, func SS)
@@ -368,7 +370,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 455,625 um routed
      - slice_regions
-   * - make signoff from a clean checkout (commit 7f1e5ad)
+   * - make signoff from a clean checkout (commit 7f1e5ad) (superseded)
      - both levels
      - GDS, full sign-off of both levels and the own checks
      - -108.1 (sign-off, func SS)
@@ -378,7 +380,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 5,458.3 um2 (top)
      - signoff_all
-   * - last repair stage, first version: buffer copies fed from the buffer's input (trial of commit 08dd682's stage)
+   * - last repair stage, first version: buffer copies fed from the buffer's input (trial of commit 08dd682's stage) (superseded)
      - link_slice
      - GDS, sign-off of slack, electrical and clocks
      - -135.7 (sign-off, func SS)
@@ -388,7 +390,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 268 split buffers
      - slice_fix
-   * - last repair stage (make eco-slice-fix, commit 08dd682, from a clean checkout)
+   * - last repair stage (make eco-slice-fix, commit 08dd682, from a clean checkout) (superseded)
      - link_slice
      - GDS and full sign-off
      - -1.5 (sign-off, func SS)
@@ -398,7 +400,7 @@ unless the row says otherwise. Area is standard-cell area.
      - 0 (router)
      - 5,577.8 um2
      - slice_fix
-   * - a further func round with incremental routing (trial, not taken)
+   * - a further func round with incremental routing (trial, not taken) (superseded)
      - link_slice
      - detailed routing, 64 passes
      - +6.6 (repair's extraction, func SS, before routing)
@@ -408,3 +410,33 @@ unless the row says otherwise. Area is standard-cell area.
      - 536 markers
      - 51 nets routed again
      - slice_fix
+   * - make signoff from a clean checkout (commit e6f2d2a), fifth top
+     - both levels
+     - GDS of both; ECO stage stopped in detailed routing
+     - -36.1 (top before the ECO stage, its extraction, func SS)
+     - -546.3
+     - +3.8
+     - 0
+     - partition 1 marker (sign-off), top 0 (router)
+     - not read
+     - signoff_all
+   * - ECO stage of commit 25daae0 on that top (trial)
+     - link_slice
+     - GDS and full sign-off
+     - +2.5 (sign-off, func SS)
+     - 0
+     - -8.6 (sign-off, shift FF, 65 endpoints)
+     - n/a
+     - drc pass; 511 nets open (routing, LVS)
+     - 5,537.7 um2
+     - slice_closure
+   * - make signoff from a clean checkout (commit 73ac21a, ECO stage of 0678d5d)
+     - both levels
+     - GDS of both; partition sign-off; ECO stage killed for memory
+     - partition passes; top -29.9 before the ECO stage (final report), -272.1 after its func round
+     - top -196.3 before the ECO stage
+     - partition -3.7 (sign-off, shift FF); top +4.1 before the ECO stage
+     - 0
+     - 0 (router, both levels)
+     - not read
+     - signoff_all, slice_closure

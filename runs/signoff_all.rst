@@ -150,3 +150,43 @@ the port's pin in the routed top and none in the func round's database, so
 the shift round's router found the port unreached and stopped. Each
 extraction now runs on its own (``ECO_EXTRACT 1``, writing only the SPEF),
 and each round reads that SPEF and never extracts before it writes.
+
+Commit 73ac21a, ECO stage at commit 0678d5d
+-------------------------------------------
+
+A second clean clone, started at commit 73ac21a (rows that end four sites
+short of the notch) with the locked limits beside it. Once the top's flow
+had finished, the run was stopped and called again at commit 0678d5d, whose
+changes touch only the ECO stage, so every flow step was kept by content.
+
+======================  ===========  =========================================
+step                    minutes      result
+======================  ===========  =========================================
+link_port_synth to      37           pass (route 25 minutes, 0 markers)
+link_port_views
+link_slice_synth to     84           pass (route 63 minutes, 0 markers)
+link_slice_finish
+link_slice_eco          98           FAIL: killed by the kernel for memory
+                                     (20.7 GB) in the shift round's third
+                                     detailed routing attempt
+======================  ===========  =========================================
+
+The ECO stage was killed because we ran a trial of the stage on the other
+clone, which took 17.6 GB, and two sign-off runs beside it on a 47 GB
+machine. Before that its func round had read setup -272.1 ps on its own
+routed changes (runs/slice_closure.rst), so the top would not have passed
+in any case. Detailed routing found a pin without an access point three
+times (the SI pin of ``g_port[0].u_split/held_row[111]`` in each round, and
+that of ``down_data[63]`` in the shift round), and each time it started
+again from its first pass, so the stage had taken 98 minutes.
+
+The partition's sign-off ran in this call (24 minutes, beside the ECO
+stage): **SIGNOFF FAIL** link_port, 27 passed, failed: slack. Routing is
+now clean. Shift-mode hold misses by 3.7 ps at FF on 2 endpoints
+(``scan_in[9]`` to ``g_lane[1].u_rx_controls/g_bit[0].u_first/SI``) and by
+1.5 ps at TT on 1 (``scan_in[3]``). The path is the scan input through
+one hold buffer and the input buffer to the first flop of the chain: the
+flow's repair kept its 15 ps of hold margin on global-route parasitics, and
+nothing repairs the partition after detailed routing. This now stands in
+signoff/pending. The top's sign-off and the own checks on the top had no
+ECO layout to read.

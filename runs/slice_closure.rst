@@ -83,8 +83,77 @@ synchronizer's first stage takes a bare wire from another clock's register,
 so the fifth top keeps the synchronizer stages out of the exception. The
 slew misses are for the ECO stage, which was not run.
 
-What was not run
-----------------
+Fifth top
+---------
+
+The fifth top keeps the synchronizer stages out of the flow SDC's D-pin
+exception, sets the M6 pairs 2.7 um either side of the partitions' north
+edge instead of on it, and keeps the SRAMs at least 40 nm above the
+partitions (commit e6f2d2a). It was built twice from clean checkouts, on the
+partition of each commit (runs/signoff_all.rst), 8 threads for the flow:
+
+==========================  ==============  ==============  ===================
+figure                      commit e6f2d2a  commit 73ac21a  source
+==========================  ==============  ==============  ===================
+detailed routing, minutes   57              63              flow log
+router markers at the end   0               0               5_2_route.log
+wire length (um)            428,625         430,702         5_2_route.log
+setup at SS, func (ps)      -36.1           -29.9           final report, before
+                                                            the ECO stage
+TNS (ps)                    -546.3          -196.3          final report
+hold at FF (ps)             +3.8            +4.1            final report
+==========================  ==============  ==============  ===================
+
+Both tops route clean, so the markers of the fourth top came from the M6
+pair and the SRAM gap. Before the ECO stage the first build had 488 slew
+and capacitance violations on its extraction, and the second's worst slew
+pins are the fanout of one ``g_port[1].u_merge`` net (488 ps against 320 ps);
+the stock route step repairs nothing after global routing's own repair, so
+these are the ECO stage's to fix.
+
+The ECO stage failed twice on the layout of commit e6f2d2a before it ran
+through. The first time, the shift round's detailed routing stopped on
+``host_up_valid``, whose wire had lost the patch that joined it to its M5
+port when the round extracted before writing; each extraction now runs on
+its own. The second time it ran to the end, but sign-off then read 511 open
+nets, exactly the nets that the func round had added: that round wrote them
+unrouted for the shift round, whose incremental global routing had no
+guides for them and left them. With them open the shift round also read
+their parasitics as wire loads, and sign-off's shift hold missed by 8.6 ps
+at FF on 65 host inputs. Every other check of that trial passed or stood as
+before: clocks, drc, sdc, electrical but for the port buffers, setup (+2.5
+ps). The func round now routes what it changes.
+
+That third form ran in the clean-checkout run of commit 73ac21a. Its func
+round repaired on the layout's extraction (22 setup endpoints, 98 slew
+nets, 370 nets longer than 100 um, 459 buffers), routed its changes, and
+then read far worse on its own routed result:
+
+==========================  ==============  ==============
+func mode, its extraction   before          after routing
+==========================  ==============  ==============
+setup at SS (ps)            -29.9           -272.1
+TNS (ps)                    -170.6          -22,942.4
+hold (ps)                   +6.0            +8.6
+slew and capacitance pins   547             233
+==========================  ==============  ==============
+
+The worst slews (up to 878 ps) are on nets of the long-wire buffers that
+the repair put in. ``net13151`` runs from ``wire13164`` (BUFx2) at x =
+194 um to ``g_port[2].u_split`` and ``g_port[3].u_split`` at x = 238 and
+284 um, a 90 um span near the north edge, but its route is about 430 um
+long over M2 to M7 (74 fF, 7.0 kOhm in the extraction). The incremental
+global routing with its capped ten rounds and ``-allow_congestion`` took
+these nets round the congested host band, which the repair could not
+foresee, since it judged them without parasitics. The earlier form hid
+the same nets by leaving them open. So the ECO stage needs its changed
+nets routed by the flow's full global routing (``ECO_REROUTE_ALL``, as the
+last repair stage of commit 08dd682 did, at the cost of one more whole-top
+detailed routing), or its repair kept off those congested paths; neither
+was run through sign-off in this session.
+
+What was not run on the fourth top
+----------------------------------
 
 The ECO stage (``make eco-slice``) was not run on this top, and ``make
 signoff`` was not run from a clean checkout with this flow. The sign-off of

@@ -29,30 +29,35 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**.
 
-The partition `link_port` is SIGNOFF PASS in both modes (27 checks) at the
-specification's outline: the L is now 81.6 x 151.7 um (12,389 um2 against
-the goal of at most 12,400), filled to 57.8%, with setup +37.3 ps at SS and
-hold +8.5 ps at FF on its extraction, and 0.26%/0.29% of static drop
+The partition `link_port` passed sign-off in both modes (27 checks) at the
+specification's outline: the L is 81.6 x 151.7 um (12,389 um2 against the
+goal of at most 12,400), filled to 57.8%, with setup +37.3 ps at SS and hold
++8.5 ps at FF on its extraction, and 0.26%/0.29% of static drop
 (`signoff run signoff/link_port.toml --record` at commit 715cc5c,
-runs/port_outline.rst). Its hold buffers, by class, are in
-runs/port_outline.rst: 2,837, of which 956 delay the PHY receive inputs,
-because the lane trees still take 249 to 323 ps against the 100 ps planned.
+runs/port_outline.rst). Built again from a clean checkout with the flow of
+that commit, it left one M2 marker beside the notch, so its rows now end
+four sites short of the notch. Built with that change from a clean
+checkout (commit 73ac21a), it routes clean but misses shift-mode hold by
+3.7 ps at FF on 2 scan inputs and by 1.5 ps at TT on 1 (runs/signoff_all.rst,
+signoff/pending). Its hold buffers, by class, are in runs/port_outline.rst:
+2,837 at the outline, of which 956 delay the PHY receive inputs, because
+the lane trees still take 249 to 323 ps against the 100 ps planned.
 
-The top `link_slice` was rebuilt this round on that partition, with the
-host bus pin stage that no longer fans `host_up_ready` out (two pin-register
-banks, 3 flops on that input instead of 264), the SRAMs placed on their
-tracks before placement, the channel fences kept through routing, and one
-closure pass: repair after the tree and again at global routing, in both
-modes at once, before detailed routing (runs/slice_closure.rst). Global
-routing converged with no overflow in 10 minutes, its repair included, and
-setup met its 20 ps margin there. Detailed routing then left 107 markers at the
-partitions' north edge under the SRAMs (runs/slice_closure.rst), so the top
-is not yet clean, and the ECO stage was not run on it. Its sign-off before the ECO stage
-misses setup by 11.3 ps on 4 endpoints, shift-mode hold by 78 ps at
-synchronizer first stages (the flow SDC's new false path through D pins
-also covers the synchronizer flops, which have no SI, so their hold was
-never repaired), and slew on 613 pins; these stand in signoff/pending with
-their figures.
+The top `link_slice` (fifth top: synchronizer stages timed on `scan_clk`,
+M6 pairs off the partitions' north edge, SRAMs 40 nm or more above the
+partitions) now routes with no router marker from a clean checkout, in
+about 85 minutes from synthesis to GDS, with setup -29.9 ps at SS before
+the ECO stage (runs/slice_closure.rst). The ECO stage is what does not
+close yet. Three forms of it were run: the first stopped in detailed
+routing, because each round extracted before writing and the extraction
+takes the router's patches off the wires; the second routed everything
+but the 511 nets that its func round had added, which sign-off found open;
+the third routes each round's changes, and its func round then read -272.1
+ps of setup, because incremental global routing took the long-wire buffer
+nets that the repair added round the congested host band. The third was
+also killed for memory in the clean-checkout run. The next form routes the
+ECO's changes with the flow's full global routing; the trial on the build of
+commit e6f2d2a had not finished when this status was written.
 
 The top's own utilization (52%) and its die area (at most 71,800 um2) are
 open after three different arrangements: the upright SRAM columns route
@@ -76,7 +81,7 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
 | Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | final top (last repair stage, commit 08dd682): pass at SS and FF (80 buses of both levels); second top: 1 bus over at SS (102.9 ps) | `make gray-report CHECK_LEVEL=flat` |
 | top setup at SS, hold at FF, both modes | met | final top (last repair stage, commit 08dd682): **-1.5 ps** setup (func SS, 4 endpoints, `host_up_ready` into the arbiter), TT passes, every hold check passes in both modes; flat: **-1.8 ps** setup, **-26.3 ps** shift hold at `scan_out[11]`, func hold +6.4 ps; after four rounds (flow of 365541c): -125.6 ps setup, -0.9 ps shift hold | sign-off of link_slice, `make flat-timing` |
-| top routing, LVS | clean | final top (last repair stage, commit 08dd682): routing, LVS and drc pass (0 router markers); earlier tops: the same | sign-off of link_slice |
+| top routing, LVS | clean | fifth top (clean checkout of 73ac21a): 0 router markers before the ECO stage, no sign-off of its ECO layout yet; final top (last repair stage, commit 08dd682): routing, LVS and drc pass (0 router markers) | sign-off of link_slice |
 | static IR drop of both levels | 2.5% per rail | final top (last repair stage, commit 08dd682): 1.525% VDD, 1.514% VSS together; the top alone 1.240% and 1.267% against its 1.5% share | `make ir-report` on both sign-off runs |
 | top own utilization of the strip | 52% | **41.6%** (final top (last repair stage, commit 08dd682): 5,759.1 of 13,859.7 um2): three strips sized for 52% or near it did not converge in global routing | `make targets-slice`, runs/slice_route.rst, runs/slice_regions.rst |
 | hclk insertion and skew | 350 ps, 80 ps | final top (last repair stage, commit 08dd682): 290.9 to 341.6 ps, 50.6 ps; second top: 285.0 to 455.3 ps, 170.3 ps | `make clock-budget CHECK_LEVEL=flat` |
@@ -89,7 +94,7 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port in `make signoff` at commit 08dd682 (bench of commit 68fb1bd); first at commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port SIGNOFF PASS (27 pass, `make signoff` at commit 08dd682); link_slice, final top: **SIGNOFF OPEN** (27 pass; open: slack, clocks, electrical; commit 3b26e25); after four rounds (flow of 365541c): SIGNOFF OPEN (27 pass; open: slack, electrical); second top: SIGNOFF FAIL (23 pass) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port from a clean checkout at commit 73ac21a: SIGNOFF FAIL (27 pass; failed: slack, shift hold -3.7 ps at FF on 2 scan inputs, now a pending row; routing clean); link_port SIGNOFF PASS (27 pass, `make signoff` at commit 08dd682); link_slice, final top: **SIGNOFF OPEN** (27 pass; open: slack, clocks, electrical; commit 3b26e25); after four rounds (flow of 365541c): SIGNOFF OPEN (27 pass; open: slack, electrical); second top: SIGNOFF FAIL (23 pass) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -97,13 +102,17 @@ table (runs/runs.rst) lists every run that decided something.
 
 Known open points:
 
-- The top's detailed routing leaves 107 markers, all at the partitions'
-  north edge under the SRAMs, against the SRAM grid's M5 straps and the
-  partitions' pin obstructions (runs/slice_closure.rst). The ECO stage was
-  not run on this top.
-- `make signoff` was not run from a clean checkout with this flow, so its
-  five-hour run and table are still to come; the table below is of the
-  previous flow (commit 08dd682).
+- The top's ECO stage does not close: its changed nets, routed by capped
+  incremental global routing, detour round the host band
+  (runs/slice_closure.rst). Until it does, the top has no sign-off of its
+  final layout.
+- The partition built from a clean checkout at commit 73ac21a misses
+  shift-mode hold at 3 scan-input endpoints by up to 3.7 ps; it has no
+  repair after detailed routing.
+- `make signoff` has not yet run to the end with this flow. Its last run
+  (commit 73ac21a, ECO stage of 0678d5d) stopped in the ECO stage
+  (runs/signoff_all.rst); the table below is of the previous flow (commit
+  08dd682).
 - The top's own utilization (about 41%) and die area (74,454 um2) miss the
   specification's 52% and 71,800 um2 after three different arrangements.
 - The lane trees take 249 to 323 ps against the 100 ps planned; the PHY
