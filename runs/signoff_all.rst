@@ -169,7 +169,18 @@ link_slice_finish
 link_slice_eco          98           FAIL: killed by the kernel for memory
                                      (20.7 GB) in the shift round's third
                                      detailed routing attempt
+link_port_signoff       24           SIGNOFF FAIL link_port: 27 passed;
+                                     failed: slack (see below)
+link_slice_signoff      8            SIGNOFF FAIL: no ECO layout to read
+flat_timing and the     0 each       FAIL: no ECO layout to read
+top's own checks
+targets_port,           0, 1, 0      pass
+scan_shift_port,
+four_state
 ======================  ===========  =========================================
+
+The second call ended with exit status 2. The two calls took 2 hours 1
+minute and 2 hours 12 minutes.
 
 The ECO stage was killed because we ran a trial of the stage on the other
 clone, which took 17.6 GB, and two sign-off runs beside it on a 47 GB
@@ -180,7 +191,7 @@ times (the SI pin of ``g_port[0].u_split/held_row[111]`` in each round, and
 that of ``down_data[63]`` in the shift round), and each time it started
 again from its first pass, so the stage had taken 98 minutes.
 
-The partition's sign-off ran in this call (24 minutes, beside the ECO
+The partition's sign-off (24 minutes, the last part of it beside the ECO
 stage): **SIGNOFF FAIL** link_port, 27 passed, failed: slack. Routing is
 now clean. Shift-mode hold misses by 3.7 ps at FF on 2 endpoints
 (``scan_in[9]`` to ``g_lane[1].u_rx_controls/g_bit[0].u_first/SI``) and by
