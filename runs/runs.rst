@@ -440,3 +440,13 @@ as the record of what each run decided.
      - 0 (router, both levels)
      - not read
      - signoff_all, slice_closure
+   * - ECO trial: func round without routing, shift round routing the whole top again (build of e6f2d2a)
+     - link_slice
+     - detailed routing, own timing (no sign-off)
+     - -72.3 (OpenSTA on its extraction, func SS)
+     - -1,390.7
+     - -4.9 (shift)
+     - n/a
+     - 0 (router)
+     - not read
+     - slice_closure

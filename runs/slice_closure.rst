@@ -147,10 +147,32 @@ global routing with its capped ten rounds and ``-allow_congestion`` took
 these nets round the congested host band, which the repair could not
 foresee, since it judged them without parasitics. The earlier form hid
 the same nets by leaving them open. So the ECO stage needs its changed
-nets routed by the flow's full global routing (``ECO_REROUTE_ALL``, as the
-last repair stage of commit 08dd682 did, at the cost of one more whole-top
-detailed routing), or its repair kept off those congested paths; neither
-was run through sign-off in this session.
+nets routed by the flow's full global routing, or its repair kept off
+those congested paths.
+
+The first of those was tried on the build of commit e6f2d2a: the func
+round of commit 25daae0's stage (repair, no routing), then the shift round
+with ``ECO_REROUTE_ALL 1``, which takes every signal wire off and routes
+the whole top again (pin access, global routing with ten extra rounds,
+detailed routing, 8 threads). Detailed routing ended with 0 markers. Timed
+afterwards in OpenSTA on its own extraction (not a sign-off run):
+
+==========================  ==================================================
+func setup at SS            -72.3 ps, TNS -1,390.7 ps, worst
+                            ``u_arbiter/bank_data[100]`` (hclk)
+shift hold                  -4.9 ps
+slew and capacitance pins   122 (worst 344.7 ps, ``g_port[2].u_send``)
+==========================  ==================================================
+
+So routing the whole top again undoes the repair as well: the arbiter's
+bank data paths read about 95 ps worse on the detailed routes than the
+repair saw (the global-route repair of the flow had met setup with its
+20 ps margin on them, as in the earlier fifth-top build in the working
+tree, +25.3 ps there and -69.2 ps after detailed routing). The next step is
+to find why those paths lose so much between global and detailed routing
+(layer assignment on the host band, or the global router's layer
+parasitics against the extraction's) and close them with that gap at
+global routing, so that the ECO stage has only small repairs left.
 
 What was not run on the fourth top
 ----------------------------------

@@ -55,9 +55,11 @@ but the 511 nets that its func round had added, which sign-off found open;
 the third routes each round's changes, and its func round then read -272.1
 ps of setup, because incremental global routing took the long-wire buffer
 nets that the repair added round the congested host band. The third was
-also killed for memory in the clean-checkout run. The next form routes the
-ECO's changes with the flow's full global routing; the trial on the build of
-commit e6f2d2a had not finished when this status was written.
+also killed for memory in the clean-checkout run. A trial that routed the
+whole top again after the repair routed clean but read -72.3 ps of setup on
+the arbiter's bank data, about 95 ps worse than the repair saw, so the gap
+between global and detailed routing on those paths is the next cause to
+find (runs/slice_closure.rst).
 
 The top's own utilization (52%) and its die area (at most 71,800 um2) are
 open after three different arrangements: the upright SRAM columns route
