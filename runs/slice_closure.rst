@@ -167,8 +167,9 @@ slew and capacitance pins   122 (worst 344.7 ps, ``g_port[2].u_send``)
 So routing the whole top again undoes the repair as well: the arbiter's
 bank data paths read about 95 ps worse on the detailed routes than the
 repair saw (the global-route repair of the flow had met setup with its
-20 ps margin on them, as in the earlier fifth-top build in the working
-tree, +25.3 ps there and -69.2 ps after detailed routing). The next step is
+20 ps margin on them: in a first build of the fifth top on older
+partition views, +25.3 ps after the global-route repair and -69.2 ps after
+detailed routing). The next step is
 to find why those paths lose so much between global and detailed routing
 (layer assignment on the host band, or the global router's layer
 parasitics against the extraction's) and close them with that gap at
