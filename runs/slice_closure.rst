@@ -169,7 +169,19 @@ bank data paths read about 95 ps worse on the detailed routes than the
 repair saw (the global-route repair of the flow had met setup with its
 20 ps margin on them: in a first build of the fifth top on older
 partition views, +25.3 ps after the global-route repair and -69.2 ps after
-detailed routing). The next step is
+detailed routing). The worst path, from ``g_port[3].u_merge/slot_full[0]`` to
+``u_arbiter/bank_data[100]`` (hclk, SS, 1,211 ps of arrival against 1,139
+ps required), spends its time in three places:
+
+* the launch clock arrives 34.5 ps later than the capture clock (285.9
+  against 251.3 ps of network delay);
+* the arbiter's select, after the port's slot state, fans out through a
+  BUFx10 to 54 loads (60.4 fF, 40.2 ps of wire to the next pin);
+* an AOI22x1 of the data mux drives 17.8 fF of wire towards the bank
+  registers at 232.7 ps of slew (122.6 ps of delay), followed by a
+  wire-repair BUFx2.
+
+The next step is
 to find why those paths lose so much between global and detailed routing
 (layer assignment on the host band, or the global router's layer
 parasitics against the extraction's) and close them with that gap at
