@@ -40,3 +40,13 @@ set_false_path -through $flow_false_d -to [get_clocks scan_clk]
 
 # Clock pins: the tree is built to 50 ps against the specification's 60
 set_max_transition 50 -clock_path [all_clocks]
+
+# Fanout: the merge units' slot selects and the arbiter's grants each reach
+# 256 or more data pins, and placement's repair drove them through buffers
+# of 42 to 69 loads over up to 116 um. The detailed router builds such nets
+# mostly on M2 and M3 with vias at every pin (net7294 of the fifth top: 42
+# loads, 116 um of wire, 239 vias, 7.2 kOhm extracted), and the stages that
+# those nets drive read 24 to 31 ps slower on the extraction than on the
+# global route's estimate of the same placement. The flow keeps every net
+# to 16 loads; sign-off keeps Liberty's limits.
+set_max_fanout 16 [current_design]

@@ -8,7 +8,7 @@
 # split, then slew and capacitance repair and setup and hold repair, at SS for
 # setup and slew and FF for hold. Both on the layout's extracted parasitics.
 # Nets that the round adds have no parasitics there (EST-0027), so slew
-# repair also keeps every net under ECO_MAX_WIRE um.
+# repair also keeps every net under ECO_MAX_WIRE um and 16 loads.
 # The round then legalizes only the new and resized cells and takes the wires
 # off every net whose pins changed or whose cells moved. With ECO_ROUTE 1 it
 # routes those nets again, with those that an earlier round left without
@@ -57,6 +57,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/link_slice.$mode.sdc
 set_propagated_clock [all_clocks]
+# The flow's fanout limit (constraints/link_slice.flow.sdc), so that a
+# buffer that this round adds drives no more than the flow's would
+set_max_fanout 16 [current_design]
 source $::env(LAYER_PARASITICS_FILE)
 
 # Extracted parasitics of the routed layout, for every corner
@@ -389,7 +392,11 @@ if {$mode eq "func"} {
     eco_log "$split clock leaf nets split"
     # The extraction has no wire on a net that the repair adds: a BUFx16f that
     # slew repair put in drove 83 arbiter loads over 126 um, 259 ps once
-    # routed, so nets are also kept short by length
+    # routed, so the fanout is capped as in the flow, and no net may exceed
+    # ECO_MAX_WIRE. At 100 um that cap split 370 nets that met their limits,
+    # and incremental global routing took the new nets round the host band;
+    # the fifth top's longest nets span just over 200 um (pins' bounding
+    # box), so 250 um reaches only nets that the repair itself makes long
     # Slew repair leaves nets that case analysis holds constant, and both
     # modes hold scan_enable and test_mode, so their trees are repaired with
     # the case lifted

@@ -30,7 +30,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_VIEWS)/link_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_VIEWS)/link_port_fast.lib
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/scripts/wire_rc.tcl
-export SETUP_SLACK_MARGIN = 20
+# Setup is repaired at global routing with 40 ps in hand: on the fifth top
+# (clean checkout of commit 73ac21a) the arbiter's bank data paths read 50 to
+# 80 ps worse on the extraction than on global-route estimates of the same
+# placement, while the mean over all endpoints moved 3.3 ps
+# (runs/slice_closure.rst)
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
