@@ -14,8 +14,8 @@ Runs behind the figures
 -----------------------
 
 Every figure in the tables below names the run that made it. When the
-layouts are rebuilt, we run ``make handoff``, ``make handoff-check`` and
-``make handoff-figures`` again and replace the figures run by run.
+layouts are rebuilt, ``make handoff``, ``make handoff-check`` and
+``make handoff-figures`` run again and the figures are replaced run by run.
 
 ===  ==========================================================  =====================================
 run  what ran                                                    layouts

@@ -182,9 +182,9 @@ four_state
 The second call ended with exit status 2. The two calls took 2 hours 1
 minute and 2 hours 12 minutes.
 
-The ECO stage was killed because we ran a trial of the stage on the other
-clone, which took 17.6 GB, and two sign-off runs beside it on a 47 GB
-machine. Before that its func round had read setup -272.1 ps on its own
+The ECO stage was killed because a trial of the stage ran on the other
+clone at the same time (17.6 GB), with two sign-off runs beside it, on a
+47 GB machine. Before that its func round had read setup -272.1 ps on its own
 routed changes (runs/slice_closure.rst), so the top would not have passed
 in any case. Detailed routing found a pin without an access point three
 times (the SI pin of ``g_port[0].u_split/held_row[111]`` in each round, and
@@ -199,5 +199,17 @@ now clean. Shift-mode hold misses by 3.7 ps at FF on 2 endpoints
 one hold buffer and the input buffer to the first flop of the chain: the
 flow's repair kept its 15 ps of hold margin on global-route parasitics, and
 nothing repairs the partition after detailed routing. This now stands in
-signoff/pending. The top's sign-off and the own checks on the top had no
+signoff/pending.
+
+The cause, read from that sign-off's shift-mode timing at FF: sign-off
+references the scan inputs to the register whose clock arrives nearest the
+mean on its own extraction (``g_lane[1].u_rx_reset/u_first``, 185.6 ps
+early arrival at FF), while the flow's SDC, sourced again after the tree on
+estimated parasitics, had picked ``u_deskew/g_lane[7].entries[8][10]``,
+which arrives 6.2 ps later there; the capture flop's clock (210.9 ps late
+arrival) is on a different leaf, so no reconvergence credit applies, and
+the rest of the 15 ps margin went between global routing and the
+extraction. From commit 6f13218 the partition's flow SDC holds the scan
+inputs 20 ps earlier than sign-off does (``-min -20``); sign-off's own SDC
+is unchanged. The top's sign-off and the own checks on the top had no
 ECO layout to read.

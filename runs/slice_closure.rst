@@ -187,6 +187,58 @@ to find why those paths lose so much between global and detailed routing
 parasitics against the extraction's) and close them with that gap at
 global routing, so that the ECO stage has only small repairs left.
 
+Global routing against the extraction
+-------------------------------------
+
+To find where the bank data paths lose their slack, the fifth top's final
+layout (clean checkout of commit 73ac21a, before the ECO stage) was timed
+twice in OpenROAD, func mode, SS only: once on its own extraction
+(``6_final.spef``), once on estimates from a fresh global routing of the
+same placement with the flow's layer adjustments (``estimate_parasitics
+-global_routing``). Neither is a sign-off run.
+
+==============================  ===========  ==============
+figure                          extraction   global route
+==============================  ===========  ==============
+worst setup (ps)                -29.9        +19.1
+TNS (ps)                        -170.6       0
+==============================  ===========  ==============
+
+Over the 2,415 endpoints that both reports list among their 2,586 worst,
+the extraction reads 3.3 ps worse on average, but the arbiter's bank data
+registers read 50 to 83 ps worse (``bank_data[13]`` -82.8 ps,
+``bank_data[471]`` -64.2 ps). On the worst path, from
+``g_port[3].u_merge/head_slot`` to ``u_arbiter/bank_data[471]``, each
+net's capacitance agrees within 5% except two (+27% and +40%), while the
+stages that the slot select's buffers drive read 24 to 31 ps slower. The
+difference is resistance: the select's buffer nets carry 23 to 42 loads
+over 61 to 116 um, and the detailed router built them mostly on M2 and M3
+with vias at every pin:
+
+==============================  ======  =====  ====  ================
+net                             loads   um     vias  R extracted (ohm)
+==============================  ======  =====  ====  ================
+g_port[3].u_merge/net7294       42      116.2  239   7,221
+g_port[3].u_merge/net7293       23      70.0   132   4,281
+g_port[3].u_merge/net7292       29      61.1   145   4,365
+==============================  ======  =====  ====  ================
+
+The platform's layer resistances applied to these routed wires give 3.8,
+2.4 and 2.3 kOhm, and the vias (17.2 ohm each on V1 to V3) the rest, so
+the extraction and the estimate's unit values agree; what the estimate
+does not foresee is where the router puts such nets. The launch clock
+also arrives 7.4 ps later and the capture clock 3.7 ps earlier on the
+extraction.
+
+The next top therefore keeps every net to 16 loads in the flow (its flow
+SDC), so that the selects' buffer trees have short nets, and repairs setup
+at global routing with 40 ps in hand instead of 20 (commit 6f13218). The
+ECO stage keeps the same fanout cap, and its wire cap goes from 100 um to
+250 um: at 100 um it split 370 nets that met their limits, and those were
+the nets that incremental global routing then took round the host band;
+the longest nets of the fifth top span just over 200 um (bounding box of
+their pins: 411 over 100 um, 49 over 150, 2 over 200).
+
 What was not run on the fourth top
 ----------------------------------
 
