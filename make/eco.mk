@@ -8,6 +8,11 @@
 # detail, so that the shift round's extraction sees the func round's nets
 # routed. The result is the flow's variant "eco", whose final report and GDS
 # come from the stock steps.
+# The shift round keeps 20 ps of hold: sign-off references the held inputs
+# to the register whose clock arrives nearest the mean on its own
+# extraction, which need not be the one that this stage picks on its own
+# (6.2 ps apart at FF on the partition of commit 73ac21a), and an ECO trial
+# with 10 ps missed shift hold by 4.9 ps.
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/link_slice/eco
 SLICE_FINAL_RESULTS = $(SLICE_ECO_RESULTS)
 # The stage runs alone, on 12 threads (pinned, as routing repeats exactly
@@ -32,7 +37,7 @@ eco-slice:
 		ECO_MODE=shift ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift \
-		ECO_MODE=shift ECO_ROUTE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_PARTITION_HOLD=20 \
+		ECO_MODE=shift ECO_ROUTE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 ECO_PARTITION_HOLD=20 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_shift_before.spef \
 		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/
