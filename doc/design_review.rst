@@ -303,3 +303,22 @@ stands in signoff/pending with its figure.
      - The cut rows end four sites short of the notch; the notch and the
        L's area are unchanged.
      - sign-off ``routing`` of ``link_port``
+   * - The fifth top met setup with 20 ps in hand at global routing and
+       missed it by 29.9 ps once routed. The loss sits on the arbiter's bank
+       data paths (50 to 83 ps; 3.3 ps on average over all endpoints), whose
+       slot-select and grant buffers drove 23 to 69 loads over up to 116 um
+       and were routed mostly on M2 and M3 with vias at every pin.
+     - H
+     - The top's flow keeps every net to 16 loads and repairs setup at
+       global routing with 40 ps in hand; the ECO stage keeps the same
+       fanout cap, with its wire cap at 250 um instead of 100 um.
+     - runs/slice_closure.rst (global routing against the extraction);
+       sign-off slack of the top
+   * - The partition missed shift hold by 3.7 ps at a scan input: sign-off
+       references the scan inputs to the register nearest the mean clock
+       arrival on its own extraction, which was not the one that the flow
+       had picked after the tree (6.2 ps later at FF).
+     - M
+     - The partition's flow SDC holds the scan inputs 20 ps earlier than
+       sign-off's, and the top's ECO shift round keeps 20 ps of hold.
+     - sign-off slack of ``link_port`` and of the top (shift, FF)
