@@ -88,3 +88,33 @@ this run did not try; the repair changes that runs/port_hold.rst proposes
 (PHY inputs repaired first with the kit's hold buffers, and the clock wire
 estimate fitted to the extraction, 901 fewer cells at the clock tree stage)
 are not in this run either.
+
+Fourth run (commit 6f13218)
+---------------------------
+
+The partition of commit 73ac21a (rows four sites short of the notch) with
+one change in its flow SDC: the scan inputs' minimum input delay is 20 ps
+earlier than sign-off's (runs/signoff_all.rst gives the cause of the 3.7
+ps miss). Built in the working build folder, 8 threads, from synthesis:
+synthesis 2 minutes, floorplan 1, placement 3, tree 2, routing 27 (0
+violations at the end), finish 2, views 1 (one corner a session). The
+tree stage inserted 2,795 hold buffers and global routing 85 more.
+
+``signoff run signoff/link_port.toml`` on it: 27 passed and slack failed
+only because the pending row for the earlier miss had nothing left under
+it; with the row removed, **SIGNOFF PASS** link_port, 28 passed (10
+minutes). Figures of that run:
+
+========================================  ==========================
+setup, func SS                            +22.1 ps
+                                          (``send_data[3]`` into
+                                          ``u_transmit_link``)
+hold, both modes, FF                      +10.8 ps
+hold, shift mode, TT and SS               +15.9 ps, +23.9 ps
+die area (goal at most 12,400 um2)        12,389.3 um2
+static drop                               0.29% (2.0 mV)
+router violations, drc                    0, 0
+clock-pin slew                            20.5 ps
+========================================  ==========================
+
+The top of this session is built on this partition's views.

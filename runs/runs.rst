@@ -450,3 +450,13 @@ as the record of what each run decided.
      - 0 (router)
      - not read
      - slice_closure
+   * - partition with scan inputs held 20 ps earlier in its flow (commit 6f13218)
+     - link_port
+     - GDS and full sign-off: SIGNOFF PASS
+     - +22.1 (sign-off, func SS)
+     - 0
+     - +10.8 (sign-off, FF, both modes)
+     - 0
+     - 0 (router and drc)
+     - 36,315 placed / 5,134.8
+     - port_outline
