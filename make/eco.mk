@@ -18,6 +18,13 @@ SLICE_FINAL_RESULTS = $(SLICE_ECO_RESULTS)
 # The stage runs alone, on 12 threads (pinned, as routing repeats exactly
 # only at one thread count)
 ECO_CORES ?= 12
+# The func round keeps 20% of slew in hand: the shift round's routing took
+# a 150 um net that the func round had left within the limit to 325 ps
+# against 320 at SS (g_port[3].u_split/_1326_/B, commit 5138cbc).
+# The shift round leaves alone every net whose func setup slack is under
+# ECO_CRITICAL_SLACK ps, which is about three of its BUFx2 hold buffers at
+# SS; a final run reports func timing on the result.
+ECO_CRITICAL_SLACK ?= 100
 ECO_FLOW = $(SLICE_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PORT_VIEWS=$(VIEWS) \
 	ECO_CLOCK_SLEW=50 ECO_GRAY_SPREAD=60 ECO_GRT_ROUNDS=10
 
@@ -30,15 +37,19 @@ eco-slice:
 		ECO_MODE=func ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func \
-		ECO_MODE=func ECO_ROUTE=1 ECO_MAX_WIRE=250 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+		ECO_MODE=func ECO_ROUTE=1 ECO_MAX_WIRE=250 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=20 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_func_before.spef \
 		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift_extract \
-		ECO_MODE=shift ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
-		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
+		ECO_MODE=func ECO_NAME=shift ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb \
+		ECO_CRITICAL_NETS=$(SLICE_ECO_RESULTS)/func_critical_nets.txt ECO_CRITICAL_SLACK=$(ECO_CRITICAL_SLACK)
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift \
 		ECO_MODE=shift ECO_ROUTE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 ECO_PARTITION_HOLD=20 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_shift_before.spef \
-		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
+		ECO_PROTECT_NETS=$(SLICE_ECO_RESULTS)/func_critical_nets.txt ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func_check \
+		ECO_MODE=func ECO_NAME=check ECO_REPORT_ONLY=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_ROUTE=0 \
+		ECO_INPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_shift_after.spef
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds

@@ -1,6 +1,7 @@
 # link_slice: one round of repair on the routed top, in one mode.
 #
-# ECO_MODE shift: hold repair in shift mode at FF, then delay buffers at the
+# ECO_MODE shift: hold repair in shift mode at FF, kept off the nets that
+# are tight in func mode (ECO_PROTECT_NETS), then delay buffers at the
 # partitions' inputs and at the register pins that the repair left under its
 # margin. ECO_MODE func: Gray buses
 # whose bits' arrivals spread too far get delay buffers on their early bits,
@@ -79,22 +80,6 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 remove_fillers
 
-# The extraction takes the detailed router's patches off the wires in
-# memory, so a round that extracted for itself wrote its database without
-# them: the shift round's detailed routing then found host_up_valid's M5
-# port no longer reached and stopped (checkConnectivity). With ECO_EXTRACT 1
-# the run only writes the SPEF of ECO_INPUT, and each round reads it.
-if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
-    eco_extract before
-    exit
-}
-if {![info exists ::env(ECO_SPEF_BEFORE)] || ![file exists $::env(ECO_SPEF_BEFORE)]} {
-    error "link_slice eco: ECO_SPEF_BEFORE must name the SPEF extracted from ECO_INPUT"
-}
-foreach corner {slow typical fast} {
-    read_spef -corner $corner $::env(ECO_SPEF_BEFORE)
-}
-
 proc eco_report {stage} {
     eco_log "$stage: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
     report_tns -digits 1
@@ -108,6 +93,68 @@ proc eco_report {stage} {
     }
     close $file
     eco_log "$stage: $lines slew and capacitance violations"
+}
+
+# Nets whose func setup slack at the run's input is under ECO_CRITICAL_SLACK
+# (ps), one name a line, for the shift round to leave alone
+proc eco_write_critical {file_name threshold} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        } else {
+            set pin ""
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set pin [sta::find_pin [$bterm getName]]
+                }
+            }
+        }
+        if {$pin eq "" || $pin eq "NULL"} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $threshold} {
+            lappend names [$net getName]
+        }
+    }
+    set file [open $file_name w]
+    puts $file [join $names \n]
+    close $file
+    eco_log "[llength $names] nets with setup slack under $threshold ps written to $file_name"
+}
+
+# The extraction takes the detailed router's patches off the wires in
+# memory, so a round that extracted for itself wrote its database without
+# them: the shift round's detailed routing then found host_up_valid's M5
+# port no longer reached and stopped (checkConnectivity). With ECO_EXTRACT 1
+# the run only writes the SPEF of ECO_INPUT, and each round reads it.
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
+    eco_extract before
+    if {[info exists ::env(ECO_CRITICAL_NETS)]} {
+        if {$mode ne "func"} {
+            error "link_slice eco: the critical nets are read in func mode"
+        }
+        eco_report before
+        eco_write_critical $::env(ECO_CRITICAL_NETS) $::env(ECO_CRITICAL_SLACK)
+    }
+    exit
+}
+if {![info exists ::env(ECO_SPEF_BEFORE)] || ![file exists $::env(ECO_SPEF_BEFORE)]} {
+    error "link_slice eco: ECO_SPEF_BEFORE must name the SPEF extracted from ECO_INPUT"
+}
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_BEFORE)
+}
+# With ECO_REPORT_ONLY 1 the run only reports the mode's timing on ECO_INPUT
+if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+    eco_report layout
+    exit
 }
 eco_report before
 
@@ -402,12 +449,38 @@ if {$mode eq "func"} {
     # the case lifted
     set held_ports [get_ports {scan_enable test_mode}]
     unset_case_analysis $held_ports
-    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(ECO_MAX_WIRE)
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -max_wire_length $::env(ECO_MAX_WIRE)
     set_case_analysis 0 $held_ports
     repair_timing -setup -setup_margin $margin_setup -hold_margin $margin_hold -sequence "unbuffer,sizeup,swap,buffer"
     repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
 } else {
+    # The shift SDC sees no func setup: the trial of commit 5138cbc put three
+    # hold buffers on host_down_port[0], shared by a shift hold path to
+    # down_valid[3] and the func setup path to down_valid[0], which then
+    # missed by 58 ps at SS. Nets that are tight in func mode (the list
+    # written from the func round's layout) are kept from the hold repair,
+    # which then pads the branch that needs it, or leaves the register pin
+    # to eco_endpoint_hold.
+    set protected {}
+    if {[info exists ::env(ECO_PROTECT_NETS)]} {
+        set file [open $::env(ECO_PROTECT_NETS)]
+        foreach name [split [string trim [read $file]] \n] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "link_slice eco: protected net $name not found"
+            }
+            if {![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend protected $net
+            }
+        }
+        close $file
+        eco_log "[llength $protected] func-critical nets kept from hold repair"
+    }
     repair_timing -hold -setup_margin $margin_setup -hold_margin $margin_hold
+    foreach net $protected {
+        $net setDoNotTouch 0
+    }
     set padded [eco_partition_hold]
     eco_log "$padded delay buffers at the partitions' inputs"
     lassign [eco_endpoint_hold $margin_hold] padded left
