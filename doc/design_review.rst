@@ -322,3 +322,14 @@ stands in signoff/pending with its figure.
      - The partition's flow SDC holds the scan inputs 20 ps earlier than
        sign-off's, and the top's ECO shift round keeps 20 ps of hold.
      - sign-off slack of ``link_port`` and of the top (shift, FF)
+   * - The ECO stage's shift round repairs hold on the shift SDC alone. On
+       the sixth top it put three hold buffers on ``host_down_port[0]``
+       ahead of a fork whose other branch was the func setup path to
+       ``down_valid[0]``, which then missed by 58.5 ps at SS.
+     - H
+     - The func round's routed layout lists every net with under 100 ps of
+       func setup slack, and the shift round's hold repair leaves those
+       nets; a register pin still under its margin gets delay buffers in
+       front of that pin only. A last run reports func timing on the
+       result.
+     - ``make eco-slice`` (its func check), sign-off slack of the top

@@ -25,6 +25,11 @@ ECO_CORES ?= 12
 # ECO_CRITICAL_SLACK ps, which is about three of its BUFx2 hold buffers at
 # SS; a final run reports func timing on the result.
 ECO_CRITICAL_SLACK ?= 100
+# The func round repairs setup to 30 ps: with 10 ps its repair ended at
+# +10.2 ps on its own view, its routing left -3.0 ps and the shift round's
+# routing -11.4 ps (-3.5 ps in sign-off, 4 endpoints), in the trial of the
+# stage of commit b6b2a92
+ECO_FUNC_SETUP_MARGIN ?= 30
 ECO_FLOW = $(SLICE_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PORT_VIEWS=$(VIEWS) \
 	ECO_CLOCK_SLEW=50 ECO_GRAY_SPREAD=60 ECO_GRT_ROUNDS=10
 
@@ -37,7 +42,7 @@ eco-slice:
 		ECO_MODE=func ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func \
-		ECO_MODE=func ECO_ROUTE=1 ECO_MAX_WIRE=250 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=20 \
+		ECO_MODE=func ECO_ROUTE=1 ECO_MAX_WIRE=250 ECO_SETUP_MARGIN=$(ECO_FUNC_SETUP_MARGIN) ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=20 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_func_before.spef \
 		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift_extract \

@@ -246,3 +246,119 @@ The ECO stage (``make eco-slice``) was not run on this top, and ``make
 signoff`` was not run from a clean checkout with this flow. The sign-off of
 this top is judged on the routed layout before the ECO stage (``signoff run
 signoff/link_slice.toml -D variant=base``).
+
+Sixth top
+---------
+
+The sixth top is built on the partition of commit 6f13218 with the flow
+of that commit: every net of the top kept to 16 loads in the flow SDC,
+and the global-route repair working to 40 ps of setup in hand instead of
+20. It was built in the working build folder, 8 threads for the flow:
+
+==========================  ============  =================================
+stage                       minutes       result
+==========================  ============  =================================
+synthesis to placement      7             legal placement
+clock tree                  9
+global routing              (in route)    no overflow, 571,853 um; repair
+                                          reached +40.5 ps of setup
+detailed routing            55            0 markers
+finish                      4             setup -14.7 ps (TNS -85.5 ps),
+                                          hold -6.8 ps, 227 slew lines
+                                          (final report, before the ECO)
+==========================  ============  =================================
+
+Sign-off's timing of this layout before the ECO stage (``signoff run
+--only slack -D variant=base``) read setup -14.7 ps at SS in func mode on
+10 endpoints, from ``g_port[3].u_merge/head_slot`` into
+``u_arbiter/bank_data[237]``, and shift-mode hold -9.8 ps at FF on 56
+endpoints (``host_down_data[70]`` into ``down_data[70]``), -4.5 ps at TT.
+The worst setup path still starts at the merge's slot select, whose
+repair built a series chain of six BUFx2 and BUFx3 buffers of 8 to 15
+loads each, about 350 ps in all; the fanout cap made the ladder, not a
+tree. The global-route repair ended at +40.5 ps and the extraction read
+-14.7 ps, a gap of 55 ps (49 ps on the fifth top), so the 40 ps kept in
+hand was not enough to leave the ECO stage nothing on setup.
+
+ECO stage of commit a710958
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-slice`` (12 threads, 70 minutes) on that layout:
+
+==========================  ===================  ===================
+figure, the round's view    func round           shift round
+==========================  ===================  ===================
+before                      setup -14.7 ps,      hold -45.8 ps (FF),
+                            52 slew and cap      0 slew and cap
+changes                     12 Gray delay        4,015 hold buffers,
+                            buffers, 2 clock     wires off 8,686 nets
+                            leaf splits, 91
+                            cells in all
+after, on its extraction    setup -3.0 ps,       hold +15.8 ps,
+                            hold +10.2 ps,       1 slew pin
+                            0 slew and cap
+==========================  ===================  ===================
+
+Its sign-off (``signoff run signoff/link_slice.toml``, 17 minutes) was
+the first full sign-off of a routed ECO layout of the top: SIGNOFF FAIL,
+25 passed. Routing passed with 0 violations and no open net, so the
+pending row for routing had to go, and every hold check passed in both
+modes (func +15.8 ps and shift +15.8 ps at FF, shift +28.0 ps at TT).
+The clocks passed (clock-pin slew at most 44.8 ps at TT). What failed:
+
+* setup -58.5 ps at SS in func mode on 4 endpoints, the worst
+  ``host_down_port[0]`` into ``down_valid[0]``, the others -8.0 ps and
+  less (``head_slot`` into ``bank_data[464]``, and one ``u_send`` count);
+* slew 325.2 ps against 320 ps at SS, one pin in each mode
+  (``g_port[3].u_split/_1326_/B``);
+* the die-area goal, as before, and the record of the main figures.
+
+The setup miss was made by the shift round. Its hold repair sees only
+the shift SDC, and put three BUFx2 hold buffers on the port net
+``host_down_port[0]``, ahead of the fork where one branch goes to
+``down_valid[2]`` and ``down_valid[3]`` (shift hold at FF, their clock 47
+ps later than the reference register's) and the other to
+``down_valid[0]`` (func setup at SS, its clock 44 ps earlier than the
+reference's). The buffers cost the func path about 85 ps. The slew pin is
+on a 150 um net driven by a BUFx2 long-wire buffer of the func round, two
+loads 80 and 131 um away, which the shift round's routing changed after the
+func round had judged it.
+
+The stage of commit b6b2a92 therefore writes, from the func round's
+routed layout, every net whose func setup slack is under 100 ps (2,993
+nets on this layout, ``host_down_port[0]`` among them at +29.8 ps), and
+the shift round marks those nets so that its hold repair leaves them; a
+register pin that the repair then leaves under its margin gets delay
+buffers in front of that pin only. The func round keeps 20% of slew in
+hand instead of 10%, and a last run reports func timing on the result.
+A trial of that shift round without routing on this layout's func round
+put in 4,017 buffers, none on ``host_down_port[0]``.
+
+That shift round was then run in full on the same func round's layout,
+6 threads, as variant ``ecotrial`` (67 minutes with its routing), and
+signed off (``signoff run signoff/link_slice.toml -D variant=ecotrial``):
+
+==============================  ==================  ==================
+figure                          stage of a710958    trial of b6b2a92
+==============================  ==================  ==================
+shift round's hold buffers      4,015               4,017
+shift hold, the round's view    +15.8 ps            +16.8 ps
+func setup at SS, ECO's view    not reported        -11.4 ps (TNS -18.1)
+sign-off setup, func SS         -58.5 ps, 4 ends    -3.5 ps, 4 ends
+sign-off hold, FF               +15.8 ps            +15.4 ps (shift),
+                                                    +17.7 ps (func)
+sign-off slew pins over         1 in each mode      0
+sign-off verdict                FAIL, 25 passed     FAIL, 25 passed
+==============================  ==================  ==================
+
+The four setup endpoints left are ``host_down_valid`` into
+``down_valid[2]`` (-3.5 ps), ``head_slot`` into ``bank_data[464]`` and
+``bank_data[208]`` and one ``u_send`` count, -10.2 ps in all. The func
+round's repair had met its 10 ps margin on its own view (+10.2 ps), its
+own routing took that to -3.0 ps and the shift round's routing of 8,688
+nets to -11.4 ps on the ECO's view. The stage therefore repairs func
+setup to 30 ps (commit after b6b2a92). Routing, hold, clocks, drc, lvs,
+IR, power and the bench pass; what fails besides setup is the pending
+row for routing, which no longer fails, and the record of the main
+figures, which moved with the new layout (die 74,454 um2, wire length
+509,860 um).
