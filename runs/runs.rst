@@ -460,3 +460,33 @@ as the record of what each run decided.
      - 0 (router and drc)
      - 36,315 placed / 5,134.8
      - port_outline
+   * - sixth top, flow of commit 6f13218 (fanout cap 16, 40 ps at global routing), before the ECO stage
+     - link_slice
+     - GDS; ``signoff run --only slack``
+     - -14.7 (sign-off, func SS)
+     - -85.5 (final report)
+     - -9.8 (sign-off, shift FF)
+     - 0
+     - 0 (router)
+     - not read
+     - slice_closure
+   * - sixth top, ECO stage of commit a710958
+     - link_slice
+     - GDS and full sign-off: SIGNOFF FAIL, 25 passed
+     - -58.5 (sign-off, func SS)
+     - -75.5 (sign-off, 4 endpoints)
+     - +15.8 (sign-off, FF, both modes)
+     - n/a
+     - 0 (router and drc)
+     - cell area 5,813.5
+     - slice_closure
+   * - sixth top, trial of the shift round of commit b6b2a92 (variant ecotrial)
+     - link_slice
+     - GDS and full sign-off: SIGNOFF FAIL, 25 passed
+     - -3.5 (sign-off, func SS)
+     - -10.2 (sign-off, 4 endpoints)
+     - +15.4 (sign-off, shift FF)
+     - n/a
+     - 0 (router and drc)
+     - cell area 5,813.6
+     - slice_closure

@@ -357,7 +357,7 @@ The four setup endpoints left are ``host_down_valid`` into
 round's repair had met its 10 ps margin on its own view (+10.2 ps), its
 own routing took that to -3.0 ps and the shift round's routing of 8,688
 nets to -11.4 ps on the ECO's view. The stage therefore repairs func
-setup to 30 ps (commit after b6b2a92). Routing, hold, clocks, drc, lvs,
+setup to 30 ps (commit fdd5cb7). Routing, hold, clocks, drc, lvs,
 IR, power and the bench pass; what fails besides setup is the pending
 row for routing, which no longer fails, and the record of the main
 figures, which moved with the new layout (die 74,454 um2, wire length
