@@ -362,3 +362,48 @@ IR, power and the bench pass; what fails besides setup is the pending
 row for routing, which no longer fails, and the record of the main
 figures, which moved with the new layout (die 74,454 um2, wire length
 509,860 um).
+
+ECO stage of commit f8112ab on a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a clean clone (runs/signoff_all.rst) built the sixth
+top again on the partition views of commit 6f13218 from synthesis on. The
+working build folder had placed its top on older views, so this top is a
+different placement: global routing 608,072 um against 571,853 um, and
+before the ECO stage setup -34.4 ps (TNS -966.6 ps), func hold -23.6 ps
+and 234 slew lines in the final report, most on ``g_port[2].u_split`` and
+``g_port[3].u_split`` pins (up to 458 ps).
+
+The ECO stage of commit f8112ab (func setup to 30 ps, 20% of slew in
+hand, the shift round kept off 2,961 func-critical nets) ran on it:
+
+==============================  =================================
+func round, its own view        result
+==============================  =================================
+before                          setup -34.4 ps, hold +8.1 ps,
+                                86 slew and capacitance pins
+slew repair                     202 nets found, 239 buffers in
+                                200 nets, 11 resized
+setup repair                    326 endpoints; 153 resized (57 of
+                                them to another threshold
+                                voltage), 25 pin swaps; +29.1 ps,
+                                2 endpoints under the margin
+changes                         378 cells, wires off 1,445 nets
+after its routing               setup -300.4 ps, hold -60.6 ps,
+                                156 slew and capacitance pins
+==============================  =================================
+
+This is the failure of the stage of commit 0678d5d again (-272.1 ps), and
+on the same nets: the worst slews, 560 to 959 ps, are on the inputs of
+``u_split`` of ports 2 and 3, the nets that run 80 to 130 um from one
+long-wire buffer to both. The repair judges the nets that it adds with no
+parasitics (EST-0027), and incremental global routing, with its capped
+rounds and ``-allow_congestion``, then takes some of them round the
+congested host band. On the working build's top the same stage with 10%
+of slew had added 60 buffers on 54 nets and lost 13 ps; here the top had
+86 pins over before the round and the 20% margin had 200 nets buffered,
+so many more new nets went to the router. The margin raised the count,
+but the cause is the routing of new long nets, which neither margin
+controls. The stage was not changed again in this session. The shift
+round (4,100 cells, wires off 9,437 nets) ran on this result as the
+command gives it.
