@@ -16,10 +16,9 @@ run). Green and yellow: routing on M2 and M3; red: M4 and M5.*
 
 ![link_slice after routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
 
-*The final top: the third top after four repair rounds and the last repair
-stage, as `make signoff` built it from a clean checkout at commit 08dd682
-(runs/slice_fix.rst). The partitions are their abstracts here. Blue: M6
-across the SRAM columns.*
+*The sixth top after its ECO stage (shift round of commit b6b2a92, working
+build folder, variant `ecotrial`, runs/slice_closure.rst). The partitions
+are their abstracts here. Blue: M6 across the SRAM columns.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -43,23 +42,27 @@ in runs/port_outline.rst: 2,837 at the outline, of which 956 delay the PHY
 receive inputs, because the lane trees still take 249 to 323 ps against the
 100 ps planned. `make targets-port` and `make scan-shift` pass on it.
 
-The top `link_slice` (fifth top: synchronizer stages timed on `scan_clk`,
-M6 pairs off the partitions' north edge, SRAMs 40 nm or more above the
-partitions) now routes with no router marker from a clean checkout, in
-about 85 minutes from synthesis to GDS, with setup -29.9 ps at SS before
-the ECO stage (runs/slice_closure.rst). The ECO stage is what does not
-close yet. Three forms of it were run: the first stopped in detailed
-routing, because each round extracted before writing and the extraction
-takes the router's patches off the wires; the second routed everything
-but the 511 nets that its func round had added, which sign-off found open;
-the third routes each round's changes, and its func round then read -272.1
-ps of setup, because incremental global routing took the long-wire buffer
-nets that the repair added round the congested host band. The third was
-also killed for memory in the clean-checkout run. A trial that routed the
-whole top again after the repair routed clean but read -72.3 ps of setup on
-the arbiter's bank data, about 95 ps worse than the repair saw, so the gap
-between global and detailed routing on those paths is the next cause to
-find (runs/slice_closure.rst).
+The top `link_slice` is closest to closure on the sixth top (flow of commit
+6f13218) with the ECO stage's shift round of commit b6b2a92, built in the
+working build folder (variant `ecotrial`): its full sign-off reads SIGNOFF
+FAIL with 25 checks passed. Routing, drc, lvs, IR, clocks, every hold check
+in both modes and slew and capacitance pass; setup misses by 3.5 ps at SS in
+func mode on 4 endpoints (-10.2 ps in all), and the rest is the die-area
+goal, the PHY port buffers that sign-off reads at the partitions' pins (a
+tool row) and the record of the main figures, which moved with the new
+layout. The shift round there keeps its hold repair off the nets that are
+tight in func mode; before that change it had put hold buffers on
+`host_down_port[0]` and cost the func path 58.5 ps (runs/slice_closure.rst,
+sixth top).
+
+From a clean checkout the same flow does not close yet. `make signoff` at
+commit b6b2a92, with its ECO stage from commit f8112ab, built a different
+placement of the sixth top (setup -34.4 ps before the ECO stage), and the
+ECO stage's func round then read -300.4 ps of setup after routing its own
+changes: incremental global routing took the new long-wire buffer nets
+towards two ports' `u_split` round the congested host band, the failure
+that an earlier form of the stage had shown. How the stage should route
+the nets that it adds is the next cause to fix (runs/slice_closure.rst).
 
 The top's own utilization (52%) and its die area (at most 71,800 um2) are
 open after three different arrangements: the upright SRAM columns route
@@ -82,8 +85,8 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 289.9 to 315.6 ps from the cells behind the pin in the partition-level check; 283.5 to 324.9 ps on the first top's flat layout | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
 | Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | final top (last repair stage, commit 08dd682): pass at SS and FF (80 buses of both levels); second top: 1 bus over at SS (102.9 ps) | `make gray-report CHECK_LEVEL=flat` |
-| top setup at SS, hold at FF, both modes | met | final top (last repair stage, commit 08dd682): **-1.5 ps** setup (func SS, 4 endpoints, `host_up_ready` into the arbiter), TT passes, every hold check passes in both modes; flat: **-1.8 ps** setup, **-26.3 ps** shift hold at `scan_out[11]`, func hold +6.4 ps; after four rounds (flow of 365541c): -125.6 ps setup, -0.9 ps shift hold | sign-off of link_slice, `make flat-timing` |
-| top routing, LVS | clean | fifth top (clean checkout of 73ac21a): 0 router markers before the ECO stage, no sign-off of its ECO layout yet; final top (last repair stage, commit 08dd682): routing, LVS and drc pass (0 router markers) | sign-off of link_slice |
+| top setup at SS, hold at FF, both modes | met | sixth top, shift round of commit b6b2a92 (working build, variant `ecotrial`): **-3.5 ps** setup (func SS, 4 endpoints), every hold check passes (shift +15.4 ps, func +17.7 ps at FF); clean checkout, ECO stage of f8112ab: -300.4 ps after its func round (its own view); final top of commit 08dd682: -1.5 ps setup; flat: -1.8 ps setup, -26.3 ps shift hold at `scan_out[11]` (commit 08dd682) | sign-off of link_slice, `make flat-timing` |
+| top routing, LVS | clean | sixth top after the ECO stage (stage of a710958, and the trial of b6b2a92): routing, drc and lvs pass, 0 open nets, 509,860 um of wire | sign-off of link_slice |
 | static IR drop of both levels | 2.5% per rail | final top (last repair stage, commit 08dd682): 1.525% VDD, 1.514% VSS together; the top alone 1.240% and 1.267% against its 1.5% share | `make ir-report` on both sign-off runs |
 | top own utilization of the strip | 52% | **41.6%** (final top (last repair stage, commit 08dd682): 5,759.1 of 13,859.7 um2): three strips sized for 52% or near it did not converge in global routing | `make targets-slice`, runs/slice_route.rst, runs/slice_regions.rst |
 | hclk insertion and skew | 350 ps, 80 ps | final top (last repair stage, commit 08dd682): 290.9 to 341.6 ps, 50.6 ps; second top: 285.0 to 455.3 ps, 170.3 ps | `make clock-budget CHECK_LEVEL=flat` |
@@ -96,7 +99,7 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port in `make signoff` at commit 08dd682 (bench of commit 68fb1bd); first at commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (28 pass, commit 6f13218, working build folder); from a clean checkout at commit 73ac21a: SIGNOFF FAIL (shift hold -3.7 ps at FF on 2 scan inputs); link_slice, final top: **SIGNOFF OPEN** (27 pass; open: slack, clocks, electrical; commit 3b26e25); after four rounds (flow of 365541c): SIGNOFF OPEN (27 pass; open: slack, electrical); second top: SIGNOFF FAIL (23 pass) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (28 pass, commit 6f13218, working build folder); link_slice, sixth top, trial of b6b2a92: **SIGNOFF FAIL** (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals); stage of a710958: SIGNOFF FAIL (25 pass, setup -58.5 ps) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -104,14 +107,14 @@ table (runs/runs.rst) lists every run that decided something.
 
 Known open points:
 
-- The top's ECO stage does not close: its changed nets, routed by capped
-  incremental global routing, detour round the host band
-  (runs/slice_closure.rst). Until it does, the top has no sign-off of its
-  final layout.
-- `make signoff` has not yet run to the end with this flow. Its last run
-  (commit 73ac21a, ECO stage of 0678d5d) stopped in the ECO stage
-  (runs/signoff_all.rst); the table below is of the previous flow (commit
-  08dd682).
+- The top's ECO stage closes on one placement and not on another: on the
+  clean checkout's top its func round's new long-wire buffer nets were
+  detoured by incremental global routing (runs/slice_closure.rst). The
+  best top misses setup by 3.5 ps, so the top is not signed off.
+- `make signoff` has not yet run to the end with this flow. The run of
+  this flow (commit b6b2a92, ECO stage of f8112ab) is recorded in
+  runs/signoff_all.rst as far as it went; the table below is of the
+  previous flow (commit 08dd682).
 - The top's own utilization (about 41%) and die area (74,454 um2) miss the
   specification's 52% and 71,800 um2 after three different arrangements.
 - The lane trees take 249 to 323 ps against the 100 ps planned; the PHY
