@@ -213,3 +213,44 @@ extraction. From commit 6f13218 the partition's flow SDC holds the scan
 inputs 20 ps earlier than sign-off does (``-min -20``); sign-off's own SDC
 is unchanged. The top's sign-off and the own checks on the top had no
 ECO layout to read.
+
+Commit b6b2a92, ECO stage at commit f8112ab
+-------------------------------------------
+
+A third clean clone, started at commit b6b2a92 (the shift round kept off
+func-critical nets). Once the top's flow had finished, the run was stopped
+and called again at commit f8112ab, whose changes to the flow touch only
+the ECO stage (func setup repaired to 30 ps), so every flow step was kept
+by content. The ECO stage was then stopped by hand in its shift round:
+its func round had already read -300.4 ps of setup on its own routed
+changes (runs/slice_closure.rst, sixth top), and the shift round's
+detailed routing had found a pin without an access point and started
+again, which would have taken the run past the session.
+
+======================  ===========  =========================================
+step                    minutes      result
+======================  ===========  =========================================
+link_port_synth to      43           pass (route 29 minutes)
+link_port_views
+link_slice_synth to     103          pass (route 81 minutes, 0 markers;
+link_slice_finish                    setup -34.4 ps, hold -23.6 ps in the
+                                     final report)
+link_slice_eco          113          stopped: func round -300.4 ps, shift
+                                     round routing again after DRT-1231
+link_port_signoff       6            SIGNOFF PASS link_port: 27 passed
+link_slice_signoff      5            SIGNOFF FAIL: no ECO layout to read
+flat_timing and the     0 each       FAIL: no ECO layout to read
+top's own checks
+targets_port,           0, 1, 0      pass
+scan_shift_port,
+four_state
+======================  ===========  =========================================
+
+The partition is **SIGNOFF PASS** from a clean checkout for the first
+time, with the same figures as the working build of commit 6f13218: setup
++22.1 ps at SS, hold +10.8 ps at FF in both modes, die 12,389 um2 against
+the goal of 12,400, static drop 0.29% (VDD) and 0.24% (VSS). Its lock item
+was not applicable, as the clone had no locked limits beside it. The whole
+run took 4 hours 34 minutes in its two calls (03:05 to 05:33 and 05:33 to
+07:39), of which 2 hours 26 minutes were the two levels' flows and 1 hour
+53 minutes the stopped ECO stage; it ended with exit status 2.
