@@ -490,3 +490,13 @@ as the record of what each run decided.
      - 0 (router and drc)
      - cell area 5,813.6
      - slice_closure
+   * - make signoff, clean clone of commit b6b2a92, ECO stage of f8112ab
+     - both
+     - partition: full sign-off, SIGNOFF PASS; top: ECO stage stopped in its shift round
+     - partition +22.1, top -34.4 before the ECO stage and -300.4 after its func round (its own view)
+     - top -966.6 before the ECO stage (final report)
+     - partition +10.8 (sign-off, FF); top -23.6 before the ECO stage (final report)
+     - 0
+     - 0 (router)
+     - not read
+     - signoff_all, slice_closure

@@ -37,7 +37,9 @@ both modes, 0 router and drc markers and 0.29% of static drop
 ps earlier than sign-off does: built from a clean checkout at commit
 73ac21a without that, it had missed shift-mode hold by 3.7 ps at a scan
 input, because sign-off picks the reference register of the scan inputs on
-its own extraction (runs/signoff_all.rst). Its hold buffers, by class, are
+its own extraction. Built from a clean checkout by `make signoff` at
+commit b6b2a92 it is SIGNOFF PASS with the same figures (runs/signoff_all.rst).
+Its hold buffers, by class, are
 in runs/port_outline.rst: 2,837 at the outline, of which 956 delay the PHY
 receive inputs, because the lane trees still take 249 to 323 ps against the
 100 ps planned. `make targets-port` and `make scan-shift` pass on it.
@@ -99,7 +101,7 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port in `make signoff` at commit 08dd682 (bench of commit 68fb1bd); first at commit e402167 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (28 pass, commit 6f13218, working build folder); link_slice, sixth top, trial of b6b2a92: **SIGNOFF FAIL** (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals); stage of a710958: SIGNOFF FAIL (25 pass, setup -58.5 ps) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (28 pass, commit 6f13218, working build folder; 27 pass from a clean checkout at commit b6b2a92, lock not applicable there); link_slice, sixth top, trial of b6b2a92: **SIGNOFF FAIL** (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals); stage of a710958: SIGNOFF FAIL (25 pass, setup -58.5 ps) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
