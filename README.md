@@ -45,14 +45,16 @@ receive inputs, because the lane trees still take 249 to 323 ps against the
 100 ps planned. `make targets-port` and `make scan-shift` pass on it.
 
 The top `link_slice` is closest to closure on the sixth top (flow of commit
-6f13218) with the ECO stage's shift round of commit b6b2a92, built in the
-working build folder (variant `ecotrial`): its full sign-off reads SIGNOFF
+6f13218), repaired by the ECO stage's func round of commit a710958 and its
+shift round of commit b6b2a92 in the working build folder (variant
+`ecotrial`): its full sign-off reads SIGNOFF
 FAIL with 25 checks passed. Routing, drc, lvs, IR, clocks, every hold check
 in both modes and slew and capacitance pass; setup misses by 3.5 ps at SS in
 func mode on 4 endpoints (-10.2 ps in all), and the rest is the die-area
 goal, the PHY port buffers that sign-off reads at the partitions' pins (a
-tool row) and the record of the main figures, which moved with the new
-layout. The shift round there keeps its hold repair off the nets that are
+tool row), the record of the main figures, which moved with the new
+layout, and the pending row for routing, which no longer applied and has
+been removed. The shift round there keeps its hold repair off the nets that are
 tight in func mode; before that change it had put hold buffers on
 `host_down_port[0]` and cost the func path 58.5 ps (runs/slice_closure.rst,
 sixth top).
