@@ -206,7 +206,7 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 | `make synth-port floorplan-port place-port cts-port route-port finish-port` | partition flow stages, each saving its database |
 | `make views-port` | the partition's LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice` | top flow on the partition's views |
-| `make eco-slice` | the ECO stage on the routed top (make/eco.mk): a func round (Gray spreads, clock leaf slew, slew, capacitance, setup and hold) and a shift round (hold, partition input delays) on the layout's extraction, routing only the nets they changed; its result is the variant `eco` |
+| `make eco-slice` | the ECO stage on the routed top (make/eco.mk): a func round (Gray spreads, clock leaf slew, slew, capacitance, setup and hold) and a shift round (hold, kept off nets that are tight in func mode, and partition input delays) on the layout's extraction, routing only the nets they changed, then a report of func timing on the result; its result is the variant `eco` |
 | `make ci-flow` | partition through detailed placement with the constraint, macro and supply checks |
 | `make ci-early-port`, `ci-early-slice` | early sign-off of the placed partition and of the top's netlist |
 | `make ci-targets` | floorplan and scan targets on the placed partition |
