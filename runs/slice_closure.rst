@@ -407,3 +407,15 @@ but the cause is the routing of new long nets, which neither margin
 controls. The stage was not changed again in this session. The shift
 round (4,100 cells, wires off 9,437 nets) ran on this result as the
 command gives it.
+
+What was not run on the sixth top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own checks of the top (``make flat-timing``, ``gray-report``,
+``clock-budget``, ``targets-slice``, ``scan-shift-slice`` and
+``ir-report``) were not run on either ECO layout of the working build, and
+the clean checkout's top has no ECO layout, so none of them has a figure
+on the sixth top; the README's figures for them are of the top of commit
+08dd682. The clean checkout's shift round was stopped before it ended, so
+that top has no sign-off. The record of the main figures
+(runs/signoff.csv) was not renewed, since no layout of this flow is final.
