@@ -141,9 +141,9 @@ TS2    data: bits 11:0 ``A``, bits 27:16 ``F``, bit 32 ``ack``, others 0
 =====  =============================================================
 
 ``A`` and ``F`` are the accounted and freed counts of the sender's receive
-side (see Credits). The receiver checks TS1 on each lane. A lane that receives
-D10.2 (``4A``), which is D21.5 on a swapped pair, has its detected polarity
-inverted. The training steps are:
+side (see Credits). The receiver checks TS1 on each lane, and a TS set counts
+only if its TS1 is D21.5 on every lane. A lane that receives D10.2 (``4A``),
+which is D21.5 on a swapped pair, has its detected polarity inverted. The training steps are:
 
 1. ``down``: the transmitter sends training cycles with ``ack`` 0. The link
    leaves ``down`` for ``train`` once all eight lanes are enabled and aligned

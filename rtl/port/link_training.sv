@@ -139,8 +139,10 @@ module link_training
   assign fields_reserved_zero = word_data[63:33] == '0 && word_data[31:28] == '0 && word_data[15:12] == '0;
   assign match = previous_valid && fields == previous_fields;
 
-  // TS words in their places, for the framing check and the restart in up
-  assign good_ts1 = step == EXPECT_TS1 && word_control == 8'h00 && !word_error;
+  // TS words in their places, for the framing check and the restart in up.
+  // TS1 must be D21.5 on every lane, because a lane at the wrong polarity
+  // still aligns and decodes (as D10.2) and must keep the link from training.
+  assign good_ts1 = step == EXPECT_TS1 && word_control == 8'h00 && !word_error && word_data == {LANES{SYMBOL_TS1}};
   assign good_ts2 = step == EXPECT_TS2 && word_control == 8'h00 && !word_error && fields_reserved_zero;
   assign training_word = word_training_marker || good_ts1 || good_ts2;
   assign peer_restart = state == STATE_UP && word_valid && good_ts2 && !word_data[32];
