@@ -336,8 +336,10 @@ the write flag and address and returns the register's value after the write.
 One request is served at a time. A request that arrives while a response is
 still waiting to be sent is dropped and counted.
 
-Lane-enable and polarity writes take effect only after their response has
-left, at a retrain. The link is up only with all eight lanes enabled, so a
+Lane-enable and polarity writes take effect after their response has left,
+at a retrain. A response that is still waiting at a link loss is lost with
+the link, and a waiting lane-enable or polarity write then takes effect at
+once, so the training that follows already uses it. The link is up only with all eight lanes enabled, so a
 write that disables a lane takes the link down until the retrain timeout
 restores all lanes.
 

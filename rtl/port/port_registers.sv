@@ -3,7 +3,9 @@
 // A request is answered with one configuration response, which holds the
 // register's value after the write. Lane-enable and polarity writes wait in a
 // pending register until the response has left the port, then apply and force
-// a retrain. A request that arrives while a response is outstanding is dropped.
+// a retrain. A link loss first loses the waiting response and applies such a
+// write at once. A request that arrives while a response is outstanding is
+// dropped.
 module port_registers
   import link_pkg::*;
 (
@@ -48,6 +50,8 @@ module port_registers
   logic        pending_lane_enable;
   logic        pending_polarity;
   logic [8:0]  pending_value;
+  logic        link_was_up;
+  logic        link_lost;
 
   logic        accept;
   logic        drop;
@@ -102,13 +106,26 @@ module port_registers
     end
   end
 
-  // Response, its fields used only while response_valid
+  // Link loss
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_was_up <= 1'b0;
+    end else begin
+      link_was_up <= link_up;
+    end
+  end
+
+  assign link_lost = link_was_up && !link_up;
+
+  // Response, its fields used only while response_valid.
+  // A response that has started still ends with response_done, which then
+  // finds nothing pending.
   always_ff @(posedge clk) begin
     if (reset) begin
       response_valid <= 1'b0;
     end else if (accept) begin
       response_valid <= 1'b1;
-    end else if (response_done) begin
+    end else if (response_done || link_lost) begin
       response_valid <= 1'b0;
     end
   end
@@ -121,7 +138,7 @@ module port_registers
     end
   end
 
-  // Lane enable and polarity, applied after the response
+  // Lane enable and polarity, applied after the response or at a link loss
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_lane_enable <= 1'b0;
@@ -135,7 +152,7 @@ module port_registers
       if (write_lane_enable || write_polarity) begin
         pending_lane_enable <= write_lane_enable;
         pending_polarity <= write_polarity;
-      end else if (response_done) begin
+      end else if (response_done || link_lost) begin
         pending_lane_enable <= 1'b0;
         pending_polarity <= 1'b0;
       end
@@ -143,7 +160,7 @@ module port_registers
       if (restore) begin
         lane_enable <= 8'hFF;
         polarity_override <= 1'b0;
-      end else if (response_done) begin
+      end else if (response_done || link_lost) begin
         if (pending_lane_enable) begin
           lane_enable <= pending_value[7:0];
         end
