@@ -296,8 +296,12 @@ The stream is delayed so that ``recv_last`` marks the last payload word and
 cut. The CRC-32 state loop is one cycle: the data term of each word is
 computed a stage earlier, so the loop holds only the state term.
 
-A packet that is cut by loss of framing ends with ``recv_last`` and
-``recv_drop`` together.
+A packet is taken only if the link is still ``up`` at its CRC result, two
+cycles after the CRC word, and a data packet is streamed only if its header
+came in ``up``. Packets in ``train`` are followed, so that the link can't go up
+inside a credit packet from a peer that went up first, but never taken. A
+packet that is cut by loss of framing or by the link leaving ``up`` ends with
+``recv_last`` and ``recv_drop`` together.
 
 Transmit path
 -------------

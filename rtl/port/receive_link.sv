@@ -4,8 +4,9 @@
 // boundaries from the header lengths. The CRC of every packet is compared two
 // cycles after its CRC word, and data packet words reach the receive buffer
 // four cycles after the stage register, so that the result rides on the last
-// payload word. Credit fields and configuration requests are taken only from
-// packets whose CRC passes. In up, every word between packets must be a
+// payload word. A packet is taken (credit fields, request, data) only if its
+// CRC passes and the link is still up at its result. Packets are followed in
+// train too but never taken there. In up, every word between packets must be a
 // header, COM, SKP, IDL or a word of a TS set, and the peer counts as up once
 // it sends a header or an IDL that does not close a training cycle.
 module receive_link
@@ -104,6 +105,7 @@ module receive_link
   logic [6:0]  check_size;
   logic        result_valid;
   logic        result_good;
+  logic        result_taken;
 
   // Receive stream delay
   logic        first_valid;
@@ -176,7 +178,8 @@ module receive_link
   end
 
   // Parse in train as well, because the peer may go up first and send credit
-  // packets, and we must not take up in the middle of one
+  // packets, and we must not take up in the middle of one. Nothing parsed in
+  // train is taken, and a data packet is streamed only if its header came in up.
   assign parse = link_up || link_training;
 
   assign header_start = parse && stage_valid && !in_packet && is_header && header_length_ok;
@@ -193,8 +196,9 @@ module receive_link
     end
   end
 
-  // A gap or a framing error inside a data packet cuts it with an extra last word.
-  // Once the last payload word has gone, its missing result drops it instead.
+  // A gap, a framing error or the link leaving up inside a data packet cuts it
+  // with an extra last word. Once the last payload word has gone, its missing
+  // or untaken result drops it instead.
   assign cut = in_packet && packet_data && remaining != 6'd0 && (!parse || (link_up && boundary_error) || !stage_valid);
 
   always_ff @(posedge clk) begin
@@ -245,7 +249,7 @@ module receive_link
     end else if (header_start) begin
       in_packet <= 1'b1;
       remaining <= header_length(stage_data);
-      packet_data <= header_type_data;
+      packet_data <= header_type_data && link_up;
       packet_request <= header_type_request;
       packet_bad <= 1'b0;
     end else if (payload_word) begin
@@ -314,7 +318,11 @@ module receive_link
     end
   end
 
-  assign request_valid = result_valid && result_good && check_request;
+  // Results are taken only in up. The transmit link copies accounted into every
+  // training cycle, so it must hold from the first cycle out of up, and the peer
+  // writes off whatever its TS2 A does not count.
+  assign result_taken = result_valid && result_good && link_up;
+  assign request_valid = result_taken && check_request;
 
   // Credit fields of good packets
   // Check fields stay until the edge after the result, because packets are at least two words.
@@ -327,7 +335,7 @@ module receive_link
     end else begin
       written_off_changed <= 1'b0;
       peer_freed_valid <= 1'b0;
-      if (result_valid && result_good) begin
+      if (result_taken) begin
         accounted <= check_charged + (check_data ? {5'd0, check_size} : 12'd0);
         written_off <= written_off + check_charged - accounted;
         written_off_changed <= check_charged != accounted;
@@ -377,7 +385,7 @@ module receive_link
       recv_last <= 1'b0;
       recv_drop <= 1'b0;
     end else begin
-      first_valid <= cut || (header_start && header_type_data) || (payload_word && packet_data);
+      first_valid <= cut || (header_start && header_type_data && link_up) || (payload_word && packet_data);
       first_last <= cut || (payload_word && packet_data && remaining == 6'd1);
       first_cut <= cut;
       second_valid <= first_valid;
@@ -388,7 +396,7 @@ module receive_link
       third_cut <= second_cut;
       recv_valid <= third_valid;
       recv_last <= third_last;
-      recv_drop <= third_last && (third_cut || !(result_valid && result_good));
+      recv_drop <= third_last && (third_cut || !result_taken);
     end
   end
 
