@@ -141,9 +141,9 @@ TS2    data: bits 11:0 ``A``, bits 27:16 ``F``, bit 32 ``ack``, others 0
 =====  =============================================================
 
 ``A`` and ``F`` are the accounted and freed counts of the sender's receive
-side (see Credits). The receiver checks TS1 on each lane. A lane that receives
-D10.2 (``4A``), which is D21.5 on a swapped pair, has its detected polarity
-inverted. The training steps are:
+side (see Credits). The receiver checks TS1 on each lane, and a TS set counts
+only if its TS1 is D21.5 on every lane. A lane that receives D10.2 (``4A``),
+which is D21.5 on a swapped pair, has its detected polarity inverted. The training steps are:
 
 1. ``down``: the transmitter sends training cycles with ``ack`` 0. The link
    leaves ``down`` for ``train`` once all eight lanes are enabled and aligned
@@ -296,8 +296,12 @@ The stream is delayed so that ``recv_last`` marks the last payload word and
 cut. The CRC-32 state loop is one cycle: the data term of each word is
 computed a stage earlier, so the loop holds only the state term.
 
-A packet that is cut by loss of framing ends with ``recv_last`` and
-``recv_drop`` together.
+A packet is taken only if the link is still ``up`` at its CRC result, two
+cycles after the CRC word, and a data packet is streamed only if its header
+came in ``up``. Packets in ``train`` are followed, so that the link can't go up
+inside a credit packet from a peer that went up first, but never taken. A
+packet that is cut by loss of framing or by the link leaving ``up`` ends with
+``recv_last`` and ``recv_drop`` together.
 
 Transmit path
 -------------
@@ -336,8 +340,10 @@ the write flag and address and returns the register's value after the write.
 One request is served at a time. A request that arrives while a response is
 still waiting to be sent is dropped and counted.
 
-Lane-enable and polarity writes take effect only after their response has
-left, at a retrain. The link is up only with all eight lanes enabled, so a
+Lane-enable and polarity writes take effect after their response has left,
+at a retrain. A response that is still waiting at a link loss is lost with
+the link, and a waiting lane-enable or polarity write then takes effect at
+once, so the training that follows already uses it. The link is up only with all eight lanes enabled, so a
 write that disables a lane takes the link down until the retrain timeout
 restores all lanes.
 
