@@ -160,11 +160,22 @@ module decoder_8b10b (
   assign needs_plus = six_sets_middle ? six_needs_plus : four_needs_plus;
   assign disparity_error = ~code_error & ((needs_minus & disparity_in) | (needs_plus & ~disparity_in));
 
-  // Running disparity after the code follows the last unbalanced sub-block
+  // Running disparity after each sub-block
+  logic six_ends_plus;
+  logic six_ends_minus;
+  logic four_ends_plus;
+  logic four_ends_minus;
   logic middle;
 
-  assign middle = (six_ones > 3'd3) | ((six_ones == 3'd3) & disparity_in);
-  assign disparity_out = (four_ones > 3'd2) | ((four_ones == 3'd2) & middle);
+  // The balanced 000111 and 0011 leave it positive and 111000 and 1100
+  // negative whatever came before, so a disparity error on one of them does
+  // not flag the valid symbols after it.
+  assign six_ends_plus = (six_ones > 3'd3) | (six == 6'b000111);
+  assign six_ends_minus = (six_ones < 3'd3) | (six == 6'b111000);
+  assign four_ends_plus = (four_ones > 3'd2) | (four == 4'b0011);
+  assign four_ends_minus = (four_ones < 3'd2) | (four == 4'b1100);
+  assign middle = six_ends_plus | (~six_ends_minus & disparity_in);
+  assign disparity_out = four_ends_plus | (~four_ends_minus & middle);
 
   // Outputs
   assign data = {high, low};
