@@ -16,6 +16,7 @@ package bench_control;
     INJECT_ALTERNATE_MINUS,
     INJECT_WRONG_FOUR,
     INJECT_BAD_FOUR,
+    INJECT_SUB_BLOCK,
     INJECT_STRAY_WORD
   } injection_kind;
 
@@ -42,6 +43,7 @@ package bench_control;
   int          far_stray_skips [PORTS] = '{default: 3};
   int          far_valid_lane [PORTS] = '{default: 0};
   int          far_valid_delay [PORTS] = '{default: -1};
+  int          sub_block_sent [PORTS][8] = '{default: '{default: 0}};
 
   // Skip adjustment forced on a pair of lanes: one lane gets fewer SKPs and the other more in one skip packet
   logic        force_pair_adjust [PORTS] = '{default: 1'b0};

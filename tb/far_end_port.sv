@@ -38,6 +38,7 @@ module far_end_port
   localparam logic [2:0] FORM_ALTERNATE_MINUS = 3'd3;
   localparam logic [2:0] FORM_WRONG_FOUR = 3'd4;
   localparam logic [2:0] FORM_BAD_FOUR = 3'd5;
+  localparam logic [2:0] FORM_SUB_BLOCK = 3'd6;
 
   typedef enum int {
     RECEIVE_BETWEEN,
@@ -52,6 +53,7 @@ module far_end_port
   int          read_count [LANES];
   real         fill_average [LANES];
   logic [9:0]  bad_symbol;
+  int          sub_block_count = 0;
 
   initial begin
     build_table();
@@ -79,6 +81,8 @@ module far_end_port
       logic [12:0] entry;
       logic [9:0]  symbol;
       logic [19:0] window;
+      logic        entering;
+      int          code_index;
 
       // Launch about 100 ps after the edge, inside the PHY's input delay window
       #0.1;
@@ -96,6 +100,16 @@ module far_end_port
         FORM_ALTERNATE_MINUS: symbol = misused_alternate(1'b0, positive);
         FORM_WRONG_FOUR: symbol = wrong_disparity_four(positive);
         FORM_BAD_FOUR: symbol = invalid_four(positive);
+        FORM_SUB_BLOCK: begin
+          entering = positive;
+          symbol = sub_block_code(sub_block_count, positive, code_index);
+          sub_block_count++;
+          sub_block_sent[PORT][code_index]++;
+          if (decode(symbol, entering)[10:9] == 2'b00) begin
+            fail($sformatf("port %0d lane %0d: code %03h is valid at the running disparity it was sent at", PORT, lane,
+                           symbol));
+          end
+        end
         default: symbol = encode(entry[7:0], entry[8], positive);
       endcase
       if (lane_inverted[PORT][lane]) symbol = ~symbol;
@@ -272,7 +286,8 @@ module far_end_port
 
   function automatic logic dropped_injection(input injection_kind inject);
     return inject == INJECT_CRC || inject == INJECT_DATA_AS_CONFIG || inject == INJECT_ALTERNATE_PLUS ||
-           inject == INJECT_ALTERNATE_MINUS || inject == INJECT_WRONG_FOUR || inject == INJECT_BAD_FOUR;
+           inject == INJECT_ALTERNATE_MINUS || inject == INJECT_WRONG_FOUR || inject == INJECT_BAD_FOUR ||
+           inject == INJECT_SUB_BLOCK;
   endfunction
 
   function automatic void plan_data(input int length, input injection_kind inject);
@@ -298,7 +313,8 @@ module far_end_port
     form = inject == INJECT_ALTERNATE_PLUS ? FORM_ALTERNATE_PLUS :
            inject == INJECT_ALTERNATE_MINUS ? FORM_ALTERNATE_MINUS :
            inject == INJECT_WRONG_FOUR ? FORM_WRONG_FOUR :
-           inject == INJECT_BAD_FOUR ? FORM_BAD_FOUR : FORM_NONE;
+           inject == INJECT_BAD_FOUR ? FORM_BAD_FOUR :
+           inject == INJECT_SUB_BLOCK ? FORM_SUB_BLOCK : FORM_NONE;
     add_packet(header, payload, length, 1'b1, inject == INJECT_DATA_AS_CONFIG ? TYPE_CONFIG_REQUEST : TYPE_DATA,
                inject == INJECT_CRC, form);
     far_charged[PORT] = far_charged[PORT] + 12'(stored);

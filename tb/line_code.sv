@@ -197,4 +197,42 @@ package line_code;
     return {line_order4(second), line_order6(6'b001101)};
   endfunction
 
+  // Running disparity after a symbol, sub-block by sub-block (IEEE 802.3, 36.2.4.4). A sub-block with more ones
+  // than zeros leaves it positive, as do the balanced 000111 and 0011. One with more zeros leaves it negative, as do
+  // 111000 and 1100. Any other sub-block keeps it.
+  function automatic logic disparity_after(input logic [9:0] symbol, input logic positive);
+    logic [5:0] first;
+    logic [3:0] second;
+    logic       middle;
+    first = line_order6(symbol[5:0]);
+    second = line_order4(symbol[9:6]);
+    if (ones(first, 6) > 3 || first == 6'b000111) middle = 1'b1;
+    else if (ones(first, 6) < 3 || first == 6'b111000) middle = 1'b0;
+    else middle = positive;
+    if (ones({2'b00, second}, 4) > 2 || second == 4'b0011) return 1'b1;
+    if (ones({2'b00, second}, 4) < 2 || second == 4'b1100) return 1'b0;
+    return middle;
+  endfunction
+
+  // Codes whose 0011, 1100, 000111 or 111000 sub-block sets the running disparity, sent where that disparity is
+  // wrong. At negative disparity: D11.3, D14.3 and D18.3 in their positive forms and D7.1 with 000111. At positive
+  // disparity: D6.3 and D19.3 in their negative forms, D31 with 1100 (a code violation) and D7.6 with 111000.
+  // The running disparity after the code is the standard's.
+  function automatic logic [9:0] sub_block_code(input int pair, inout logic positive, output int index);
+    logic [9:0] symbol;
+    index = positive ? 4 + pair % 4 : pair % 4;
+    case (index)
+      0: symbol = 10'h30B;
+      1: symbol = 10'h30E;
+      2: symbol = 10'h332;
+      3: symbol = 10'h278;
+      4: symbol = 10'h0E6;
+      5: symbol = 10'h0D3;
+      6: symbol = 10'h0D5;
+      default: symbol = 10'h187;
+    endcase
+    positive = disparity_after(symbol, positive);
+    return symbol;
+  endfunction
+
 endpackage

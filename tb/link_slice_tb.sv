@@ -789,6 +789,39 @@ module link_slice_tb;
     end
   endtask
 
+  // One error word each on every lane, with a code whose 0011, 1100, 000111 or 111000 sub-block sets the running
+  // disparity, sent where that disparity is wrong. The lane goes on at the disparity that the standard gives after
+  // the code, so the symbols after it are valid and each word counts once.
+  task automatic check_sub_block_codes();
+    logic [31:0] value;
+    for (int p = 0; p < PORTS; p++) clear_counter(p, REG_CODE_ERRORS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int round = 0; round < 2; round++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          far_violation_lane[p] = lane;
+          far_inject[p] = INJECT_SUB_BLOCK;
+        end
+        for (int p = 0; p < PORTS; p++) wait_injected(p);
+      end
+    end
+    #200.0;
+    for (int p = 0; p < PORTS; p++) begin
+      configure(p, 1'b0, REG_CODE_ERRORS, 32'd0, value);
+      $display("port %0d code error counter reads %0d after %0d words with a sub-block disparity error", p, value,
+               2 * LANES);
+      if (value != 32'(2 * LANES)) begin
+        fail($sformatf("port %0d: CODE_ERRORS reads %0d after %0d words with one disparity error each, expected %0d (running disparity after a 0011, 1100, 000111 or 111000 sub-block)",
+                       p, value, 2 * LANES, 2 * LANES));
+      end
+    end
+    for (int index = 0; index < 8; index++) begin
+      int sent;
+      sent = 0;
+      for (int p = 0; p < PORTS; p++) sent += sub_block_sent[p][index];
+      if (sent == 0) fail($sformatf("sub-block disparity code %0d was never sent", index));
+    end
+  endtask
+
   // CRC error, misused alternate codes, code violations, lost credit packet and corrupted packet types
   task automatic run_errors();
     int burst_lane [PORTS] = '{3, 7, 2, 1};
@@ -814,6 +847,7 @@ module link_slice_tb;
     traffic(1'b1);
     #400.0;
     check_alternate_codes();
+    check_sub_block_codes();
 
     // Data packet with a bad CRC, dropped alone
     far_inject[0] = INJECT_CRC;
