@@ -17,13 +17,16 @@ package bench_control;
     INJECT_WRONG_FOUR,
     INJECT_BAD_FOUR,
     INJECT_SUB_BLOCK,
-    INJECT_STRAY_WORD
+    INJECT_STRAY_WORD,
+    INJECT_STRAY_PACKETS,
+    INJECT_STRAY_CREDITS
   } injection_kind;
 
   typedef enum int {
     LENGTH_WEIGHTED,
     LENGTH_LONGEST,
     LENGTH_SHORT,
+    LENGTH_SINGLE,
     LENGTH_ANY,
     LENGTH_BURSTS
   } length_mix;
@@ -43,6 +46,8 @@ package bench_control;
   int          far_stray_skips [PORTS] = '{default: 3};
   int          far_valid_lane [PORTS] = '{default: 0};
   int          far_valid_delay [PORTS] = '{default: -1};
+  int          far_valid_blip [PORTS] = '{default: 0};
+  int          far_stray_gap [PORTS] = '{default: 12};
   int          sub_block_sent [PORTS][8] = '{default: '{default: 0}};
 
   // Skip adjustment forced on a pair of lanes: one lane gets fewer SKPs and the other more in one skip packet
@@ -133,6 +138,7 @@ package bench_control;
     case (mix)
       LENGTH_LONGEST: return MAX_PAYLOAD;
       LENGTH_SHORT: return int'($urandom_range(4, 1));
+      LENGTH_SINGLE: return 1;
       LENGTH_ANY: return int'($urandom_range(MAX_PAYLOAD, 1));
       LENGTH_BURSTS: return roll < 25 ? MAX_PAYLOAD : int'($urandom_range(2, 1));
       default: begin

@@ -73,6 +73,7 @@ module far_end_port
     logic       valid_out = 1'b1;
     int         valid_step = 0;
     int         valid_count = 0;
+    int         blip_left = 0;
 
     assign lane_data[lane] = symbol_out;
     assign lane_valid[lane] = valid_out;
@@ -120,6 +121,18 @@ module far_end_port
       if (lane == 0 && rate_window) begin
         far_window_slots[PORT]++;
         if (entry[12]) far_window_data[PORT]++;
+      end
+
+      // Valid blip: low for the given number of symbols, once
+      if (valid_step == 0 && lane == far_valid_lane[PORT] && far_valid_blip[PORT] > 0) begin
+        blip_left = far_valid_blip[PORT];
+        far_valid_blip[PORT] = 0;
+      end
+      if (blip_left > 0) begin
+        valid_out = 1'b0;
+        blip_left--;
+      end else if (valid_step == 0) begin
+        valid_out = 1'b1;
       end
 
       // Valid drop: low for a while, high again until the third comma and then the given number of symbols more,
@@ -188,6 +201,7 @@ module far_end_port
   logic [31:0] up_sequence = 32'd0;
   int          packets_sent = 0;
   logic        sending_data = 1'b0;
+  injection_kind stray_follow = INJECT_NONE;
   logic        config_outstanding = 1'b0;
   logic        config_second_outstanding = 1'b0;
   logic [63:0] config_expected = 64'd0;
@@ -203,6 +217,8 @@ module far_end_port
   logic        judging = 1'b0;
   logic [63:0] previous_ts2 = 64'd0;
   logic        previous_ts2_valid = 1'b0;
+  logic [11:0] slice_training_accounted = 12'd0;
+  logic        slice_training_seen = 1'b0;
   logic        last_was_ts2 = 1'b0;
   int          train_position = 0;
   int          cycle_acks = 0;
@@ -389,6 +405,35 @@ module far_end_port
       return;
     end
 
+    // A stray word that takes the slice down, idle words until its deskew has restarted, and a skip packet that the
+    // deskew can lock on while we still see the link up. The packets after it may reach the slice in train. For
+    // credit packets, a data packet with a bad CRC first moves our charged count past the slice's A.
+    if ((far_inject[PORT] == INJECT_STRAY_PACKETS || far_inject[PORT] == INJECT_STRAY_CREDITS) && peer_seen_up[PORT]) begin
+      stray_follow = far_inject[PORT];
+      far_inject[PORT] = INJECT_NONE;
+      open_loss_window(UP, PORT);
+      if (stray_follow == INJECT_STRAY_CREDITS) plan_data(1, INJECT_CRC);
+      words_since_skip = 0;
+      far_skips[PORT]++;
+      add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
+      add_skip_part(3);
+      add_slot(payload_word(UP, PORT, 32'hFFFF_FFFF, far_skips[PORT]), 8'h00, SLOT_WORD, 1'b0);
+      for (int i = 0; i < far_stray_gap[PORT]; i++) add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
+      add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
+      add_skip_part(2);
+      return;
+    end
+    if (stray_follow == INJECT_STRAY_PACKETS &&
+        count_difference(far_charged[PORT] + 12'(stored_words(6'd1)), peer_freed[PORT]) <= BUFFER_WORDS) begin
+      plan_data(1, INJECT_NONE);
+      return;
+    end
+    if (stray_follow == INJECT_STRAY_CREDITS) begin
+      credit_due = 1'b1;
+      plan_credit_or_idle();
+      return;
+    end
+
     // Until the slice is seen up, it may still be training and would lose anything but credit packets
     if (!peer_seen_up[PORT]) begin
       plan_credit_or_idle();
@@ -528,6 +573,7 @@ module far_end_port
     previous_ts2_valid = 1'b0;
     config_outstanding = 1'b0;
     config_second_outstanding = 1'b0;
+    stray_follow = INJECT_NONE;
     if (slot_index >= slot_total || slot_type[slot_index] != SLOT_VIOLATION) slot_total = slot_index;
     far_trainings[PORT]++;
   endfunction
@@ -539,6 +585,7 @@ module far_end_port
                        PORT, slice_ack_cycles, ACK_CYCLES));
       end
       slice_ack_cycles = 0;
+      slice_training_seen = 1'b0;
       peer_seen_up[PORT] = 1'b1;
       peer_words_since_skip = 0;
       close_loss_window(DOWN, PORT);
@@ -552,6 +599,14 @@ module far_end_port
     end
     if (!word[32]) slice_ack_cycles = 0;
 
+    // The slice's A stays the same from leaving up until it is seen up again, because we may take it from any two sets
+    if (slice_training_seen && word[11:0] != slice_training_accounted) begin
+      fail($sformatf("port %0d: slice TS2 A changed from %03h to %03h within one training", PORT,
+                     slice_training_accounted, word[11:0]));
+    end
+    slice_training_accounted = word[11:0];
+    slice_training_seen = 1'b1;
+
     // While up, a set with ack 1 is the slice's last training and one with ack 0 is a restart
     if (link_up_state) begin
       if (!word[32]) begin
@@ -561,6 +616,7 @@ module far_end_port
       end
     end else begin
       if (previous_ts2_valid && previous_ts2 == word && !ack_send) begin
+        write_off(PORT, word[11:0]);
         far_charged[PORT] = word[11:0];
         peer_freed[PORT] = word[27:16];
         ack_send = 1'b1;
@@ -813,8 +869,13 @@ module far_end_port
     // Receive. Nothing is decoded or judged before the first release of the port's reset, because until its reset
     // acts the slice drives random symbols, which would also move the running disparity.
     valid = 1'b1;
-    if (slice_reset) reset_applied = 1'b1;
-    else if (reset_applied) judging = 1'b1;
+    if (slice_reset) begin
+      reset_applied = 1'b1;
+      slice_training_seen = 1'b0;
+      delivered_known[PORT] = 1'b0;
+    end else if (reset_applied) begin
+      judging = 1'b1;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       logic positive;
       positive = rx_positive[lane];

@@ -11,6 +11,7 @@ package link_reference;
     logic [5:0]  length;
     logic [63:0] header;
     logic        lossable;
+    logic        written_off;
   } packet_record;
 
   // Failures
@@ -39,8 +40,13 @@ package link_reference;
   int delivered_packets [2][PORTS] = '{default: '{default: 0}};
   int lost_packets [2][PORTS] = '{default: '{default: 0}};
 
+  // End of the last up packet that reached the host, as a charged count
+  logic [11:0] delivered_end [PORTS] = '{default: 12'd0};
+  logic        delivered_known [PORTS] = '{default: 1'b0};
+
   function automatic void expect_packet(input int direction, input int port, input packet_record record);
     record.lossable = record.lossable | loss_window[direction][port];
+    record.written_off = 1'b0;
     expected_packets[direction][port].push_back(record);
   endfunction
 
@@ -64,6 +70,14 @@ package link_reference;
       if (((record.header ^ header) & mask) == 64'd0) begin
         void'(expected_packets[direction][port].pop_front());
         delivered_packets[direction][port]++;
+        if (record.written_off) begin
+          fail($sformatf("port %0d %s: packet %0d (charged count %03h) received after the far end wrote it off at a retrain",
+                         port, name, record.serial, record.header[43:32]));
+        end
+        if (direction == UP) begin
+          delivered_end[port] = record.header[43:32] + 12'(stored_words(record.length));
+          delivered_known[port] = 1'b1;
+        end
         return 1'b1;
       end
       if (!record.lossable) begin
@@ -107,6 +121,21 @@ package link_reference;
     logic [11:0] difference;
     difference = later - earlier;
     return difference[11] ? int'(difference) - 4096 : int'(difference);
+  endfunction
+
+  // At training a far end takes the slice's TS2 A and writes off every up packet that A does not count. None of
+  // those may reach the host, and every packet that the host already has must be counted.
+  function automatic void write_off(input int port, input logic [11:0] accounted);
+    if (delivered_known[port] && count_difference(delivered_end[port], accounted) > 0) begin
+      fail($sformatf("port %0d up: the host received a packet that ends at charged count %03h, beyond the TS2 A %03h that the far end took",
+                     port, delivered_end[port], accounted));
+    end
+    foreach (expected_packets[UP][port][i]) begin
+      if (count_difference(expected_packets[UP][port][i].header[43:32], accounted) >= 0) begin
+        expected_packets[UP][port][i].lossable = 1'b1;
+        expected_packets[UP][port][i].written_off = 1'b1;
+      end
+    end
   endfunction
 
   function automatic int clamp_limit(input logic [31:0] value);

@@ -822,6 +822,47 @@ module link_slice_tb;
     end
   endtask
 
+  // Link loss right behind a CRC word. With single-word data packets every third link word is a CRC word, and a
+  // phy_rx_valid drop of two symbols on one lane lands at a random point among them, twice on every port. The far
+  // end writes off every packet that the slice's TS2 A does not count, and the host must get none of those.
+  task automatic check_loss_after_crc();
+    realtime limit;
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_SINGLE;
+      down_traffic[p] = 1'b0;
+    end
+    up_ready_percent = 100;
+
+    // The slice's send buffers drain first, so that each transmit link starts its training cycle as soon as the
+    // link is down
+    limit = $realtime + 2000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      while ((host_credits[p] != BEAT_CREDITS || u_host.down_open[p]) && $realtime < limit) @(posedge hclk);
+    end
+    #50.0;
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        allow_loss(p);
+        trainings_before[p] = far_trainings[p];
+        far_valid_lane[p] = (p + 3 * round) % LANES;
+        far_valid_blip[p] = 2;
+      end
+      limit = $realtime + 1000.0;
+      for (int p = 0; p < PORTS; p++) begin
+        while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
+        if (far_trainings[p] == trainings_before[p]) begin
+          fail($sformatf("port %0d: no retrain after phy_rx_valid fell for two symbols", p));
+        end
+      end
+      settle_all("after phy_rx_valid fell for two symbols");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_ANY;
+      down_traffic[p] = 1'b1;
+    end
+    up_ready_percent = 90;
+  endtask
+
   // CRC error, misused alternate codes, code violations, lost credit packet and corrupted packet types
   task automatic run_errors();
     int burst_lane [PORTS] = '{3, 7, 2, 1};
@@ -931,6 +972,7 @@ module link_slice_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (drops_measured[p] != 1) fail($sformatf("port %0d: %0d link drops measured, expected 1", p, drops_measured[p]));
     end
+    check_loss_after_crc();
 
     drain_and_check(4000.0);
     check_counter(0, REG_CRC_ERRORS, 1, "CRC error");
@@ -1521,6 +1563,32 @@ module link_slice_tb;
     end
     drain_and_check(4000.0);
     check_no_crc_errors("after the stray data words");
+
+    traffic(1'b1);
+    #200.0;
+    check_train_write_off();
+    drain_and_check(4000.0);
+  endtask
+
+  // Packets that a far end sent before it saw the retrain, reaching the slice in train. A stray word takes each
+  // slice down, and a skip packet a little later lets its deskew lock again while the far end still sends: single-
+  // word data packets on ports 0 and 1, and on ports 2 and 3 credit packets behind a data packet with a bad CRC, so
+  // that their charged count is past the slice's A. The far end writes all of them off at its training, so none
+  // may reach the host and the slice's TS2 A must stay as it was.
+  task automatic check_train_write_off();
+    realtime limit;
+    for (int p = 0; p < PORTS; p++) begin
+      allow_loss(p);
+      trainings_before[p] = far_trainings[p];
+      far_inject[p] = p < 2 ? INJECT_STRAY_PACKETS : INJECT_STRAY_CREDITS;
+    end
+    for (int p = 0; p < PORTS; p++) wait_injected(p);
+    limit = $realtime + 1000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
+      if (far_trainings[p] == trainings_before[p]) fail($sformatf("port %0d: stray data word did not take the link down", p));
+    end
+    settle_all("after packets sent before a retrain");
   endtask
 
   // Scan clock running at its period in functional mode, with light traffic. Then test mode with scan_enable low:
