@@ -20,7 +20,7 @@ name                             dir   width  clock           meaning
 ``port<P>_phy_rx_data_<L>``      in    10     rx clock L      received symbol, bit 0 first on the line
 ``port<P>_phy_rx_valid_<L>``     in    1      rx clock L      the PHY has bit lock on lane L
 ``port<P>_phy_tx_data_<L>``      out   10     ``lclk``        symbol to send, registered
-``port<P>_phy_tx_idle_<L>``      out   1      ``lclk``        lane L in electrical idle (lane disabled)
+``port<P>_phy_tx_idle_<L>``      out   1      ``lclk``        lane L in electrical idle (lane disabled, or during and just after a reset)
 ``port<P>_lclk``                 in    1      own             link clock, 1.0 GHz
 ``port<P>_rst_n``                in    1      asynchronous    port reset, active low
 ``port<P>_scan_in``              in    16     ``scan_clk``    scan chain inputs of the partition
@@ -72,7 +72,7 @@ name             dir  width  clock         meaning
 ``recv_valid``   out  1      ``lclk``      a received word of a data packet
 ``recv_data``    out  64     ``lclk``      header or payload word, the CRC word is not passed on
 ``recv_last``    out  1      ``lclk``      last payload word of the packet
-``recv_drop``    out  1      ``lclk``      with ``recv_last``, the packet failed its CRC or was cut
+``recv_drop``    out  1      ``lclk``      with ``recv_last``, the packet failed its CRC, had a code error or was cut
 ``recv_freed``   in   9      ``lclk``      words freed in the receive buffer, modulo 512
 ``send_valid``   in   1      ``lclk``      a word of the send stream
 ``send_data``    in   64     ``lclk``      header or payload word
@@ -136,8 +136,8 @@ and tag of the header word. The adapter must obey these rules:
 
 ``host_down_ready`` comes from a register and is the same for every port, so
 the adapter can't see one port's state in it. It is low only while the
-``hclk`` domain is in reset or a ``down_split`` buffer could overflow. A beat
-for a port whose ``host_port_ready`` is low is accepted and discarded.
+``hclk`` domain is in reset. A beat for a port whose ``host_port_ready`` is
+low is accepted and discarded.
 
 The slice returns one credit per strobe, at most one strobe per cycle, round
 robin over the ports with two free rows. A last beat of one or two words takes
@@ -186,13 +186,16 @@ asynchronous assertion of its reset synchronizer and then two plain ``hclk``
 flops. It rises only when both sides of port P's buffers are out of
 reset. ``host_link_up[P]`` is ``link_up`` of port P through a two-flop
 synchronizer and an output register, so it follows ``link_up`` on the third
-``hclk`` edge after ``link_up`` changes. It shows a retrain without reset, and
-it is low while the port is in reset.
+``hclk`` edge after ``link_up`` changes. It shows a retrain without reset. In
+a reset it falls no later than the third ``hclk`` edge after the first
+``lclk`` edge of the reset.
 
 A packet of P that was leaving on the up bus when P's reset reached ``hclk``
-ends with a beat that has ``host_up_last`` and ``host_up_error`` high. That
-beat's data and count are undefined. No other beat has ``host_up_error``
-high.
+ends with a beat that has ``host_up_last`` and ``host_up_error`` high. A
+packet is leaving when some but not all of its beats have been granted into
+the two pin-register banks. Beats already in the banks still go out, and the
+error beat follows them. The error beat's data and count are undefined. No
+other beat has ``host_up_error`` high.
 
 ``CODE_ERRORS`` counts words only while the deskew is aligned and the link
 is parsed. A burst of violations that takes a lane out of lock brings the
@@ -265,8 +268,9 @@ counter write and counter event in one cycle             the write wins, the eve
 counter at ``FFFF`` and a further event                  the counter stays at ``FFFF``
 ``LANE_ENABLE`` or ``POLARITY`` write                    the response goes out with the new value, then the link
                                                          retrains with the new setting
-such a write and a link loss before its response left    the response is lost with the link, the write still applies at
-                                                         that retrain
+a link loss while a response waits                       the response is lost with the link. A ``LANE_ENABLE`` or
+                                                         ``POLARITY`` write still applies at that retrain, and any other
+                                                         write has already taken effect.
 link not up 4,096 cycles after such a write              ``LANE_ENABLE`` returns to ``FF`` and ``POLARITY[8]`` to 0, and
                                                          the link trains again
 ``CREDIT_LIMIT`` write below the words outstanding       no data packet starts until the freed count brings the

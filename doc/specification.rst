@@ -114,8 +114,9 @@ transmitter sends COM and two SKP words. A receiver accepts 0 to 6 SKP symbols
 per lane after each COM, which covers a far end that sends 1 to 5 per lane to
 match each lane's rate, plus one drop or add by the elastic buffer. Skip
 packets go only between packets, at least once every 1,024 words
-(``SKIP_INTERVAL``); the transmitter starts one when at least 990 words have
-passed since the last, so a 35-word packet can't push the gap past 1,024.
+(``SKIP_INTERVAL``). The transmitter starts one when at least 990 words have
+passed since the last COM it sent, so the COMs of skip packets are 991 to
+1,024 words apart.
 With two lanes 600 ppm apart, 1,024 words move an elastic buffer by 0.61
 symbol, under the one SKP that a skip packet can add or drop.
 
@@ -127,8 +128,8 @@ Training
 ~~~~~~~~
 
 A link trains after reset, after loss of alignment or framing, and after a
-lane-enable or polarity change. While training, the transmitter repeats a
-16-word training cycle::
+lane-enable or polarity write, even one of the value held. While training, the
+transmitter repeats a 16-word training cycle::
 
   COM, SKP, SKP, 4 x (TS0, TS1, TS2), IDL
 
@@ -176,8 +177,8 @@ cycles to leave the lane receiver and three lclk cycles through its
 synchronizer and the training state.
 
 If the link is not ``up`` within 4,096 lclk cycles (``RETRAIN_TIMEOUT``) of
-leaving ``up`` after a lane-enable or polarity write, the port returns to all
-lanes enabled and the detected polarity, and trains again.
+the retrain that a lane-enable or polarity write starts, the port returns to
+all lanes enabled and the detected polarity, and trains again.
 
 Credits
 -------
@@ -297,7 +298,7 @@ cut. The CRC-32 state loop is one cycle: the data term of each word is
 computed a stage earlier, so the loop holds only the state term.
 
 A packet that is cut by loss of framing ends with ``recv_last`` and
-``recv_drop`` together.
+``recv_drop`` together. It may be counted in ``CRC_ERRORS``.
 
 Transmit path
 -------------
@@ -316,8 +317,12 @@ Headers are filled in by the transmit link: ``FB``, type, ``C`` and ``F``.
 For a data packet, the length and tag come from the header word stored in the
 send buffer, whose other fields are ignored. The CRC word follows the last
 payload word. The lane transmitters encode each lane with its own running
-disparity, starting negative, and register the 10-bit outputs. A disabled lane
-sends nothing and holds ``phy_tx_idle`` high.
+disparity, starting negative after reset and whenever the lane is enabled, and
+register the 10-bit outputs. A disabled lane sends nothing and holds
+``phy_tx_idle`` high. From the second lclk edge of a reset until the fourth
+lclk edge after its release, every lane holds ``phy_tx_idle`` high with
+data 0. Each lane then sends two D28.5 symbols and then the first COM, at
+negative running disparity.
 
 The send stream from the top (``send_valid``, ``send_data``, ``send_last``)
 pushes one word per cycle. ``send_ready`` is registered in the partition and
