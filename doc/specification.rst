@@ -270,18 +270,62 @@ The deskew stage strips SKP symbols and keeps one FIFO of ``DESKEW_DEPTH``
 entries per lane. It pops all eight FIFOs together when none is empty, and
 the popped symbols form one link word. When any FIFO has COM at its head and
 not all do, only the FIFOs without COM at their heads are popped (their
-symbols are discarded), so that the COMs leave together. A FIFO that fills
-while another lane waits is an alignment error. Realignment happens only on
-COM, so a corrupted symbol elsewhere can't move a lane. Lanes that drop
-different numbers of SKP symbols add to the skew until the next COM, which is
-why the depth budget counts two symbols for the elastic buffers.
+symbols are discarded), so that the COMs leave together. Realignment happens
+only on COM, so a corrupted symbol elsewhere can't move a lane. Lanes that
+drop different numbers of SKP symbols add to the skew until the next COM,
+which is why the skew budget below counts two symbols for the elastic
+buffers.
 
-Tolerated skew is ``DESKEW_DEPTH - 4`` symbols: two elastic buffers at the
-extremes of their fill can differ by two symbols, rounding into lclk adds one,
-and the COM entry takes one. ``DESKEW_DEPTH`` is a package constant between 10
-and 16. It is 10, which tolerates exactly the required 6 ns. The first synthesis gave
-38,000 cells a partition at a depth of 12, well above the 24,000 estimate, so
-the depth was set to the least that meets the requirement.
+A COM waits at its head for at most 8 cycles (``WAIT_LIMIT``). One whose
+partners have not come by then is an orphan. Before the deskew has aligned,
+orphans are expected: a clear (at a restart, when the lanes start, or after
+an overflow) can fall between the COMs of one word, so that the late lanes'
+COMs arrive after their partners were discarded, and a corrupted COM leaves
+the other lanes' COMs alone. The orphan's lane drops the COM together with
+everything queued behind it, keeping only the symbol written in that cycle,
+so that the lane runs nearly empty like the others and the lanes pair on the
+next COM. Once the deskew is aligned, an orphan is an alignment error, which
+empties every FIFO as an overflow does.
+
+For example, let lane 3 lag lane 6 by 6 ns. A restart may clear the FIFOs
+just after lane 6's COM has gone in but before lane 3's has. Lane 3's COM
+then reaches its head alone and is dropped after 8 cycles. The other lanes'
+next COMs start to arrive 10 cycles after it reached its head, lane 3's
+follows 6 cycles after lane 6's, and that word pairs.
+
+We count skew at the FIFO heads, as the cycles from the first to the last COM
+of one word. The required 6 ns of line skew is 6 cycles, rounding into
+``lclk`` adds one, and two elastic buffers at the extremes of their fill add
+up to two more, 9 in all. At those extremes one lane is due for a SKP add and
+the other for a drop, and both adjust in the SKPs that follow, so the next COM
+is spread over at most 8 cycles. The rule has to meet three limits:
+
+* Pairing. A word spread over at most 8 cycles pairs. A training COM spread
+  over 9 is dropped as an orphan, and the lanes pair on the next training
+  cycle, 16 words later.
+* Depth. A COM that has waited 8 cycles is dropped in the ninth, when its FIFO
+  holds the COM and at most 9 symbols behind it. Once aligned, the earliest
+  lane holds its head symbol and the whole spread of 9 ahead of the latest
+  lane. Both need 10 entries.
+* Orphans. A training cycle is 16 words. If an orphan's lane is g cycles
+  behind the latest of the other lanes, their next COMs are all at their
+  heads 16 - g cycles after the orphan reached its own, and the orphan is
+  dropped first while 16 - g is more than 8, that is for g up to 7.
+
+A lane 8 or more cycles behind every other lane at such a clear therefore
+can't be told from one that leads them by 16 - g cycles, and its COM is paired
+with their next ones, a training cycle off. Within the budget this needs the
+whole 6 ns, the rounding and at least one fill extreme against one lane, with
+the other seven lanes within a cycle of each other. The limit comes from the
+length of the training cycle, so a deeper FIFO does not raise it, and
+``WAIT_LIMIT`` is 8 from a depth of 10 upwards (``DESKEW_DEPTH - 2`` below
+that).
+
+``DESKEW_DEPTH`` is a package constant between 8 and 16, and the tolerated
+line skew is ``DESKEW_DEPTH - 4`` ns up to the 6 ns that a depth of 10 gives.
+The first synthesis gave 38,000 cells a partition at a depth of 12, well above
+the 24,000 estimate, so the depth is 10, the least that meets the
+requirement.
 
 Receive link
 ~~~~~~~~~~~~

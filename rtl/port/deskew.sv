@@ -2,9 +2,10 @@
 //
 // Each lane strips its SKP symbols and pushes the rest into its own FIFO, and
 // all FIFOs pop together into one word when none is empty. When some heads
-// show COM and others do not, only the lanes without COM pop, dropping their
-// symbols, so that the COMs leave in the same word. A FIFO that fills while
-// its lane waits is an alignment error and empties every FIFO.
+// show COM and others do not, only the lanes without COM pop, so that the COMs
+// leave in the same word. A COM that waits longer than WAIT_LIMIT cycles has
+// lost its partners: before alignment its lane drops it with everything queued
+// behind it, and once aligned it is an alignment error that empties every FIFO.
 module deskew
   import link_pkg::*;
 (
@@ -28,6 +29,12 @@ module deskew
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DESKEW_DEPTH - 1);
   localparam logic [FILL_BITS-1:0] FULL = FILL_BITS'(DESKEW_DEPTH);
 
+  // The wait fills the FIFO in the cycle that drops the COM. It stops at half a
+  // 16-word training cycle, because a longer one could pair a late lane's
+  // orphan with the other lanes' next COMs.
+  localparam int WAIT_LIMIT = (DESKEW_DEPTH - 2 < 8) ? DESKEW_DEPTH - 2 : 8;
+  localparam int WAIT_BITS = $clog2(WAIT_LIMIT + 1);
+
   // Per-lane FIFO status
   logic [LANES-1:0]       push;
   logic [LANES-1:0]       pop;
@@ -39,6 +46,8 @@ module deskew
   logic [63:0]            head_data;
   logic [7:0]             head_control;
   logic                   clear;
+  logic [LANES-1:0]       expired;
+  logic [LANES-1:0]       orphan;
 
   // Alignment decision
   logic all_running;
@@ -48,6 +57,8 @@ module deskew
   logic realign;
   logic pop_all;
   logic overflow;
+  logic overflowed;
+  logic stranded;
 
   assign all_running = &lane_running;
   assign none_empty = ~|empty;
@@ -56,10 +67,11 @@ module deskew
   assign realign = any_comma & ~all_comma;
   assign pop_all = none_empty & ~realign;
   assign pop = realign ? (~empty & ~head_comma) : {LANES{pop_all}};
-  assign overflow = |(push & full & ~pop);
+  assign overflow = |(push & full & ~pop & ~orphan);
 
   // The FIFO that overflowed has its head written over, so every FIFO is
   // cleared in the next cycle, before anything else can pop
+  assign fault = overflowed | stranded;
   assign clear = restart | ~all_running | fault;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -67,6 +79,8 @@ module deskew
     logic [POINTER_BITS-1:0] read_pointer;
     logic [POINTER_BITS-1:0] write_pointer;
     logic [FILL_BITS-1:0]   count;
+    logic [WAIT_BITS-1:0]    wait_count;
+    logic                    dropping;
     logic                    is_comma;
     logic                    is_skip;
 
@@ -78,11 +92,15 @@ module deskew
     assign empty[lane] = (count == '0);
     assign full[lane] = (count == FULL);
     assign head[lane] = entries[read_pointer];
-    assign head_comma[lane] = ~empty[lane] & head[lane][10];
+    // An orphan no longer counts as COM, so the cycle that drops it can't pair
+    assign head_comma[lane] = ~empty[lane] & head[lane][10] & ~orphan[lane];
     assign head_error[lane] = head[lane][9];
     assign head_control[lane] = head[lane][8];
     assign head_data[8*lane+:8] = head[lane][7:0];
 
+    // An orphan is dropped with everything queued behind it, keeping only the
+    // symbol written in this cycle, so that the lane runs as close to empty as
+    // the others when the next COMs come
     always_ff @(posedge clk) begin
       if (reset || clear) begin
         read_pointer <= '0;
@@ -92,16 +110,42 @@ module deskew
         if (push[lane]) begin
           write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
         end
-        if (pop[lane]) begin
-          read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
-        end
-        if (push[lane] && !pop[lane]) begin
-          count <= count + 1'b1;
-        end else if (pop[lane] && !push[lane]) begin
-          count <= count - 1'b1;
+        if (orphan[lane]) begin
+          read_pointer <= write_pointer;
+          count <= FILL_BITS'(push[lane]);
+        end else begin
+          if (pop[lane]) begin
+            read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+          end
+          if (push[lane] && !pop[lane]) begin
+            count <= count + 1'b1;
+          end else if (pop[lane] && !push[lane]) begin
+            count <= count - 1'b1;
+          end
         end
       end
     end
+
+    // COM wait
+    assign expired[lane] = head_comma[lane] & ~all_comma & (wait_count == WAIT_BITS'(WAIT_LIMIT));
+
+    always_ff @(posedge clk) begin
+      if (reset || clear || !head_comma[lane] || all_comma) begin
+        wait_count <= '0;
+      end else begin
+        wait_count <= wait_count + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || clear) begin
+        dropping <= 1'b0;
+      end else begin
+        dropping <= expired[lane] & ~aligned;
+      end
+    end
+
+    assign orphan[lane] = dropping;
 
     // Entries are never read before they are written, so they take no reset
     always_ff @(posedge clk) begin
@@ -124,7 +168,8 @@ module deskew
     if (reset) begin
       word_valid <= 1'b0;
       aligned <= 1'b0;
-      fault <= 1'b0;
+      overflowed <= 1'b0;
+      stranded <= 1'b0;
     end else begin
       word_valid <= pop_all & (aligned | all_comma) & ~clear;
       if (clear) begin
@@ -132,7 +177,8 @@ module deskew
       end else if (pop_all && all_comma) begin
         aligned <= 1'b1;
       end
-      fault <= overflow & ~clear;
+      overflowed <= overflow & ~clear;
+      stranded <= aligned & |expired & ~clear;
     end
   end
 
