@@ -1104,6 +1104,48 @@ module link_slice_tb;
     if (value != expected) fail($sformatf("port %0d: STATUS reads %08h, expected %08h", p, value, expected));
   endtask
 
+  // A POLARITY write of 139 with lanes 1 and 6 received inverted leaves six lanes at the wrong polarity, whose TS1
+  // arrives as D10.2. The link must not train on those sets, and at the retrain timeout it trains on the detected
+  // polarity and carries traffic again. The far end's A and F are kept below 100, because a TS2 byte of 00 reads
+  // the same at either polarity, so those sets differ from good ones only in TS1.
+  task automatic check_wrong_polarity(input int p);
+    logic [31:0] value;
+    realtime left_up;
+    realtime limit;
+    int delivered [2];
+    if (far_accounted[p][11:8] != 4'd0 || far_freed[p][11:8] != 4'd0) begin
+      fail($sformatf("port %0d: far end A %03h and F %03h before the wrong polarity override, expected below 100", p,
+                     far_accounted[p], far_freed[p]));
+    end
+    allow_loss(p);
+    trainings_before[p] = far_trainings[p];
+    configure(p, 1'b1, REG_POLARITY, 32'h0000_0139, value);
+    limit = $realtime + 1000.0;
+    while (host_link_up[p] && $realtime < limit) @(posedge hclk);
+    left_up = $realtime;
+    while (!host_link_up[p] && $realtime < left_up + 8000.0) @(posedge hclk);
+    $display("port %0d: link up again %0.0f ns after leaving up with POLARITY 139", p, $realtime - left_up);
+    if ($realtime - left_up < real'(RETRAIN_TIMEOUT)) begin
+      fail($sformatf("port %0d: link trained %0.0f ns after leaving up with POLARITY 139, on TS1 that is not D21.5 on six lanes",
+                     p, $realtime - left_up));
+    end
+    settle_port(p, 8000.0, "after the retrain timeout");
+    register_known[p][REG_POLARITY[4:2]] = 1'b0;
+    configure(p, 1'b0, REG_POLARITY, 32'd0, value);
+    if (value[8]) fail($sformatf("port %0d: POLARITY reads %03h after the retrain timeout, override still on", p, value));
+    check_status(p);
+    down_packet_limit[p] = -1;
+    down_traffic[p] = 1'b1;
+    for (int direction = 0; direction < 2; direction++) delivered[direction] = delivered_packets[direction][p];
+    limit = $realtime + 2000.0;
+    while ((delivered_packets[UP][p] == delivered[UP] || delivered_packets[DOWN][p] == delivered[DOWN]) &&
+           $realtime < limit) @(posedge hclk);
+    if (delivered_packets[UP][p] == delivered[UP] || delivered_packets[DOWN][p] == delivered[DOWN]) begin
+      fail($sformatf("port %0d: %0d up and %0d down packets delivered in 2 us after the retrain timeout", p,
+                     delivered_packets[UP][p] - delivered[UP], delivered_packets[DOWN][p] - delivered[DOWN]));
+    end
+  endtask
+
   // Port reset mid-traffic: with the host's down packet open after each of its beats, then with an up packet
   // leaving on the host bus. A raised credit limit must read back at its reset value.
   task automatic run_port_reset();
@@ -1226,7 +1268,8 @@ module link_slice_tb;
     drain_and_check(4000.0);
   endtask
 
-  // Register writes under traffic, a swapped pair, the retrain timeout and a dropped second request
+  // Register writes under traffic, swapped pairs, the retrain timeout after lane-enable writes and a wrong polarity
+  // override, and a dropped second request
   task automatic run_registers();
     logic [31:0] value;
     int responses;
@@ -1235,6 +1278,8 @@ module link_slice_tb;
     set_lanes(300, 4);
     lane_inverted[0][2] = 1'b1;
     lane_inverted[0][5] = 1'b1;
+    lane_inverted[2][1] = 1'b1;
+    lane_inverted[2][6] = 1'b1;
     reset_all();
     wait_links(5000.0, "after reset with swapped pairs");
     for (int p = 0; p < PORTS; p++) begin
@@ -1243,6 +1288,10 @@ module link_slice_tb;
     end
     up_ready_percent = 100;
     traffic(1'b1);
+
+    // Port 2 sends only the down packets that the second request needs, so that the far end's A and F stay below
+    // 100 until the wrong polarity override
+    down_traffic[2] = 1'b0;
     #300.0;
 
     // Reads
@@ -1251,6 +1300,7 @@ module link_slice_tb;
     configure(1, 1'b0, REG_CREDIT_LIMIT, 32'd0, value);
     $display("port 1 credit limit after reset: %03h", value);
     check_status(0);
+    check_status(2);
     configure(1, 1'b1, REG_ID, 32'h1234_5678, value);
 
     // Writes next to the writable registers and past the map must change nothing
@@ -1270,6 +1320,8 @@ module link_slice_tb;
     #300.0;
 
     // Second request while the first response waits behind a long packet
+    down_packet_limit[2] = 3;
+    down_traffic[2] = 1'b1;
     responses = config_responses[2];
     limit = $realtime + 1000.0;
     while (peer_packet_left[2] < 30 && $realtime < limit) @(posedge lclk[2]);
@@ -1286,30 +1338,35 @@ module link_slice_tb;
     // A polarity override that matches the lanes retrains and works
     write_and_retrain(1, REG_POLARITY, 32'h0000_0100);
 
-    // Lane-enable writes on ports 1 and 3: neither link can train, and both return to all lanes and the detected
-    // polarity at the retrain timeout
-    for (int p = 1; p < PORTS; p += 2) begin
-      far_link_loss_allowed[p] = 1'b1;
-      open_loss_window(UP, p);
-      trainings_before[p] = far_trainings[p];
-    end
-    configure(3, 1'b1, REG_LANE_ENABLE, 32'h0000_00BF, value);
-    configure(1, 1'b1, REG_LANE_ENABLE, 32'h0000_007F, value);
-    lane_went_idle = 1'b0;
-    limit = $realtime + 1000.0;
-    while (!lane_went_idle && $realtime < limit) begin
-      @(posedge lclk[1]);
-      if (tx_idle[1][7]) lane_went_idle = 1'b1;
-    end
-    if (!lane_went_idle) fail("port 1: lane 7 did not go idle after it was disabled");
-    limit = $realtime + 1000.0;
-    while (far_trainings[3] == trainings_before[3] && $realtime < limit) @(posedge lclk[3]);
-    settle_port(3, 8000.0, "after the retrain timeout");
-    settle_port(1, 8000.0, "after the retrain timeout");
-    for (int p = 1; p < PORTS; p += 2) begin
-      register_write(p, REG_LANE_ENABLE, 32'h0000_00FF);
-      configure(p, 1'b0, REG_LANE_ENABLE, 32'd0, value);
-    end
+    // At once, each until its retrain timeout: lane-enable writes on ports 1 and 3 that neither link can train with,
+    // and a wrong polarity override on port 2. All return to all lanes and the detected polarity.
+    fork
+      begin
+        for (int p = 1; p < PORTS; p += 2) begin
+          far_link_loss_allowed[p] = 1'b1;
+          open_loss_window(UP, p);
+          trainings_before[p] = far_trainings[p];
+        end
+        configure(3, 1'b1, REG_LANE_ENABLE, 32'h0000_00BF, value);
+        configure(1, 1'b1, REG_LANE_ENABLE, 32'h0000_007F, value);
+        lane_went_idle = 1'b0;
+        limit = $realtime + 1000.0;
+        while (!lane_went_idle && $realtime < limit) begin
+          @(posedge lclk[1]);
+          if (tx_idle[1][7]) lane_went_idle = 1'b1;
+        end
+        if (!lane_went_idle) fail("port 1: lane 7 did not go idle after it was disabled");
+        limit = $realtime + 1000.0;
+        while (far_trainings[3] == trainings_before[3] && $realtime < limit) @(posedge lclk[3]);
+        settle_port(3, 8000.0, "after the retrain timeout");
+        settle_port(1, 8000.0, "after the retrain timeout");
+        for (int p = 1; p < PORTS; p += 2) begin
+          register_write(p, REG_LANE_ENABLE, 32'h0000_00FF);
+          configure(p, 1'b0, REG_LANE_ENABLE, 32'd0, value);
+        end
+      end
+      check_wrong_polarity(2);
+    join
     register_known[1][REG_POLARITY[4:2]] = 1'b0;
     configure(1, 1'b0, REG_POLARITY, 32'd0, value);
     if (value[8]) fail($sformatf("port 1: POLARITY reads %03h after the retrain timeout, override still on", value));
