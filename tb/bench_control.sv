@@ -65,6 +65,9 @@ package bench_control;
   logic [63:0] config_response [PORTS] = '{default: 64'd0};
   int          config_responses [PORTS] = '{default: 0};
 
+  // Restart of the far end's training at its next packet boundary once no request is left to send
+  logic        far_restart [PORTS] = '{default: 1'b0};
+
   // Far end link state
   logic        far_up [PORTS] = '{default: 1'b0};
   logic        peer_seen_up [PORTS] = '{default: 1'b0};
@@ -81,6 +84,7 @@ package bench_control;
   int          peer_credit_packets [PORTS] = '{default: 0};
   int          peer_packet_left [PORTS] = '{default: 0};
   int          peer_written_off [PORTS] = '{default: 0};
+  int          peer_responses [PORTS] = '{default: 0};
   int          lane_adjustments [PORTS][LANES] = '{default: '{default: 0}};
   int          last_skip_cycle [PORTS] = '{default: 0};
 

@@ -384,6 +384,13 @@ module far_end_port
       return;
     end
 
+    if (far_restart[PORT] && !config_request[PORT]) begin
+      far_restart[PORT] = 1'b0;
+      go_down("restart");
+      plan_training_cycle();
+      return;
+    end
+
     if (words_since_skip >= far_skip_start[PORT]) begin
       words_since_skip = 0;
       far_skips[PORT]++;
@@ -670,6 +677,8 @@ module far_end_port
     if (header[15:12] != 0 || header[23:22] != 0 || header[47:44] != 0 || header[63:60] != 0) begin
       fail($sformatf("port %0d: slice header %016h has reserved bits set", PORT, header));
     end
+
+    if (kind == TYPE_CONFIG_RESPONSE) peer_responses[PORT]++;
 
     // A far end in training loses data packets and responses, which the slice must not send it
     if (!link_up_state && (kind == TYPE_DATA || kind == TYPE_CONFIG_RESPONSE)) begin

@@ -1104,6 +1104,75 @@ module link_slice_tb;
     if (value != expected) fail($sformatf("port %0d: STATUS reads %08h, expected %08h", p, value, expected));
   endtask
 
+  // A request sent while the slice is a few words into a long packet, and a restart of the far end's training right
+  // behind it, so that the slice loses its link while the response still waits for the packet boundary. The lead
+  // is the far end's count of words left in that packet.
+  localparam int WAITING_LEAD = 20;
+
+  task automatic restart_with_response_waiting(input int p, input logic write, input logic [7:0] address,
+                                               input logic [31:0] data, output int responses);
+    realtime limit;
+    allow_loss(p);
+    trainings_before[p] = far_trainings[p];
+    responses = peer_responses[p];
+    far_traffic[p] = 1'b0;
+    limit = $realtime + 2000.0;
+    while (peer_packet_left[p] != WAITING_LEAD && $realtime < limit) @(posedge lclk[p]);
+    if (peer_packet_left[p] != WAITING_LEAD) fail($sformatf("port %0d: no long packet from the slice", p));
+    config_payload[p] = {write, 23'd0, address, data};
+    config_done[p] = 1'b0;
+    config_request[p] = 1'b1;
+    far_restart[p] = 1'b1;
+    limit = $realtime + 1000.0;
+    while (host_link_up[p] && $realtime < limit) @(posedge hclk);
+    if (host_link_up[p]) fail($sformatf("port %0d: link still up after the far end restarted its training", p));
+    if (peer_responses[p] != responses) begin
+      fail($sformatf("port %0d: response to the request of register %02h left before the link loss, so it never waited",
+                     p, address));
+    end
+    far_traffic[p] = 1'b1;
+  endtask
+
+  // The response is lost with the link and never sent after the retrain
+  task automatic check_response_lost(input int p, input logic [7:0] address, input int responses);
+    if (peer_responses[p] != responses) begin
+      fail($sformatf("port %0d: response to the request of register %02h sent after the link loss, expected lost with the link",
+                     p, address));
+    end
+  endtask
+
+  // A CREDIT_LIMIT write waiting at a link loss. It takes effect when it is taken, which shows that the request
+  // arrived before the loss.
+  task automatic check_limit_at_loss(input int p);
+    int responses;
+    logic [31:0] value;
+    restart_with_response_waiting(p, 1'b1, REG_CREDIT_LIMIT, 32'h0000_00F0, responses);
+    settle_port(p, 5000.0, "after a restart with a response waiting");
+    #300.0;
+    check_response_lost(p, REG_CREDIT_LIMIT, responses);
+    register_write(p, REG_CREDIT_LIMIT, 32'h0000_00F0);
+    configure(p, 1'b0, REG_CREDIT_LIMIT, 32'd0, value);
+    configure(p, 1'b1, REG_CREDIT_LIMIT, 32'(BUFFER_WORDS), value);
+  endtask
+
+  // A LANE_ENABLE write of 7F waiting at a link loss: the training after the loss already has lane 7 off, so the
+  // link stays down until the retrain timeout restores all lanes
+  task automatic check_enable_at_loss(input int p);
+    int responses;
+    logic [31:0] value;
+    realtime lost;
+    restart_with_response_waiting(p, 1'b1, REG_LANE_ENABLE, 32'h0000_007F, responses);
+    lost = $realtime;
+    while (!tx_idle[p][7] && !host_link_up[p] && $realtime < lost + 1000.0) @(posedge lclk[p]);
+    if (!tx_idle[p][7]) begin
+      fail($sformatf("port %0d: lane 7 still on %0.0f ns after a link loss with a LANE_ENABLE write of 7F waiting (link up %0b)",
+                     p, $realtime - lost, host_link_up[p]));
+    end
+    settle_port(p, 8000.0, "after the retrain timeout");
+    check_response_lost(p, REG_LANE_ENABLE, responses);
+    configure(p, 1'b0, REG_LANE_ENABLE, 32'd0, value);
+  endtask
+
   // A POLARITY write of 139 with lanes 1 and 6 received inverted leaves six lanes at the wrong polarity, whose TS1
   // arrives as D10.2. The link must not train on those sets, and at the retrain timeout it trains on the detected
   // polarity and carries traffic again. The far end's A and F are kept below 100, because a TS2 byte of 00 reads
@@ -1269,7 +1338,7 @@ module link_slice_tb;
   endtask
 
   // Register writes under traffic, swapped pairs, the retrain timeout after lane-enable writes and a wrong polarity
-  // override, and a dropped second request
+  // override, a dropped second request, and responses lost at a link loss
   task automatic run_registers();
     logic [31:0] value;
     int responses;
@@ -1338,8 +1407,11 @@ module link_slice_tb;
     // A polarity override that matches the lanes retrains and works
     write_and_retrain(1, REG_POLARITY, 32'h0000_0100);
 
+    check_limit_at_loss(0);
+
     // At once, each until its retrain timeout: lane-enable writes on ports 1 and 3 that neither link can train with,
-    // and a wrong polarity override on port 2. All return to all lanes and the detected polarity.
+    // the same write on port 0 waiting at a link loss, and a wrong polarity override on port 2. All return to all
+    // lanes and the detected polarity.
     fork
       begin
         for (int p = 1; p < PORTS; p += 2) begin
@@ -1365,6 +1437,7 @@ module link_slice_tb;
           configure(p, 1'b0, REG_LANE_ENABLE, 32'd0, value);
         end
       end
+      check_enable_at_loss(0);
       check_wrong_polarity(2);
     join
     register_known[1][REG_POLARITY[4:2]] = 1'b0;
