@@ -1721,14 +1721,141 @@ module link_slice_tb;
     settle_all("after packets sent before a retrain");
   endtask
 
-  // Scan clock running at its period in functional mode, with light traffic. Then test mode with scan_enable low:
-  // every clock root takes scan_clk and every reset_sync is held released, so the trained links must stay up
-  // and carry traffic on scan_clk while every reset pin is held asserted.
+  // Lanes at the whole tolerated skew: every lane of every port at one ppm, lane 3 later than lane 6 by exactly 6 ns
+  // and the others by 0.035 to 2.226 ns. Lane L of every port shares one clock.
+  real late_lane_lag [LANES] = '{0.035, 2.226, 1.1, 6.0, 1.5, 0.3, 0.0, 0.6};
+
+  task automatic set_late_lane(input int ppm);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        real symbols;
+        rx_period[p][l] = lane_period(ppm);
+        symbols = late_lane_lag[l] / rx_period[p][l];
+        lane_skew[p][l] = int'($floor(symbols));
+        lane_slip[p][l] = 0;
+        rx_phase[p][l] = 0.4 + (symbols - $floor(symbols)) * rx_period[p][l];
+      end
+    end
+  endtask
+
+  // Spread of each comma across the lanes at the slice's pins, which must stay within the tolerated 6 ns
+  localparam real SKEW_LIMIT_NS = 6.0;
+  logic    skew_watch = 1'b0;
+  realtime comma_seen [PORTS][LANES] = '{default: '{default: -1000.0}};
+  real     widest_skew = 0.0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_skew
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic [9:0] previous = 10'd0;
+      realtime    previous_edge = 0.0;
+
+      initial forever begin
+        logic [18:0] window;
+        wait (skew_watch);
+        @(posedge pin_rx_clk[p][l]);
+        window = {rx_data[p][l][8:0], previous};
+        for (int offset = 0; offset < 10; offset++) begin
+          if (window[offset +: 10] == COMMA_MINUS || window[offset +: 10] == COMMA_PLUS) begin
+            comma_seen[p][l] = previous_edge + real'(offset) * rx_period[p][l] / 10.0;
+          end
+        end
+        if (l == 3 && comma_seen[p][3] > previous_edge - 0.001) begin
+          real earliest;
+          real latest;
+          earliest = comma_seen[p][3];
+          latest = comma_seen[p][3];
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (comma_seen[p][lane] > comma_seen[p][3] - 12.0 && comma_seen[p][lane] < comma_seen[p][3] + 12.0) begin
+              if (comma_seen[p][lane] < earliest) earliest = comma_seen[p][lane];
+              if (comma_seen[p][lane] > latest) latest = comma_seen[p][lane];
+            end
+          end
+          if (latest - earliest > widest_skew) widest_skew = latest - earliest;
+        end
+        previous = rx_data[p][l];
+        previous_edge = $realtime;
+      end
+    end
+  end
+
+  // Release port p's reset lead symbols before a training comma of the late lane. Every port's lane 3 runs on the
+  // same clock, so port 0's pin gives the edges.
+  task automatic release_before_comma(input int p, input int lead);
+    logic [9:0]  previous;
+    logic [18:0] window;
+    int          since_comma;
+    logic        seen;
+    logic        training;
+    realtime     limit;
+    previous = rx_data[p][3];
+    since_comma = 0;
+    seen = 1'b0;
+    training = 1'b0;
+    limit = $realtime + 300.0;
+    while (!(training && since_comma == TRAINING_SYMBOLS - lead) && $realtime < limit) begin
+      @(posedge pin_rx_clk[0][3]);
+      window = {rx_data[p][3][8:0], previous};
+      previous = rx_data[p][3];
+      since_comma++;
+      for (int offset = 0; offset < 10; offset++) begin
+        if (window[offset +: 10] == COMMA_MINUS || window[offset +: 10] == COMMA_PLUS) begin
+          training = seen && since_comma == TRAINING_SYMBOLS;
+          seen = 1'b1;
+          since_comma = 0;
+        end
+      end
+    end
+    if (!training) fail($sformatf("port %0d lane 3: no training commas from the far end while the port was in reset", p));
+    #0.5;
+    port_rst_n[p] = 1'b1;
+    reset_registers(p);
+  endtask
+
+  localparam real LATE_LANE_TRAIN_NS = 1000.0;
+
+  task automatic train_after_release(input int p, input int lead, input int ppm);
+    realtime released;
+    release_before_comma(p, lead);
+    released = $realtime;
+    while (!port_up(p) && $realtime < released + LATE_LANE_TRAIN_NS) @(posedge hclk);
+    if (!port_up(p)) begin
+      fail($sformatf("port %0d: not up %0.0f ns after a reset released %0d symbols before the late lane's COM (%0d ppm, 6 ns skew)",
+                     p, LATE_LANE_TRAIN_NS, lead, ppm));
+    end
+  endtask
+
+  // Leads 4 to 8 release a port just before the late lane's COM, so that after the deskew's clear that COM can be
+  // the first at a FIFO head while the other lanes' COMs of that training cycle are gone. Five rounds give every
+  // port each of those leads.
+  task automatic check_late_lane_resets(input int ppm);
+    for (int round = 0; round < 5; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        allow_loss(p);
+        port_rst_n[p] = 1'b0;
+      end
+      #(RESET_NS);
+      fork
+        train_after_release(0, 4 + round % 5, ppm);
+        train_after_release(1, 4 + (round + 1) % 5, ppm);
+        train_after_release(2, 4 + (round + 2) % 5, ppm);
+        train_after_release(3, 4 + (round + 3) % 5, ppm);
+      join
+    end
+  endtask
+
+  // Scan clock running at its period in functional mode, with the lanes at the whole tolerated skew: resets at
+  // each lead before the late lane's COM and light traffic, at -257 ppm and at +257 ppm. Then test mode with
+  // scan_enable low: every clock root takes scan_clk and every reset_sync is held released, so the trained links
+  // must stay up and carry traffic on scan_clk while every reset pin is held asserted.
   task automatic run_scan_clock();
     scan_clock_on = 1'b1;
-    set_lanes(300, 6);
+    set_late_lane(-257);
+    skew_watch = 1'b1;
     reset_all();
     wait_links(5000.0, "after reset");
+
+    check_late_lane_resets(-257);
+    settle_all("after the late-lane resets at -257 ppm");
     for (int p = 0; p < PORTS; p++) begin
       far_packet_limit[p] = 12;
       down_packet_limit[p] = 12;
@@ -1738,6 +1865,23 @@ module link_slice_tb;
     traffic(1'b1);
     #1000.0;
     drain_and_check(3000.0);
+
+    for (int p = 0; p < PORTS; p++) for (int l = 0; l < LANES; l++) rx_period[p][l] = lane_period(257);
+    check_late_lane_resets(257);
+    settle_all("after the late-lane resets at +257 ppm");
+    for (int p = 0; p < PORTS; p++) begin
+      far_packet_limit[p] = 4;
+      down_packet_limit[p] = 4;
+    end
+    traffic(1'b1);
+    #300.0;
+    drain_and_check(3000.0);
+    skew_watch = 1'b0;
+    $display("widest lane skew at the pins %0.3f ns", widest_skew);
+    if (widest_skew > SKEW_LIMIT_NS + 0.001) begin
+      fail($sformatf("lane skew at the pins reached %0.3f ns, beyond the tolerated %0.1f ns", widest_skew,
+                     SKEW_LIMIT_NS));
+    end
     run_test_mode();
   endtask
 
