@@ -1104,6 +1104,117 @@ module link_slice_tb;
     if (value != expected) fail($sformatf("port %0d: STATUS reads %08h, expected %08h", p, value, expected));
   endtask
 
+  // A request sent while the slice is a few words into a long packet, and a restart of the far end's training right
+  // behind it, so that the slice loses its link while the response still waits for the packet boundary. The lead
+  // is the far end's count of words left in that packet.
+  localparam int WAITING_LEAD = 20;
+
+  task automatic restart_with_response_waiting(input int p, input logic write, input logic [7:0] address,
+                                               input logic [31:0] data, output int responses);
+    realtime limit;
+    allow_loss(p);
+    trainings_before[p] = far_trainings[p];
+    responses = peer_responses[p];
+    far_traffic[p] = 1'b0;
+    limit = $realtime + 2000.0;
+    while (peer_packet_left[p] != WAITING_LEAD && $realtime < limit) @(posedge lclk[p]);
+    if (peer_packet_left[p] != WAITING_LEAD) fail($sformatf("port %0d: no long packet from the slice", p));
+    config_payload[p] = {write, 23'd0, address, data};
+    config_done[p] = 1'b0;
+    config_request[p] = 1'b1;
+    far_restart[p] = 1'b1;
+    limit = $realtime + 1000.0;
+    while (host_link_up[p] && $realtime < limit) @(posedge hclk);
+    if (host_link_up[p]) fail($sformatf("port %0d: link still up after the far end restarted its training", p));
+    if (peer_responses[p] != responses) begin
+      fail($sformatf("port %0d: response to the request of register %02h left before the link loss, so it never waited",
+                     p, address));
+    end
+    far_traffic[p] = 1'b1;
+  endtask
+
+  // The response is lost with the link and never sent after the retrain
+  task automatic check_response_lost(input int p, input logic [7:0] address, input int responses);
+    if (peer_responses[p] != responses) begin
+      fail($sformatf("port %0d: response to the request of register %02h sent after the link loss, expected lost with the link",
+                     p, address));
+    end
+  endtask
+
+  // A CREDIT_LIMIT write waiting at a link loss. It takes effect when it is taken, which shows that the request
+  // arrived before the loss.
+  task automatic check_limit_at_loss(input int p);
+    int responses;
+    logic [31:0] value;
+    restart_with_response_waiting(p, 1'b1, REG_CREDIT_LIMIT, 32'h0000_00F0, responses);
+    settle_port(p, 5000.0, "after a restart with a response waiting");
+    #300.0;
+    check_response_lost(p, REG_CREDIT_LIMIT, responses);
+    register_write(p, REG_CREDIT_LIMIT, 32'h0000_00F0);
+    configure(p, 1'b0, REG_CREDIT_LIMIT, 32'd0, value);
+    configure(p, 1'b1, REG_CREDIT_LIMIT, 32'(BUFFER_WORDS), value);
+  endtask
+
+  // A LANE_ENABLE write of 7F waiting at a link loss: the training after the loss already has lane 7 off, so the
+  // link stays down until the retrain timeout restores all lanes
+  task automatic check_enable_at_loss(input int p);
+    int responses;
+    logic [31:0] value;
+    realtime lost;
+    restart_with_response_waiting(p, 1'b1, REG_LANE_ENABLE, 32'h0000_007F, responses);
+    lost = $realtime;
+    while (!tx_idle[p][7] && !host_link_up[p] && $realtime < lost + 1000.0) @(posedge lclk[p]);
+    if (!tx_idle[p][7]) begin
+      fail($sformatf("port %0d: lane 7 still on %0.0f ns after a link loss with a LANE_ENABLE write of 7F waiting (link up %0b)",
+                     p, $realtime - lost, host_link_up[p]));
+    end
+    settle_port(p, 8000.0, "after the retrain timeout");
+    check_response_lost(p, REG_LANE_ENABLE, responses);
+    configure(p, 1'b0, REG_LANE_ENABLE, 32'd0, value);
+  endtask
+
+  // A POLARITY write of 139 with lanes 1 and 6 received inverted leaves six lanes at the wrong polarity, whose TS1
+  // arrives as D10.2. The link must not train on those sets, and at the retrain timeout it trains on the detected
+  // polarity and carries traffic again. The far end's A and F are kept below 100, because a TS2 byte of 00 reads
+  // the same at either polarity, so those sets differ from good ones only in TS1.
+  task automatic check_wrong_polarity(input int p);
+    logic [31:0] value;
+    realtime left_up;
+    realtime limit;
+    int delivered [2];
+    if (far_accounted[p][11:8] != 4'd0 || far_freed[p][11:8] != 4'd0) begin
+      fail($sformatf("port %0d: far end A %03h and F %03h before the wrong polarity override, expected below 100", p,
+                     far_accounted[p], far_freed[p]));
+    end
+    allow_loss(p);
+    trainings_before[p] = far_trainings[p];
+    configure(p, 1'b1, REG_POLARITY, 32'h0000_0139, value);
+    limit = $realtime + 1000.0;
+    while (host_link_up[p] && $realtime < limit) @(posedge hclk);
+    left_up = $realtime;
+    while (!host_link_up[p] && $realtime < left_up + 8000.0) @(posedge hclk);
+    $display("port %0d: link up again %0.0f ns after leaving up with POLARITY 139", p, $realtime - left_up);
+    if ($realtime - left_up < real'(RETRAIN_TIMEOUT)) begin
+      fail($sformatf("port %0d: link trained %0.0f ns after leaving up with POLARITY 139, on TS1 that is not D21.5 on six lanes",
+                     p, $realtime - left_up));
+    end
+    settle_port(p, 8000.0, "after the retrain timeout");
+    register_known[p][REG_POLARITY[4:2]] = 1'b0;
+    configure(p, 1'b0, REG_POLARITY, 32'd0, value);
+    if (value[8]) fail($sformatf("port %0d: POLARITY reads %03h after the retrain timeout, override still on", p, value));
+    check_status(p);
+    down_packet_limit[p] = -1;
+    down_traffic[p] = 1'b1;
+    for (int direction = 0; direction < 2; direction++) delivered[direction] = delivered_packets[direction][p];
+    limit = $realtime + 2000.0;
+    while ((delivered_packets[UP][p] == delivered[UP] || delivered_packets[DOWN][p] == delivered[DOWN]) &&
+           $realtime < limit) @(posedge hclk);
+    if (delivered_packets[UP][p] == delivered[UP] || delivered_packets[DOWN][p] == delivered[DOWN]) begin
+      fail($sformatf("port %0d: %0d up and %0d down packets delivered in 2 us after the retrain timeout", p,
+                     delivered_packets[UP][p] - delivered[UP], delivered_packets[DOWN][p] - delivered[DOWN]));
+    end
+  endtask
+
   // Port reset mid-traffic: with the host's down packet open after each of its beats, then with an up packet
   // leaving on the host bus. A raised credit limit must read back at its reset value.
   task automatic run_port_reset();
@@ -1226,7 +1337,8 @@ module link_slice_tb;
     drain_and_check(4000.0);
   endtask
 
-  // Register writes under traffic, a swapped pair, the retrain timeout and a dropped second request
+  // Register writes under traffic, swapped pairs, the retrain timeout after lane-enable writes and a wrong polarity
+  // override, a dropped second request, and responses lost at a link loss
   task automatic run_registers();
     logic [31:0] value;
     int responses;
@@ -1235,6 +1347,8 @@ module link_slice_tb;
     set_lanes(300, 4);
     lane_inverted[0][2] = 1'b1;
     lane_inverted[0][5] = 1'b1;
+    lane_inverted[2][1] = 1'b1;
+    lane_inverted[2][6] = 1'b1;
     reset_all();
     wait_links(5000.0, "after reset with swapped pairs");
     for (int p = 0; p < PORTS; p++) begin
@@ -1243,6 +1357,10 @@ module link_slice_tb;
     end
     up_ready_percent = 100;
     traffic(1'b1);
+
+    // Port 2 sends only the down packets that the second request needs, so that the far end's A and F stay below
+    // 100 until the wrong polarity override
+    down_traffic[2] = 1'b0;
     #300.0;
 
     // Reads
@@ -1251,6 +1369,7 @@ module link_slice_tb;
     configure(1, 1'b0, REG_CREDIT_LIMIT, 32'd0, value);
     $display("port 1 credit limit after reset: %03h", value);
     check_status(0);
+    check_status(2);
     configure(1, 1'b1, REG_ID, 32'h1234_5678, value);
 
     // Writes next to the writable registers and past the map must change nothing
@@ -1270,6 +1389,8 @@ module link_slice_tb;
     #300.0;
 
     // Second request while the first response waits behind a long packet
+    down_packet_limit[2] = 3;
+    down_traffic[2] = 1'b1;
     responses = config_responses[2];
     limit = $realtime + 1000.0;
     while (peer_packet_left[2] < 30 && $realtime < limit) @(posedge lclk[2]);
@@ -1286,30 +1407,39 @@ module link_slice_tb;
     // A polarity override that matches the lanes retrains and works
     write_and_retrain(1, REG_POLARITY, 32'h0000_0100);
 
-    // Lane-enable writes on ports 1 and 3: neither link can train, and both return to all lanes and the detected
-    // polarity at the retrain timeout
-    for (int p = 1; p < PORTS; p += 2) begin
-      far_link_loss_allowed[p] = 1'b1;
-      open_loss_window(UP, p);
-      trainings_before[p] = far_trainings[p];
-    end
-    configure(3, 1'b1, REG_LANE_ENABLE, 32'h0000_00BF, value);
-    configure(1, 1'b1, REG_LANE_ENABLE, 32'h0000_007F, value);
-    lane_went_idle = 1'b0;
-    limit = $realtime + 1000.0;
-    while (!lane_went_idle && $realtime < limit) begin
-      @(posedge lclk[1]);
-      if (tx_idle[1][7]) lane_went_idle = 1'b1;
-    end
-    if (!lane_went_idle) fail("port 1: lane 7 did not go idle after it was disabled");
-    limit = $realtime + 1000.0;
-    while (far_trainings[3] == trainings_before[3] && $realtime < limit) @(posedge lclk[3]);
-    settle_port(3, 8000.0, "after the retrain timeout");
-    settle_port(1, 8000.0, "after the retrain timeout");
-    for (int p = 1; p < PORTS; p += 2) begin
-      register_write(p, REG_LANE_ENABLE, 32'h0000_00FF);
-      configure(p, 1'b0, REG_LANE_ENABLE, 32'd0, value);
-    end
+    check_limit_at_loss(0);
+
+    // At once, each until its retrain timeout: lane-enable writes on ports 1 and 3 that neither link can train with,
+    // the same write on port 0 waiting at a link loss, and a wrong polarity override on port 2. All return to all
+    // lanes and the detected polarity.
+    fork
+      begin
+        for (int p = 1; p < PORTS; p += 2) begin
+          far_link_loss_allowed[p] = 1'b1;
+          open_loss_window(UP, p);
+          trainings_before[p] = far_trainings[p];
+        end
+        configure(3, 1'b1, REG_LANE_ENABLE, 32'h0000_00BF, value);
+        configure(1, 1'b1, REG_LANE_ENABLE, 32'h0000_007F, value);
+        lane_went_idle = 1'b0;
+        limit = $realtime + 1000.0;
+        while (!lane_went_idle && $realtime < limit) begin
+          @(posedge lclk[1]);
+          if (tx_idle[1][7]) lane_went_idle = 1'b1;
+        end
+        if (!lane_went_idle) fail("port 1: lane 7 did not go idle after it was disabled");
+        limit = $realtime + 1000.0;
+        while (far_trainings[3] == trainings_before[3] && $realtime < limit) @(posedge lclk[3]);
+        settle_port(3, 8000.0, "after the retrain timeout");
+        settle_port(1, 8000.0, "after the retrain timeout");
+        for (int p = 1; p < PORTS; p += 2) begin
+          register_write(p, REG_LANE_ENABLE, 32'h0000_00FF);
+          configure(p, 1'b0, REG_LANE_ENABLE, 32'd0, value);
+        end
+      end
+      check_enable_at_loss(0);
+      check_wrong_polarity(2);
+    join
     register_known[1][REG_POLARITY[4:2]] = 1'b0;
     configure(1, 1'b0, REG_POLARITY, 32'd0, value);
     if (value[8]) fail($sformatf("port 1: POLARITY reads %03h after the retrain timeout, override still on", value));
@@ -1591,14 +1721,141 @@ module link_slice_tb;
     settle_all("after packets sent before a retrain");
   endtask
 
-  // Scan clock running at its period in functional mode, with light traffic. Then test mode with scan_enable low:
-  // every clock root takes scan_clk and every reset_sync is held released, so the trained links must stay up
-  // and carry traffic on scan_clk while every reset pin is held asserted.
+  // Lanes at the whole tolerated skew: every lane of every port at one ppm, lane 3 later than lane 6 by exactly 6 ns
+  // and the others by 0.035 to 2.226 ns. Lane L of every port shares one clock.
+  real late_lane_lag [LANES] = '{0.035, 2.226, 1.1, 6.0, 1.5, 0.3, 0.0, 0.6};
+
+  task automatic set_late_lane(input int ppm);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        real symbols;
+        rx_period[p][l] = lane_period(ppm);
+        symbols = late_lane_lag[l] / rx_period[p][l];
+        lane_skew[p][l] = int'($floor(symbols));
+        lane_slip[p][l] = 0;
+        rx_phase[p][l] = 0.4 + (symbols - $floor(symbols)) * rx_period[p][l];
+      end
+    end
+  endtask
+
+  // Spread of each comma across the lanes at the slice's pins, which must stay within the tolerated 6 ns
+  localparam real SKEW_LIMIT_NS = 6.0;
+  logic    skew_watch = 1'b0;
+  realtime comma_seen [PORTS][LANES] = '{default: '{default: -1000.0}};
+  real     widest_skew = 0.0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_skew
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic [9:0] previous = 10'd0;
+      realtime    previous_edge = 0.0;
+
+      initial forever begin
+        logic [18:0] window;
+        wait (skew_watch);
+        @(posedge pin_rx_clk[p][l]);
+        window = {rx_data[p][l][8:0], previous};
+        for (int offset = 0; offset < 10; offset++) begin
+          if (window[offset +: 10] == COMMA_MINUS || window[offset +: 10] == COMMA_PLUS) begin
+            comma_seen[p][l] = previous_edge + real'(offset) * rx_period[p][l] / 10.0;
+          end
+        end
+        if (l == 3 && comma_seen[p][3] > previous_edge - 0.001) begin
+          real earliest;
+          real latest;
+          earliest = comma_seen[p][3];
+          latest = comma_seen[p][3];
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (comma_seen[p][lane] > comma_seen[p][3] - 12.0 && comma_seen[p][lane] < comma_seen[p][3] + 12.0) begin
+              if (comma_seen[p][lane] < earliest) earliest = comma_seen[p][lane];
+              if (comma_seen[p][lane] > latest) latest = comma_seen[p][lane];
+            end
+          end
+          if (latest - earliest > widest_skew) widest_skew = latest - earliest;
+        end
+        previous = rx_data[p][l];
+        previous_edge = $realtime;
+      end
+    end
+  end
+
+  // Release port p's reset lead symbols before a training comma of the late lane. Every port's lane 3 runs on the
+  // same clock, so port 0's pin gives the edges.
+  task automatic release_before_comma(input int p, input int lead);
+    logic [9:0]  previous;
+    logic [18:0] window;
+    int          since_comma;
+    logic        seen;
+    logic        training;
+    realtime     limit;
+    previous = rx_data[p][3];
+    since_comma = 0;
+    seen = 1'b0;
+    training = 1'b0;
+    limit = $realtime + 300.0;
+    while (!(training && since_comma == TRAINING_SYMBOLS - lead) && $realtime < limit) begin
+      @(posedge pin_rx_clk[0][3]);
+      window = {rx_data[p][3][8:0], previous};
+      previous = rx_data[p][3];
+      since_comma++;
+      for (int offset = 0; offset < 10; offset++) begin
+        if (window[offset +: 10] == COMMA_MINUS || window[offset +: 10] == COMMA_PLUS) begin
+          training = seen && since_comma == TRAINING_SYMBOLS;
+          seen = 1'b1;
+          since_comma = 0;
+        end
+      end
+    end
+    if (!training) fail($sformatf("port %0d lane 3: no training commas from the far end while the port was in reset", p));
+    #0.5;
+    port_rst_n[p] = 1'b1;
+    reset_registers(p);
+  endtask
+
+  localparam real LATE_LANE_TRAIN_NS = 1000.0;
+
+  task automatic train_after_release(input int p, input int lead, input int ppm);
+    realtime released;
+    release_before_comma(p, lead);
+    released = $realtime;
+    while (!port_up(p) && $realtime < released + LATE_LANE_TRAIN_NS) @(posedge hclk);
+    if (!port_up(p)) begin
+      fail($sformatf("port %0d: not up %0.0f ns after a reset released %0d symbols before the late lane's COM (%0d ppm, 6 ns skew)",
+                     p, LATE_LANE_TRAIN_NS, lead, ppm));
+    end
+  endtask
+
+  // Leads 4 to 8 release a port just before the late lane's COM, so that after the deskew's clear that COM can be
+  // the first at a FIFO head while the other lanes' COMs of that training cycle are gone. Five rounds give every
+  // port each of those leads.
+  task automatic check_late_lane_resets(input int ppm);
+    for (int round = 0; round < 5; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        allow_loss(p);
+        port_rst_n[p] = 1'b0;
+      end
+      #(RESET_NS);
+      fork
+        train_after_release(0, 4 + round % 5, ppm);
+        train_after_release(1, 4 + (round + 1) % 5, ppm);
+        train_after_release(2, 4 + (round + 2) % 5, ppm);
+        train_after_release(3, 4 + (round + 3) % 5, ppm);
+      join
+    end
+  endtask
+
+  // Scan clock running at its period in functional mode, with the lanes at the whole tolerated skew: resets at
+  // each lead before the late lane's COM and light traffic, at -257 ppm and at +257 ppm. Then test mode with
+  // scan_enable low: every clock root takes scan_clk and every reset_sync is held released, so the trained links
+  // must stay up and carry traffic on scan_clk while every reset pin is held asserted.
   task automatic run_scan_clock();
     scan_clock_on = 1'b1;
-    set_lanes(300, 6);
+    set_late_lane(-257);
+    skew_watch = 1'b1;
     reset_all();
     wait_links(5000.0, "after reset");
+
+    check_late_lane_resets(-257);
+    settle_all("after the late-lane resets at -257 ppm");
     for (int p = 0; p < PORTS; p++) begin
       far_packet_limit[p] = 12;
       down_packet_limit[p] = 12;
@@ -1608,6 +1865,23 @@ module link_slice_tb;
     traffic(1'b1);
     #1000.0;
     drain_and_check(3000.0);
+
+    for (int p = 0; p < PORTS; p++) for (int l = 0; l < LANES; l++) rx_period[p][l] = lane_period(257);
+    check_late_lane_resets(257);
+    settle_all("after the late-lane resets at +257 ppm");
+    for (int p = 0; p < PORTS; p++) begin
+      far_packet_limit[p] = 4;
+      down_packet_limit[p] = 4;
+    end
+    traffic(1'b1);
+    #300.0;
+    drain_and_check(3000.0);
+    skew_watch = 1'b0;
+    $display("widest lane skew at the pins %0.3f ns", widest_skew);
+    if (widest_skew > SKEW_LIMIT_NS + 0.001) begin
+      fail($sformatf("lane skew at the pins reached %0.3f ns, beyond the tolerated %0.1f ns", widest_skew,
+                     SKEW_LIMIT_NS));
+    end
     run_test_mode();
   endtask
 
