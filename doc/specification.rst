@@ -315,7 +315,10 @@ is spread over at most 8 cycles. The rule has to meet three limits:
 
 A lane 8 or more cycles behind every other lane at such a clear therefore
 can't be told from one that leads them by 16 - g cycles, and its COM is paired
-with their next ones, a training cycle off. Within the budget this needs the
+with their next ones, a training cycle off. The link then trains, because
+every training cycle is the same, and its words are wrong until the next
+skip packet's COMs fail to pair, which is an alignment error and retrains
+the link. Within the budget this needs the
 whole 6 ns, the rounding and at least one fill extreme against one lane, with
 the other seven lanes within a cycle of each other. The limit comes from the
 length of the training cycle, so a deeper FIFO does not raise it, and
@@ -326,7 +329,7 @@ that).
 line skew is ``DESKEW_DEPTH - 4`` ns up to the 6 ns that a depth of 10 gives.
 The first synthesis gave 38,000 cells a partition at a depth of 12, well above
 the 24,000 estimate, so the depth is 10, the least that meets the
-requirement.
+requirement apart from the case above.
 
 Receive link
 ~~~~~~~~~~~~
