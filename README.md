@@ -79,7 +79,7 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | data-packet words on the link (`link_words_pct`) | at least 99% | 99.57% | bench `+test=workload` |
 | host beats per hclk (`host_beats_pct`) | at least 99% | 99.65% | bench `+test=workload` and `host_rate` |
 | credit loop, freed word to new credit at the pins | 12 lclk + 1 hclk (12.909 ns) | 11.82 ns worst | bench `+test=credit_loop` |
-| tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10) | bench `+test=skew_extremes` |
+| tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10), except a lane 8 or more lclk cycles behind all others when a clear splits a training COM (specification, Deskew) | bench `+test=skew_extremes` and `scan_clock` (resets at every alignment of 6 ns) |
 | partition cells | 24,000 estimated, 48,000 ceiling | 33,636 synthesized | sign-off of link_port, commit c78abd0 |
 | partition utilization of the L, outline | 58%, at most 12,400 um2 | 57.8% routed (commit 715cc5c), 12,389 um2 | `make targets-port`, sign-off of link_port (goals), commits 715cc5c and 6f13218 |
 | partition setup at SS, hold at FF, both modes | met | +22.1 ps, +10.8 ps (extracted) | sign-off of link_port, commit 6f13218 |
@@ -181,6 +181,14 @@ The RTL is frozen at commit 9282082. Later RTL changes need a reason from a
 report, a review or a failing test, given in their commit message. Since the
 freeze, commit 71cb5c4 changed the host up bus pin stage for the sign-off
 slack report's worst path, with a proof of equivalence at its outputs.
+Five link port bugs found by simulation from the slice's pins were mended
+after it, each with a bench check that fails on the RTL of commit c7134f1:
+receive_link takes nothing that arrives after the link leaves `up`
+(a898775), link_training counts a TS set only with D21.5 on every lane
+(1be1c34), port_registers loses a waiting response with the link
+(e5dad30), the decoder sets the running disparity after 000111, 111000,
+0011 and 1100 as IEEE 802.3 36.2.4.4 gives (221a09a), and the deskew drops
+an orphan COM instead of pairing a training cycle apart (7887afa).
 
 ## Required tools
 
