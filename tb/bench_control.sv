@@ -41,6 +41,7 @@ package bench_control;
   logic        far_link_loss_allowed [PORTS] = '{default: 1'b0};
   int          far_skip_start [PORTS] = '{default: 990};
   logic        far_training_faults [PORTS] = '{default: 1'b0};
+  logic        far_training_skips [PORTS] = '{default: 1'b0};
   int          far_skip_swing [PORTS] = '{default: 0};
   int          far_violation_lane [PORTS] = '{default: 3};
   int          far_stray_skips [PORTS] = '{default: 3};

@@ -281,11 +281,13 @@ module far_end_port
     add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
     add_skip_part(2);
 
-    // Before our ack, the second set can carry a reserved bit and the third lose its TS1, as line errors would
+    // Before our ack, the second set can carry a reserved bit and the third lose its TS1, as line errors would.
+    // A SKP word between TS0 and TS1 is stripped by the slice's deskew and leaves a gap in its words.
     for (int set = 0; set < 4; set++) begin
       logic faulty;
       faulty = far_training_faults[PORT] && !ack_send;
       add_slot(control_word(SYMBOL_TSM), 8'hFF, SLOT_WORD, 1'b0);
+      if (far_training_skips[PORT]) add_slot(control_word(SYMBOL_SKP), 8'hFF, SLOT_WORD, 1'b0);
       if (faulty && set == 2) add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
       else add_slot(control_word(SYMBOL_TS1), 8'h00, SLOT_WORD, 1'b0);
       add_slot(faulty && set == 1 ? ts2 | 64'h0000_0100_0000_0000 : ts2, 8'h00, SLOT_WORD, 1'b0);

@@ -1488,8 +1488,12 @@ module link_slice_tb;
   task automatic run_credit_loop();
     real limit_ns;
     set_lanes(300, 3);
+
+    // A stripped SKP leaves a gap in the slice's words between TS0 and TS1, and every TS set must still count
+    for (int p = 0; p < PORTS; p++) far_training_skips[p] = 1'b1;
     reset_all();
-    wait_links(5000.0, "after reset");
+    wait_links(5000.0, "after reset with a SKP between TS0 and TS1 of every TS set");
+    for (int p = 0; p < PORTS; p++) far_training_skips[p] = 1'b0;
     loop_mode = 1'b1;
     for (int p = 0; p < PORTS; p++) far_lengths[p] = LENGTH_LONGEST;
 
@@ -1721,9 +1725,12 @@ module link_slice_tb;
     settle_all("after packets sent before a retrain");
   endtask
 
-  // Lanes at the whole tolerated skew: every lane of every port at one ppm, lane 3 later than lane 6 by exactly 6 ns
-  // and the others by 0.035 to 2.226 ns. Lane L of every port shares one clock.
-  real late_lane_lag [LANES] = '{0.035, 2.226, 1.1, 6.0, 1.5, 0.3, 0.0, 0.6};
+  // Lanes at the whole tolerated skew: every lane of every port at one ppm, lags of 0.035 to 2.226 ns, and on each
+  // port its own late lane, which whole symbols take to within 6 ns of lane 0. Lane L of every port shares one
+  // clock, because each distinct clock edge costs the simulator more than the logic it clocks.
+  localparam real SKEW_LIMIT_NS = 6.0;
+  real late_lane_lag [LANES] = '{0.035, 2.226, 1.1, 0.995, 1.5, 0.3, 0.995, 0.6};
+  int  late_lane [PORTS] = '{6, 3, 4, 7};
 
   task automatic set_late_lane(input int ppm);
     for (int p = 0; p < PORTS; p++) begin
@@ -1732,6 +1739,9 @@ module link_slice_tb;
         rx_period[p][l] = lane_period(ppm);
         symbols = late_lane_lag[l] / rx_period[p][l];
         lane_skew[p][l] = int'($floor(symbols));
+        if (l == late_lane[p]) begin
+          lane_skew[p][l] += int'($floor((SKEW_LIMIT_NS + late_lane_lag[0] - late_lane_lag[l]) / rx_period[p][l]));
+        end
         lane_slip[p][l] = 0;
         rx_phase[p][l] = 0.4 + (symbols - $floor(symbols)) * rx_period[p][l];
       end
@@ -1739,7 +1749,6 @@ module link_slice_tb;
   endtask
 
   // Spread of each comma across the lanes at the slice's pins, which must stay within the tolerated 6 ns
-  localparam real SKEW_LIMIT_NS = 6.0;
   logic    skew_watch = 1'b0;
   realtime comma_seen [PORTS][LANES] = '{default: '{default: -1000.0}};
   real     widest_skew = 0.0;
@@ -1759,13 +1768,13 @@ module link_slice_tb;
             comma_seen[p][l] = previous_edge + real'(offset) * rx_period[p][l] / 10.0;
           end
         end
-        if (l == 3 && comma_seen[p][3] > previous_edge - 0.001) begin
+        if (l == late_lane[p] && comma_seen[p][l] > previous_edge - 0.001) begin
           real earliest;
           real latest;
-          earliest = comma_seen[p][3];
-          latest = comma_seen[p][3];
+          earliest = comma_seen[p][l];
+          latest = comma_seen[p][l];
           for (int lane = 0; lane < LANES; lane++) begin
-            if (comma_seen[p][lane] > comma_seen[p][3] - 12.0 && comma_seen[p][lane] < comma_seen[p][3] + 12.0) begin
+            if (comma_seen[p][lane] > comma_seen[p][l] - 12.0 && comma_seen[p][lane] < comma_seen[p][l] + 12.0) begin
               if (comma_seen[p][lane] < earliest) earliest = comma_seen[p][lane];
               if (comma_seen[p][lane] > latest) latest = comma_seen[p][lane];
             end
@@ -1778,8 +1787,7 @@ module link_slice_tb;
     end
   end
 
-  // Release port p's reset lead symbols before a training comma of the late lane. Every port's lane 3 runs on the
-  // same clock, so port 0's pin gives the edges.
+  // Release port p's reset lead symbols before a training comma of its late lane
   task automatic release_before_comma(input int p, input int lead);
     logic [9:0]  previous;
     logic [18:0] window;
@@ -1787,15 +1795,17 @@ module link_slice_tb;
     logic        seen;
     logic        training;
     realtime     limit;
-    previous = rx_data[p][3];
+    int          late;
+    late = late_lane[p];
+    previous = rx_data[p][late];
     since_comma = 0;
     seen = 1'b0;
     training = 1'b0;
     limit = $realtime + 300.0;
     while (!(training && since_comma == TRAINING_SYMBOLS - lead) && $realtime < limit) begin
-      @(posedge pin_rx_clk[0][3]);
-      window = {rx_data[p][3][8:0], previous};
-      previous = rx_data[p][3];
+      @(posedge pin_rx_clk[p][late]);
+      window = {rx_data[p][late][8:0], previous};
+      previous = rx_data[p][late];
       since_comma++;
       for (int offset = 0; offset < 10; offset++) begin
         if (window[offset +: 10] == COMMA_MINUS || window[offset +: 10] == COMMA_PLUS) begin
@@ -1805,7 +1815,9 @@ module link_slice_tb;
         end
       end
     end
-    if (!training) fail($sformatf("port %0d lane 3: no training commas from the far end while the port was in reset", p));
+    if (!training) begin
+      fail($sformatf("port %0d lane %0d: no training commas from the far end while the port was in reset", p, late));
+    end
     #0.5;
     port_rst_n[p] = 1'b1;
     reset_registers(p);
@@ -1819,8 +1831,8 @@ module link_slice_tb;
     released = $realtime;
     while (!port_up(p) && $realtime < released + LATE_LANE_TRAIN_NS) @(posedge hclk);
     if (!port_up(p)) begin
-      fail($sformatf("port %0d: not up %0.0f ns after a reset released %0d symbols before the late lane's COM (%0d ppm, 6 ns skew)",
-                     p, LATE_LANE_TRAIN_NS, lead, ppm));
+      fail($sformatf("port %0d: not up %0.0f ns after a reset released %0d symbols before the COM of late lane %0d (%0d ppm)",
+                     p, LATE_LANE_TRAIN_NS, lead, late_lane[p], ppm));
     end
   endtask
 
