@@ -1,5 +1,5 @@
 # Project timing checks on the final netlists and parasitics: flat timing,
-# Gray buses and clock budgets. Included from the Makefile.
+# Gray buses, clock budgets and clock slew. Included from the Makefile.
 
 CHECK_BUILD ?= $(PROJECT_DIR)/build/checks
 CHECK_TIMEOUT ?= 3600
@@ -73,7 +73,7 @@ check_logs = status=0; for log in $(2); do \
 run_mode = $(word 1,$(subst _, ,$(1)))
 run_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: flat-timing gray-report clock-budget
+.PHONY: flat-timing gray-report clock-budget clock-slew clock-slew-bad
 
 # Flat timing: setup at SS and hold at FF, in both modes, with the top's SDC
 FLAT_SDC_func ?= constraints/link_slice.flat.sdc
@@ -128,3 +128,34 @@ clock-budget: $(CHECK_SEQ_LIBS)
 	$(call check_session,$(CHECK_LEVEL),func,SS,$(BUDGET_SDC),clock_budget.tcl,$(BUDGET_DIR)/SS.log)
 	sed -n '/^clock /,$$p' $(BUDGET_DIR)/SS.log
 	$(call check_logs,clock budget,$(BUDGET_DIR)/SS.log)
+
+# Clock-network slew at SS and FF in both modes, on each level alone, against
+# the clock-path limits that the level's mode and flow SDCs set. A level whose
+# SDCs set none passes with a note and reads no layout.
+CLOCK_SLEW_LEVELS ?= port slice
+CLOCK_SLEW_DIR = $(CHECK_BUILD)/clock_slew
+CLOCK_SLEW_RUNS = $(foreach level,$(CLOCK_SLEW_LEVELS),$(foreach mode,func shift,$(level)_$(mode)_SS $(level)_$(mode)_FF))
+slew_level = $(word 1,$(subst _, ,$(1)))
+slew_mode = $(word 2,$(subst _, ,$(1)))
+slew_corner = $(word 3,$(subst _, ,$(1)))
+clock_slew_session = $(call check_session,$(call slew_level,$(1)),$(call slew_mode,$(1)),$(call slew_corner,$(1)),\
+	constraints/$(level_top_$(call slew_level,$(1))).$(call slew_mode,$(1)).sdc,clock_slew.tcl,$(2),CLOCK_SLEW_SDC=$(3))
+
+clock-slew: $(addprefix clock-slew-,$(CLOCK_SLEW_RUNS))
+	$(call check_logs,clock slew,$(foreach run,$(CLOCK_SLEW_RUNS),$(CLOCK_SLEW_DIR)/$(run).log))
+
+clock-slew-%: $(CHECK_SEQ_LIBS)
+	$(call clock_slew_session,$*,$(CLOCK_SLEW_DIR)/$*.log,constraints/$(level_top_$(call slew_level,$*)).flow.sdc)
+	sed -n '/^\(pins \|fail\|clock slew\)/,$$p' $(CLOCK_SLEW_DIR)/$*.log
+
+# The partition against a limit below its own tree's slews, and against a
+# limit that only a condition sets, which the check can't read: both fail
+clock-slew-bad: $(CHECK_SEQ_LIBS)
+	$(call clock_slew_session,port_func_SS,$(CLOCK_SLEW_DIR)/bad_tight.log,tests/cases/clock_slew_tight.sdc)
+	tail -n 2 $(CLOCK_SLEW_DIR)/bad_tight.log
+	grep -q "^clock slew port func SS: FAIL, [0-9]* of [0-9]* clock-network pins over the limit" $(CLOCK_SLEW_DIR)/bad_tight.log
+	test "$$(tail -n 1 $(CLOCK_SLEW_DIR)/bad_tight.log)" = "exit 1"
+	$(call clock_slew_session,port_func_SS,$(CLOCK_SLEW_DIR)/bad_conditional.log,tests/cases/clock_slew_conditional.sdc)
+	tail -n 2 $(CLOCK_SLEW_DIR)/bad_conditional.log
+	grep -q "^clock slew port func SS: FAIL, .*set_max_transition inside another command" $(CLOCK_SLEW_DIR)/bad_conditional.log
+	test "$$(tail -n 1 $(CLOCK_SLEW_DIR)/bad_conditional.log)" = "exit 1"

@@ -21,7 +21,7 @@ commit=$(git rev-parse --short HEAD)
 } > "$table"
 
 # Inputs by content
-check_scripts=(scripts/check_targets.tcl scripts/clock_budget.tcl scripts/flat_timing.tcl
+check_scripts=(scripts/check_targets.tcl scripts/clock_budget.tcl scripts/clock_slew.tcl scripts/flat_timing.tcl
   scripts/gray_report.tcl scripts/ir_report.py scripts/signoff_all.sh scripts/report_timing.tcl
   scripts/save_picture.tcl scripts/save_picture_view.tcl)
 exclude=()
@@ -143,6 +143,7 @@ own() {
 own flat_timing "$own_key" one make flat-timing
 own gray_report "$own_key" one make gray-report
 own clock_budget "$own_key" one make clock-budget
+own clock_slew "$own_key" one make clock-slew
 own targets_port "$own_key" one make targets-port
 own targets_slice "$own_key" one make targets-slice
 own scan_shift_port "$own_key" one make scan-shift SHIFT_STAGE=6_final.odb

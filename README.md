@@ -214,6 +214,7 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 | `make flat-timing` | both levels flat in sta, setup at SS and hold at FF, both modes |
 | `make gray-report` | every Gray bus at SS and FF: bit spread and source-to-synchronizer delay (`CHECK_LEVEL=port`, `slice` or `flat`) |
 | `make clock-budget` | clock insertion and skew against the budgets (`CHECK_LEVEL` as above) |
+| `make clock-slew`, `clock-slew-bad` | slew at every clock-network pin of each level, at SS and FF in both modes, against the clock-path limits that the level's SDCs set, and the check's two bad cases |
 | `make scan-shift`, `scan-shift-slice` | shift through every chain of the partition, and of the top with its partitions |
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
 | `make ir-report` | both levels' static drops added per rail against 2.5% |
