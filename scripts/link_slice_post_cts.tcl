@@ -102,8 +102,9 @@ foreach port {0 1 2 3} {
 
 # SRAM clock pins: a buffer of their own at each pin, fed from the net that
 # feeds the nearest leaf buffer, so that an SRAM is clocked like the
-# registers around it and no leaf takes its 25 fF pin on top of its flops
-set sram_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
+# registers around it and no leaf takes its 25 fF pin on top of its flops.
+# A BUFx4 drove that pin with a 75 ps slew at SS.
+set sram_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
 set pin_offset [ord::microns_to_dbu 1.0]
 set hooked 0
 foreach entry $::link_slice_sram_clocks {
@@ -178,6 +179,240 @@ foreach inst [$block getInsts] {
 puts "link_slice post cts: $removed lclk delay buffers of the tree builder removed"
 estimate_parasitics -placement
 
+# Clock slew. The tree builder sizes its tree to Liberty's 320 ps and leaves
+# the wires from the ports to its roots unbuffered, which at SS put scan_clk
+# at 306 ps and the lclk ports at 103 ps against the flow SDC's 50 ps. Each
+# round takes the clock nets over the target on placement parasitics, which
+# keeps 10 ps for routing. The driver is sized up first. Past a BUFx16f, its
+# loads more than 30 um away get a buffer of their own at their centre, or
+# are halved across their spread where all of them are that far. A single
+# heavy load (partition, SRAM, mux) gets one beside it, a buffer input or a
+# wire over 60 um one halfway. A port or a mux gets a buffer beside it for
+# the whole net.
+proc ::link_slice_iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+proc ::link_slice_centroid {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [link_slice_iterm_xy $iterm] x y
+        incr sx $x
+        incr sy $y
+    }
+    return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+proc ::link_slice_halves {iterms} {
+    set keyed [lmap iterm $iterms {list {*}[link_slice_iterm_xy $iterm] $iterm}]
+    set xs [lmap item $keyed {lindex $item 0}]
+    set ys [lmap item $keyed {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+proc ::link_slice_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Clock nets from the clock sources through every cell whose output carries
+# a clock, each with the worst slew of its pins
+proc ::link_slice_clock_nets {} {
+    sta::find_timing_cmd 1
+    set queue {}
+    foreach clock [all_clocks] {
+        lappend queue {*}[get_property $clock sources]
+    }
+    set visited {}
+    set nets {}
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+        set pin [lindex $queue $next]
+        set name [get_full_name $pin]
+        if {[dict exists $visited $name] || ![llength [get_property $pin clocks]]} {
+            continue
+        }
+        dict set visited $name 1
+        set driving [expr {[$pin is_top_level_port] || [get_property $pin direction] eq "output"}]
+        if {[$pin is_top_level_port]} {
+            set net [[$pin term] net]
+        } else {
+            set net [$pin net]
+        }
+        if {!$driving} {
+            foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+                if {[llength [get_property $output clocks]]} {
+                    lappend queue $output
+                }
+            }
+        }
+        if {$net eq "NULL"} {
+            continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set net_name [get_full_name $net]
+        if {![dict exists $nets $net_name] || $slew > [lindex [dict get $nets $net_name] 0]} {
+            dict set nets $net_name [list $slew $net]
+        }
+        if {$driving} {
+            set loads [$net connected_pin_iterator]
+            while {[$loads has_next]} {
+                set load [$loads next]
+                if {[$load is_leaf] && [get_property $load direction] ne "output"} {
+                    lappend queue $load
+                }
+            }
+            $loads finish
+        }
+    }
+    return [dict values $nets]
+}
+
+# A cell that lands in a channel joins the channel's fence
+proc ::link_slice_fence {inst} {
+    lassign [$inst getLocation] x y
+    foreach group [[ord::get_db_block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL" || ![string match channel_* [$group getName]]} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+                return
+            }
+        }
+    }
+}
+
+proc ::link_slice_clock_buffer {net loads x y} {
+    set block [ord::get_db_block]
+    set name clock_slew_$::clock_buffers
+    incr ::clock_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    link_slice_fence $buffer
+}
+
+set clock_slew_target 40
+set clock_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set far_distance [ord::microns_to_dbu 30]
+set long_wire [ord::microns_to_dbu 60]
+set edge_distance [ord::microns_to_dbu 5]
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 1]
+set ::clock_buffers 0
+set resized 0
+for {set round 1} {$round <= 12} {incr round} {
+    set over {}
+    foreach entry [link_slice_clock_nets] {
+        lassign $entry slew net
+        if {$slew > $clock_slew_target} {
+            lappend over [sta::sta_to_db_net $net]
+        }
+    }
+    set repaired 0
+    set left 0
+    foreach net $over {
+        set loads [link_slice_loads $net]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            # A PHY lane clock runs from its port straight onto the partition
+            # pin at the die edge, with no row between
+            set bterm [lindex [$net getBTerms] 0]
+            lassign [link_slice_center [$bterm getBBox]] x y
+            set at_edge 1
+            foreach iterm $loads {
+                lassign [link_slice_iterm_xy $iterm] load_x load_y
+                if {[[[$iterm getInst] getMaster] getName] ne "link_port" || abs($load_x - $x) + abs($load_y - $y) > $edge_distance} {
+                    set at_edge 0
+                }
+            }
+            if {$at_edge} {
+                incr left
+                continue
+            }
+            set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+            set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+            link_slice_clock_buffer $net $loads $x $y
+            incr repaired
+            continue
+        }
+        set inst [$driver getInst]
+        set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+        lassign [link_slice_iterm_xy $driver] x y
+        if {$size < 0} {
+            link_slice_clock_buffer $net $loads $x $y
+        } elseif {$size < [llength $clock_sizes] - 1} {
+            $inst swapMaster [$db findMaster [lindex $clock_sizes $size+1]]
+            incr resized
+        } else {
+            set far {}
+            foreach iterm $loads {
+                lassign [link_slice_iterm_xy $iterm] load_x load_y
+                if {[llength $loads] == 1 || abs($load_x - $x) + abs($load_y - $y) > $far_distance} {
+                    lappend far $iterm
+                }
+            }
+            if {![llength $far]} {
+                incr left
+                continue
+            }
+            set groups [list $far]
+            if {[llength $far] > 1 && [llength $far] == [llength $loads]} {
+                set groups [link_slice_halves $far]
+            }
+            set added 0
+            foreach group $groups {
+                lassign [link_slice_centroid $group] group_x group_y
+                set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+                if {[llength $group] == 1 && ($distance > $long_wire || [link_slice_is_buffer [[lindex $group 0] getInst]])} {
+                    if {$distance < $edge_distance} {
+                        continue
+                    }
+                    set group_x [expr {($x + $group_x) / 2}]
+                    set group_y [expr {($y + $group_y) / 2}]
+                }
+                link_slice_clock_buffer $net $group $group_x $group_y
+                incr added
+            }
+            if {!$added} {
+                incr left
+                continue
+            }
+        }
+        incr repaired
+    }
+    puts "link_slice post cts: clock slew round $round, [llength $over] nets over $clock_slew_target ps, $repaired repaired, $left left"
+    if {!$repaired} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "link_slice post cts: clock slew, $resized buffers sized up, $::clock_buffers added"
+
 set delay_master BUFx2_ASAP7_75t_R
 lassign [link_slice_view_latency slow lclk] internal_min internal_max
 set internal [expr {($internal_min + $internal_max) / 2}]
@@ -231,3 +466,25 @@ check_placement -verbose
 estimate_parasitics -placement
 puts "link_slice post cts: clocks after repair"
 link_slice_report_clocks
+
+# The PHY lane clocks' port nets end on partition pins and stay out of the count
+set over 0
+set worst 0
+foreach entry [link_slice_clock_nets] {
+    lassign $entry slew net
+    set net [sta::sta_to_db_net $net]
+    set own [expr {[$net getFirstOutput] ne "NULL"}]
+    foreach iterm [link_slice_loads $net] {
+        if {[[[$iterm getInst] getMaster] getName] ne "link_port"} {
+            set own 1
+        }
+    }
+    if {!$own} {
+        continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $clock_slew_target} {
+        incr over
+    }
+}
+puts [format "link_slice post cts: clock nets of the top's own cells, worst slew %.1f ps, %d over %d ps" $worst $over $clock_slew_target]
