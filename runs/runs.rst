@@ -500,3 +500,13 @@ as the record of what each run decided.
      - 0 (router)
      - not read
      - signoff_all, slice_closure
+   * - make signoff, clean clone of commit 13b8581 (the five link port mends)
+     - both
+     - partition: full sign-off, SIGNOFF PASS; top: detailed routing, stopped in its second pass
+     - partition +22.5; top +12.0 after global-route repair (estimates)
+     - not read
+     - partition +8.4 (sign-off, FF); top not timed after its hold repair
+     - 0 (top global routing)
+     - partition 0; top 21,559 after the first detailed-routing pass
+     - partition cell area 5,196.7
+     - port_mends

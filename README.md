@@ -28,21 +28,28 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**.
 
-The partition `link_port` is **SIGNOFF PASS** in both modes (28 checks)
-at the specification's outline, built in the working build folder at commit
-6f13218: the L is 81.6 x 151.7 um (12,389 um2 against the goal of at most
-12,400), with setup +22.1 ps at SS in func mode, hold +10.8 ps at FF in
-both modes, 0 router and drc markers and 0.29% of static drop
-(runs/port_outline.rst, fourth run). Its flow SDC holds the scan inputs 20
-ps earlier than sign-off does: built from a clean checkout at commit
-73ac21a without that, it had missed shift-mode hold by 3.7 ps at a scan
-input, because sign-off picks the reference register of the scan inputs on
-its own extraction. Built from a clean checkout by `make signoff` at
-commit b6b2a92 it is SIGNOFF PASS with the same figures (runs/signoff_all.rst).
-Its hold buffers, by class, are
+The partition `link_port` is **SIGNOFF PASS** in both modes (27 checks) on
+the RTL with the five link port mends, built from synthesis by `make signoff`
+in a clean clone at commit 13b8581: the L is 81.6 x 151.7 um (12,389 um2
+against the goal of at most 12,400), with setup +22.5 ps at SS in func mode,
+hold +8.4 ps at FF, 0 router and drc markers and 0.27% of static drop
+(runs/port_mends.rst). The lock item was not applicable in that clone. On
+the RTL before the mends it was SIGNOFF PASS at commit 6f13218 (28 checks,
+with the lock) and from a clean checkout at commit b6b2a92
+(runs/port_outline.rst, runs/signoff_all.rst). Its flow SDC holds the scan
+inputs 20 ps earlier than sign-off does: built from a clean checkout at
+commit 73ac21a without that, it had missed shift-mode hold by 3.7 ps at a
+scan input, because sign-off picks the reference register of the scan
+inputs on its own extraction. Its hold buffers, by class, are
 in runs/port_outline.rst: 2,837 at the outline, of which 956 delay the PHY
 receive inputs, because the lane trees still take 249 to 323 ps against the
 100 ps planned. `make targets-port` and `make scan-shift` pass on it.
+
+The top has not yet been laid out on the mended partition: its rebuild
+from synthesis reached detailed routing and was stopped there
+(runs/port_mends.rst), so every top figure below is of the partition
+before the mends. The clock-net repair of the top's post-tree step (commit
+a90b491) is newer than that rebuild and is measured only at the tree stage.
 
 The top `link_slice` is closest to closure on the sixth top (flow of commit
 6f13218), repaired by the ECO stage's func round of commit a710958 and its
@@ -80,11 +87,11 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | host beats per hclk (`host_beats_pct`) | at least 99% | 99.65% | bench `+test=workload` and `host_rate` |
 | credit loop, freed word to new credit at the pins | 12 lclk + 1 hclk (12.909 ns) | 11.82 ns worst | bench `+test=credit_loop` |
 | tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10), except a lane 8 or more lclk cycles behind all others when a clear splits a training COM (specification, Deskew) | bench `+test=skew_extremes` and `scan_clock` (resets at every alignment of 6 ns) |
-| partition cells | 24,000 estimated, 48,000 ceiling | 33,636 synthesized | sign-off of link_port, commit c78abd0 |
+| partition cells | 24,000 estimated, 48,000 ceiling | 34,164 synthesized | sign-off of link_port, clean clone of commit 13b8581 |
 | partition utilization of the L, outline | 58%, at most 12,400 um2 | 57.8% routed (commit 715cc5c), 12,389 um2 | `make targets-port`, sign-off of link_port (goals), commits 715cc5c and 6f13218 |
-| partition setup at SS, hold at FF, both modes | met | +22.1 ps, +10.8 ps (extracted) | sign-off of link_port, commit 6f13218 |
-| partition routing, DRC, LVS | clean | clean | sign-off of link_port, commit 6f13218 |
-| partition static IR drop | 1.0% (its share of 2.5%) | 0.29% (worst rail, 2.0 mV) | sign-off of link_port, commit 6f13218 |
+| partition setup at SS, hold at FF, both modes | met | +22.5 ps, +8.4 ps (extracted) | sign-off of link_port, clean clone of commit 13b8581 |
+| partition routing, DRC, LVS | clean | clean | sign-off of link_port, clean clone of commit 13b8581 |
+| partition static IR drop | 1.0% (its share of 2.5%) | 0.27% (worst rail, 1.9 mV) | sign-off of link_port, clean clone of commit 13b8581 |
 | lane clock insertion and skew | 350 ps, 80 ps | 249 to 323 ps (mean at SS), at most 35 ps | `make hold-census`, commit 715cc5c |
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 289.9 to 315.6 ps from the cells behind the pin in the partition-level check; 283.5 to 324.9 ps on the first top's flat layout | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
@@ -99,11 +106,12 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | SLVT cells | at most 32% per level | partition 0.3%, top 2.4% (final top (last repair stage, commit 08dd682)) | `make targets-port`, `targets-slice` |
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the final top, 693 shift cycles (`make signoff` at commit 08dd682) | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
-| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors 93, proved equivalent by `make mutant-proofs`, and 105, undecided) | `signoff run --only mutants` on link_slice, commit 756ca94 |
-| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off of link_port in `make signoff` at commit 08dd682 (bench of commit 68fb1bd); first at commit e402167 |
+| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (survivors 26, 93 and 108; 26 survives the bench's check written for it) | `signoff run --only mutants` on link_slice, bench of commit b151578 |
+| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | sign-off of link_port, clean clone of commit 13b8581 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
+| clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top: not measured on a routed layout; at the tree stage with the clock-net repair, 32 PHY lane clock pins at 64 to 113 ps, every other pin at most 43.0 ps (SS func) | `make clock-slew`, runs/port_mends.rst |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (28 pass, commit 6f13218, working build folder; 27 pass from a clean checkout at commit b6b2a92, lock not applicable there); link_slice, sixth top, trial of b6b2a92: **SIGNOFF FAIL** (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals); stage of a710958: SIGNOFF FAIL (25 pass, setup -58.5 ps) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** on the mended RTL (27 pass, clean clone of commit 13b8581, lock not applicable there; before the mends 28 pass at commit 6f13218 with the lock); link_slice not yet signed off on the mended partition; link_slice, sixth top, trial of b6b2a92: **SIGNOFF FAIL** (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals); stage of a710958: SIGNOFF FAIL (25 pass, setup -58.5 ps) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -111,6 +119,25 @@ table (runs/runs.rst) lists every run that decided something.
 
 Known open points:
 
+- The top is not yet laid out on the mended partition, nor with the
+  clock-net repair of its post-tree step (runs/port_mends.rst).
+- The PHY lane clocks 0, 1, 2 and 6 of every port read up to 113 ps at the
+  top's ports against the top's 50 ps clock-path limit, because each runs
+  straight onto the partition pin; a buffer at those pins inside the
+  partition is needed (signoff/pending, clock-slew).
+- The deskew pairs a training cycle apart when a clear splits the COMs of a
+  lane that is 8 or more lclk cycles behind every other lane, which the
+  6 ns budget allows only with the rounding and an elastic buffer at the
+  extreme of its fill; the link then retrains at the next skip packet and
+  loses the words between (specification, Deskew).
+- Mutant 26 of the top's draw (`link_training`, `step[0]` inverted on its
+  hold path) survives: the credit_loop run's SKP inside every TS set does
+  not make a gap of an odd length reliably.
+- The receive link does not read the code-error flag of a header word, so
+  a disparity error that leaves the header's bytes intact does not drop the
+  packet (specification, Receive link).
+- The bench's 12 runs take 50 to 63 s together, over the 40 s that the
+  sign-off tool advises for its gate-level and mutant runs.
 - The top's ECO stage closes on one placement and not on another: on the
   clean checkout's top its func round's new long-wire buffer nets were
   detoured by incremental global routing (runs/slice_closure.rst). The
