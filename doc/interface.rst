@@ -273,7 +273,7 @@ counter at ``FFFF`` and a further event                  the counter stays at ``
 a link loss while a response waits                       the response is lost with the link. A ``LANE_ENABLE`` or
                                                          ``POLARITY`` write still applies at that retrain, and any other
                                                          write has already taken effect.
-link not up 4,096 cycles after such a write              ``LANE_ENABLE`` returns to ``FF`` and ``POLARITY[8]`` to 0, and
+link not up 4,096 cycles after the retrain of the write  ``LANE_ENABLE`` returns to ``FF`` and ``POLARITY[8]`` to 0, and
                                                          the link trains again
 ``CREDIT_LIMIT`` write below the words outstanding       no data packet starts until the freed count brings the
                                                          outstanding words plus the next packet within the new limit
