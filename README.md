@@ -11,8 +11,9 @@ clock per port each way.
 
 ![link_port after routing: the L with the PHY pins on the south edge of its west arm and the top-facing pins on the north edge](doc/images/link_port_routed.png)
 
-*The partition after detailed routing (run record runs/port_route.rst, third
-run). Green and yellow: routing on M2 and M3; red: M4 and M5.*
+*The partition after detailed routing, on the RTL with the link port mends
+(`make signoff`, clean clone of commit 13b8581, runs/port_mends.rst). Green
+and yellow: routing on M2 and M3; red: M4 and M5.*
 
 ![link_slice after routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
 
