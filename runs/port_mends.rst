@@ -57,6 +57,11 @@ global-route estimates and put in 385 hold buffers. Detailed routing read
 its second pass at the end of the working time, so this top has no routed
 database, ECO stage, sign-off or own checks.
 
+A second call at commit 18232f7 kept the partition's seven stages by
+content, as its inputs had not changed, and started the top again from
+synthesis with the clock-net repair. It was still running when the working
+time ended, so it has no result here.
+
 Clock slew
 ----------
 
