@@ -40,8 +40,10 @@ static IR drop, worst rail  0.29%                 0.27% (VDD)
 mutants, all / control      27 of 30, 15 of 20    28 of 30, 15 of 20
 ==========================  ====================  ====================
 
-The clone had no locked limits beside it, so the lock item was not
-applicable. Stage times: synthesis 3, floorplan 2, placement 6, tree 4,
+Run again with the bench of commit 18232f7 (each port's own late lane, a
+SKP inside every TS set) on the same layout, it is SIGNOFF PASS with 27
+checks as well. The clone had no locked limits beside it, so the lock item
+was not applicable. Stage times: synthesis 3, floorplan 2, placement 6, tree 4,
 routing 49, finish 3 and views 2 minutes. The deskew's orphan rule adds 40
 flops a partition.
 
@@ -99,8 +101,5 @@ What was not run
 
 The top's routing, finish, ECO stage and sign-off, and every own check of
 the top (flat timing, Gray report, clock budget, clock slew, targets, scan
-shift, IR of both levels) on the mended RTL. The partition's sign-off ran
-with the bench of commit 13b8581. The later bench commit (each port's own
-late lane, a SKP inside every TS set) ran only in the bench and mutant
-checks of the top. Mutant 26 of the top's draw (``link_training``
+shift, IR of both levels) on the mended RTL. Mutant 26 of the top's draw (``link_training``
 ``step[0]`` inverted on its hold path) still survives that bench.
