@@ -43,6 +43,8 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/scripts/link_port_pins.tcl
+# Each lane's receive clock mux fixed beside its pin, once the pins are placed
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/link_port_clock_muxes.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_LIST = $(WORK_HOME)/scan_chains.txt
 # No chain ends on a synchroniser crossing's source (the sources listed in
