@@ -167,7 +167,10 @@ which is D21.5 on a swapped pair, has its detected polarity inverted. The traini
    are ignored. A TS set with ``ack`` 0 (the peer restarting), a deskew
    alignment error, an elastic buffer overflow or underflow, or a word between
    packets that is none of header, COM, SKP, IDL and TS takes the link back to
-   ``down``. A packet in progress is dropped.
+   ``down``. A packet in progress is dropped. A TS1 or TS2 word counts as TS
+   only in its place in a TS set, as the next word after TS0 or TS1 once the
+   SKPs are stripped, so a TS1 word straight after a skip packet also takes
+   the link down.
 
 A lane that loses lock also takes the link back to ``down``. When
 ``phy_rx_valid`` falls on a lane of an up link, ``link_up`` falls no later

@@ -38,9 +38,9 @@ mutant    mutated line                                  what it changes         
           its reset (port 3, lane 2)                    gate stays shut through the reset, so its    start)
                                                         transmitter is never reset and starts at
                                                         positive disparity.
-26        ``link_training`` 159, ``step[0]`` toggles    After a skip packet with an odd number of    ``framing``
-          in cycles without a word (port 3)             SKP cycles the tracker expects TS1, so a
-                                                        stray data word passes as a training word.
+26        ``link_training`` 163, ``step[0]`` toggles    After a skip packet with an odd number of    ``framing`` (TS1 word
+          in cycles without a word (port 3)             SKP cycles the tracker expects TS1, so a     after a skip packet)
+                                                        lone TS1 word passes as a training word.
 90, 107   ``decoder_8b10b`` 140, ``k_seven_plus``       A misused alternate .7 code (``fghj`` 1000)  ``errors``
           (port 3, lanes 6 and 1)                       decodes as a K code without an error.
 92        ``link_port`` 221, lane gate delay held at    The receive gate stays open while the lane   survives, proof
@@ -607,3 +607,66 @@ Not run or not checked:
 * Coverage, and the partition's own mutant draw.
 * The bad input is the sign-off's mutant 92 and the scratch copy made from
   it. Neither is kept in the repository.
+
+A lone TS1 word after a skip packet
+-----------------------------------
+
+Mutant 26 (``link_training`` 163, ``step[0]`` inverted on the hold path of
+the TS set tracker in port 3) survived the ``framing`` run that was written
+for it. With the mutant, every lclk cycle without a deskewed word toggles
+``step[0]``, and such cycles come only where the deskew strips SKPs. After a
+skip packet with an odd number of them the tracker expects TS1. The stray
+word of ``framing`` is a payload word, which fails the TS1 compare in either
+case, so the link went down with and without the mutant. Only a word of
+D21.5 on every lane shows the difference: the mutant takes it as the TS1 of
+a set and raises no framing error.
+
+The *Link port slice specification* (Training, step 5) now says that a TS1
+or TS2 word counts as TS only in its place in a TS set, so a TS1 word straight
+after a skip packet takes the link down. ``framing`` keeps its two data
+words and then has every far end send a TS1 word straight after skip packets
+of two, three and four SKPs, and every link must go down each time. The
+elastic buffers' adds and drops move the number of words that the slice
+loses to SKPs by one now and then, which is why three counts are sent.
+
+================================================  ============================================
+case (``+test=framing``)                          result
+================================================  ============================================
+RTL, sign-off bench (seed 1)                      pass, 52 of 52 bench items
+RTL, seed 2, random start                         pass
+sign-off netlist, ``+signoff_mutant=150`` (none)  pass
+sign-off netlist, ``+signoff_mutant=26``          fails on port 3 after 3 SKPs
+mutant on every port, scratch copy, seed 1        fails on port 2 after 2 SKPs and on ports
+                                                  0, 1 and 3 after 3 SKPs
+same, two rounds, seeds 2 to 5, random start      fails on every port after 3 SKPs, each round
+================================================  ============================================
+
+The sign-off netlist rows rebuilt the bench of the mutant draw
+(``signoff run signoff/link_slice.toml --only mutants``) with its own
+``mutated.v`` and the new bench, and ran it with the draw's plusargs:
+
+::
+
+  BENCH FAIL at 2935.110 ns: port 3: TS1 word after a skip packet of 3 SKPs did not take the link down
+
+The scratch copy had the mutant written into ``link_training`` by hand, so it
+sat in all four ports. An earlier version of the check sent the three counts
+twice. Over seeds 1 to 5 the second round caught nothing that the first had
+missed, so one round is kept. At seed 1, 2 SKPs caught port 2 in the first
+round and port 0 in the second, and 4 SKPs caught no port at any seed.
+
+``framing`` went from 3 to 4 us of simulated time, and from 1.4 to 3.7 s. The
+twelve runs took 81 s together in ``signoff run signoff/link_slice.toml
+--only design,bench``, against 67 s for the old bench. Both were measured on
+three cores while other jobs loaded the machine (a build of the scratch bench
+during the first, an 8-thread detail route during the second), so the
+figures compare poorly, and the bench stays over the 40 s that sign-off
+advises, as it was before.
+
+Not run or not checked:
+
+* The full mutant draw with the new bench, so the draw's catch count is not
+  measured again. Only mutant 26 was rerun from the draw's netlist.
+* The partition's draw (``signoff/link_port.toml``), which runs the same
+  ``framing``.
+* Gate level and coverage.

@@ -45,6 +45,7 @@ package bench_control;
   int          far_skip_swing [PORTS] = '{default: 0};
   int          far_violation_lane [PORTS] = '{default: 3};
   int          far_stray_skips [PORTS] = '{default: 3};
+  logic        far_stray_ts1 [PORTS] = '{default: 1'b0};
   int          far_valid_lane [PORTS] = '{default: 0};
   int          far_valid_delay [PORTS] = '{default: -1};
   int          far_valid_blip [PORTS] = '{default: 0};

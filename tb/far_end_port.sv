@@ -402,7 +402,7 @@ module far_end_port
       return;
     end
 
-    // A data word straight after a skip packet, which no packet frames
+    // A data word straight after a skip packet, which no packet frames, or a TS1 word there, which no TS0 leads
     if (far_inject[PORT] == INJECT_STRAY_WORD && peer_seen_up[PORT]) begin
       far_inject[PORT] = INJECT_NONE;
       open_loss_window(UP, PORT);
@@ -410,7 +410,8 @@ module far_end_port
       far_skips[PORT]++;
       add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
       add_skip_part(far_stray_skips[PORT]);
-      add_slot(payload_word(UP, PORT, 32'hFFFF_FFFF, far_skips[PORT]), 8'h00, SLOT_WORD, 1'b0);
+      if (far_stray_ts1[PORT]) add_slot(control_word(SYMBOL_TS1), 8'h00, SLOT_WORD, 1'b0);
+      else add_slot(payload_word(UP, PORT, 32'hFFFF_FFFF, far_skips[PORT]), 8'h00, SLOT_WORD, 1'b0);
       return;
     end
 

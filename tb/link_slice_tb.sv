@@ -1657,10 +1657,34 @@ module link_slice_tb;
     drain_and_check(4000.0);
   endtask
 
-  // A data word straight after skip packets of three and of two SKPs must take every link down. Lanes 1 and 2 keep
-  // lane 0's skew, so that a word taken across two link words can still look like a whole header. No CRC error may
-  // be counted, because a slice parses again only after its deskew has locked on a COM, and the far end's next COM
-  // follows its last packet.
+  // A stray word straight after a skip packet on every port, which must take every link down
+  task automatic stray_word_drop(input int skips, input logic ts1);
+    realtime limit;
+    string what;
+    what = ts1 ? "TS1 word" : "data word";
+    for (int p = 0; p < PORTS; p++) begin
+      allow_loss(p);
+      trainings_before[p] = far_trainings[p];
+      far_stray_skips[p] = skips;
+      far_stray_ts1[p] = ts1;
+      far_inject[p] = INJECT_STRAY_WORD;
+    end
+    for (int p = 0; p < PORTS; p++) wait_injected(p);
+    limit = $realtime + 1000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
+      if (far_trainings[p] == trainings_before[p]) begin
+        fail($sformatf("port %0d: %0s after a skip packet of %0d SKPs did not take the link down", p, what, skips));
+      end
+    end
+    settle_all($sformatf("after a stray %0s", what));
+  endtask
+
+  // Data words after skip packets of three and of two SKPs, then TS1 words, which no TS0 leads, after two, three and
+  // four SKPs. The elastic buffers add or drop a SKP now and then, so the words that the slice loses to SKPs are not
+  // the count sent, and we send several. Lanes 1 and 2 keep lane 0's skew, so that a word taken across two link words
+  // can still look like a whole header. No CRC error may be counted, because a slice parses again only after its
+  // deskew has locked on a COM, and the far end's next COM follows its last packet.
   task automatic run_framing();
     set_lanes(300, 4);
     for (int p = 0; p < PORTS; p++) begin
@@ -1677,26 +1701,12 @@ module link_slice_tb;
     traffic(1'b1);
     #300.0;
 
-    for (int skips = 3; skips >= 2; skips--) begin
-      realtime limit;
-      for (int p = 0; p < PORTS; p++) begin
-        allow_loss(p);
-        trainings_before[p] = far_trainings[p];
-        far_stray_skips[p] = skips;
-        far_inject[p] = INJECT_STRAY_WORD;
-      end
-      for (int p = 0; p < PORTS; p++) wait_injected(p);
-      limit = $realtime + 1000.0;
-      for (int p = 0; p < PORTS; p++) begin
-        while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
-        if (far_trainings[p] == trainings_before[p]) begin
-          fail($sformatf("port %0d: data word after a skip packet of %0d SKPs did not take the link down", p, skips));
-        end
-      end
-      settle_all("after a stray data word");
-    end
+    stray_word_drop(3, 1'b0);
+    stray_word_drop(2, 1'b0);
+    for (int skips = 2; skips <= 4; skips++) stray_word_drop(skips, 1'b1);
+    for (int p = 0; p < PORTS; p++) far_stray_ts1[p] = 1'b0;
     drain_and_check(4000.0);
-    check_no_crc_errors("after the stray data words");
+    check_no_crc_errors("after the stray words");
 
     traffic(1'b1);
     #200.0;

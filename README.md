@@ -131,9 +131,6 @@ Known open points:
   6 ns budget allows only with the rounding and an elastic buffer at the
   extreme of its fill; the link then retrains at the next skip packet and
   loses the words between (specification, Deskew).
-- Mutant 26 of the top's draw (`link_training`, `step[0]` inverted on its
-  hold path) survives: the credit_loop run's SKP inside every TS set does
-  not make a gap of an odd length reliably.
 - The receive link does not read the code-error flag of a header word, so
   a disparity error that leaves the header's bytes intact does not drop the
   packet (specification, Receive link).
