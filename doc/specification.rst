@@ -610,8 +610,11 @@ Clocking
 
 Each lane's recovered clock passes its ``clock_mux`` and a ``clock_gate`` and
 drives only its lane receiver and the write side of its elastic buffer, about
-310 flops. ``lclk`` drives the rest of the partition, about 3,450 flops. The
-budgets at SS are:
+310 flops. ``lclk`` drives the rest of the partition, about 3,450 flops.
+Each lane's ``clock_mux`` is fixed in the bottom row beside its
+``phy_rx_clk`` pin before placement, so the load that the top's 50 ps
+clock-path limit sees on the pin is the mux input and a short wire, and the
+mux drives the long wire into the lane's tree. The budgets at SS are:
 
 =====================================  ==========================  ===============
 clock and sinks                        insertion from the pin      skew

@@ -510,3 +510,13 @@ as the record of what each run decided.
      - partition 0; top 21,559 after the first detailed-routing pass
      - partition cell area 5,196.7
      - port_mends
+   * - lane clock muxes beside their pins, clean clone of commit b6afc68
+     - link_port
+     - GDS and full sign-off: SIGNOFF PASS, 27 passed
+     - +22.1 (sign-off, SS)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0
+     - 0 (router and drc)
+     - cell area 5,194.9
+     - port_lane_clocks

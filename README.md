@@ -11,9 +11,10 @@ clock per port each way.
 
 ![link_port after routing: the L with the PHY pins on the south edge of its west arm and the top-facing pins on the north edge](doc/images/link_port_routed.png)
 
-*The partition after detailed routing, on the RTL with the link port mends
-(`make signoff`, clean clone of commit 13b8581, runs/port_mends.rst). Green
-and yellow: routing on M2 and M3; red: M4 and M5.*
+*The partition after detailed routing, with each lane's clock mux beside
+its pin (`make signoff`, clean clone of commit b6afc68,
+runs/port_lane_clocks.rst). Green and yellow: routing on M2 and M3; red: M4
+and M5.*
 
 ![link_slice after routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
 
@@ -107,12 +108,12 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | SLVT cells | at most 32% per level | partition 0.3%, top 2.4% (final top (last repair stage, commit 08dd682)) | `make targets-port`, `targets-slice` |
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the final top, 693 shift cycles (`make signoff` at commit 08dd682) | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
-| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (survivors 26, 93 and 108; 26 survives the bench's check written for it) | `signoff run --only mutants` on link_slice, bench of commit b151578 |
+| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (survivors 26, 93 and 108) on the bench of commit b151578; the framing run of commit 368712c catches 26 on the draw's own netlist (`+signoff_mutant=26`), and the whole draw has not been run again on that bench | `signoff run --only mutants` on link_slice, runs/bench_mutants.rst |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | sign-off of link_port, clean clone of commit 13b8581 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
-| clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top: not measured on a routed layout; at the tree stage with the clock-net repair, 32 PHY lane clock pins at 64 to 113 ps, every other pin at most 43.0 ps (SS func) | `make clock-slew`, runs/port_mends.rst |
+| clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top: not measured on a routed layout; at the tree stage with the clock-net repair (flow of commit c7134f1), 32 PHY lane clock pins at 64 to 113 ps, every other pin at most 43.0 ps (SS func); the partition of commit b6afc68, with each lane's clock mux beside its pin, gives those pins 0.59 to 0.65 fF instead of 12.5 to 14.3 fF, and its lane root nets read 51.1 to 147.1 ps at SS inside the partition | `make clock-slew`, runs/port_mends.rst, runs/port_lane_clocks.rst |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** on the mended RTL (27 pass, clean clone of commit 13b8581, lock not applicable there; before the mends 28 pass at commit 6f13218 with the lock); link_slice not yet signed off on the mended partition; link_slice, sixth top, trial of b6b2a92: **SIGNOFF FAIL** (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals); stage of a710958: SIGNOFF FAIL (25 pass, setup -58.5 ps) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** with the lane clock muxes beside their pins (27 pass, clean clone of commit b6afc68, bench of that commit, lock not applicable there; on the mended RTL before that, 27 pass at commit 13b8581; before the mends 28 pass at commit 6f13218 with the lock); link_slice not yet signed off on the mended partition; link_slice, sixth top, trial of b6b2a92: **SIGNOFF FAIL** (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals); stage of a710958: SIGNOFF FAIL (25 pass, setup -58.5 ps) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -134,8 +135,9 @@ Known open points:
 - The receive link does not read the code-error flag of a header word, so
   a disparity error that leaves the header's bytes intact does not drop the
   packet (specification, Receive link).
-- The bench's 12 runs take 50 to 63 s together, over the 40 s that the
-  sign-off tool advises for its gate-level and mutant runs.
+- The bench's 12 runs take 50 to 63 s together, and 81 s in the bench run
+  of commit 368712c on a loaded machine, over the 40 s that the sign-off
+  tool advises for its gate-level and mutant runs.
 - The top's ECO stage closes on one placement and not on another: on the
   clean checkout's top its func round's new long-wire buffer nets were
   detoured by incremental global routing (runs/slice_closure.rst). The
