@@ -108,7 +108,7 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | SLVT cells | at most 32% per level | partition 0.3%, top 2.4% (final top (last repair stage, commit 08dd682)) | `make targets-port`, `targets-slice` |
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the final top, 693 shift cycles (`make signoff` at commit 08dd682) | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
-| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (survivors 26, 93 and 108) on the bench of commit b151578; the framing run of commit 368712c catches 26 on the draw's own netlist (`+signoff_mutant=26`), and the whole draw has not been run again on that bench | `signoff run --only mutants` on link_slice, runs/bench_mutants.rst |
+| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors 93 and 108), in the CI run of commit e1ee682, whose framing run catches 26; 29 of 30 on the bench of commit b151578 | `signoff run --only mutants` on link_slice, runs/bench_mutants.rst |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | sign-off of link_port, clean clone of commit 13b8581 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
 | clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top: not measured on a routed layout; at the tree stage with the clock-net repair (flow of commit c7134f1), 32 PHY lane clock pins at 64 to 113 ps, every other pin at most 43.0 ps (SS func); the partition of commit b6afc68, with each lane's clock mux beside its pin, gives those pins 0.59 to 0.65 fF instead of 12.5 to 14.3 fF, and its lane root nets read 51.1 to 147.1 ps at SS inside the partition | `make clock-slew`, runs/port_mends.rst, runs/port_lane_clocks.rst |
