@@ -111,7 +111,7 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors 93 and 108), in the CI run of commit e1ee682, whose framing run catches 26; 29 of 30 on the bench of commit b151578 | `signoff run --only mutants` on link_slice, runs/bench_mutants.rst |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | sign-off of link_port, clean clone of commit 13b8581 |
 | coverage of lines and branches | 90% each | 99.44% and 98.76% | `signoff run --only coverage` on link_slice |
-| clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top: not measured on a routed layout; at the tree stage with the clock-net repair (flow of commit c7134f1), 32 PHY lane clock pins at 64 to 113 ps, every other pin at most 43.0 ps (SS func); the partition of commit b6afc68, with each lane's clock mux beside its pin, gives those pins 0.59 to 0.65 fF instead of 12.5 to 14.3 fF, and its lane root nets read 51.1 to 147.1 ps at SS inside the partition | `make clock-slew`, runs/port_mends.rst, runs/port_lane_clocks.rst |
+| clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top: routed before the ECO stage on the partition of commit b6afc68 (clean clone, base variant), no lane clock pin over, 17 of 8,878 pins over at SS in func mode (worst 59.9 ps at an hclk leaf buffer) and 18 of 8,728 in shift mode (65.1 ps at `clkbuf_0_scan_clk`); at the tree stage with the clock-net repair (flow of commit c7134f1), 32 PHY lane clock pins at 64 to 113 ps, every other pin at most 43.0 ps (SS func); the partition of commit b6afc68, with each lane's clock mux beside its pin, gives those pins 0.59 to 0.65 fF instead of 12.5 to 14.3 fF, and its lane root nets read 51.1 to 147.1 ps at SS inside the partition | `make clock-slew`, runs/port_mends.rst, runs/port_lane_clocks.rst |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
 | sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** with the lane clock muxes beside their pins (27 pass, clean clone of commit b6afc68, bench of that commit, lock not applicable there; on the mended RTL before that, 27 pass at commit 13b8581; before the mends 28 pass at commit 6f13218 with the lock); link_slice not yet signed off on the mended partition; link_slice, sixth top, trial of b6b2a92: **SIGNOFF FAIL** (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals); stage of a710958: SIGNOFF FAIL (25 pass, setup -58.5 ps) | `signoff run` on each level |
 
