@@ -3,9 +3,12 @@
 // Each lane strips its SKP symbols and pushes the rest into its own FIFO, and
 // all FIFOs pop together into one word when none is empty. When some heads
 // show COM and others do not, only the lanes without COM pop, so that the COMs
-// leave in the same word. A COM that waits longer than WAIT_LIMIT cycles has
-// lost its partners: before alignment its lane drops it with everything queued
-// behind it, and once aligned it is an alignment error that empties every FIFO.
+// leave in the same word. Before alignment a COM that enters a FIFO discards
+// what is queued ahead of it, so its wait at the head counts from its arrival.
+// A COM that waits longer than WAIT_LIMIT cycles has lost its partners: before
+// alignment its lane drops it with everything queued behind it, and once
+// aligned it is an alignment error that empties every FIFO. A link that goes
+// down keeps the alignment while every lane runs.
 module deskew
   import link_pkg::*;
 (
@@ -15,7 +18,6 @@ module deskew
   input  logic [LANES-1:0]      lane_control,
   input  logic [LANES-1:0]      lane_error,
   input  logic [LANES-1:0]      lane_running,
-  input  logic                  restart,
   output logic                  word_valid,
   output logic [63:0]           word_data,
   output logic [7:0]            word_control,
@@ -48,12 +50,15 @@ module deskew
   logic                   clear;
   logic [LANES-1:0]       expired;
   logic [LANES-1:0]       orphan;
+  logic [LANES-1:0]       arriving_comma;
+  logic [LANES-1:0]       seek;
 
   // Alignment decision
   logic all_running;
   logic none_empty;
   logic any_comma;
   logic all_comma;
+  logic pairing;
   logic realign;
   logic pop_all;
   logic overflow;
@@ -66,13 +71,18 @@ module deskew
   assign all_comma = &head_comma;
   assign realign = any_comma & ~all_comma;
   assign pop_all = none_empty & ~realign;
+  assign pairing = pop_all & all_comma;
   assign pop = realign ? (~empty & ~head_comma) : {LANES{pop_all}};
-  assign overflow = |(push & full & ~pop & ~orphan);
+  assign overflow = |(push & full & ~pop & ~seek);
+
+  // Before alignment, an orphan's lane and a lane taking in a COM keep only
+  // the symbol written in this cycle
+  assign seek = orphan | ({LANES{~aligned & ~pairing}} & arriving_comma);
 
   // The FIFO that overflowed has its head written over, so every FIFO is
   // cleared in the next cycle, before anything else can pop
   assign fault = overflowed | stranded;
-  assign clear = restart | ~all_running | fault;
+  assign clear = ~all_running | fault;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [10:0]             entries [DESKEW_DEPTH];
@@ -88,6 +98,7 @@ module deskew
     assign is_comma = lane_control[lane] & ~lane_error[lane] & (lane_data[lane] == SYMBOL_COM);
     assign is_skip = lane_control[lane] & ~lane_error[lane] & (lane_data[lane] == SYMBOL_SKP);
     assign push[lane] = all_running & ~is_skip;
+    assign arriving_comma[lane] = push[lane] & is_comma;
 
     assign empty[lane] = (count == '0);
     assign full[lane] = (count == FULL);
@@ -98,9 +109,8 @@ module deskew
     assign head_control[lane] = head[lane][8];
     assign head_data[8*lane+:8] = head[lane][7:0];
 
-    // An orphan is dropped with everything queued behind it, keeping only the
-    // symbol written in this cycle, so that the lane runs as close to empty as
-    // the others when the next COMs come
+    // An orphan is dropped with everything queued behind it, so that the lane
+    // runs as close to empty as the others when the next COMs come
     always_ff @(posedge clk) begin
       if (reset || clear) begin
         read_pointer <= '0;
@@ -110,7 +120,7 @@ module deskew
         if (push[lane]) begin
           write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
         end
-        if (orphan[lane]) begin
+        if (seek[lane]) begin
           read_pointer <= write_pointer;
           count <= FILL_BITS'(push[lane]);
         end else begin
@@ -130,7 +140,7 @@ module deskew
     assign expired[lane] = head_comma[lane] & ~all_comma & (wait_count == WAIT_BITS'(WAIT_LIMIT));
 
     always_ff @(posedge clk) begin
-      if (reset || clear || !head_comma[lane] || all_comma) begin
+      if (reset || clear || seek[lane] || !head_comma[lane] || all_comma) begin
         wait_count <= '0;
       end else begin
         wait_count <= wait_count + 1'b1;

@@ -115,7 +115,6 @@ module link_port
   logic             word_error;
   logic             aligned;
   logic             deskew_fault;
-  logic             restart;
 
   // Link layers
   logic             stage_valid;
@@ -320,7 +319,6 @@ module link_port
     .lane_control(lane_control),
     .lane_error  (lane_error),
     .lane_running(lane_running),
-    .restart     (restart),
     .word_valid  (word_valid),
     .word_data   (word_data),
     .word_control(word_control),
@@ -373,7 +371,6 @@ module link_port
     .lane_fault          (lane_fault),
     .aligned             (aligned),
     .deskew_fault        (deskew_fault),
-    .restart             (restart),
     .word_valid          (stage_valid),
     .word_data           (stage_data),
     .word_control        (stage_control),

@@ -21,7 +21,6 @@ module link_training
   input  logic [7:0]  lane_fault,
   input  logic        aligned,
   input  logic        deskew_fault,
-  output logic        restart,
 
   // Received words from the receive link's first stage
   input  logic        word_valid,
@@ -113,17 +112,15 @@ module link_training
     endcase
   end
 
-  // Deskew restarts on every entry to down, and we wait for it to drop its alignment
+  // Every entry to down holds for 16 cycles
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_DOWN;
       down_wait <= 4'd15;
-      restart <= 1'b1;
       link_up <= 1'b0;
       link_training <= 1'b0;
     end else begin
       state <= state_next;
-      restart <= state_next == STATE_DOWN && state != STATE_DOWN;
       if (state_next == STATE_DOWN && state != STATE_DOWN) begin
         down_wait <= 4'd15;
       end else if (down_wait != 4'd0) begin
