@@ -43,6 +43,8 @@ package bench_control;
   logic        far_training_faults [PORTS] = '{default: 1'b0};
   logic        far_training_skips [PORTS] = '{default: 1'b0};
   int          far_skip_swing [PORTS] = '{default: 0};
+  int          far_swing_step [PORTS] = '{default: 1};
+  int          far_skip_reach [PORTS] = '{default: 1};
   int          far_violation_lane [PORTS] = '{default: 3};
   int          far_stray_skips [PORTS] = '{default: 3};
   logic        far_stray_ts1 [PORTS] = '{default: 1'b0};
@@ -88,6 +90,7 @@ package bench_control;
   int          peer_written_off [PORTS] = '{default: 0};
   int          peer_responses [PORTS] = '{default: 0};
   int          lane_adjustments [PORTS][LANES] = '{default: '{default: 0}};
+  int          lane_skip_counts [PORTS][6] = '{default: '{default: 0}};
   int          last_skip_cycle [PORTS] = '{default: 0};
 
   // Link rate windows, in symbols at lane 0 (far end) and words at the pins (slice)

@@ -493,14 +493,21 @@ module far_end_port
     plan_credit_or_idle();
   endfunction
 
-  // SKP count of one lane: nominal, one more or one less to pull its queue back to its target
+  // SKP count of one lane: nominal, or up to far_skip_reach more or fewer to pull its queue back to its target,
+  // within the 1 to 5 that a transmitter may send
   function automatic int lane_skips(input int lane, input int nominal);
     real error;
+    int  count;
     error = fill_average[lane] - real'(BASE_FILL + lane_skew[PORT][lane] + swing_level);
     if (force_pair_adjust[PORT] && (lane == pair_slow_lane || lane == pair_fast_lane)) return nominal;
-    if (error >= 0.75) return nominal - 1;
-    if (error <= -0.75) return nominal + 1;
-    return nominal;
+    count = nominal;
+    for (int step = 0; step < far_skip_reach[PORT]; step++) begin
+      if (error >= real'(step) + 0.75) count--;
+      if (error <= -real'(step) - 0.75) count++;
+    end
+    if (count < 1) return 1;
+    if (count > 5) return 5;
+    return count;
   endfunction
 
   function automatic void push_symbol(input int lane, input logic [12:0] entry);
@@ -527,9 +534,10 @@ module far_end_port
         end
       end
       SLOT_SKIPS: begin
-        // Swing: every lane's queue target climbs and falls one symbol per skip packet, so the far end sends one
-        // SKP more or less on all lanes in runs of several packets
+        // Swing: every lane's queue target climbs and falls far_swing_step symbols per skip packet, so the far end
+        // sends that many SKPs more or less on all lanes in runs of several packets
         if (far_skip_swing[PORT] > 0) begin
+          swing_step = swing_step < 0 ? -far_swing_step[PORT] : far_swing_step[PORT];
           if (swing_level + swing_step < 0 || swing_level + swing_step > far_skip_swing[PORT]) swing_step = -swing_step;
           swing_level = swing_level + swing_step;
         end
@@ -545,6 +553,7 @@ module far_end_port
 
         for (int lane = 0; lane < LANES; lane++) begin
           for (int i = 0; i < count[lane]; i++) push_symbol(lane, {5'b00001, SYMBOL_SKP});
+          lane_skip_counts[PORT][count[lane]]++;
           if (count[lane] != skip_nominal) lane_adjustments[PORT][lane]++;
           fill_average[lane] = fill_average[lane] + real'(count[lane] - skip_nominal);
         end
