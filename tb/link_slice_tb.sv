@@ -395,9 +395,13 @@ module link_slice_tb;
   localparam int DROP_WATCH_EDGES = 16;
   realtime drop_fall [PORTS] = '{default: 0.0};
   int      drops_measured [PORTS] = '{default: 0};
+  int      link_falls [PORTS] = '{default: 0};
 
   for (genvar p = 0; p < PORTS; p++) begin : g_link_fall
-    always @(negedge host_link_up[p]) drop_fall[p] = $realtime;
+    always @(negedge host_link_up[p]) begin
+      drop_fall[p] = $realtime;
+      link_falls[p]++;
+    end
   end
 
   task automatic watch_link_drop(input int p, input int l);
@@ -1762,6 +1766,10 @@ module link_slice_tb;
   logic    skew_watch = 1'b0;
   realtime comma_seen [PORTS][LANES] = '{default: '{default: -1000.0}};
   real     widest_skew = 0.0;
+  real     spread_least [PORTS] = '{default: 1000.0};
+  real     spread_widest [PORTS] = '{default: 0.0};
+  real     spread_sum [PORTS] = '{default: 0.0};
+  int      spread_count [PORTS] = '{default: 0};
 
   for (genvar p = 0; p < PORTS; p++) begin : g_skew
     for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -1790,6 +1798,10 @@ module link_slice_tb;
             end
           end
           if (latest - earliest > widest_skew) widest_skew = latest - earliest;
+          if (latest - earliest < spread_least[p]) spread_least[p] = latest - earliest;
+          if (latest - earliest > spread_widest[p]) spread_widest[p] = latest - earliest;
+          spread_sum[p] += latest - earliest;
+          spread_count[p]++;
         end
         previous = rx_data[p][l];
         previous_edge = $realtime;
@@ -1992,6 +2004,112 @@ module link_slice_tb;
     check_no_crc_errors("after a lane underflow");
   endtask
 
+  // Far-end retrains. On ports 0 to 2, lane 3 runs at +253 ppm and about 4.5 ns behind the other lanes, which run
+  // at -242 ppm without skew between them. Port 3 has no late lane, and its far end swings every lane's SKP count
+  // by two, so that it sends 1 to 5 SKPs per lane after a COM.
+  localparam int RETRAINS = 24;
+  localparam int RETRAIN_LATE_LANE = 3;
+  int retrain_doubles [PORTS] = '{default: 0};
+
+  // Each retrain must take the slice's link and the far end's down exactly once. The far end's own checks are
+  // relaxed only from its restart until 100 ns after host_link_up falls, because the slice may still finish a packet
+  // in that time. A COM paired a training cycle apart fails to pair at the latest at the first skip packet after the
+  // link is back up, and a slice that falls back to down from train takes only the far end down again.
+  task automatic retrain_far_end(input int p, input int round);
+    realtime limit;
+    int falls;
+    int trainings;
+    int skips;
+    falls = link_falls[p];
+    trainings = far_trainings[p];
+    far_link_loss_allowed[p] = 1'b1;
+    far_restart[p] = 1'b1;
+    limit = $realtime + 2000.0;
+    while (host_link_up[p] && $realtime < limit) @(posedge hclk);
+    if (host_link_up[p]) begin
+      fail($sformatf("port %0d: link still up 2 us after far-end retrain %0d", p, round));
+      far_link_loss_allowed[p] = 1'b0;
+      return;
+    end
+    #100.0;
+    far_link_loss_allowed[p] = 1'b0;
+    wait_port(p, 6000.0, $sformatf("after far-end retrain %0d", round));
+
+    skips = far_skips[p];
+    limit = $realtime + 3000.0;
+    while (far_skips[p] == skips && $realtime < limit) @(posedge lclk[p]);
+    #100.0;
+    if (link_falls[p] - falls != 1 || far_trainings[p] - trainings != 1) begin
+      retrain_doubles[p]++;
+      fail($sformatf("port %0d: far-end retrain %0d took the links down more than once (slice %0d, far end %0d)", p, round,
+                     link_falls[p] - falls, far_trainings[p] - trainings));
+      wait_port(p, 6000.0, $sformatf("after far-end retrain %0d", round));
+    end
+  endtask
+
+  task automatic retrain_port(input int p);
+    for (int round = 1; round <= RETRAINS; round++) begin
+      #(real'($urandom_range(300, 50)));
+      retrain_far_end(p, round);
+    end
+  endtask
+
+  task automatic run_skew_retrain();
+    set_lanes(0, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        rx_period[p][l] = lane_period(l == RETRAIN_LATE_LANE ? 253 : -242);
+        if (l != RETRAIN_LATE_LANE) rx_phase[p][l] = rx_phase[0][0];
+        lane_skew[p][l] = 0;
+      end
+      if (p < 3) lane_skew[p][RETRAIN_LATE_LANE] = 4;
+      late_lane[p] = RETRAIN_LATE_LANE;
+      far_skip_reach[p] = 2;
+    end
+    far_skip_swing[3] = 4;
+    far_swing_step[3] = 2;
+    skew_watch = 1'b1;
+    watchdog_ns = 60000.0;
+    reset_all();
+    wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      far_lengths[p] = LENGTH_ANY;
+      down_lengths[p] = LENGTH_ANY;
+    end
+    up_ready_percent = 100;
+    traffic(1'b1);
+    #500.0;
+    fork
+      retrain_port(0);
+      retrain_port(1);
+      retrain_port(2);
+      retrain_port(3);
+    join
+    drain_and_check(4000.0);
+    skew_watch = 1'b0;
+
+    // Up packets reach the slice whole before the far end's training cycle, so none may be lost
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: comma spread %0.3f to %0.3f ns (mean %0.3f), %0d of %0d retrains took the link down more than once, %0d up and %0d down packets lost",
+               p, spread_least[p], spread_widest[p], spread_sum[p] / real'(spread_count[p] > 0 ? spread_count[p] : 1),
+               retrain_doubles[p], RETRAINS, lost_packets[UP][p], lost_packets[DOWN][p]);
+      if (lost_packets[UP][p] != 0) begin
+        fail($sformatf("port %0d: %0d up packets lost over %0d far-end retrains, expected none", p, lost_packets[UP][p],
+                       RETRAINS));
+      end
+    end
+    $display("port 3 far end SKPs per lane after a COM, 1 to 5: %0d %0d %0d %0d %0d", lane_skip_counts[3][1],
+             lane_skip_counts[3][2], lane_skip_counts[3][3], lane_skip_counts[3][4], lane_skip_counts[3][5]);
+    for (int count = 1; count <= 5; count++) begin
+      if (lane_skip_counts[3][count] == 0) fail($sformatf("port 3: far end never sent %0d SKPs after a COM", count));
+    end
+    $display("widest lane skew at the pins %0.3f ns", widest_skew);
+    if (widest_skew > SKEW_LIMIT_NS + 0.001) begin
+      fail($sformatf("lane skew at the pins reached %0.3f ns, beyond the tolerated %0.1f ns", widest_skew,
+                     SKEW_LIMIT_NS));
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %0s", test_name);
@@ -2008,13 +2126,15 @@ module link_slice_tb;
       "scan_clock": run_scan_clock();
       "framing": run_framing();
       "clock_gap": run_clock_gap();
+      "skew_retrain": run_skew_retrain();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     finish_run();
   end
 
+  // A run may raise the limit once it has started
   initial begin
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
     finish_run();
   end
