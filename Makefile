@@ -174,6 +174,7 @@ include make/checks.mk
 include make/handoff.mk
 include make/hold_census.mk
 include make/proofs.mk
+include make/bench.mk
 
 # Full sign-off from the checkout: both levels to GDS, the sign-off command
 # on each and the own checks above. It takes hours and runs outside CI.

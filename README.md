@@ -88,7 +88,7 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | data-packet words on the link (`link_words_pct`) | at least 99% | 99.57% | bench `+test=workload` |
 | host beats per hclk (`host_beats_pct`) | at least 99% | 99.65% | bench `+test=workload` and `host_rate` |
 | credit loop, freed word to new credit at the pins | 12 lclk + 1 hclk (12.909 ns) | 11.82 ns worst | bench `+test=credit_loop` |
-| tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10), except a lane 8 or more lclk cycles behind all others when a clear splits a training COM (specification, Deskew) | bench `+test=skew_extremes` and `scan_clock` (resets at every alignment of 6 ns) |
+| tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10), except a lane 8 or more lclk cycles behind all others when a clear splits a training COM (specification, Deskew); **fails** at far-end retrains with one lane about 4.5 ns behind at the other end of the ppm range (commit 2f3c60e) | bench `+test=skew_extremes` and `scan_clock` (resets at every alignment of 6 ns), `skew_retrain` (extra bench, far-end retrains) |
 | partition cells | 24,000 estimated, 48,000 ceiling | 34,164 synthesized | sign-off of link_port, clean clone of commit 13b8581 |
 | partition utilization of the L, outline | 58%, at most 12,400 um2 | 57.8% routed (commit 715cc5c), 12,389 um2 | `make targets-port`, sign-off of link_port (goals), commits 715cc5c and 6f13218 |
 | partition setup at SS, hold at FF, both modes | met | +22.5 ps, +8.4 ps (extracted) | sign-off of link_port, clean clone of commit 13b8581 |
@@ -132,12 +132,23 @@ Known open points:
   6 ns budget allows only with the rounding and an elastic buffer at the
   extreme of its fill; the link then retrains at the next skip packet and
   loses the words between (specification, Deskew).
+- After a far-end retrain the deskew can pair the COM of a lane that is
+  only about 4.5 ns behind the others, at the other end of the ppm range,
+  with their next COMs. The link comes up with that lane a training cycle
+  off and goes down again, and up packets are lost. The bench run
+  `skew_retrain` shows it on the RTL of commit 2f3c60e in 2 to 4 of its 72
+  retrains on ports 0 to 2 (seeds 1 to 6), with a comma spread of at most
+  5.65 ns at the pins.
 - The receive link does not read the code-error flag of a header word, so
   a disparity error that leaves the header's bytes intact does not drop the
   packet (specification, Receive link).
 - The bench's 12 runs take 50 to 63 s together, and 81 s in the bench run
   of commit 368712c on a loaded machine, over the 40 s that the sign-off
-  tool advises for its gate-level and mutant runs.
+  tool advises for its gate-level and mutant runs. The sign-off tool allows
+  12 runs in design.json, so `skew_retrain` (about 10 s) is an extra bench
+  in each level's sign-off configuration. Coverage and mutants run it, the
+  bench check does not, and `make bench-run BENCH_TEST=skew_retrain` runs
+  it alone.
 - The top's ECO stage closes on one placement and not on another: on the
   clean checkout's top its func round's new long-wire buffer nets were
   detoured by incremental global routing (runs/slice_closure.rst). The
@@ -252,6 +263,7 @@ scan targets. It prints `N passed, N failed` and fails on any failed step.
 | `make clock-slew`, `clock-slew-bad` | slew at every clock-network pin of each level, at SS and FF in both modes, against the clock-path limits that the level's SDCs set, and the check's two bad cases |
 | `make scan-shift`, `scan-shift-slice` | shift through every chain of the partition, and of the top with its partitions |
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
+| `make bench-run` | one bench run in Verilator (`BENCH_TEST`, `BENCH_SEED`), passing on BENCH PASS with no BENCH FAIL |
 | `make ir-report` | both levels' static drops added per rail against 2.5% |
 | `make handoff`, `handoff-check`, `handoff-check-bad` | each level's hand-off views with a manifest in build/handoff, read back, and the check's two bad cases |
 | `make hold-census` | a partition database's hold buffers by class, and its lane trees' insertion |
