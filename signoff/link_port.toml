@@ -80,9 +80,3 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out follows the last flop of a chain and is read by the tester only in shift mode, on scan_clk"
 
-# The bench's thirteenth run, beside the twelve of designs/link_port.json
-[[extra_bench]]
-top = "link_slice_tb"
-files = ["rtl/common/buffer_ram.sv", "rtl/slice/receive_buffer.sv", "rtl/slice/send_buffer.sv", "rtl/slice/up_merge.sv", "rtl/slice/up_arbiter.sv", "rtl/slice/down_split.sv", "rtl/slice/down_credit.sv", "rtl/slice/link_slice.sv", "tb/models/fakeregfile_128x64.sv", "tb/line_code.sv", "tb/link_reference.sv", "tb/bench_control.sv", "tb/far_end_port.sv", "tb/host_adapter.sv", "tb/link_slice_tb.sv"]
-timescale = "1ns/1fs"
-plusargs = ["+test=skew_retrain"]

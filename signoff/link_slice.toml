@@ -95,11 +95,3 @@ to = ["scan_out", "port*_scan_out"]
 modes = ["func"]
 reason = "scan outputs follow the last flop of a chain and are read by the tester only in shift mode, on scan_clk"
 
-# The bench's thirteenth run. design.json holds the twelve that the tool
-# allows, and its bench check runs only those, so this one runs in coverage
-# and mutants (and alone with make bench-run BENCH_TEST=skew_retrain).
-[[extra_bench]]
-top = "link_slice_tb"
-files = ["tb/models/fakeregfile_128x64.sv", "tb/line_code.sv", "tb/link_reference.sv", "tb/bench_control.sv", "tb/far_end_port.sv", "tb/host_adapter.sv", "tb/link_slice_tb.sv"]
-timescale = "1ns/1fs"
-plusargs = ["+test=skew_retrain"]

@@ -1463,8 +1463,17 @@ module link_slice_tb;
     pair_slow_lane = 0;
     pair_fast_lane = 5;
     force_pair_adjust[0] = 1'b1;
+    far_skip_swing = '{default: 0};
+    far_swing_step = '{default: 1};
+    far_skip_reach = '{default: 1};
+    watchdog_ns = $realtime + 40000.0;
+
+    // This run may follow another in the same simulation, with its links up
+    outputs_checked = 1'b0;
+    for (int p = 0; p < PORTS; p++) far_link_loss_allowed[p] = 1'b1;
     reset_all();
     wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) far_link_loss_allowed[p] = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       far_lengths[p] = LENGTH_BURSTS;
       down_lengths[p] = LENGTH_BURSTS;
@@ -2010,6 +2019,7 @@ module link_slice_tb;
   localparam int RETRAINS = 24;
   localparam int RETRAIN_LATE_LANE = 3;
   int retrain_doubles [PORTS] = '{default: 0};
+  int up_lost_before [PORTS] = '{default: 0};
 
   // Each retrain must take the slice's link and the far end's down exactly once. The far end's own checks are
   // relaxed only from its restart until 100 ns after host_link_up falls, because the slice may still finish a packet
@@ -2068,10 +2078,21 @@ module link_slice_tb;
     end
     far_skip_swing[3] = 4;
     far_swing_step[3] = 2;
-    skew_watch = 1'b1;
-    watchdog_ns = 60000.0;
+    force_pair_adjust = '{default: 1'b0};
+    watchdog_ns = $realtime + 60000.0;
+
+    // This run may follow another in the same simulation, with its links up
+    outputs_checked = 1'b0;
+    for (int p = 0; p < PORTS; p++) far_link_loss_allowed[p] = 1'b1;
     reset_all();
     wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      far_link_loss_allowed[p] = 1'b0;
+      up_lost_before[p] = lost_packets[UP][p];
+    end
+    comma_seen = '{default: '{default: -1000.0}};
+    widest_skew = 0.0;
+    skew_watch = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       far_lengths[p] = LENGTH_ANY;
       down_lengths[p] = LENGTH_ANY;
@@ -2092,10 +2113,10 @@ module link_slice_tb;
     for (int p = 0; p < PORTS; p++) begin
       $display("port %0d: comma spread %0.3f to %0.3f ns (mean %0.3f), %0d of %0d retrains took the link down more than once, %0d up and %0d down packets lost",
                p, spread_least[p], spread_widest[p], spread_sum[p] / real'(spread_count[p] > 0 ? spread_count[p] : 1),
-               retrain_doubles[p], RETRAINS, lost_packets[UP][p], lost_packets[DOWN][p]);
-      if (lost_packets[UP][p] != 0) begin
-        fail($sformatf("port %0d: %0d up packets lost over %0d far-end retrains, expected none", p, lost_packets[UP][p],
-                       RETRAINS));
+               retrain_doubles[p], RETRAINS, lost_packets[UP][p] - up_lost_before[p], lost_packets[DOWN][p]);
+      if (lost_packets[UP][p] != up_lost_before[p]) begin
+        fail($sformatf("port %0d: %0d up packets lost over %0d far-end retrains, expected none", p,
+                       lost_packets[UP][p] - up_lost_before[p], RETRAINS));
       end
     end
     $display("port 3 far end SKPs per lane after a COM, 1 to 5: %0d %0d %0d %0d %0d", lane_skip_counts[3][1],
@@ -2120,7 +2141,10 @@ module link_slice_tb;
       "port_reset": run_port_reset();
       "host_reset": run_host_reset();
       "registers": run_registers();
-      "skew_extremes": run_skew_extremes();
+      "skew_extremes": begin
+        run_skew_retrain();
+        run_skew_extremes();
+      end
       "credit_loop": run_credit_loop();
       "reset_sweep": run_reset_sweep();
       "scan_clock": run_scan_clock();
