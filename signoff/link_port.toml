@@ -79,4 +79,3 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out follows the last flop of a chain and is read by the tester only in shift mode, on scan_clk"
-

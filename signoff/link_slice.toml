@@ -94,4 +94,3 @@ from = ["*"]
 to = ["scan_out", "port*_scan_out"]
 modes = ["func"]
 reason = "scan outputs follow the last flop of a chain and are read by the tester only in shift mode, on scan_clk"
-
