@@ -280,59 +280,75 @@ drop different numbers of SKP symbols add to the skew until the next COM,
 which is why the skew budget below counts two symbols for the elastic
 buffers.
 
+Once the deskew has paired the lanes it keeps that pairing for as long as
+every lane runs. A link that goes down, for a retrain of the far end, a
+framing error or a register write, trains again on the same pairing. The
+FIFOs are cleared, and the lanes paired afresh, only after reset, when a lane
+stops or restarts (loss of lock, a disabled lane, an elastic buffer fault),
+and after an overflow or an alignment error.
+
 A COM waits at its head for at most 8 cycles (``WAIT_LIMIT``). One whose
-partners have not come by then is an orphan. Before the deskew has aligned,
-orphans are expected: a clear (at a restart, when the lanes start, or after
-an overflow) can fall between the COMs of one word, so that the late lanes'
-COMs arrive after their partners were discarded, and a corrupted COM leaves
-the other lanes' COMs alone. The orphan's lane drops the COM together with
-everything queued behind it, keeping only the symbol written in that cycle,
-so that the lane runs nearly empty like the others and the lanes pair on the
-next COM. Once the deskew is aligned, an orphan is an alignment error, which
-empties every FIFO as an overflow does.
+partners have not come by then is an orphan. Once aligned, an orphan is an
+alignment error, which empties every FIFO as an overflow does. Before
+alignment, orphans are expected: a clear can fall between the COMs of one
+word, so that the late lanes' COMs arrive after their partners were
+discarded. The orphan's lane then drops the COM together with everything
+queued behind it, keeping only the symbol written in that cycle, and the
+lanes pair on the next COM. Also before alignment, a COM that enters a FIFO
+discards whatever is queued ahead of it. It is then at its head from the
+cycle after it arrives, so its wait counts the cycles since its arrival and
+not since the symbols ahead of it left. Without that, a lane whose FIFO held
+a few symbols when its COM came would see its COM wait too few cycles.
 
-For example, let lane 3 lag lane 6 by 6 ns. A restart may clear the FIFOs
-just after lane 6's COM has gone in but before lane 3's has. Lane 3's COM
-then reaches its head alone and is dropped after 8 cycles. The other lanes'
-next COMs start to arrive 10 cycles after it reached its head, lane 3's
-follows 6 cycles after lane 6's, and that word pairs.
+For example, let lane 3 lag the other lanes by 6 cycles. A clear may fall
+just after the other lanes' COMs have gone in but before lane 3's has. Lane
+3's COM then arrives alone and is dropped after 8 cycles. The other lanes'
+next COMs arrive 10 cycles after it, lane 3's follows 6 cycles later, and
+that word pairs.
 
-We count skew at the FIFO heads, as the cycles from the first to the last COM
-of one word. The required 6 ns of line skew is 6 cycles, rounding into
-``lclk`` adds one, and two elastic buffers at the extremes of their fill add
-up to two more, 9 in all. At those extremes one lane is due for a SKP add and
-the other for a drop, and both adjust in the SKPs that follow, so the next COM
-is spread over at most 8 cycles. The rule has to meet three limits:
+We count skew at the FIFO inputs, as the cycles from the first to the last
+COM of one word to arrive. The required 6 ns of line skew is 6 cycles,
+rounding into ``lclk`` adds one, and two elastic buffers at the extremes of
+their fill add up to two more, 9 in all. Each lane's SKP count after a COM
+(1 to 5 from a far end that matches each lane's rate, and one add or drop in
+its elastic buffer) moves its next COM by up to a cycle against the other
+lanes, in either direction. The rule meets these limits:
 
-* Pairing. A word spread over at most 8 cycles pairs. A training COM spread
-  over 9 is dropped as an orphan, and the lanes pair on the next training
-  cycle, 16 words later.
-* Depth. A COM that has waited 8 cycles is dropped in the ninth, when its FIFO
-  holds the COM and at most 9 symbols behind it. Once aligned, the earliest
-  lane holds its head symbol and the whole spread of 9 ahead of the latest
-  lane. Both need 10 entries.
-* Orphans. A training cycle is 16 words. If an orphan's lane is g cycles
-  behind the latest of the other lanes, their next COMs are all at their
-  heads 16 - g cycles after the orphan reached its own, and the orphan is
-  dropped first while 16 - g is more than 8, that is for g up to 7.
+* Depth. Once aligned, the earliest lane holds its head symbol and the whole
+  spread of 9 ahead of the latest lane, which needs 10 entries. Before
+  alignment a COM that has waited 8 cycles is dropped in the ninth, when its
+  FIFO holds the COM and at most 9 symbols behind it, again 10 entries.
+* A link that keeps its pairing. Every retrain in which the lanes keep
+  running uses the pairing of the link that was up, so it tolerates the
+  whole spread that the FIFOs hold, 9 cycles, that is the required 6 ns with
+  the rounding and the elastic buffers.
+* A fresh pairing. A word whose COMs arrive within 8 cycles pairs. If the
+  first COM after a clear is a late lane's, g cycles behind the latest of
+  the other lanes, their next COMs arrive 16 + e - g cycles after it, where
+  e (-2 to 2) is what the SKP counts of that training cycle move the lanes
+  against each other. The orphan is dropped first while 16 + e - g is more
+  than 8, that is for g up to 6 with any SKP counts and up to 7 when they do
+  not move the late lane back.
 
-A lane 8 or more cycles behind every other lane at such a clear therefore
-can't be told from one that leads them by 16 - g cycles, and its COM is paired
-with their next ones, a training cycle off. The link then trains, because
-every training cycle is the same, and its words are wrong until the next
-skip packet's COMs fail to pair, which is an alignment error and retrains
-the link. Within the budget this needs the
-whole 6 ns, the rounding and at least one fill extreme against one lane, with
-the other seven lanes within a cycle of each other. The limit comes from the
-length of the training cycle, so a deeper FIFO does not raise it, and
-``WAIT_LIMIT`` is 8 from a depth of 10 upwards (``DESKEW_DEPTH - 2`` below
-that).
+A late lane's lag g is at most the spread, so a fresh pairing is sure to
+hold for 3 ns of line skew with the rounding, both elastic buffer extremes
+and a SKP step against the late lane, and for 6 ns when the late lane's
+lag at the FIFO inputs stays within 6 cycles. At the full 6 ns with a lag of
+7 to 9 cycles, a clear that falls in the few cycles between the other
+lanes' COMs and the late lane's can pair the lanes a training cycle off.
+The limit comes from the 16-word training cycle and holds for any rule that
+pairs on its COMs: every training cycle is the same, so a lane 9 cycles
+behind the others can't be told from one 7 cycles ahead. A deeper FIFO does
+not raise it, and ``WAIT_LIMIT`` is 8 from a depth of 10 upwards
+(``DESKEW_DEPTH - 2`` below that). A pairing a training cycle off trains,
+and is found as an alignment error at the first skip packet after the link
+is up, which clears the FIFOs and pairs the lanes again.
 
-``DESKEW_DEPTH`` is a package constant between 8 and 16, and the tolerated
-line skew is ``DESKEW_DEPTH - 4`` ns up to the 6 ns that a depth of 10 gives.
-The first synthesis gave 38,000 cells a partition at a depth of 12, well above
-the 24,000 estimate, so the depth is 10, the least that meets the
-requirement apart from the case above.
+``DESKEW_DEPTH`` is a package constant between 8 and 16, and the line skew
+that a kept pairing tolerates is ``DESKEW_DEPTH - 4`` ns up to the 6 ns that
+a depth of 10 gives. The first synthesis gave 38,000 cells a partition at a
+depth of 12, well above the 24,000 estimate, so the depth is 10, the least
+that meets the requirement.
 
 Receive link
 ~~~~~~~~~~~~

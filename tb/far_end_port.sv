@@ -415,8 +415,8 @@ module far_end_port
       return;
     end
 
-    // A stray word that takes the slice down, idle words until its deskew has restarted, and a skip packet that the
-    // deskew can lock on while we still see the link up. The packets after it may reach the slice in train. For
+    // A stray word that takes the slice down, idle words while it is down, and a skip packet while we still see the
+    // link up. The packets after it may reach the slice in train. For
     // credit packets, a data packet with a bad CRC first moves our charged count past the slice's A.
     if ((far_inject[PORT] == INJECT_STRAY_PACKETS || far_inject[PORT] == INJECT_STRAY_CREDITS) && peer_seen_up[PORT]) begin
       stray_follow = far_inject[PORT];

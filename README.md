@@ -88,7 +88,7 @@ in a 43.2 um strip, failed in the router's pin access (runs/slice_rows.rst).
 | data-packet words on the link (`link_words_pct`) | at least 99% | 99.57% | bench `+test=workload` |
 | host beats per hclk (`host_beats_pct`) | at least 99% | 99.65% | bench `+test=workload` and `host_rate` |
 | credit loop, freed word to new credit at the pins | 12 lclk + 1 hclk (12.909 ns) | 11.82 ns worst | bench `+test=credit_loop` |
-| tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10), except a lane 8 or more lclk cycles behind all others when a clear splits a training COM (specification, Deskew); **fails** at far-end retrains with one lane about 4.5 ns behind at the other end of the ppm range (commit 2f3c60e) | bench `+test=skew_extremes` and `scan_clock` (resets at every alignment of 6 ns), `skew_retrain` (extra bench, far-end retrains) |
+| tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10) through every retrain in which the lanes keep running; a fresh pairing, after reset, a lane restart or an alignment error, is sure for 3 ns and holds at 6 ns while the late lane lags by at most 6 lclk cycles at the FIFO inputs (specification, Deskew) | bench `+test=skew_extremes` (72 far-end retrains with a lane 4 to 5.5 ns behind at the other end of the ppm range, then the ppm extremes) and `scan_clock` (resets at every alignment of 6 ns) |
 | partition cells | 24,000 estimated, 48,000 ceiling | 34,164 synthesized | sign-off of link_port, clean clone of commit 13b8581 |
 | partition utilization of the L, outline | 58%, at most 12,400 um2 | 57.8% routed (commit 715cc5c), 12,389 um2 | `make targets-port`, sign-off of link_port (goals), commits 715cc5c and 6f13218 |
 | partition setup at SS, hold at FF, both modes | met | +22.5 ps, +8.4 ps (extracted) | sign-off of link_port, clean clone of commit 13b8581 |
@@ -127,28 +127,22 @@ Known open points:
   top's ports against the top's 50 ps clock-path limit, because each runs
   straight onto the partition pin; a buffer at those pins inside the
   partition is needed (signoff/pending, clock-slew).
-- The deskew pairs a training cycle apart when a clear splits the COMs of a
-  lane that is 8 or more lclk cycles behind every other lane, which the
-  6 ns budget allows only with the rounding and an elastic buffer at the
-  extreme of its fill; the link then retrains at the next skip packet and
-  loses the words between (specification, Deskew).
-- After a far-end retrain the deskew can pair the COM of a lane that is
-  only about 4.5 ns behind the others, at the other end of the ppm range,
-  with their next COMs. The link comes up with that lane a training cycle
-  off and goes down again, and up packets are lost. The bench run
-  `skew_retrain` shows it on the RTL of commit 2f3c60e in 2 to 4 of its 72
-  retrains on ports 0 to 2 (seeds 1 to 6), with a comma spread of at most
-  5.65 ns at the pins.
+- A fresh pairing of the deskew, after reset, a lane restart or an
+  alignment error, can be a training cycle off when a clear splits the COMs
+  of a word whose late lane lags the others by 7 to 9 lclk cycles at the
+  FIFO inputs, which 6 ns of line skew reaches only with the rounding and
+  the elastic buffers against it. Every 16-word training cycle is the same,
+  so no rule that pairs on its COMs can tell such a lane from one 7 to 9
+  cycles ahead. The link then trains, goes down again at the first skip
+  packet, and loses what was sent in between (specification, Deskew).
+  Retrains in which the lanes keep running keep their pairing and are not
+  affected.
 - The receive link does not read the code-error flag of a header word, so
   a disparity error that leaves the header's bytes intact does not drop the
   packet (specification, Receive link).
-- The bench's 12 runs take 50 to 63 s together, and 81 s in the bench run
-  of commit 368712c on a loaded machine, over the 40 s that the sign-off
-  tool advises for its gate-level and mutant runs. The sign-off tool allows
-  12 runs in design.json, so `skew_retrain` (about 10 s) is an extra bench
-  in each level's sign-off configuration. Coverage and mutants run it, the
-  bench check does not, and `make bench-run BENCH_TEST=skew_retrain` runs
-  it alone.
+- The bench's 12 runs take 90 s together (bench run of commit dfce8e7),
+  over the 40 s that the sign-off tool advises for its gate-level and
+  mutant runs. `skew_extremes` is the longest, at 33 to 40 s.
 - The top's ECO stage closes on one placement and not on another: on the
   clean checkout's top its func round's new long-wire buffer nets were
   detoured by incremental global routing (runs/slice_closure.rst). The
@@ -226,7 +220,11 @@ receive_link takes nothing that arrives after the link leaves `up`
 (1be1c34), port_registers loses a waiting response with the link
 (e5dad30), the decoder sets the running disparity after 000111, 111000,
 0011 and 1100 as IEEE 802.3 36.2.4.4 gives (221a09a), and the deskew drops
-an orphan COM instead of pairing a training cycle apart (7887afa).
+an orphan COM instead of pairing a training cycle apart (7887afa). Commit
+6891ff8 mends the deskew again: it keeps its pairing through retrains in
+which the lanes keep running, and counts a COM's wait before alignment from
+its arrival. Its bench check, the far-end retrains of `skew_extremes`,
+fails on the RTL of commit 2f3c60e.
 
 ## Required tools
 
