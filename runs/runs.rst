@@ -520,3 +520,13 @@ as the record of what each run decided.
      - 0 (router and drc)
      - cell area 5,194.9
      - port_lane_clocks
+   * - deskew keeps its pairing through retrains, commit 6891ff8
+     - link_port (bench of link_slice)
+     - RTL bench: far-end retrain case fails on 2f3c60e, passes on the mend
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - deskew_retrain
