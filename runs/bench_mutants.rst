@@ -671,3 +671,33 @@ Not run or not checked:
 * The partition's draw (``signoff/link_port.toml``), which runs the same
   ``framing``.
 * Gate level and coverage.
+
+Draw on the deskew that keeps its pairing
+-----------------------------------------
+
+Commit 6891ff8 changed ``deskew`` and ``link_training``, which moves the
+draw. ``signoff run signoff/link_slice.toml --only
+lock,design,bench,mutants,coverage`` on commit 35fa808 (3 jobs, 25 minutes
+for the mutants) caught 29 of 30 over all modules (the bar is 26) and 17 of
+20 in control logic (the bar is 14), and coverage passed. Four survive:
+
+=========  ============================================  ==========================================
+mutant     change                                        why the bench misses it
+=========  ============================================  ==========================================
+26 (all)   ``deskew`` line 80, ``~pairing`` stuck at 1   the gate matters only when a lane takes a
+                                                         second COM in the cycle in which the lanes
+                                                         pair, which a far end never sends; with a
+                                                         stray COM there both forms end in an
+                                                         alignment error, a few cycles apart
+92         ``link_port`` line 220, ``lane_reset``        as before: the delayed lane-off flag is
+           inverted for ``lane_off_delayed``             read only around a lane-enable change
+93         ``link_port`` line 286, ``tx_off_delayed``    as before (runs/mutant_proofs.rst)
+           stuck at 1 in ``tx_gate_open``
+107        ``elastic_buffer`` line 230, ``RELEASE``      the unused-state coding of the drain
+           coded as another state                        release, as mutant 105 of the partition's
+                                                         draw (runs/mutant_proofs.rst)
+=========  ============================================  ==========================================
+
+No test was added for mutant 26 in this run. A bench check would need a
+stray COM on one lane in the exact cycle in which the deskew pairs, which the
+far-end model can't time from the pins, so it stays a listed survivor.
