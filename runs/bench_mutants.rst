@@ -689,8 +689,8 @@ mutant     change                                        why the bench misses it
                                                          pair, which a far end never sends; with a
                                                          stray COM there both forms end in an
                                                          alignment error, a few cycles apart
-92         ``link_port`` line 220, ``lane_reset``        as before: the delayed lane-off flag is
-           inverted for ``lane_off_delayed``             read only around a lane-enable change
+92         ``link_port`` line 220, ``lane_reset``        new in this draw, not analysed in this
+           inverted for ``lane_off_delayed``             run
 93         ``link_port`` line 286, ``tx_off_delayed``    as before (runs/mutant_proofs.rst)
            stuck at 1 in ``tx_gate_open``
 107        ``elastic_buffer`` line 230, ``RELEASE``      the unused-state coding of the drain
