@@ -149,8 +149,12 @@ which is D21.5 on a swapped pair, has its detected polarity inverted. The traini
 1. ``down``: the transmitter sends training cycles with ``ack`` 0. The link
    leaves ``down`` for ``train`` once all eight lanes are enabled and aligned
    (comma lock, elastic buffer started, deskew locked on a COM seen on every
-   lane). Nothing is parsed in ``down``, so no word before the deskew has
-   locked counts as a CRC error.
+   lane), at least 16 cycles after it entered ``down``. Nothing is parsed in
+   ``down``, and after it the receive link parses again only from the first
+   COM word, which a peer sends only between packets. The deskew keeps its
+   alignment through ``down``, so without that the receive link could start
+   in the middle of a packet that the peer was still sending and count a CRC
+   error.
 2. ``train``: the port sends training cycles with ``ack`` 0. When it has
    received two consecutive TS sets (TS0, TS1, TS2) with equal TS2 words, it
    takes the peer's ``A`` and ``F`` (below) and sends ``ack`` 1.

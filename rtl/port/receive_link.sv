@@ -77,6 +77,7 @@ module receive_link
 
   // Parser
   logic        parse;
+  logic        comma_seen;
   logic        after_training_word;
   logic        in_packet;
   logic [5:0]  remaining;
@@ -180,7 +181,18 @@ module receive_link
   // Parse in train as well, because the peer may go up first and send credit
   // packets, and we must not take up in the middle of one. Nothing parsed in
   // train is taken, and a data packet is streamed only if its header came in up.
-  assign parse = link_up || link_training;
+  // The deskew keeps its alignment through down, so after down we wait for a
+  // COM, which a peer sends only between packets, to avoid parsing from the
+  // middle of a packet that it was still sending.
+  always_ff @(posedge clk) begin
+    if (reset || !(link_up || link_training)) begin
+      comma_seen <= 1'b0;
+    end else if (stage_valid && is_comma) begin
+      comma_seen <= 1'b1;
+    end
+  end
+
+  assign parse = (link_up || link_training) && comma_seen;
 
   assign header_start = parse && stage_valid && !in_packet && is_header && header_length_ok;
   assign payload_word = parse && stage_valid && in_packet && remaining != 6'd0;
