@@ -53,3 +53,28 @@ in all.
 Not run here: a fresh pairing at a late-lane lag of 7 to 9 cycles with a
 clear between the COMs, which the specification shows can still pair a
 training cycle off. Coverage and mutants ran only in CI.
+
+Layout and a second mend
+------------------------
+
+``make signoff`` in a clean clone of commit 20c897a built the partition on
+this RTL from synthesis (detailed routing 66 minutes, 0 markers), and its
+sign-off (``signoff run signoff/link_port.toml``) read SIGNOFF FAIL with 26
+checks passed: setup +20.8 ps at SS, hold +7.7 ps at FF, 0.26% static drop,
+12,389 um2, and the gate-level ``framing`` run failed on seeds 2 and 3 of
+both netlists:
+
+::
+
+  BENCH FAIL at 3261.630 ns: port 1: CRC error counter reads 1 after the stray words, expected 0
+
+The RTL failed the same way on seeds 2, 3 and 4, and the RTL of commit
+2f3c60e passed them. With the alignment kept through ``down``, the receive
+link began to parse in ``train`` in the middle of a packet that the far end
+was still sending after the stray word, where it had once waited for the
+deskew to lock on the far end's next COM. Commit 5bb3066 makes the receive
+link parse again after ``down`` only from the first COM word. ``framing``
+then passed on seeds 1 to 10, and every bench run on seeds 1 to 3. The
+partition and top of commit 20c897a were superseded, and the top's run was
+stopped in its detailed routing (global routing: no overflow after extra
+iterations, 549,465 um).

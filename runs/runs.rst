@@ -530,3 +530,23 @@ as the record of what each run decided.
      - n/a
      - n/a
      - deskew_retrain
+   * - make signoff, clean clone of commit 20c897a (deskew keeps its pairing)
+     - both
+     - partition: full sign-off, SIGNOFF FAIL (26 passed, gate-level framing failed on seeds 2 and 3); top: global routing, stopped
+     - partition +20.8 (sign-off, SS)
+     - 0
+     - partition +7.7 (sign-off, FF)
+     - top 0 after extra iterations, 549,465 um
+     - partition 0 (router and drc)
+     - partition cell area 5,205.6
+     - deskew_retrain
+   * - top clock-tree slew trials on the routed top of commit b6afc68
+     - link_slice
+     - tree stage and global route; ECO clock step with its routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_clock_slew
