@@ -678,7 +678,7 @@ Draw on the deskew that keeps its pairing
 Commit 6891ff8 changed ``deskew`` and ``link_training``, which moves the
 draw. ``signoff run signoff/link_slice.toml --only
 lock,design,bench,mutants,coverage`` on commit 35fa808 (3 jobs, 25 minutes
-for the mutants) caught 29 of 30 over all modules (the bar is 26) and 17 of
+for the mutants), and again in the CI run of commit 5bb3066, caught 29 of 30 over all modules (the bar is 26) and 17 of
 20 in control logic (the bar is 14), and coverage passed. Four survive:
 
 =========  ============================================  ==========================================
@@ -689,8 +689,12 @@ mutant     change                                        why the bench misses it
                                                          pair, which a far end never sends; with a
                                                          stray COM there both forms end in an
                                                          alignment error, a few cycles apart
-92         ``link_port`` line 220, ``lane_reset``        new in this draw, not analysed in this
-           inverted for ``lane_off_delayed``             run
+92         ``link_port`` line 220, ``lane_reset``        new in this draw; read from the RTL, the
+           inverted for ``lane_off_delayed``             flags then follow the enable only while
+                                                         the lane is in reset, which a disabled
+                                                         lane is, so the gate seems to differ only
+                                                         in when it opens, a power difference;
+                                                         not proved
 93         ``link_port`` line 286, ``tx_off_delayed``    as before (runs/mutant_proofs.rst)
            stuck at 1 in ``tx_gate_open``
 107        ``elastic_buffer`` line 230, ``RELEASE``      the unused-state coding of the drain
