@@ -412,6 +412,7 @@ module far_end_port
       add_skip_part(far_stray_skips[PORT]);
       if (far_stray_ts1[PORT]) add_slot(control_word(SYMBOL_TS1), 8'h00, SLOT_WORD, 1'b0);
       else add_slot(payload_word(UP, PORT, 32'hFFFF_FFFF, far_skips[PORT]), 8'h00, SLOT_WORD, 1'b0);
+      stray_follow = INJECT_STRAY_WORD;
       return;
     end
 
@@ -441,6 +442,15 @@ module far_end_port
     if (stray_follow == INJECT_STRAY_CREDITS) begin
       credit_due = 1'b1;
       plan_credit_or_idle();
+      return;
+    end
+
+    // Data packets of one payload word from the stray word until we see the restart. Our restart cuts the packet
+    // being sent, and a slice that parsed its header in train counts a CRC error if the cut falls before the CRC
+    // word, which is one chance in three here but rare for long packets.
+    if (stray_follow == INJECT_STRAY_WORD && far_traffic[PORT] &&
+        count_difference(far_charged[PORT] + 12'(stored_words(6'd1)), peer_freed[PORT]) <= BUFFER_WORDS) begin
+      plan_data(1, INJECT_NONE);
       return;
     end
 

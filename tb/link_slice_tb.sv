@@ -1696,8 +1696,9 @@ module link_slice_tb;
   // Data words after skip packets of three and of two SKPs, then TS1 words, which no TS0 leads, after two, three and
   // four SKPs. The elastic buffers add or drop a SKP now and then, so the words that the slice loses to SKPs are not
   // the count sent, and we send several. Lanes 1 and 2 keep lane 0's skew, so that a word taken across two link words
-  // can still look like a whole header. No CRC error may be counted, because a slice parses again only after a
-  // COM, and the far end's next COM follows its last packet.
+  // can still look like a whole header. After each stray word the far end sends data packets of one payload word
+  // until it sees the restart, which then cuts one of them in the slice's train. No CRC error may be counted, because
+  // a slice parses again only after a COM, and the far end's next COM follows its last packet.
   task automatic run_framing();
     set_lanes(300, 4);
     for (int p = 0; p < PORTS; p++) begin
