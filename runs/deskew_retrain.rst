@@ -78,3 +78,12 @@ then passed on seeds 1 to 10, and every bench run on seeds 1 to 3. The
 partition and top of commit 20c897a were superseded, and the top's run was
 stopped in its detailed routing (global routing: no overflow after extra
 iterations, 549,465 um).
+
+The ``framing`` run caught the missing wait only on some seeds, because the
+far end's packets were mostly long enough that their header had passed
+before the slice was back in ``train``. Commit 19e7c82 has the far end send
+one-word data packets from each stray word until it sees the restart. On a
+scratch copy of the RTL without the wait, ``framing`` then failed on seeds 1
+to 30, on 2 to 4 ports each (``port 0: CRC error counter reads 2 after the
+stray words, expected 0`` on seed 1); on this RTL it passed on seeds 1 to
+10, and the whole bench passed (52 of 52 items).
