@@ -1,8 +1,8 @@
 # Included from the Makefile, after the top's flow.
 #
 # The ECO stage on the routed top (scripts/link_slice_eco.tcl), on its
-# extracted parasitics, each extraction in a run of its own: a func-mode
-# round (Gray bus spreads, clock leaf slew, slew and capacitance, setup and
+# extracted parasitics, each extraction in a run of its own: two func-mode
+# rounds (Gray bus spreads, clock leaf slew, slew and capacitance, setup and
 # hold), then a shift-mode round (hold, delay buffers at the partitions'
 # inputs), each routing only the nets that it changed, globally and in
 # detail, so that the shift round's extraction sees the func round's nets
@@ -30,6 +30,11 @@ ECO_CRITICAL_SLACK ?= 100
 # routing -11.4 ps (-3.5 ps in sign-off, 4 endpoints), in the trial of the
 # stage of commit b6b2a92
 ECO_FUNC_SETUP_MARGIN ?= 30
+# The func round runs twice. Nets that its repair adds have no parasitics
+# until they are routed, and incremental global routing took some of them
+# round the congested host band (80 to 130 um spans on 430 um of route,
+# setup -300.4 ps on the round's own routed result, commit f8112ab). The
+# second round repairs those nets on the first round's extraction.
 ECO_FLOW = $(SLICE_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PORT_VIEWS=$(VIEWS) \
 	ECO_CLOCK_SLEW=50 ECO_GRAY_SPREAD=60 ECO_GRT_ROUNDS=10
 
@@ -45,13 +50,20 @@ eco-slice:
 		ECO_MODE=func ECO_ROUTE=1 ECO_MAX_WIRE=250 ECO_SETUP_MARGIN=$(ECO_FUNC_SETUP_MARGIN) ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=20 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_func_before.spef \
 		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func2_extract \
+		ECO_MODE=func ECO_NAME=func2 ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func2 \
+		ECO_MODE=func ECO_NAME=func2 ECO_ROUTE=1 ECO_MAX_WIRE=250 ECO_SETUP_MARGIN=$(ECO_FUNC_SETUP_MARGIN) ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=20 \
+		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_func2_before.spef \
+		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func2.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift_extract \
 		ECO_MODE=func ECO_NAME=shift ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
-		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb \
+		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func2.odb \
 		ECO_CRITICAL_NETS=$(SLICE_ECO_RESULTS)/func_critical_nets.txt ECO_CRITICAL_SLACK=$(ECO_CRITICAL_SLACK)
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift \
 		ECO_MODE=shift ECO_ROUTE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 ECO_PARTITION_HOLD=20 \
-		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_shift_before.spef \
+		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func2.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_shift_before.spef \
 		ECO_PROTECT_NETS=$(SLICE_ECO_RESULTS)/func_critical_nets.txt ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func_check \
 		ECO_MODE=func ECO_NAME=check ECO_REPORT_ONLY=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_ROUTE=0 \
