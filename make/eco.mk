@@ -38,8 +38,16 @@ ECO_FUNC_SETUP_MARGIN ?= 30
 ECO_FLOW = $(SLICE_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PORT_VIEWS=$(VIEWS) \
 	ECO_CLOCK_SLEW=50 ECO_GRAY_SPREAD=60 ECO_GRT_ROUNDS=10
 
-.PHONY: eco-slice
+.PHONY: eco-slice eco-slice-func eco-slice-func2 eco-slice-shift eco-slice-finish
 eco-slice:
+	$(MAKE) --no-print-directory eco-slice-func
+	$(MAKE) --no-print-directory eco-slice-func2
+	$(MAKE) --no-print-directory eco-slice-shift
+	$(MAKE) --no-print-directory eco-slice-finish
+
+# Each round reads only what the one before it wrote, so make signoff can
+# take up the stage again at the round that it stopped in
+eco-slice-func:
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice/eco
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/objects/asap7/link_slice
 	cp -a $(SLICE_WORK)/objects/asap7/link_slice/base $(SLICE_WORK)/objects/asap7/link_slice/eco
@@ -50,6 +58,8 @@ eco-slice:
 		ECO_MODE=func ECO_ROUTE=1 ECO_MAX_WIRE=250 ECO_SETUP_MARGIN=$(ECO_FUNC_SETUP_MARGIN) ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=20 \
 		ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_func_before.spef \
 		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
+
+eco-slice-func2:
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func2_extract \
 		ECO_MODE=func ECO_NAME=func2 ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb
@@ -57,6 +67,8 @@ eco-slice:
 		ECO_MODE=func ECO_NAME=func2 ECO_ROUTE=1 ECO_MAX_WIRE=250 ECO_SETUP_MARGIN=$(ECO_FUNC_SETUP_MARGIN) ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=20 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_func2_before.spef \
 		ECO_OUTPUT=$(SLICE_ECO_RESULTS)/eco_func2.odb
+
+eco-slice-shift:
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_shift_extract \
 		ECO_MODE=func ECO_NAME=shift ECO_EXTRACT=1 ECO_ROUTE=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func2.odb \
@@ -65,6 +77,8 @@ eco-slice:
 		ECO_MODE=shift ECO_ROUTE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 ECO_PARTITION_HOLD=20 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/eco_func2.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_shift_before.spef \
 		ECO_PROTECT_NETS=$(SLICE_ECO_RESULTS)/func_critical_nets.txt ECO_OUTPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb
+
+eco-slice-finish:
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/link_slice_eco.tcl RUN_LOG_NAME_STEM=eco_func_check \
 		ECO_MODE=func ECO_NAME=check ECO_REPORT_ONLY=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_ROUTE=0 \
 		ECO_INPUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb ECO_SPEF_BEFORE=$(SLICE_ECO_RESULTS)/eco_shift_after.spef

@@ -138,7 +138,10 @@ step link_slice_place "$slice_key" slice make place-slice
 step link_slice_cts "$slice_key" slice make cts-slice
 step link_slice_route "$slice_key" slice make route-slice
 step link_slice_finish "$slice_key" slice make finish-slice
-step link_slice_eco "$flow_key" slice make eco-slice
+step link_slice_eco_func "$flow_key" slice make eco-slice-func
+step link_slice_eco_func2 "$flow_key" slice make eco-slice-func2
+step link_slice_eco_shift "$flow_key" slice make eco-slice-shift
+step link_slice_eco_finish "$flow_key" slice make eco-slice-finish
 
 # Sign-off of the top once the partition's has ended; the checks run again
 # whenever either level was rebuilt
