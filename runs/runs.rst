@@ -620,3 +620,33 @@ as the record of what each run decided.
      - 13,357 (router, partway)
      - n/a
      - top_clock_slew
+   * - make signoff at commit 45ce9ad (the clone of 18d9ddc brought forward; the partition's stages kept by content)
+     - link_port
+     - full sign-off: SIGNOFF PASS, 27 passed (32 minutes, beside the top's flow)
+     - +34.0 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0 (router and drc)
+     - cell area 5,190.3
+     - signoff_all
+   * - make signoff at commit 45ce9ad, top without a clock trunk rule, before its ECO stage
+     - link_slice
+     - routed and finished: detailed routing 0 markers in the seventh pass (22,938, 5,543, 5,006, 500, 53, 29, 0; 114 minutes)
+     - -43.6 (final report, extracted)
+     - -1,061.1
+     - +6.3 (final report)
+     - 0 (631,069 um)
+     - 0 (router)
+     - design area 59,740
+     - top_clock_slew
+   * - make signoff at commit 4a27dd7, first func round of the top's ECO stage
+     - link_slice
+     - ECO func round routed (0 markers); the second func round was stopped while running
+     - -381.9 (the round's extraction, SS)
+     - n/a
+     - +7.8 (the round's extraction, FF)
+     - n/a
+     - 0 (router)
+     - 443 cells changed, 344 slew and capacitance pins
+     - slice_closure

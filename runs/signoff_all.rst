@@ -285,3 +285,43 @@ The partition's figures are those of the clean clone of commit 32d5eda
 (runs/deskew_fresh_pairing.rst). The top has no routed layout on this
 partition, so neither its ECO stage, its sign-off nor any own check of the
 top ran.
+
+Commits 45ce9ad and 4a27dd7
+---------------------------
+
+The clone of commit 18d9ddc was brought forward to commit 45ce9ad and
+``make signoff`` ran in it again (8 threads for the flows, 12 for the ECO
+stage, the partition's sign-off on 5 beside them). The partition's stages
+were kept by content, the top's synthesis was up to date, and the top was
+built again from its floorplan without a clock trunk rule. When the top
+reached its ECO stage the run was stopped and taken up again at commit
+4a27dd7, which splits that stage into four steps of its own so that a
+stopped run resumes at the round it stopped in. Both commits change only
+the ECO stage and the run script, so every kept stage stands.
+
+======================  ===========  =========================================
+step                    minutes      result
+======================  ===========  =========================================
+link_port_synth to      81           kept from the clone of 18d9ddc
+link_port_views
+link_port_signoff       32, 37       SIGNOFF PASS link_port: 27 passed, at
+                                     45ce9ad and again at 4a27dd7
+link_slice_floorplan    24           pass (place 6, tree 16 minutes)
+to link_slice_cts
+link_slice_route        128          pass: 0 overflow (631,069 um), 0
+                                     markers in the seventh detailed pass
+                                     (runs/top_clock_slew.rst)
+link_slice_finish       7            pass: setup -43.6 ps (TNS -1,061.1 ps),
+                                     hold +6.3 ps, 234 slew lines
+link_slice_eco_func     83           pass as a step: setup -381.9 ps and 344
+                                     slew and capacitance pins on its own
+                                     routed result (runs/slice_closure.rst)
+link_slice_eco_func2    \-           stopped while running
+the rest                0            not run
+======================  ===========  =========================================
+
+Sign-off's electrical check on the routed top before its ECO stage
+(``signoff run signoff/link_slice.toml --only electrical -D variant=base``)
+read 234 slew pins over at SS in each mode (worst 409.8 ps on
+``g_port[3].u_split/_0821_/A2``, against 320 ps), 8 and 9 at FF and TT,
+and port_buffers again on the same 704 PHY ports.

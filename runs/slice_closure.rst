@@ -419,3 +419,51 @@ on the sixth top; the README's figures for them are of the top of commit
 08dd682. The clean checkout's shift round was stopped before it ended, so
 that top has no sign-off. The record of the main figures
 (runs/signoff.csv) was not renewed, since no layout of this flow is final.
+
+Top on the mended partition: the func round of commit 4a27dd7
+-------------------------------------------------------------
+
+``make signoff`` at commits 45ce9ad and 4a27dd7 built the top on the
+partition of the 28-word training cycle (runs/signoff_all.rst). Its ECO
+stage now has two func rounds, the second on the first one's extraction,
+since the first round judges the nets that it adds without parasitics
+(EST-0027). The first round, 12 threads, 83 minutes:
+
+==============================  =================================
+func round, its own view        result
+==============================  =================================
+before                          setup -43.6 ps, hold +6.3 ps,
+                                234 slew and capacitance pins
+Gray buses                      49 delay buffers on 6 buses (port
+                                1's receive read bus 143.5 ps
+                                apart before, 60.0 ps after)
+slew repair                     273 slew and 1 capacitance
+                                violations found, 319 buffers in
+                                267 nets, 23 resized
+setup and hold repair           193 endpoints, 110 resized, +30.0
+                                ps on its view; 3 hold buffers
+changes                         443 cells, 450 beside them, wires
+                                off 1,536 nets
+detailed routing                18,063, 1,228, 595, 24, 7, 7, 0
+                                markers
+after its routing               setup -381.9 ps, hold +7.8 ps,
+                                344 slew and capacitance pins
+==============================  =================================
+
+This is the failure of the clean checkout of commit f8112ab again, on the
+same nets: 148 of the 344 pins are on ``u_split`` of ports 2 and 3, with
+slews up to 1,745 ps (``g_port[3].u_split/_1119_/B``). That pin's net,
+``net16611``, is driven by ``wire16624``, a BUFx2 that the round's slew
+repair placed at x = 202 um, and runs to ``u_split`` of port 2 at x = 264
+um and of port 3 at x = 329 um. The repair sized that buffer for a net with
+no wire, so it left a BUFx2 on a 127 um span. The round added about 150
+such long-wire buffers, 117 of them BUFx2, and about 105 of them drive
+nets whose pins lie more than 60 um apart. So the cause is the repair's
+choice of buffer on its own new nets, and the detours of incremental
+global routing only add to it.
+
+The second func round was running on that result when the run was
+stopped, so it has no figure yet. ``make signoff`` takes the stage up again
+at that round (step ``link_slice_eco_func2``). If that round does not
+close the nets, the fix belongs in the first round: its new long-wire
+buffers need a size chosen for the span that they drive.

@@ -178,18 +178,60 @@ The same tree stage without the rule (commit 45ad62a, ``make
 route-slice`` on the clone's tree database, 8 threads) routed globally with
 0 overflow (631,069 um) and repaired to +40.2 ps. Its first detailed pass
 ended at 22,938 markers in 23 minutes, against 25,018 in 42 minutes with
-the spacing rule, and its second pass stood at 13,357 markers at 70%,
-against 14,799 at 60% with the rule. The trial was stopped there with the
-session, so it does not yet show whether this top routes clean.
+the spacing rule. That trial was stopped in its second pass with the
+session.
+
+Top of commit 45ce9ad, without a rule
+-------------------------------------
+
+``make signoff`` at commit 45ce9ad then built the top again from its
+floorplan on the same partition (runs/signoff_all.rst). The flow is that
+of b6afc68 with no trunk rule, and its global routing is the trial's to
+the micron (0 overflow, 631,069 um). Detailed routing converged in the
+seventh pass:
+
+======  ==========  =====  =====  ====  ===  ===  ===
+pass    0           1      2      3     4    5    6
+======  ==========  =====  =====  ====  ===  ===  ===
+marks   22,938      5,543  5,006  500   53   29   0
+======  ==========  =====  =====  ====  ===  ===  ===
+
+The whole step took 114 minutes on 8 threads, partly beside a CI run. The
+second and third passes held about 5,000 markers, as with the spacing rule,
+but the fourth pass took them to 500 where the rule's stood at 5,402. The
+rule's markers were where the trunks reach their buffers' pins, so it was
+the rule, not the placement, that kept them.
+
+``make clock-slew CLOCK_SLEW_LEVELS=slice`` on this routed top before its
+ECO stage (base variant, extracted by the flow's final report):
+
+================  ======================================  ======================================
+mode              SS                                      FF
+================  ======================================  ======================================
+func              4 of 8,858, worst 82.3 ps               1, worst 78.6 ps
+                  (``clock_slew_9/A``)                    (``clock_slew_9/A``)
+shift             5 of 8,716, worst 83.5 ps               1, worst 77.6 ps
+                  (``clkbuf_0_scan_clk/A``)               (``clkbuf_0_scan_clk/A``)
+================  ======================================  ======================================
+
+These are the same kind of upper tree nets as on the earlier tops, but 4
+and 5 pins in place of 17 and 18. Three of the pins over at SS are the
+hclk leaf buffers ``clkbuf_leaf_213``, ``241`` and ``246``, at 50.4 to
+50.5 ps, all on ``clknet_5_27_0_hclk_root`` (one BUFx12 to 11 loads within
+26 um). The two large misses are two-pin nets with a buffer of the
+post-tree slew step at one end. ``clock_slew_9`` (BUFx12) sits 42 um from
+its driver ``clkbuf_1_0__f_port3_lclk`` and carries port 3's lclk towards
+the partition's pin, and its input net reads 23.2 fF and 2,155 ohm in the
+extraction, about 110 um of wire for a 42 um span. ``clock_slew_15``
+drives the scan_clk root buffer ``clkbuf_0_scan_clk`` 76 um away. The
+step judges such nets on placement parasitics at the Steiner length, so
+what the router adds round the SRAM columns is not seen.
 
 What follows
 ------------
 
 The flow no longer uses a trunk rule (commit 45ad62a). The rule is kept in
-retired/ and runs only in a checkout of commit 18d9ddc. The trees are
-routed as in the tops of b6afc68 and earlier, whose clock-slew figures
-above stand, and the row stays in signoff/pending until the check passes
-on the final top. What is left to try is on the tree side: a rule that
-holds the trunks' spacing only on M4 to M7, where their wire is, or the
-tree stage judging trunk nets on routed-like wires, whose cost in skew and
-insertion is given above.
+retired/ and runs only in a checkout of commit 18d9ddc. Four attempts have
+now missed the limit: the post-tree step on routed-like wires, a clock
+step in the ECO stage, and the trunk rule at double width and at double
+spacing. The row stays in signoff/pending with the final top's figures.

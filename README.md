@@ -16,11 +16,13 @@ its pin (`make signoff`, clean clone of commit 18d9ddc,
 runs/deskew_fresh_pairing.rst). Green and yellow: routing on M2 and M3; red: M4
 and M5.*
 
-![link_slice after routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
+![link_slice after detailed routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
 
-*The sixth top after its ECO stage (shift round of commit b6b2a92, working
-build folder, variant `ecotrial`, runs/slice_closure.rst). The partitions
-are their abstracts here. Blue: M6 across the SRAM columns.*
+*The top of commit 45ce9ad after detailed routing, before its ECO stage
+(`make signoff`, runs/top_clock_slew.rst), from the base variant's
+final-report picture, converted as `make picture-routed` does for the ECO
+variant. The partitions are their abstracts here. Blue: M6 across the SRAM
+columns.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -34,35 +36,39 @@ on the RTL of this commit, and the top is not.
 The RTL holds the link port mends listed under RTL freeze, each with a
 bench check that fails without it. The last one (commit 2ad3cd2) lengthens
 the training cycle to 28 words so that the deskew pairs the lanes right at
-every fresh pairing over the whole 6 ns of skew. `make signoff` in a clean
-clone of commit 18d9ddc built the partition from synthesis, and its
-sign-off (`signoff run signoff/link_port.toml`) read SIGNOFF PASS with 27
-checks passed: setup +34.0 ps at SS, hold +8.2 ps at FF, 0 router and drc
-markers, 0.26% static drop, 12,389 um2 (runs/deskew_fresh_pairing.rst).
-The same run then built the top on that partition. Its detailed routing
-did not converge with the clock trunk rule of that commit (5,402 markers
-after 2.5 hours) and was stopped, so the top has no routed layout, ECO
-stage or sign-off on this partition (runs/signoff_all.rst). The flow no
-longer uses that rule.
+every fresh pairing over the whole 6 ns of skew. `make signoff` at commit
+45ce9ad, in the clean clone of commit 18d9ddc that had built the partition
+from synthesis, kept the partition's stages by content, and its sign-off
+(`signoff run signoff/link_port.toml`) read SIGNOFF PASS with 27 checks
+passed: setup +34.0 ps at SS, hold +8.2 ps at FF, 0 router and drc
+markers, 0.26% static drop, 12,389 um2, and again at commit 4a27dd7
+(runs/signoff_all.rst).
 
-The top `link_slice` has not been laid out on a partition with the link
-port mends through its ECO stage. Every top figure in the table below is of
-an earlier layout, named in its row. The nearest to closure was the sixth
-top, on the partition before the mends (ECO shift round of commit b6b2a92,
-working build, variant `ecotrial`): SIGNOFF FAIL with 25 checks passed,
-setup -3.5 ps at SS in func mode on 4 endpoints, every hold check passing
-(runs/slice_closure.rst). From a clean checkout the ECO stage's func round
-has not closed: its new long-wire buffer nets to `u_split` of ports 2 and 3
-were detoured by incremental global routing, -300.4 ps on its own view.
+The top `link_slice` is routed on that partition, and is not signed off.
+The same run built it from its floorplan without a clock trunk rule, and
+its detailed routing ended with 0 markers in the seventh pass. Before the
+ECO stage the flow's final report reads setup -43.6 ps at SS (TNS
+-1,061.1 ps), hold +6.3 ps and 234 slew and capacitance lines, most on
+`u_split` and `u_send` of port 3. The ECO stage's first func round then
+read setup -381.9 ps and 344 slew and capacitance pins on its own routed
+result: its slew repair put BUFx2 long-wire buffers on new nets of up to
+127 um, which it judged without wire (runs/slice_closure.rst). The second
+func round and the shift round have not run to the end, so the top has no
+ECO layout and no sign-off on this partition. The nearest to closure is
+still the sixth top, on the partition before the mends (ECO shift round of
+commit b6b2a92): SIGNOFF FAIL with 25 checks passed, setup -3.5 ps at SS
+in func mode on 4 endpoints.
 
-The top's flow SDC limits clock-path slew to 50 ps, and its trees missed
-that at SS after routing: on the routed top of the partition of commit
-b6afc68, before its ECO stage, 17 of 8,878 clock-network pins were over in
-func mode (worst 59.9 ps) and 18 of 8,728 in shift mode (65.1 ps), all on
-upper tree nets of hclk, lclk and scan_clk. Rules that route those nets
-at double width and spacing, or at double spacing, were tried: double
-width is no legal width in ASAP7, and the detailed router converged with
-neither, so the flow has no such rule (runs/top_clock_slew.rst).
+The top's flow SDC limits clock-path slew to 50 ps. On this routed top
+before its ECO stage, 4 of 8,858 clock-network pins are over at SS in func
+mode (worst 82.3 ps, `clock_slew_9/A`) and 5 of 8,716 in shift mode
+(83.5 ps, `clkbuf_0_scan_clk/A`), against 17 and 18 on the top of commit
+b6afc68. In each mode three are hclk leaf buffers at 50.4 to 50.5 ps, and the
+two large misses are two-pin nets of the post-tree slew step that the
+router took round the SRAM columns. Rules that route the upper tree nets
+at double width or at double spacing were tried: double width is no legal
+width in ASAP7, and the detailed router did not converge with double
+spacing, so the flow has no such rule (runs/top_clock_slew.rst).
 
 The top's own utilization (52%) and its die area (at most 71,800 um2) are
 open after three different arrangements: the upright SRAM columns route
@@ -86,8 +92,8 @@ paper in a 43.2 um strip, failed in the router's pin access
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 289.9 to 315.6 ps from the cells behind the pin in the partition-level check; 283.5 to 324.9 ps on the first top's flat layout | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
 | Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | final top (last repair stage, commit 08dd682): pass at SS and FF (80 buses of both levels); second top: 1 bus over at SS (102.9 ps) | `make gray-report CHECK_LEVEL=flat` |
-| top setup at SS, hold at FF, both modes | met | sixth top, shift round of commit b6b2a92 (working build, variant `ecotrial`): **-3.5 ps** setup (func SS, 4 endpoints), every hold check passes (shift +15.4 ps, func +17.7 ps at FF); clean checkout, ECO stage of f8112ab: -300.4 ps after its func round (its own view); final top of commit 08dd682: -1.5 ps setup; flat: -1.8 ps setup, -26.3 ps shift hold at `scan_out[11]` (commit 08dd682) | sign-off of link_slice, `make flat-timing` |
-| top routing, LVS | clean | sixth top after the ECO stage (stage of a710958, and the trial of b6b2a92): routing, drc and lvs pass, 0 open nets, 509,860 um of wire | sign-off of link_slice |
+| top setup at SS, hold at FF, both modes | met | top of commit 45ce9ad on this partition, routed, before its ECO stage: -43.6 ps setup, +6.3 ps hold (flow's final report); sixth top, shift round of commit b6b2a92 (working build, variant `ecotrial`): **-3.5 ps** setup (func SS, 4 endpoints), every hold check passes (shift +15.4 ps, func +17.7 ps at FF); clean checkout, ECO stage of f8112ab: -300.4 ps after its func round (its own view); final top of commit 08dd682: -1.5 ps setup; flat: -1.8 ps setup, -26.3 ps shift hold at `scan_out[11]` (commit 08dd682) | sign-off of link_slice, `make flat-timing` |
+| top routing, LVS | clean | top of commit 45ce9ad: 0 router markers before its ECO stage; sixth top after the ECO stage (stage of a710958, and the trial of b6b2a92): routing, drc and lvs pass, 0 open nets, 509,860 um of wire | sign-off of link_slice |
 | static IR drop of both levels | 2.5% per rail | final top (last repair stage, commit 08dd682): 1.525% VDD, 1.514% VSS together; the top alone 1.240% and 1.267% against its 1.5% share | `make ir-report` on both sign-off runs |
 | top own utilization of the strip | 52% | **41.6%** (final top (last repair stage, commit 08dd682): 5,759.1 of 13,859.7 um2): three strips sized for 52% or near it did not converge in global routing | `make targets-slice`, runs/slice_route.rst, runs/slice_regions.rst |
 | hclk insertion and skew | 350 ps, 80 ps | final top (last repair stage, commit 08dd682): 290.9 to 341.6 ps, 50.6 ps; second top: 285.0 to 455.3 ps, 170.3 ps | `make clock-budget CHECK_LEVEL=flat` |
@@ -99,9 +105,9 @@ paper in a 43.2 um strip, failed in the router's pin access
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (survivors 26 and 107) | `signoff run --only design,bench,mutants` on link_slice at commit 88abd09, runs/bench_mutants.rst |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 (survivors 6, 27, 29, 90, 92, 99, 103, 107) | sign-off of link_port, clean clone of commit 18d9ddc |
 | coverage of lines and branches | 90% each | 99.45% and 98.77% | `signoff run --only coverage` on link_slice in CI at commit 18d9ddc |
-| clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top, routed before its ECO stage on the partition of commit b6afc68: **17** of 8,878 pins over at SS in func mode (worst 59.9 ps) and **18** of 8,728 in shift mode (65.1 ps), none on a PHY lane clock; trunk rules at double width or spacing did not route | `make clock-slew`, runs/top_clock_slew.rst |
+| clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top of commit 45ce9ad, routed before its ECO stage: **4** of 8,858 pins over at SS in func mode (worst 82.3 ps) and **5** of 8,716 in shift mode (83.5 ps), 1 in each at FF, none on a PHY lane clock | `make clock-slew`, runs/top_clock_slew.rst |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (27 pass, clean clone of commit 18d9ddc); link_slice: not signed off on a mended partition; sixth top, trial of b6b2a92, on the partition before the mends: SIGNOFF FAIL (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (27 pass, `make signoff` at commits 45ce9ad and 4a27dd7 on the layout of the clean clone of 18d9ddc); link_slice: not signed off (routed on this partition, no ECO layout yet); sixth top, trial of b6b2a92, on the partition before the mends: SIGNOFF FAIL (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -109,14 +115,16 @@ table (runs/runs.rst) lists every run that decided something.
 
 Known open points:
 
-- The top is not laid out on the partition of this commit (status above).
+- The top is routed on the partition of this commit but has no ECO
+  layout or sign-off on it (status above).
 - The top's ECO stage closes on one placement and not on another: on the
-  clean checkout's top its func round's new long-wire buffer nets were
-  detoured by incremental global routing (runs/slice_closure.rst). The
-  best top misses setup by 3.5 ps, so the top is not signed off.
-- The top's clock trees missed the 50 ps clock-path slew limit after
-  routing on upper tree nets, and the trunk rules tried against it did not
-  route (runs/top_clock_slew.rst).
+  clean checkout's tops its func round sized its new long-wire buffers for
+  nets without wire, and incremental global routing detoured some of them
+  (runs/slice_closure.rst). The best top misses setup by 3.5 ps, so the
+  top is not signed off.
+- The top's clock trees miss the 50 ps clock-path slew limit after
+  routing on a few upper tree nets (4 and 5 pins at SS), and the trunk
+  rules tried against it did not route (runs/top_clock_slew.rst).
 - Inside the partition, which sets no clock-path limit, the lane clock
   root nets from each lane's clock mux read 51 to 147 ps at SS on the
   layout of commit b6afc68 (runs/port_lane_clocks.rst).
