@@ -8,8 +8,8 @@
 # clock leaf nets whose register pins exceed the clock slew limit at TT are
 # split, then slew and capacitance repair and setup and hold repair, at SS for
 # setup and slew and FF for hold. Both on the layout's extracted parasitics.
-# Nets that the round adds have no parasitics there (EST-0027), so slew
-# repair also keeps every net under ECO_MAX_WIRE um and 16 loads.
+# Nets that the round adds or changes are judged on placement estimates,
+# and slew repair also keeps every net under ECO_MAX_WIRE um and 16 loads.
 # The round then legalizes only the new and resized cells and takes the wires
 # off every net whose pins changed or whose cells moved. With ECO_ROUTE 1 it
 # routes those nets again, with those that an earlier round left without
@@ -148,6 +148,13 @@ if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
 if {![info exists ::env(ECO_SPEF_BEFORE)] || ![file exists $::env(ECO_SPEF_BEFORE)]} {
     error "link_slice eco: ECO_SPEF_BEFORE must name the SPEF extracted from ECO_INPUT"
 }
+# Placement estimates first, then the extraction over them. A net that the
+# round adds or changes has no extracted parasitics, and without an estimate
+# it was judged with no wire at all: the first func round of commit 4a27dd7
+# left BUFx2 long-wire buffers on spans of up to 127 um. With the estimate
+# underneath, such a net is judged on its Steiner length and the layer RC
+# values, and every untouched net keeps its extraction.
+estimate_parasitics -placement
 foreach corner {slow typical fast} {
     read_spef -corner $corner $::env(ECO_SPEF_BEFORE)
 }
@@ -437,13 +444,13 @@ if {$mode eq "func"} {
     eco_log "$gray_added delay buffers on Gray buses"
     set split [eco_clock_slew]
     eco_log "$split clock leaf nets split"
-    # The extraction has no wire on a net that the repair adds: a BUFx16f that
-    # slew repair put in drove 83 arbiter loads over 126 um, 259 ps once
-    # routed, so the fanout is capped as in the flow, and no net may exceed
-    # ECO_MAX_WIRE. At 100 um that cap split 370 nets that met their limits,
-    # and incremental global routing took the new nets round the host band;
-    # the fifth top's longest nets span just over 200 um (pins' bounding
-    # box), so 250 um reaches only nets that the repair itself makes long
+    # The fanout is capped as in the flow, and no net may exceed
+    # ECO_MAX_WIRE. Without the cap a BUFx16f that slew repair put in drove
+    # 83 arbiter loads over 126 um, 259 ps once routed. A wire cap of 100 um
+    # split 370 nets that met their limits, and incremental global routing
+    # took the new nets round the host band. The fifth top's longest nets
+    # span just over 200 um (pins' bounding box), so 250 um reaches only
+    # nets that the repair itself makes long.
     # Slew repair leaves nets that case analysis holds constant, and both
     # modes hold scan_enable and test_mode, so their trees are repaired with
     # the case lifted

@@ -40,6 +40,13 @@ flow_files=(rtl constraints flow designs design.json Makefile make scripts eco h
 top_only=(":(exclude)rtl/slice" ":(exclude)constraints/link_slice.*" ":(exclude)flow/link_slice"
   ":(exclude)design.json" ":(exclude)scripts/link_slice_*" ":(exclude)make/eco.mk" ":(exclude)hier_rtlmp" ":(exclude)eco")
 repair_only=(":(exclude)make/eco.mk" ":(exclude)scripts/link_slice_eco.tcl")
+# Thread counts, pinned since the placer and router give another layout on
+# another count: the partition runs alone, the top's routing after the
+# partition's sign-off has ended
+port_cores=14
+slice_route_cores=12
+tools="$tools
+threads $port_cores $slice_route_cores"
 port_key=$( { echo "$tools"; hash_files "${flow_files[@]}" "${top_only[@]}"; } | sha1sum | cut -c1-40)
 slice_key=$( { echo "$tools"; hash_files "${flow_files[@]}" "${repair_only[@]}"; } | sha1sum | cut -c1-40)
 flow_key=$( { echo "$tools"; hash_files "${flow_files[@]}"; } | sha1sum | cut -c1-40)
@@ -109,13 +116,13 @@ verdict() {
 
 # Partition to GDS and its views, one corner a session
 port=kept
-step link_port_synth "$port_key" port make synth-port
-step link_port_floorplan "$port_key" port make floorplan-port
-step link_port_place "$port_key" port make place-port
-step link_port_cts "$port_key" port make cts-port
-step link_port_route "$port_key" port make route-port
-step link_port_finish "$port_key" port make finish-port
-step link_port_views "$port_key" port make views-port
+step link_port_synth "$port_key" port make synth-port PORT_CORES=$port_cores
+step link_port_floorplan "$port_key" port make floorplan-port PORT_CORES=$port_cores
+step link_port_place "$port_key" port make place-port PORT_CORES=$port_cores
+step link_port_cts "$port_key" port make cts-port PORT_CORES=$port_cores
+step link_port_route "$port_key" port make route-port PORT_CORES=$port_cores
+step link_port_finish "$port_key" port make finish-port PORT_CORES=$port_cores
+step link_port_views "$port_key" port make views-port PORT_CORES=$port_cores
 
 # The partition's sign-off reads nothing of the top, so it runs beside the
 # top's flow on cores that the flow leaves free
@@ -136,7 +143,7 @@ step link_slice_synth "$slice_key" slice make synth-slice
 step link_slice_floorplan "$slice_key" slice make floorplan-slice
 step link_slice_place "$slice_key" slice make place-slice
 step link_slice_cts "$slice_key" slice make cts-slice
-step link_slice_route "$slice_key" slice make route-slice
+step link_slice_route "$slice_key" slice make route-slice SLICE_CORES=$slice_route_cores
 step link_slice_finish "$slice_key" slice make finish-slice
 step link_slice_eco_func "$flow_key" slice make eco-slice-func
 step link_slice_eco_func2 "$flow_key" slice make eco-slice-func2
