@@ -336,8 +336,8 @@ sides of its two buffers, its up merge, down split, credit count and
 arbiter state. ``host_rst_n`` resets the ``hclk`` domain and, through the
 slice, every partition and every buffer's link side, so every link trains
 again. Each reset must be held low for at least
-20 ns, and after the release a link takes up to about 200 ``lclk`` cycles
-to come up. With ``test_mode`` high every reset synchronizer is held
+20 ns, and the link is then up within the bound given in the
+specification, Resets. With ``test_mode`` high every reset synchronizer is held
 released.
 
 ``host_port_ready[P]`` falls no later than the third ``hclk`` edge after

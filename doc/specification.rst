@@ -147,9 +147,19 @@ TS2    data: bits 11:0 ``A``, bits 27:16 ``F``, bit 32 ``ack``, others 0
 =====  =============================================================
 
 ``A`` and ``F`` are the accounted and freed counts of the sender's receive
-side (see Credits). The receiver checks TS1 on each lane, and a TS set counts
+side (see Credits). A cycle's ``A``, ``F`` and ``ack`` are taken at its COM and
+held for the whole cycle, except that ``ack`` drops at once when the link goes
+down, so that no TS2 word sent in ``down`` carries ``ack`` 1.
+
+The receiver checks TS1 on each lane, and a TS set counts
 only if its TS1 is D21.5 on every lane. A lane that receives D10.2 (``4A``),
-which is D21.5 on a swapped pair, has its detected polarity inverted. The training steps are:
+which is D21.5 on a swapped pair, has its detected polarity inverted.
+Detection is off while a written polarity applies, because the words then say
+nothing about the detected one. Every change of the applied polarity (a
+detected flip, or a written polarity taken on or off) holds detection off for
+64 cycles, longer than a word takes from the lane receiver's input to the
+training logic, so only words decoded under the polarity now applied can
+invert a lane. The training steps are:
 
 1. ``down``: the transmitter sends training cycles with ``ack`` 0. The link
    leaves ``down`` for ``train`` once all eight lanes are enabled and aligned
@@ -164,10 +174,16 @@ which is D21.5 on a swapped pair, has its detected polarity inverted. The traini
    received two consecutive TS sets (TS0, TS1, TS2) with equal TS2 words, it
    takes the peer's ``A`` and ``F`` (below) and sends ``ack`` 1.
 3. When it has received a TS2 with ``ack`` 1 and has itself sent five whole
-   training cycles with ``ack`` 1, it finishes the current cycle and goes
-   ``up``. ``link_up`` is high only in ``up``. Five cycles (140 words) cover
-   the round trip through both ends' elastic buffers, deskew and pipelines, so
-   the peer has seen our ``ack`` 1 before we stop sending it.
+   training cycles with ``ack`` 1 in ``train`` after its match, it finishes
+   the current cycle and goes ``up``. ``link_up`` is high only in ``up``. A
+   cycle that a link loss cuts carries ``ack`` 0 from there on and never
+   counts. A TS2 word takes about 33 words from one end's transmit link to
+   the other end's training logic (4 in the transmit pipeline, 7 of line skew
+   and rounding, 6 in the lane receiver, 12 in a restarted elastic buffer and
+   4 through the deskew, the stage register and the ``ack`` flop). Five cycles
+   (140 words) therefore cover the round trip through both ends with a
+   training cycle to spare, so the peer has seen our ``ack`` 1 before we stop
+   sending it.
 4. ``up``: the transmitter sends only IDL, skip and credit packets until the
    receiver has seen a header, or an IDL that does not close a training
    cycle, from the peer. A peer that is still in ``train`` would lose a data
@@ -232,8 +248,12 @@ Lane receiver
 Each lane receiver runs on its own recovered clock. It inverts the symbol when
 the lane's polarity says so, then finds the comma: it keeps the last two
 symbols as a 20-bit window and looks for K28.5 at each of the ten bit offsets.
-Three commas at the same offset with no other comma between them lock the
+Two commas at the same offset with no other comma between them lock the
 offset, and a comma at another offset while locked counts as a code violation.
+K28.5 is the only symbol in use that contains the comma, and the code puts no
+comma across symbol boundaries, so only line errors make false commas. A
+false lock needs two of them at one offset with no true comma between, and it
+is dropped again by the violations that follow.
 Lock is lost after 16 code violations within one block of 256 locked
 symbols, or when ``phy_rx_valid`` falls. Violations are counted per block, not
 in a sliding window, so up to 30 violations that straddle a block boundary
@@ -803,10 +823,40 @@ packet of P that was leaving on the host bus ends with a beat that has
 Minimum reset length: 20 ns for ``port<P>_rst_n`` and ``host_rst_n``. That is
 20 cycles of the slowest functional clock, enough for the two-edge reset
 synchronizers, the two further hclk flops and every pipeline and handshake to
-clear. Retraining after release takes about 285 lclk cycles, and one training
-cycle more when the first COM that the deskew sees is an orphan. Two ports
-that see the same inputs on the same clock edges, and whose resets are
-asserted and released together, raise ``host_link_up`` in the same hclk cycle.
+clear. Two ports that see the same inputs on the same clock edges, and whose
+resets are asserted and released together, raise ``host_link_up`` in the same
+hclk cycle.
+
+After a port reset is released, the port's first up word leaves its transmit
+pins at most 287 lclk cycles later. This holds at every point of the far
+end's training cycle, with 6 ns of lane skew and every lane within 300 ppm,
+when the far end is a port of the same kind that acks as soon as it has
+matched and no lane is received inverted. The port's own training cycles
+start on the third lclk edge after the release and every 28 cycles after
+that, and ``ack`` 1 can start only with one of them, so the bound is set by
+the first own cycle after the latest match. The latest times, in lclk cycles
+from the release, are:
+
+===============================================================  =====
+step                                                             cycle
+===============================================================  =====
+lane receivers count commas from their fifth rx edge             5
+first far-end COM that every lane counts, at the earliest lane   33
+third such COM, the pairing, at the latest lane (7 of skew)      96
+match (lane receiver 6, elastic buffer 12, deskew 2, TS sets 9)  125
+own training cycle that starts ``ack`` 1                         143
+link up after five cycles with ``ack`` 1                         283
+first up word on the transmit pins                               287
+===============================================================  =====
+
+A lane locks on its second COM and does not pass that COM on, so the deskew
+pairs on the third. A release between the earliest and the latest lane's COM
+of one word lets the latest lane lock a word early and leaves its next COM an
+orphan at the deskew, but the pairing still comes on the third COM that the
+earliest lane counts, inside the table. The match has 18 cycles to spare
+before the own cycle at 143. A lane received inverted is found on the first
+TS1 after the pairing, and the flip can cost that pairing, which adds
+training cycles to the bound.
 
 Scan
 ~~~~

@@ -1,7 +1,7 @@
 // Lane receiver: polarity, comma alignment and 8b/10b decode on the lane's rx clock
 //
 // Symbols are inverted when the lane's polarity says so, and K28.5 is searched
-// at all ten bit offsets of a window over the last two symbols. Three commas at
+// at all ten bit offsets of a window over the last two symbols. Two commas at
 // one offset with no other comma between them lock that offset. Sixteen code
 // violations in a block of 256 locked symbols, or phy_valid low, drop the lock.
 // The symbol at the locked offset is decoded with running disparity, starting
@@ -73,7 +73,6 @@ module lane_receiver
   logic       lock_state;
   logic [9:0] offset_select;
   logic [9:0] candidate;
-  logic [1:0] candidate_count;
   logic [7:0] block_count;
   logic [3:0] violation_count;
   logic       violation;
@@ -87,27 +86,21 @@ module lane_receiver
     if (reset || !hits_valid) begin
       lock_state <= 1'b0;
       candidate <= '0;
-      candidate_count <= '0;
       block_count <= '0;
       violation_count <= '0;
     end else if (!lock_state) begin
       block_count <= '0;
       violation_count <= '0;
       if (any_hit && hits == candidate) begin
-        candidate_count <= candidate_count + 2'd1;
-        if (candidate_count == 2'd2) begin
-          lock_state <= 1'b1;
-        end
+        lock_state <= 1'b1;
       end else if (any_hit) begin
         candidate <= hits;
-        candidate_count <= 2'd1;
       end
     end else begin
       block_count <= block_count + 8'd1;
       if (violation && violation_count == 4'd15) begin
         lock_state <= 1'b0;
         candidate <= '0;
-        candidate_count <= '0;
       end else if (block_count == 8'd255) begin
         violation_count <= {3'd0, violation};
       end else if (violation) begin
@@ -120,7 +113,7 @@ module lane_receiver
   always_ff @(posedge clk) begin
     if (reset) begin
       offset_select <= 10'd1;
-    end else if (hits_valid && !lock_state && any_hit && hits == candidate && candidate_count == 2'd2) begin
+    end else if (hits_valid && !lock_state && any_hit && hits == candidate) begin
       offset_select <= candidate;
     end
   end

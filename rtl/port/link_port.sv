@@ -157,6 +157,7 @@ module link_port
   logic [7:0]       detected_polarity;
   logic [7:0]       lane_enable;
   logic [7:0]       polarity;
+  logic             polarity_forced;
   logic [8:0]       credit_limit;
 
   assign rx_clk = {phy_rx_clk_7, phy_rx_clk_6, phy_rx_clk_5, phy_rx_clk_4, phy_rx_clk_3, phy_rx_clk_2, phy_rx_clk_1, phy_rx_clk_0};
@@ -385,6 +386,8 @@ module link_port
     .peer_accounted      (training_accounted),
     .peer_freed          (training_freed),
     .retrain             (retrain),
+    .polarity            (polarity),
+    .polarity_forced     (polarity_forced),
     .restore             (restore),
     .detected_polarity   (detected_polarity),
     .link_training       (link_training),
@@ -442,6 +445,7 @@ module link_port
     .restore          (restore),
     .lane_enable      (lane_enable),
     .polarity         (polarity),
+    .polarity_forced  (polarity_forced),
     .credit_limit     (credit_limit),
     .retrain          (retrain)
   );

@@ -41,6 +41,8 @@ module link_training
 
   // Registers
   input  logic        retrain,
+  input  logic [7:0]  polarity,
+  input  logic        polarity_forced,
   output logic        restore,
   output logic [7:0]  detected_polarity,
 
@@ -81,6 +83,7 @@ module link_training
   logic        peer_ack;
   logic [3:0]  ack_cycles;
   logic [5:0]  polarity_hold;
+  logic [7:0]  polarity_before;
   logic [7:0]  lane_inverted;
   logic        timer_armed;
   logic [11:0] timer;
@@ -210,11 +213,23 @@ module link_training
   end
 
   // Polarity detection on TS1
-  // A flip takes a few tens of cycles to reach the deskewed words, so we hold
-  // off further flips for 64 cycles to avoid flipping a lane back.
+  // A change of the applied polarity (a flip, or a written polarity taken on
+  // or off) takes a few tens of cycles to reach the deskewed words, so every
+  // change holds off detection for 64 cycles. Only words decoded under the
+  // polarity now applied can then flip a lane. A written polarity stops the
+  // detection altogether, because its words say nothing about the detected one.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_inverted[lane] = word_data[8 * lane +: 8] == SYMBOL_TS1_INVERTED;
+    end
+  end
+
+  // Applied polarity one cycle back
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      polarity_before <= '0;
+    end else begin
+      polarity_before <= polarity;
     end
   end
 
@@ -222,7 +237,9 @@ module link_training
     if (reset) begin
       detected_polarity <= '0;
       polarity_hold <= '0;
-    end else if (state == STATE_TRAIN && word_valid && step == EXPECT_TS1 && word_control == 8'h00 && polarity_hold == '0 && |lane_inverted) begin
+    end else if (polarity != polarity_before) begin
+      polarity_hold <= 6'd63;
+    end else if (state == STATE_TRAIN && word_valid && step == EXPECT_TS1 && word_control == 8'h00 && !polarity_forced && polarity_hold == '0 && |lane_inverted) begin
       detected_polarity <= detected_polarity ^ lane_inverted;
       polarity_hold <= 6'd63;
     end else if (polarity_hold != '0) begin

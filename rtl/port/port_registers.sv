@@ -37,6 +37,7 @@ module port_registers
   // Controls
   output logic [7:0]  lane_enable,
   output logic [7:0]  polarity,
+  output logic        polarity_forced,
   output logic [8:0]  credit_limit,
   output logic        retrain
 );
@@ -184,9 +185,11 @@ module port_registers
   always_ff @(posedge clk) begin
     if (reset) begin
       polarity <= 8'h00;
+      polarity_forced <= 1'b0;
       credit_limit <= 9'd256;
     end else begin
       polarity <= polarity_override ? polarity_value : detected_polarity;
+      polarity_forced <= polarity_override;
       if (credit_limit_register[11]) begin
         credit_limit <= 9'd0;
       end else if (credit_limit_register[10:0] > 11'd256) begin

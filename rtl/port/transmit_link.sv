@@ -330,7 +330,7 @@ module transmit_link
             next_control = 8'h00;
           end
           5'd5, 5'd8, 5'd11, 5'd14, 5'd17, 5'd20, 5'd23, 5'd26: begin
-            next_data = {31'd0, cycle_ack, 4'd0, cycle_freed, 4'd0, cycle_accounted};
+            next_data = {31'd0, cycle_ack && training_ack, 4'd0, cycle_freed, 4'd0, cycle_accounted};
             next_control = 8'h00;
           end
           default: begin
@@ -389,7 +389,10 @@ module transmit_link
     end
   end
 
-  // Training cycle contents are held for the whole cycle, so its eight TS2 words are equal
+  // Training cycle contents are held for the whole cycle, so its eight TS2
+  // words are equal. Only the ack drops in the middle of a cycle, with the
+  // link going down, so that no TS2 word chosen in down carries ack 1 and a
+  // cycle cut that way never counts as an ack cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= PHASE_BOUNDARY;
@@ -399,9 +402,11 @@ module transmit_link
       phase <= phase_next;
       if (start_training) begin
         training_index <= 5'd1;
-        cycle_ack <= training_ack;
       end else if (phase == PHASE_TRAINING) begin
         training_index <= training_index + 5'd1;
+      end
+      if (start_training || !training_ack) begin
+        cycle_ack <= training_ack;
       end
     end
   end
