@@ -274,7 +274,10 @@
    "+test=reset_sweep",
    "+test=scan_clock",
    "+test=framing",
-   "+test=clock_gap"
+   "+test=clock_gap",
+   "+test=ack_timeout",
+   "+test=polarity_timeout",
+   "+test=reset_release"
   ]
  },
  "spec": "doc/specification.rst",

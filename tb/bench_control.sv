@@ -83,6 +83,15 @@ package bench_control;
   int          far_relock_most = 120;
   int          far_relocks [PORTS] = '{default: 0};
 
+  // Far end held back, as a peer still busy with its own lock may be: after it sees the link lost it starts
+  // training only after far_train_delay lclk cycles, and sends ack 0 for at least far_ack_hold lclk cycles, even
+  // once it has matched
+  int          far_train_delay [PORTS] = '{default: 0};
+  int          far_ack_hold [PORTS] = '{default: 0};
+
+  // A credit packet from the far end as soon as it goes up
+  logic        far_up_credit [PORTS] = '{default: 1'b0};
+
   // Far end link state
   logic        far_up [PORTS] = '{default: 1'b0};
   logic        peer_seen_up [PORTS] = '{default: 1'b0};

@@ -211,6 +211,7 @@ module far_end_port
   int          slice_limit_old = BUFFER_WORDS;
   int          limit_grace = 0;
   longint      cycle = 0;
+  longint      down_cycle = 0;
 
   // Receive state
   receive_state rx_state = RECEIVE_BETWEEN;
@@ -284,8 +285,10 @@ module far_end_port
 
   function automatic void plan_training_cycle();
     logic [63:0] ts2;
-    ts2 = {31'd0, ack_send, 4'd0, far_freed[PORT], 4'd0, far_accounted[PORT]};
-    cycle_with_ack = ack_send;
+    logic        ack;
+    ack = ack_send && cycle - down_cycle >= longint'(far_ack_hold[PORT]);
+    ts2 = {31'd0, ack, 4'd0, far_freed[PORT], 4'd0, far_accounted[PORT]};
+    cycle_with_ack = ack;
     add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
     add_skip_part(2);
 
@@ -386,6 +389,19 @@ module far_end_port
 
     if (far_inject[PORT] == INJECT_CODE_BURST) begin
       plan_code_burst();
+      return;
+    end
+
+    // A late start of training keeps the skip interval meanwhile
+    if (!link_up_state && cycle - down_cycle < longint'(far_train_delay[PORT])) begin
+      if (words_since_skip >= far_skip_start[PORT]) begin
+        words_since_skip = 0;
+        far_skips[PORT]++;
+        add_slot(control_word(SYMBOL_COM), 8'hFF, SLOT_WORD, 1'b0);
+        add_skip_part(3);
+        return;
+      end
+      add_slot(control_word(SYMBOL_IDL), 8'hFF, SLOT_WORD, 1'b0);
       return;
     end
 
@@ -612,6 +628,7 @@ module far_end_port
     config_outstanding = 1'b0;
     config_second_outstanding = 1'b0;
     stray_follow = INJECT_NONE;
+    down_cycle = cycle;
     if (!far_same_kind[PORT] && (slot_index >= slot_total || slot_type[slot_index] != SLOT_VIOLATION)) begin
       slot_total = slot_index;
     end
@@ -1012,6 +1029,7 @@ module far_end_port
           link_up_state = 1'b1;
           far_up[PORT] = 1'b1;
           words_since_skip = 0;
+          if (far_up_credit[PORT]) credit_due = 1'b1;
         end
       end
       plan_next();

@@ -4,6 +4,7 @@ module link_slice_tb;
   import link_pkg::*;
   import link_reference::*;
   import bench_control::*;
+  import line_code::*;
 
   // Clocks: the generators drive the pins, and in test mode the far ends and the host adapter follow scan_clk
   logic       pin_rx_clk [PORTS][LANES];
@@ -409,6 +410,125 @@ module link_slice_tb;
       link_falls[p]++;
     end
     always @(posedge host_link_up[p]) link_rise[p] = $realtime;
+  end
+
+  // Training cycles at the transmit pins, decoded on each port's lclk. A word sampled on an edge was launched by
+  // the edge before, and times are counted in launching edges. A whole cycle runs from its COM to its closing IDL,
+  // and the first up word is the word after the closing IDL of a training cycle, unless it starts another one.
+  localparam int TRAINING_WORDS = 28;
+
+  longint transmit_edges [PORTS] = '{default: 0};
+  longint retrain_edge [PORTS] = '{default: -1};
+  logic   retrain_watch [PORTS] = '{default: 1'b0};
+  longint ack_check_from [PORTS] = '{default: -1};
+  longint ack_check_to [PORTS] = '{default: -1};
+  int     checked_ts2 [PORTS] = '{default: 0};
+  int     checked_acks [PORTS] = '{default: 0};
+  longint checked_ack_edge [PORTS] = '{default: -1};
+  logic   ack_before_check [PORTS] = '{default: 1'b0};
+  int     ack_cycles_sent [PORTS] = '{default: 0};
+  int     up_ack_cycles [PORTS] = '{default: 0};
+  longint up_edge [PORTS] = '{default: -1};
+  int     up_words [PORTS] = '{default: 0};
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_transmit
+    logic   positive [LANES] = '{default: 1'b0};
+    int     position = -1;
+    int     cycle_ts2 = 0;
+    int     cycle_acks = 0;
+    longint com_edge = -1;
+    longint close_edge = -1;
+    logic   after_close = 1'b0;
+
+    function automatic void take_up_word(input longint edge_index);
+      up_edge[p] = edge_index;
+      up_ack_cycles[p] = ack_cycles_sent[p];
+      up_words[p]++;
+      close_edge = -1;
+    endfunction
+
+    always @(posedge pin_lclk[p]) begin
+      logic [63:0] word;
+      logic [7:0]  control;
+      logic [10:0] decoded;
+      logic        idle;
+      logic        fits;
+      longint      launched;
+      int          place;
+      transmit_edges[p]++;
+      launched = transmit_edges[p] - 1;
+      idle = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (tx_idle[p][l] !== 1'b0) begin
+          idle = 1'b1;
+          positive[l] = 1'b0;
+        end else begin
+          decoded = decode(tx_data[p][l], positive[l]);
+          word[8 * l +: 8] = decoded[7:0];
+          control[l] = decoded[8];
+        end
+      end
+
+      if (idle) begin
+        position = -1;
+        close_edge = -1;
+        after_close = 1'b0;
+      end else if (control == 8'hFF && word == {LANES{SYMBOL_COM}}) begin
+        // A COM that broke off a cycle begun right after a training cycle was a skip packet's, in up
+        if (after_close && position >= 0 && position < 3) take_up_word(com_edge);
+        after_close = close_edge >= 0 && launched == close_edge + 1;
+        position = 0;
+        com_edge = launched;
+        cycle_ts2 = 0;
+        cycle_acks = 0;
+      end else begin
+        place = position + 1;
+        if (position < 0) fits = 1'b0;
+        else if (place <= 2) fits = control == 8'hFF && word == {LANES{SYMBOL_SKP}};
+        else if (place == TRAINING_WORDS - 1) fits = control == 8'hFF && word == {LANES{SYMBOL_IDL}};
+        else if (place % 3 == 0) fits = control == 8'hFF && word == {LANES{SYMBOL_TSM}};
+        else if (place % 3 == 1) fits = control == 8'h00 && word == {LANES{SYMBOL_TS1}};
+        else fits = control == 8'h00;
+
+        if (fits) begin
+          position = place;
+
+          // TS0 in place: a training cycle
+          if (position == 3) begin
+            if (after_close) close_edge = -1;
+            after_close = 1'b0;
+            if (retrain_watch[p] && retrain_edge[p] < 0) retrain_edge[p] = com_edge;
+          end
+
+          // TS2: its ack bit
+          if (position >= 5 && position % 3 == 2) begin
+            cycle_ts2++;
+            if (word[32]) cycle_acks++;
+            else ack_cycles_sent[p] = 0;
+            if (ack_check_from[p] >= 0 && launched < ack_check_from[p]) ack_before_check[p] = word[32];
+            if (launched >= ack_check_from[p] && launched <= ack_check_to[p]) begin
+              checked_ts2[p]++;
+              if (word[32]) begin
+                checked_acks[p]++;
+                if (checked_ack_edge[p] < 0) checked_ack_edge[p] = launched;
+              end
+            end
+          end
+
+          // Closing IDL
+          if (position == TRAINING_WORDS - 1) begin
+            if (cycle_ts2 == 8 && cycle_acks == 8) ack_cycles_sent[p]++;
+            close_edge = launched;
+            position = -1;
+          end
+        end else begin
+          if (after_close && position >= 0 && position < 3) take_up_word(com_edge);
+          else if (close_edge >= 0 && launched == close_edge + 1) take_up_word(launched);
+          position = -1;
+          after_close = 1'b0;
+        end
+      end
+    end
   end
 
   task automatic watch_link_drop(input int p, input int l);
@@ -2441,6 +2561,269 @@ module link_slice_tb;
     end
   endtask
 
+  // Retrain timeout in the middle of a training cycle sent with ack 1. After a POLARITY write of the lanes' true
+  // polarity each far end holds back its own ack until close to the retrain timeout, so the port matches and sends
+  // cycles with ack 1 until the timeout takes it to down. Every TS2 word that it sends in down must carry ack 0, and
+  // the port must send five whole cycles with ack 1 after its new match before its first up word.
+  localparam int ACK_CYCLES = 5;
+
+  // Each far end's ack hold, in lclk cycles from the retrain timeout. Its ack then reaches the port after the timeout
+  // and before the port's fourth whole cycle with ack 1 in train.
+  int ack_hold_offset [PORTS] = '{-20, 0, 20, 40};
+
+  // The timeout is counted from the retrain, whose first training COM is at retrain_edge, so at the pins down takes
+  // the 16 cycles from about RETRAIN_TIMEOUT after it. We check from two cycles in, to allow for the pipelines, to 20
+  // cycles in, which is past down and before two TS sets in train could bring a match.
+  task automatic check_ack_timeout(input int p);
+    logic [31:0] value;
+    logic [31:0] polarity;
+    longint      timeout_edge;
+    int          words;
+    realtime     retrain_at;
+    realtime     limit;
+    polarity = 32'h0000_0100;
+    for (int l = 0; l < LANES; l++) polarity[l] = lane_inverted[p][l];
+    allow_loss(p);
+    trainings_before[p] = far_trainings[p];
+    far_ack_hold[p] = RETRAIN_TIMEOUT + ack_hold_offset[p];
+    retrain_edge[p] = -1;
+    retrain_watch[p] = 1'b1;
+    words = up_words[p];
+    configure(p, 1'b1, REG_POLARITY, polarity, value);
+
+    limit = $realtime + 1000.0;
+    while (retrain_edge[p] < 0 && $realtime < limit) @(posedge lclk[p]);
+    retrain_watch[p] = 1'b0;
+    if (retrain_edge[p] < 0) begin
+      fail($sformatf("port %0d: no training cycle at the transmit pins after a POLARITY write of %03h", p, polarity));
+      return;
+    end
+    retrain_at = $realtime - real'(transmit_edges[p] - retrain_edge[p]);
+    timeout_edge = retrain_edge[p] + RETRAIN_TIMEOUT;
+    checked_ts2[p] = 0;
+    checked_acks[p] = 0;
+    checked_ack_edge[p] = -1;
+    ack_check_from[p] = timeout_edge + 2;
+    ack_check_to[p] = timeout_edge + 20;
+
+    limit = $realtime + real'(RETRAIN_TIMEOUT) + 2000.0;
+    while (up_words[p] == words && $realtime < limit) @(posedge lclk[p]);
+    ack_check_from[p] = -1;
+    ack_check_to[p] = -1;
+    $display("port %0d: retrain at %0.0f ns, %0d of %0d TS2 words with ack 1 in down, first up word %0d cycles after the timeout and %0d whole cycles with ack 1",
+             p, retrain_at, checked_acks[p], checked_ts2[p], up_edge[p] - timeout_edge, up_ack_cycles[p]);
+    if (up_words[p] == words) begin
+      fail($sformatf("port %0d: no up word at the transmit pins 2 us after the retrain timeout", p));
+    end else if (up_edge[p] < timeout_edge) begin
+      fail($sformatf("port %0d: up %0d cycles before the retrain timeout, so the far end's ack came too early for the check",
+                     p, timeout_edge - up_edge[p]));
+    end else if (!ack_before_check[p] || checked_ts2[p] == 0) begin
+      fail($sformatf("port %0d: the retrain timeout did not fall in the middle of a training cycle with ack 1", p));
+    end else begin
+      if (checked_acks[p] != 0) begin
+        fail($sformatf("port %0d: %0d of %0d TS2 words sent in down after the retrain timeout carry ack 1, the first at %0d cycles after the timeout",
+                       p, checked_acks[p], checked_ts2[p], checked_ack_edge[p] - timeout_edge));
+      end
+      if (up_ack_cycles[p] < ACK_CYCLES) begin
+        fail($sformatf("port %0d: first up word after %0d whole training cycles with ack 1 sent in train after the match, expected %0d",
+                       p, up_ack_cycles[p], ACK_CYCLES));
+      end
+    end
+
+    settle_port(p, 3000.0, "after the retrain timeout");
+    far_ack_hold[p] = 0;
+    register_known[p][REG_POLARITY[4:2]] = 1'b0;
+    configure(p, 1'b0, REG_POLARITY, 32'd0, value);
+    if (value[8]) fail($sformatf("port %0d: POLARITY reads %03h after the retrain timeout, override still on", p, value));
+    check_status(p);
+  endtask
+
+  task automatic run_ack_timeout();
+    set_lanes(300, 4);
+    lane_inverted[1][2] = 1'b1;
+    lane_inverted[1][5] = 1'b1;
+    for (int l = 0; l < LANES; l++) lane_inverted[2][l] = l == 0 || (l >= 4 && l <= 6);
+    lane_inverted[3][7] = 1'b1;
+    reset_all();
+    wait_links(5000.0, "after reset");
+    fork
+      check_ack_timeout(0);
+      check_ack_timeout(1);
+      check_ack_timeout(2);
+      check_ack_timeout(3);
+    join
+  endtask
+
+  // Lanes 0, 4, 5 and 6 received inverted, so the detected polarity is 71, and a POLARITY override of 18E that
+  // inverts the other four, so that every lane reads TS1 as D10.2 and the detection toggles every 64 cycles or so.
+  // The retrain timeout ends the override, and the port must then train on the lanes' true polarity without counting
+  // a CRC error or losing a packet, while its far end acks as soon as it has matched and sends a credit packet as
+  // soon as it is up. Each far end starts training only 158 to 165 cycles before the timeout, one cycle apart from
+  // port to port and round to round, so that the detection has flipped twice on its TS1 words when the timeout
+  // falls. The hold after the second flip then runs out while TS1 words decoded under the override are still on
+  // their way, at every phase of the TS sets behind them.
+  localparam int OVERRIDE_ROUNDS = 2;
+  localparam int OVERRIDE_LEAD = 165;
+
+  task automatic check_override_timeout(input int p, input int round);
+    logic [31:0] value;
+    realtime     left_up;
+    realtime     limit;
+    allow_loss(p);
+    trainings_before[p] = far_trainings[p];
+    far_train_delay[p] = RETRAIN_TIMEOUT - OVERRIDE_LEAD + round * PORTS + p;
+    configure(p, 1'b1, REG_POLARITY, 32'h0000_018E, value);
+    limit = $realtime + 1000.0;
+    while (host_link_up[p] && $realtime < limit) @(posedge hclk);
+    left_up = $realtime;
+    while (!host_link_up[p] && $realtime < left_up + real'(RETRAIN_TIMEOUT) + 3000.0) @(posedge hclk);
+    $display("port %0d round %0d: link up again %0.0f ns after leaving up with POLARITY 18E", p, round,
+             $realtime - left_up);
+    if ($realtime - left_up < real'(RETRAIN_TIMEOUT)) begin
+      fail($sformatf("port %0d: link trained %0.0f ns after leaving up with POLARITY 18E, on TS1 that is D10.2 on every lane",
+                     p, $realtime - left_up));
+    end
+    settle_port(p, 3000.0, "after the retrain timeout");
+
+    register_known[p][REG_POLARITY[4:2]] = 1'b0;
+    configure(p, 1'b0, REG_POLARITY, 32'd0, value);
+    if (value[8]) fail($sformatf("port %0d: POLARITY reads %03h after the retrain timeout, override still on", p, value));
+    check_status(p);
+    far_train_delay[p] = 0;
+  endtask
+
+  task automatic run_polarity_timeout();
+    int lost_before [2][PORTS];
+    set_lanes(300, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LANES; l++) lane_inverted[p][l] = l == 0 || (l >= 4 && l <= 6);
+      far_up_credit[p] = 1'b1;
+    end
+    reset_all();
+    wait_links(5000.0, "after reset with lanes 0, 4, 5 and 6 inverted");
+    for (int p = 0; p < PORTS; p++) begin
+      check_status(p);
+      far_lengths[p] = LENGTH_ANY;
+      down_lengths[p] = LENGTH_ANY;
+    end
+    up_ready_percent = 100;
+    lost_before = lost_packets;
+
+    for (int round = 0; round < OVERRIDE_ROUNDS; round++) begin
+      fork
+        check_override_timeout(0, round);
+        check_override_timeout(1, round);
+        check_override_timeout(2, round);
+        check_override_timeout(3, round);
+      join
+    end
+
+    // Every packet sent after the timeouts arrives
+    traffic(1'b1);
+    #500.0;
+    drain_and_check(3000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        if (lost_packets[direction][p] != lost_before[direction][p]) begin
+          fail($sformatf("port %0d: %0d %0s packets lost around the POLARITY overrides", p,
+                         lost_packets[direction][p] - lost_before[direction][p], direction == UP ? "up" : "down"));
+        end
+      end
+    end
+    check_no_crc_errors("after POLARITY overrides of 18E ended by the retrain timeout");
+  endtask
+
+  // Port resets of 20 to 22 ns, released at every point of the far end's training cycle: the release comes lead
+  // symbols before a COM of the port's late lane, for leads 1 to 28 in turn. Lanes run at random offsets within
+  // 300 ppm, and the late lane lags by 3 to 5 symbols and up to 0.4 ns more, so that the releases in the few leads
+  // before its COM leave that COM alone at the deskew, an orphan. From each release, the first up word must be at
+  // the transmit pins within 294 lclk cycles (specification, Resets).
+  localparam int RELEASE_UP_CYCLES = 294;
+  int     release_late_symbols [PORTS] = '{5, 4, 3, 5};
+  longint release_cycles [PORTS][TRAINING_WORDS];
+
+  task automatic set_release_lanes();
+    set_lanes(300, 0);
+    for (int l = 0; l < LANES; l++) begin
+      rx_phase[0][l] = 0.2 + real'($urandom_range(400, 0)) / 1000.0;
+      lane_slip[0][l] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        rx_phase[p][l] = rx_phase[0][l];
+        lane_slip[p][l] = 0;
+        lane_skew[p][l] = l == late_lane[p] ? release_late_symbols[p] : 0;
+      end
+    end
+  endtask
+
+  task automatic time_release(input int p, input int lead);
+    longint  released;
+    int      words;
+    realtime limit;
+    words = up_words[p];
+    release_before_comma(p, lead);
+    released = transmit_edges[p];
+    limit = $realtime + 1000.0;
+    while (up_words[p] == words && $realtime < limit) @(posedge lclk[p]);
+    if (up_words[p] == words) begin
+      release_cycles[p][lead - 1] = -1;
+      fail($sformatf("port %0d: no up word at the transmit pins 1 us after a reset released %0d symbols before the COM of late lane %0d",
+                     p, lead, late_lane[p]));
+      return;
+    end
+    release_cycles[p][lead - 1] = up_edge[p] - released;
+    if (up_edge[p] - released > RELEASE_UP_CYCLES) begin
+      fail($sformatf("port %0d: first up word %0d lclk cycles after a reset released %0d symbols before the COM of late lane %0d, limit %0d",
+                     p, up_edge[p] - released, lead, late_lane[p], RELEASE_UP_CYCLES));
+    end
+    while (!port_up(p) && $realtime < limit) @(posedge hclk);
+    if (!port_up(p)) fail($sformatf("port %0d: link not up 1 us after a reset released %0d symbols before a COM", p, lead));
+  endtask
+
+  task automatic run_reset_release();
+    set_release_lanes();
+    skew_watch = 1'b1;
+    reset_all();
+    wait_links(5000.0, "after reset");
+
+    for (int lead = 1; lead <= TRAINING_WORDS; lead++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        allow_loss(p);
+        port_rst_n[p] = 1'b0;
+      end
+      #(RESET_NS + real'($urandom_range(2000, 0)) / 1000.0);
+      fork
+        time_release(0, lead);
+        time_release(1, lead);
+        time_release(2, lead);
+        time_release(3, lead);
+      join
+    end
+    settle_all("after the resets");
+    skew_watch = 1'b0;
+
+    for (int p = 0; p < PORTS; p++) begin
+      string line;
+      longint most;
+      most = 0;
+      line = "";
+      for (int lead = 1; lead <= TRAINING_WORDS; lead++) begin
+        line = {line, $sformatf(" %0d", release_cycles[p][lead - 1])};
+        if (release_cycles[p][lead - 1] > most) most = release_cycles[p][lead - 1];
+      end
+      $display("port %0d: first up word after the release, in lclk cycles for leads 1 to %0d:%0s", p, TRAINING_WORDS,
+               line);
+      $display("port %0d: comma spread %0.3f to %0.3f ns, longest release to up word %0d cycles (limit %0d)", p,
+               spread_least[p], spread_widest[p], most, RELEASE_UP_CYCLES);
+    end
+    $display("widest lane skew at the pins %0.3f ns", widest_skew);
+    if (widest_skew > SKEW_LIMIT_NS + 0.001) begin
+      fail($sformatf("lane skew at the pins reached %0.3f ns, beyond the tolerated %0.1f ns", widest_skew,
+                     SKEW_LIMIT_NS));
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %0s", test_name);
@@ -2463,6 +2846,9 @@ module link_slice_tb;
       "clock_gap": run_clock_gap();
       "skew_retrain": run_skew_retrain();
       "lane_returns": run_lane_returns();
+      "ack_timeout": run_ack_timeout();
+      "polarity_timeout": run_polarity_timeout();
+      "reset_release": run_reset_release();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     finish_run();
