@@ -360,3 +360,21 @@ stands in signoff/pending with its figure.
      - None. The next COM finds the lanes apart, the alignment error clears
        the FIFOs, and the lanes pair again long before the link can go up.
      - not run
+   * - Review of the link-up bound and the two-comma lock. A port reset in
+       mid-traffic finds the far end ``up``. It goes down only on this
+       port's training words, so its first training COM reaches the lanes
+       up to 2 channel delays plus a packet later than the 33 cycles of the
+       bound's table, and with 15 ns of channel each way the first up word
+       leaves at 315 cycles.
+     - M
+     - The specification, Resets, states the bound for a far end that is
+       training at the release, and says that a far end's reaction to a
+       reset in mid-traffic comes on top of it.
+     - ``reset_release`` (far end training, releases over its whole cycle)
+   * - Review of the link-up bound. The ``ack`` drop applies where the
+       transmit link builds a word, so TS2 words built just before a link
+       loss leave the pins with ``ack`` 1 in the first cycles of ``down``.
+     - L
+     - None in the design, since such words are in flight at the loss in
+       any case. The specification says which words carry ``ack`` 0.
+     - ``ack_timeout``

@@ -149,7 +149,9 @@ TS2    data: bits 11:0 ``A``, bits 27:16 ``F``, bit 32 ``ack``, others 0
 ``A`` and ``F`` are the accounted and freed counts of the sender's receive
 side (see Credits). A cycle's ``A``, ``F`` and ``ack`` are taken at its COM and
 held for the whole cycle, except that ``ack`` drops at once when the link goes
-down, so that no TS2 word sent in ``down`` carries ``ack`` 1.
+down, so that no TS2 word that the transmit link builds in ``down`` carries
+``ack`` 1. Words built before the loss still leave the pins in the first four
+cycles of ``down``, through the transmit pipeline.
 
 The receiver checks TS1 on each lane, and a TS set counts
 only if its TS1 is D21.5 on every lane. A lane that receives D10.2 (``4A``),
@@ -830,8 +832,11 @@ hclk cycle.
 After a port reset is released, the port's first up word leaves its transmit
 pins at most 287 lclk cycles later. This holds at every point of the far
 end's training cycle, with 6 ns of lane skew and every lane within 300 ppm,
-when the far end is a port of the same kind that acks as soon as it has
-matched and no lane is received inverted. The port's own training cycles
+when the far end is a port of the same kind that is training at the
+release, acks as soon as it has matched, and no lane is received inverted.
+A far end that is up at the release (a reset in mid-traffic) starts training
+only once this port's training words have taken its link down, so its own
+reaction comes on top of the bound. The port's own training cycles
 start on the third lclk edge after the release and every 28 cycles after
 that, and ``ack`` 1 can start only with one of them, so the bound is set by
 the first own cycle after the latest match. The latest times, in lclk cycles

@@ -137,7 +137,7 @@ module far_end_port
         valid_out = 1'b1;
       end
 
-      // Valid drop: low for a while, high again until the third comma and then the given number of symbols more,
+      // Valid drop: low for a while, high again until the lane's lock and then the given number of symbols more,
       // low once more, and high
       case (valid_step)
         0: begin
@@ -157,7 +157,7 @@ module far_end_port
         end
         2: begin
           if (entry[8] && entry[7:0] == SYMBOL_COM) valid_count++;
-          if (valid_count == 3) begin
+          if (valid_count == 2) begin
             valid_count = 0;
             valid_step = 3;
           end

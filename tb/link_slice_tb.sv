@@ -1226,20 +1226,20 @@ module link_slice_tb;
     settle_port(p, 5000.0, "after a register write");
   endtask
 
-  // A disabled lane's receiver is held in reset, so when the lane comes back it locks on the third comma after its
+  // A disabled lane's receiver is held in reset, so when the lane comes back it locks on the second comma after its
   // phy_tx_idle falls. The lock's own comma is not written, so the deskew pairs on the next one, and the link goes up
-  // after five whole training cycles with ack 1 after that: at least 28 + 5 x 28 ns after the third comma. The
+  // after five whole training cycles with ack 1 after that: at least 28 + 5 x 28 ns after the lock comma. The
   // commas are counted at the pins from the fall of phy_tx_idle, a few rx_clk edges before the receiver leaves
   // reset, so the bound can only come out early.
-  localparam int  RELOCK_COMMAS = 3;
+  localparam int  RELOCK_COMMAS = 2;
   localparam real RELOCK_UP_NS = 168.0;
-  realtime relock_third [PORTS][LANES];
+  realtime relock_comma [PORTS][LANES];
 
   task automatic count_relock_commas(input int p, input int l);
     logic [9:0]  previous;
     logic [18:0] window;
     int          commas;
-    relock_third[p][l] = -1.0;
+    relock_comma[p][l] = -1.0;
     wait (tx_idle[p][l] === 1'b1);
     wait (tx_idle[p][l] === 1'b0);
     previous = rx_data[p][l];
@@ -1252,25 +1252,25 @@ module link_slice_tb;
         if (window[offset +: 10] == COMMA_MINUS || window[offset +: 10] == COMMA_PLUS) commas++;
       end
     end
-    relock_third[p][l] = $realtime;
+    relock_comma[p][l] = $realtime;
   endtask
 
   task automatic check_relock(input int p, input logic [LANES-1:0] lanes);
-    realtime third;
-    third = 0.0;
+    realtime latest;
+    latest = 0.0;
     for (int l = 0; l < LANES; l++) begin
       if (!lanes[l]) continue;
-      if (relock_third[p][l] < 0.0) begin
-        fail($sformatf("port %0d: no third comma at lane %0d's pins after it came back", p, l));
+      if (relock_comma[p][l] < 0.0) begin
+        fail($sformatf("port %0d: no lock comma at lane %0d's pins after it came back", p, l));
         return;
       end
-      if (relock_third[p][l] > third) third = relock_third[p][l];
+      if (relock_comma[p][l] > latest) latest = relock_comma[p][l];
     end
-    $display("port %0d: host_link_up %0.3f ns after the third comma of the returned lanes (at least %0.0f)", p,
-             link_rise[p] - third, RELOCK_UP_NS);
-    if (link_rise[p] < third + RELOCK_UP_NS) begin
-      fail($sformatf("port %0d: host_link_up rose at %0.3f ns, %0.3f ns after the third comma of the returned lanes, before a lock on it could train",
-                     p, link_rise[p], link_rise[p] - third));
+    $display("port %0d: host_link_up %0.3f ns after the lock comma of the returned lanes (at least %0.0f)", p,
+             link_rise[p] - latest, RELOCK_UP_NS);
+    if (link_rise[p] < latest + RELOCK_UP_NS) begin
+      fail($sformatf("port %0d: host_link_up rose at %0.3f ns, %0.3f ns after the lock comma of the returned lanes, before a lock on it could train",
+                     p, link_rise[p], link_rise[p] - latest));
     end
   endtask
 
