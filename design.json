@@ -274,10 +274,7 @@
    "+test=reset_sweep",
    "+test=scan_clock",
    "+test=framing",
-   "+test=clock_gap",
-   "+test=ack_timeout",
-   "+test=polarity_timeout",
-   "+test=reset_release"
+   "+test=clock_gap"
   ]
  },
  "spec": "doc/specification.rst",

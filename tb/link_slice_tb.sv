@@ -2640,12 +2640,18 @@ module link_slice_tb;
 
   task automatic run_ack_timeout();
     set_lanes(300, 4);
+    lane_inverted = '{default: '{default: 1'b0}};
     lane_inverted[1][2] = 1'b1;
     lane_inverted[1][5] = 1'b1;
     for (int l = 0; l < LANES; l++) lane_inverted[2][l] = l == 0 || (l >= 4 && l <= 6);
     lane_inverted[3][7] = 1'b1;
+    // This run may follow another in the same simulation, with its links up
+    outputs_checked = 1'b0;
+    for (int p = 0; p < PORTS; p++) far_link_loss_allowed[p] = 1'b1;
+    watchdog_ns = $realtime + 40000.0;
     reset_all();
     wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) far_link_loss_allowed[p] = 1'b0;
     fork
       check_ack_timeout(0);
       check_ack_timeout(1);
@@ -2699,8 +2705,13 @@ module link_slice_tb;
       for (int l = 0; l < LANES; l++) lane_inverted[p][l] = l == 0 || (l >= 4 && l <= 6);
       far_up_credit[p] = 1'b1;
     end
+    // This run may follow another in the same simulation, with its links up
+    outputs_checked = 1'b0;
+    for (int p = 0; p < PORTS; p++) far_link_loss_allowed[p] = 1'b1;
+    watchdog_ns = $realtime + 40000.0;
     reset_all();
     wait_links(5000.0, "after reset with lanes 0, 4, 5 and 6 inverted");
+    for (int p = 0; p < PORTS; p++) far_link_loss_allowed[p] = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       check_status(p);
       far_lengths[p] = LENGTH_ANY;
@@ -2735,11 +2746,12 @@ module link_slice_tb;
 
   // Port resets of 20 to 22 ns, released at every point of the far end's training cycle: the release comes lead
   // symbols before a COM of the port's late lane, for leads 1 to 28 in turn. Lanes run at random offsets within
-  // 300 ppm, and the late lane lags by 3 to 5 symbols and up to 0.4 ns more, so that the releases in the few leads
-  // before its COM leave that COM alone at the deskew, an orphan. From each release, the first up word must be at
-  // the transmit pins within 294 lclk cycles (specification, Resets).
+  // 300 ppm, and the late lane lags by 3 to 4 symbols and up to 0.4 ns more, so that the releases in the few leads
+  // before its COM leave that COM alone at the deskew, an orphan. The far end's SKP counts move a lane by up to a
+  // symbol more at the pins, so a lag of 5 symbols read over 6 ns in the skew watch. From each release, the first up
+  // word must be at the transmit pins within 294 lclk cycles (specification, Resets).
   localparam int RELEASE_UP_CYCLES = 294;
-  int     release_late_symbols [PORTS] = '{5, 4, 3, 5};
+  int     release_late_symbols [PORTS] = '{4, 4, 3, 4};
   longint release_cycles [PORTS][TRAINING_WORDS];
 
   task automatic set_release_lanes();
@@ -2783,9 +2795,19 @@ module link_slice_tb;
 
   task automatic run_reset_release();
     set_release_lanes();
-    skew_watch = 1'b1;
+    // This run may follow another in the same simulation, with its links up
+    outputs_checked = 1'b0;
+    for (int p = 0; p < PORTS; p++) far_link_loss_allowed[p] = 1'b1;
+    watchdog_ns = $realtime + 40000.0;
+    for (int p = 0; p < PORTS; p++) port_rst_n[p] = 1'b0;
+    rx_realign_at = $realtime + 4.0;
+    #20.0;
     reset_all();
     wait_links(5000.0, "after reset");
+    for (int p = 0; p < PORTS; p++) far_link_loss_allowed[p] = 1'b0;
+    comma_seen = '{default: '{default: -1000.0}};
+    widest_skew = 0.0;
+    skew_watch = 1'b1;
 
     for (int lead = 1; lead <= TRAINING_WORDS; lead++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -2831,9 +2853,16 @@ module link_slice_tb;
       "workload": run_workload();
       "host_rate": run_host_rate();
       "errors": run_errors();
-      "port_reset": run_port_reset();
+      "port_reset": begin
+        run_port_reset();
+        run_reset_release();
+      end
       "host_reset": run_host_reset();
-      "registers": run_registers();
+      "registers": begin
+        run_registers();
+        run_ack_timeout();
+        run_polarity_timeout();
+      end
       "skew_extremes": begin
         run_skew_retrain();
         run_skew_extremes();
