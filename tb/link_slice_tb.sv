@@ -2638,6 +2638,23 @@ module link_slice_tb;
     check_status(p);
   endtask
 
+  // A pair swapped while the link runs. An inverted lane still carries valid code groups, so the link goes down
+  // only on the retrain of a LANE_ENABLE write, whose response must arrive before the swap. The port must then find
+  // the lane in training while keeping every lane that it had found inverted before.
+  task automatic check_swapped_pair(input int p, input int l);
+    logic [31:0] value;
+    realtime     limit;
+    allow_loss(p);
+    trainings_before[p] = far_trainings[p];
+    configure(p, 1'b1, REG_LANE_ENABLE, 32'h0000_00FF, value);
+    lane_inverted[p][l] = !lane_inverted[p][l];
+    limit = $realtime + 2000.0;
+    while (far_trainings[p] == trainings_before[p] && $realtime < limit) @(posedge lclk[p]);
+    if (far_trainings[p] == trainings_before[p]) fail($sformatf("port %0d: no retrain after a write to LANE_ENABLE", p));
+    settle_port(p, 3000.0, $sformatf("after lane %0d was swapped", l));
+    check_status(p);
+  endtask
+
   task automatic run_ack_timeout();
     set_lanes(300, 4);
     lane_inverted = '{default: '{default: 1'b0}};
@@ -2657,6 +2674,14 @@ module link_slice_tb;
       check_ack_timeout(1);
       check_ack_timeout(2);
       check_ack_timeout(3);
+    join
+
+    // Each port keeps the lanes that it found inverted and finds one more
+    fork
+      check_swapped_pair(0, 3);
+      check_swapped_pair(1, 0);
+      check_swapped_pair(2, 2);
+      check_swapped_pair(3, 6);
     join
   endtask
 
