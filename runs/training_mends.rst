@@ -1,0 +1,71 @@
+Training with the 28-word cycle
+===============================
+
+Simulation of the slice from its pins on the RTL of commit fb5609a found
+three regressions of the 28-word training cycle (commit 2ad3cd2). A cycle
+took its ``ack`` at its COM and held it for all 28 words, so a retrain
+timeout in the middle of a cycle with ``ack`` 1 sent that cycle on into
+``down`` and let it count as one of the five ack cycles. The polarity
+detection inverted a lane on any TS1 that read ``4A`` in ``train``, also
+on words decoded under a POLARITY override that the retrain timeout had
+just ended, and a good credit packet of the far end was then lost and
+counted in ``CRC_ERRORS``. And a port reset took 286 lclk cycles to the
+first up word, 314 when the first COM at the deskew was an orphan, against
+the 294 listed before.
+
+Commit cd11a37 mends all three. The ``ack`` of a cycle drops with the
+training ``ack`` (so at the edge that enters ``down``), and a cut cycle never
+counts. Detection is off while a written polarity applies, and every
+change of the applied polarity holds it off for 64 cycles, longer than a
+word takes from the lane pins to the training logic (under 40 cycles at
+full skew). A lane locks on its second comma instead of its third, which
+takes one training cycle off every link-up. The cycle length, the deskew
+wait and the orphan argument are unchanged. The specification, Resets,
+derives the bound of 287 lclk cycles, and a review of the change worked
+every release point through it. That review also found that the bound
+holds only for a far end that is training at the release, since a far end
+that is up must first be taken down by this port's training words. The
+specification says so, and the design review keeps both findings.
+
+Bench
+-----
+
+A monitor decodes each port's transmit pins on lclk and follows
+its training cycles: the ``ack`` of every TS2, whole cycles with ``ack`` 1
+from their COM, and the first up word. The sign-off tool takes at most 12
+bench runs, so the checks run inside two of them:
+
+* ``registers`` runs the retrain timeout check (each far end holds back its
+  own ``ack`` until just past the timeout), the override check (lanes 0, 4,
+  5 and 6 received inverted, ``POLARITY`` written ``18E`` and ended by the
+  timeout, a far end that acks at once and sends a credit packet when it is
+  up), and a lane swapped while the link runs, found again in the retrain
+  of a ``LANE_ENABLE`` write.
+* ``port_reset`` runs the release sweep: resets of 20 to 22 ns released at
+  each of the 28 points of the far end's cycle on every port, lanes within
+  300 ppm and a late lane 3 to 4 symbols behind (4.8 to 5.0 ns at the pins).
+
+=====================  ============================================  ==============================
+run, seeds 1 and 2     RTL of fb5609a                                RTL of cd11a37
+=====================  ============================================  ==============================
+``registers``          FAIL: 6 of 6 TS2 words in ``down`` with        PASS (0 of 6 with ``ack`` 1,
+                       ``ack`` 1, up after 4 ack cycles;              5 ack cycles, ``CRC_ERRORS``
+                       ``CRC_ERRORS`` 1 or 2 on every port            0 on every port)
+``port_reset``         FAIL: 314 lclk cycles after releases 3 to 5   PASS: 258 or 286 at every
+                       symbols before the late lane's COM             release point
+=====================  ============================================  ==============================
+
+The lane swap was added for mutant 0 of the top's draw on the new RTL
+(``polarity_before[2]`` of port 1 stuck at 0), which survived the first
+draw. Written into the RTL, that mutation keeps port 1 down after the swap
+(link not up within 3,000 ns, ``STATUS`` ``000000ff``).
+
+All 12 runs pass on seeds 1 and 2 with the RTL of cd11a37 and the bench of
+commit ef7dcd2, and ``registers`` and ``port_reset`` on seeds 1 to 3 and 1
+to 7. ``registers`` now takes 22 to 24 s and ``port_reset`` 13 to 15 s,
+and the 12 runs about 150 s of processor time together.
+
+Before the checks were folded into the two runs, the first draw of the
+top's mutants on commit 667fb68 (CI run, 666 s) left survivors 0, 27 and
+107. Survivors 27 and 107 are those of the earlier draws
+(runs/bench_mutants.rst).

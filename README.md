@@ -176,7 +176,15 @@ missing. `framing` now sends one-word data packets after each stray word
 (commit 19e7c82), and fails on seeds 1 to 30 without the wait. Commit
 2ad3cd2 lengthens the training cycle from 16 to 28 words and lets a COM
 wait 9 cycles, so that a lane enabled again, or any other fresh pairing,
-pairs on the same word at up to 6 ns of skew.
+pairs on the same word at up to 6 ns of skew. Commit cd11a37 mends three
+regressions of that cycle: a cycle's `ack` now drops when the link goes
+down, so no cycle built in `down` carries `ack` 1 or counts as an ack cycle;
+polarity detection is off while a written polarity applies and waits 64
+cycles after any change of the applied polarity; and a lane locks on its
+second comma, so that a port reset brings the first up word to the pins
+within 287 lclk cycles (specification, Resets). Their bench checks, in
+`registers` and `port_reset`, fail on the RTL of commit fb5609a
+(runs/training_mends.rst).
 
 ## Retired stages
 
