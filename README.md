@@ -12,8 +12,8 @@ clock per port each way.
 ![link_port after routing: the L with the PHY pins on the south edge of its west arm and the top-facing pins on the north edge](doc/images/link_port_routed.png)
 
 *The partition after detailed routing, with each lane's clock mux beside
-its pin (`make signoff`, clean clone of commit 18d9ddc,
-runs/deskew_fresh_pairing.rst). Green and yellow: routing on M2 and M3; red: M4
+its pin (`make signoff` at commit 875d749, clean clone,
+runs/training_mends.rst). Green and yellow: routing on M2 and M3; red: M4
 and M5.*
 
 ![link_slice after detailed routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
@@ -34,30 +34,29 @@ The design is **not signed off**. The partition `link_port` is signed off
 on the RTL of this commit, and the top is not.
 
 The RTL holds the link port mends listed under RTL freeze, each with a
-bench check that fails without it. The last one (commit 2ad3cd2) lengthens
-the training cycle to 28 words so that the deskew pairs the lanes right at
-every fresh pairing over the whole 6 ns of skew. `make signoff` at commit
-45ce9ad, in the clean clone of commit 18d9ddc that had built the partition
-from synthesis, kept the partition's stages by content, and its sign-off
-(`signoff run signoff/link_port.toml`) read SIGNOFF PASS with 27 checks
-passed: setup +34.0 ps at SS, hold +8.2 ps at FF, 0 router and drc
-markers, 0.26% static drop, 12,389 um2, and again at commit 4a27dd7
-(runs/signoff_all.rst).
+bench check that fails without it. The last ones (commit cd11a37) mend
+three regressions of the 28-word training cycle. `make signoff` at commit
+875d749, in a clean clone, rebuilt the partition from synthesis on that
+RTL (its stages ran at commit 667fb68, whose partition inputs are the
+same), and its sign-off (`signoff run signoff/link_port.toml`) read
+SIGNOFF PASS with 27 checks passed: setup +29.5 ps at SS, hold +6.9 ps at
+FF, 0 router and drc markers, 0.32% static drop, 12,389 um2
+(runs/training_mends.rst).
 
-The top `link_slice` is routed on that partition, and is not signed off.
-The same run built it from its floorplan without a clock trunk rule, and
-its detailed routing ended with 0 markers in the seventh pass. Before the
-ECO stage the flow's final report reads setup -43.6 ps at SS (TNS
--1,061.1 ps), hold +6.3 ps and 234 slew and capacitance lines, most on
-`u_split` and `u_send` of port 3. The ECO stage's first func round then
-read setup -381.9 ps and 344 slew and capacitance pins on its own routed
-result: its slew repair put BUFx2 long-wire buffers on new nets of up to
-127 um, which it judged without wire (runs/slice_closure.rst). The second
-func round and the shift round have not run to the end, so the top has no
-ECO layout and no sign-off on this partition. The nearest to closure is
-still the sixth top, on the partition before the mends (ECO shift round of
-commit b6b2a92): SIGNOFF FAIL with 25 checks passed, setup -3.5 ps at SS
-in func mode on 4 endpoints.
+The top `link_slice` has no finished layout on this partition. The same
+run is building it, and its ECO stage now judges the nets that a round
+adds on placement estimates under the extraction, which the first func
+round of commit 4a27dd7 judged without wire. The last top that was routed
+is that of commit 45ce9ad, on the partition of the RTL of commit fb5609a,
+before the training mends: 0 router markers, and before its ECO stage the
+flow's final report read setup -43.6 ps at SS (TNS -1,061.1 ps), hold
++6.3 ps and 234 slew and capacitance lines. Its ECO stage's first func
+round read setup -381.9 ps and 344 slew and capacitance pins on its own
+routed result, because its slew repair put BUFx2 long-wire buffers on new
+nets of up to 127 um (runs/slice_closure.rst). The nearest to closure is
+still the sixth top, on the partition before the earlier link port mends
+(ECO shift round of commit b6b2a92): SIGNOFF FAIL with 25 checks passed,
+setup -3.5 ps at SS in func mode on 4 endpoints.
 
 The top's flow SDC limits clock-path slew to 50 ps. On this routed top
 before its ECO stage, 4 of 8,858 clock-network pins are over at SS in func
@@ -83,11 +82,11 @@ paper in a 43.2 um strip, failed in the router's pin access
 | host beats per hclk (`host_beats_pct`) | at least 99% | 99.65% | bench `+test=workload` and `host_rate` |
 | credit loop, freed word to new credit at the pins | 12 lclk + 1 hclk (12.909 ns) | 11.82 ns worst | bench `+test=credit_loop` |
 | tolerated lane skew | 6 ns | 6 ns (`DESKEW_DEPTH` 10, a spread of 9 lclk cycles at the deskew's FIFO inputs) through retrains and fresh pairings (specification, Deskew) | bench `+test=skew_extremes` (72 far-end retrains with a lane 4 to 5.5 ns behind at the other end of the ppm range, the ppm extremes, then 16 `LANE_ENABLE` writes that turn off a lane up to 6 ns late until the retrain timeout brings it back for a fresh pairing) and `scan_clock` (resets at every alignment of 6 ns) |
-| partition cells | 24,000 estimated, 48,000 ceiling | 34,256 synthesized | sign-off of link_port, clean clone of commit 18d9ddc |
-| partition utilization of the L, outline | 58%, at most 12,400 um2 | 57.8% routed (commit 715cc5c), 12,389 um2 | `make targets-port` (commit 715cc5c), sign-off of link_port (goals), clean clone of commit 18d9ddc |
-| partition setup at SS, hold at FF, both modes | met | +34.0 ps, +8.2 ps (extracted) | sign-off of link_port, clean clone of commit 18d9ddc |
-| partition routing, DRC, LVS | clean | clean | sign-off of link_port, clean clone of commit 18d9ddc |
-| partition static IR drop | 1.0% (its share of 2.5%) | 0.26% (worst rail, 1.83 mV) | sign-off of link_port, clean clone of commit 18d9ddc |
+| partition cells | 24,000 estimated, 48,000 ceiling | 33,965 synthesized | sign-off of link_port, `make signoff` at commit 875d749 |
+| partition utilization of the L, outline | 58%, at most 12,400 um2 | 57.8% routed (commit 715cc5c), 12,389 um2 | `make targets-port` (commit 715cc5c), sign-off of link_port, `make signoff` at commit 875d749 (goals) |
+| partition setup at SS, hold at FF, both modes | met | +29.5 ps, +6.9 ps (extracted) | sign-off of link_port, `make signoff` at commit 875d749 |
+| partition routing, DRC, LVS | clean | clean | sign-off of link_port, `make signoff` at commit 875d749 |
+| partition static IR drop | 1.0% (its share of 2.5%) | 0.32% (worst rail, 2.21 mV) | sign-off of link_port, `make signoff` at commit 875d749 |
 | lane clock insertion and skew | 350 ps, 80 ps | 249 to 323 ps (mean at SS), at most 35 ps | `make hold-census`, commit 715cc5c |
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 289.9 to 315.6 ps from the cells behind the pin in the partition-level check; 283.5 to 324.9 ps on the first top's flat layout | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
@@ -103,11 +102,11 @@ paper in a 43.2 um strip, failed in the router's pin access
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the final top, 693 shift cycles (`make signoff` at commit 08dd682) | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (survivors 26 and 107) | `signoff run --only design,bench,mutants` on link_slice at commit 88abd09, runs/bench_mutants.rst |
-| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 (survivors 6, 27, 29, 90, 92, 99, 103, 107) | sign-off of link_port, clean clone of commit 18d9ddc |
+| mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 (survivors 6, 27, 29, 90, 92, 97, 103, 107) | sign-off of link_port, `make signoff` at commit 875d749 |
 | coverage of lines and branches | 90% each | 99.45% and 98.77% | `signoff run --only coverage` on link_slice in CI at commit 18d9ddc |
 | clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top of commit 45ce9ad, routed before its ECO stage: **4** of 8,858 pins over at SS in func mode (worst 82.3 ps) and **5** of 8,716 in shift mode (83.5 ps), 1 in each at FF, none on a PHY lane clock | `make clock-slew`, runs/top_clock_slew.rst |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
-| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (27 pass, `make signoff` at commits 45ce9ad and 4a27dd7 on the layout of the clean clone of 18d9ddc); link_slice: not signed off (routed on this partition, no ECO layout yet); sixth top, trial of b6b2a92, on the partition before the mends: SIGNOFF FAIL (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals) | `signoff run` on each level |
+| sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (27 pass, `make signoff` at commit 875d749, RTL of cd11a37); link_slice: not signed off (no finished layout on this partition); top of 45ce9ad on the partition before the training mends: routed, no ECO layout; sixth top, trial of b6b2a92, on the partition before the mends: SIGNOFF FAIL (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals) | `signoff run` on each level |
 
 Open items of the sign-off runs stand in `signoff/pending`, with their
 figures. What was run for each figure, and what was not, is in `runs/`, whose
@@ -115,13 +114,14 @@ table (runs/runs.rst) lists every run that decided something.
 
 Known open points:
 
-- The top is routed on the partition of this commit but has no ECO
-  layout or sign-off on it (status above).
+- The top has no finished layout or sign-off on the partition of this
+  commit (status above).
 - The top's ECO stage closes on one placement and not on another: on the
   clean checkout's tops its func round sized its new long-wire buffers for
   nets without wire, and incremental global routing detoured some of them
-  (runs/slice_closure.rst). The best top misses setup by 3.5 ps, so the
-  top is not signed off.
+  (runs/slice_closure.rst). Its rounds now estimate such nets from
+  placement, which no routed top has run yet. The best top misses setup by
+  3.5 ps, so the top is not signed off.
 - The top's clock trees miss the 50 ps clock-path slew limit after
   routing on a few upper tree nets (4 and 5 pins at SS), and the trunk
   rules tried against it did not route (runs/top_clock_slew.rst).
@@ -131,10 +131,22 @@ Known open points:
 - The receive link does not read the code-error flag of a header word, so
   a disparity error that leaves the header's bytes intact does not drop the
   packet (specification, Receive link).
-- The bench's 12 runs take 91 to 101 s together (bench runs of commits
-  fa0e945 and 8956156), over the 40 s that the sign-off tool advises for
-  its gate-level and mutant runs. `skew_extremes` is the longest, at 38 to
-  51 s.
+- The bench's 12 runs take 134 s together in the partition's sign-off at
+  commit 875d749, over the 40 s that the sign-off tool advises for its
+  gate-level and mutant runs. `skew_extremes` is the longest, at 38 to
+  51 s, then `registers` at 22 to 24 s since it holds the training checks.
+- The 287-cycle link-up bound after a port reset holds with no lane
+  received inverted. A lane received inverted is found on the first TS1
+  after the pairing, and its flip can cost that pairing, so such a link
+  takes one or more training cycles longer (314 lclk cycles in the
+  `registers` run, seed 1, with two swapped pairs, read with a probe that is
+  not committed). The specification, Resets, says so without a bound.
+- In the partition's mutant draw on the mended RTL, survivor 97 (lane 7's
+  comma offset taken from every candidate comma, not only the locking one)
+  changes the decoder's offset only while the lane is out of lock, and
+  after a lock loss for the last two symbols written before the lane's
+  lock flag falls, when the link is already going down. That reason is
+  reasoning only, with no proof or test behind it.
 - The top's own utilization (about 41%) and die area (74,454 um2) miss the
   specification's 52% and 71,800 um2 after three different arrangements.
 - The lane trees take 249 to 323 ps against the 100 ps planned; the PHY
