@@ -650,3 +650,13 @@ as the record of what each run decided.
      - 0 (router)
      - 443 cells changed, 344 slew and capacitance pins
      - slice_closure
+   * - make signoff at commit 875d749 (clean clone; partition stages run at 667fb68, same inputs), RTL of the training mends
+     - link_port
+     - full sign-off: SIGNOFF PASS, 27 passed (41 minutes, beside the top's flow)
+     - +29.5 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0 (router and drc)
+     - 33,965 synthesized / cell area 5,150.4
+     - training_mends

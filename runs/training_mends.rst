@@ -69,3 +69,35 @@ Before the checks were folded into the two runs, the first draw of the
 top's mutants on commit 667fb68 (CI run, 666 s) left survivors 0, 27 and
 107. Survivors 27 and 107 are those of the earlier draws
 (runs/bench_mutants.rst).
+
+Partition
+---------
+
+``make signoff`` at commit 875d749 in a clean clone rebuilt the partition
+from synthesis on the mended RTL. Its stages ran at commit 667fb68 and were
+kept when the clone was brought forward, since only the bench and documents
+changed in between. The partition's stages ran on 14 threads, alone on the
+machine; the sign-off ran on 5 beside the top's flow (41 minutes).
+
+==========================  ==========================  ====================
+figure                      RTL of fb5609a (clone of    RTL of cd11a37
+                            18d9ddc, commit 4a27dd7)    (commit 875d749)
+==========================  ==========================  ====================
+verdict                     SIGNOFF PASS (27)           SIGNOFF PASS (27)
+synthesized cells           34,256                      33,965
+cell area                   5,190.3 um2                 5,150.4 um2
+setup, SS func              +34.0 ps                    +29.5 ps
+hold, FF                    +8.2 ps                     +6.9 ps (shift)
+wire                        167,291 um                  166,988 um
+power (workload)            23.42 mW                    23.50 mW
+static IR drop, worst rail  0.26%                       0.32% (VDD)
+mutants, all / control      27 of 30, 15 of 20          27 of 30, 15 of 20
+==========================  ==========================  ====================
+
+Stage times: synthesis 3, floorplan 2, placement 7, tree 5, routing 43,
+finish 3 and views 2 minutes. The mutant survivors are 6, 27, 29, 90, 92,
+97, 103 and 107. Survivor 97 is new with the two-comma lock (lane 7's
+offset taken from every candidate comma); it moves the decoder's offset
+only while the lane is out of lock and, after a lock loss, for the last two
+symbols written before the lane's lock flag falls. That is reasoning, not a
+proof, and no bench check was added for it.
