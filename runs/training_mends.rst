@@ -67,8 +67,10 @@ and the 12 runs about 150 s of processor time together.
 
 Before the checks were folded into the two runs, the first draw of the
 top's mutants on commit 667fb68 (CI run, 666 s) left survivors 0, 27 and
-107. Survivors 27 and 107 are those of the earlier draws
-(runs/bench_mutants.rst).
+107. With the lane swap, the CI run of commit 134c06d (clean clone, empty
+home) killed mutant 0 and left 27 and 107, those of the earlier draws
+(runs/bench_mutants.rst): 29 of 30 and 19 of 20 in control logic, in
+904 s. Coverage there read 99.45% of lines and 98.77% of branches.
 
 Partition
 ---------

@@ -101,9 +101,9 @@ paper in a 43.2 um strip, failed in the router's pin access
 | SLVT cells | at most 32% per level | partition 0.3%, top 2.4% (final top (last repair stage, commit 08dd682)) | `make targets-port`, `targets-slice` |
 | scan shift through every chain | pass | partition: 16 chains pass on the routed L; top with its partitions: 76 chains (the top's 12 of 518 to 565 flops) pass on the final top, 693 shift cycles (`make signoff` at commit 08dd682) | `make scan-shift`, `scan-shift-slice` |
 | four-state run, no control output unknown after reset | pass | pass | `make four-state` |
-| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (survivors 26 and 107) | `signoff run --only design,bench,mutants` on link_slice at commit 88abd09, runs/bench_mutants.rst |
+| mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (survivors 27 and 107) | `signoff run --only lock,design,bench,mutants,coverage` on link_slice (CI run, clean clone of commit 134c06d), runs/training_mends.rst |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 (survivors 6, 27, 29, 90, 92, 97, 103, 107) | sign-off of link_port, `make signoff` at commit 875d749 |
-| coverage of lines and branches | 90% each | 99.45% and 98.77% | `signoff run --only coverage` on link_slice in CI at commit 18d9ddc |
+| coverage of lines and branches | 90% each | 99.45% and 98.77% | `signoff run --only coverage` on link_slice (CI run, clean clone of commit 134c06d) |
 | clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top of commit 45ce9ad, routed before its ECO stage: **4** of 8,858 pins over at SS in func mode (worst 82.3 ps) and **5** of 8,716 in shift mode (83.5 ps), 1 in each at FF, none on a PHY lane clock | `make clock-slew`, runs/top_clock_slew.rst |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
 | sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (27 pass, `make signoff` at commit 875d749, RTL of cd11a37); link_slice: not signed off (no finished layout on this partition); top of 45ce9ad on the partition before the training mends: routed, no ECO layout; sixth top, trial of b6b2a92, on the partition before the mends: SIGNOFF FAIL (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals) | `signoff run` on each level |
@@ -153,10 +153,11 @@ Known open points:
   receive inputs carry 956 hold buffers for it (runs/port_hold.rst).
 - Mutant 105 of the partition's earlier draw survives, and its equivalence
   proof did not finish in an hour (runs/mutant_proofs.rst), so `make
-  mutant-proofs` fails. In the top's draw at commit 88abd09, mutant 26 (the
-  deskew's pairing gate) survives with no test that can time it, and so
-  does 107 (runs/bench_mutants.rst). The partition's own draw leaves 8
-  survivors (27 of 30, 15 of 20), with their reasons in the same record.
+  mutant-proofs` fails. In the top's draw on the mended RTL (CI run of
+  commit 134c06d), mutant 27 (the deskew's pairing gate) survives with no
+  test that can time it, and so does 107 (runs/bench_mutants.rst). The
+  partition's own draw leaves 8 survivors (27 of 30, 15 of 20), with their
+  reasons in the same record, and 97 in runs/training_mends.rst.
 - The top's own logic synthesizes to about 36,000 cells against the 16,000
   estimated, and all levels to about 171,000 against 112,000 (the
   specification, section Size).
