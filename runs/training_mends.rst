@@ -103,3 +103,44 @@ offset taken from every candidate comma); it moves the decoder's offset
 only while the lane is out of lock and, after a lock loss, for the last two
 symbols written before the lane's lock flag falls. That is reasoning, not a
 proof, and no bench check was added for it.
+
+Top
+---
+
+The same run built the top on this partition from synthesis, on 8
+threads, with its routing on 12 after the partition's sign-off had ended.
+Stage times: synthesis 3, floorplan 2, placement 7, tree 16, routing 74
+and finish 7 minutes.
+
+==============================  ===============================  ===============================
+figure                          top of commit 45ce9ad            top of commit 875d749
+                                (partition of fb5609a)           (partition of cd11a37)
+==============================  ===============================  ===============================
+global routing                  0 overflow after 17 to 22        0 overflow after 4 extra
+                                extra rounds, 631,069 um         rounds, 587,347 um
+repair at global route          +40.2 ps                         +40.2 ps (margin 40)
+detailed routing markers        22,938, 5,543, 5,006, 500,       20,626, 4,611, 3,701, 185,
+                                53, 29, 0 (114 min, 8 threads)   5, 2, 2, 0 (61 min, 12 threads)
+routed wire                     not recorded                     513,297 um
+final report, setup SS          -43.6 ps (TNS -1,061.1 ps)       -36.2 ps (TNS -1,040.4 ps)
+final report, hold              +6.3 ps                          -2.4 ps (TNS -6.1 ps)
+slew lines                      234                              38
+==============================  ===============================  ===============================
+
+``make clock-slew CLOCK_SLEW_LEVELS=slice`` on the base variant (flow
+extraction) reads 19 of 8,880 clock-network pins over 50 ps at SS in func
+mode (worst 62.3 ps at ``clkbuf_leaf_85_hclk_root/A``) and 16 at FF, and 21
+of 8,744 at SS in shift mode (82.4 ps at ``clkbuf_0_scan_clk/A``, then
+70.8 ps at ``u_port3/scan_clk``) and 18 at FF. The rest are inputs of
+hclk tree buffers (``clkbuf_5_24_0`` to ``clkbuf_5_27_0`` and the leaves
+below them) at 51 to 62 ps, and ``sram_clock_17/A`` at 54.5 ps. The
+post-tree slew step ended its rounds with 3 nets it could not bring under
+its 40 ps target and a worst of 50.9 ps on placement estimates, and
+routing added 10 to 20 ps on those nets. The earlier top had 4 and 5 pins
+over, so the count follows the placement of the hclk tree.
+
+The ECO stage's first func round began at 10:50 on 12 threads. Its own
+view of the routed top read setup -36.2 ps and hold +8.6 ps on the
+extraction, 38 slew and capacitance violations, and it put 33 delay
+buffers on 7 Gray buses (port 3's receive read bus 122.6 ps apart before,
+59.2 ps after) and split one clock leaf net.

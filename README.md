@@ -18,11 +18,11 @@ and M5.*
 
 ![link_slice after detailed routing: four partitions in a row on the south edge, the strip of SRAM pairs and host logic behind them](doc/images/link_slice_routed.png)
 
-*The top of commit 45ce9ad after detailed routing, before its ECO stage
-(`make signoff`, runs/top_clock_slew.rst), from the base variant's
-final-report picture, converted as `make picture-routed` does for the ECO
-variant. The partitions are their abstracts here. Blue: M6 across the SRAM
-columns.*
+*The top on the mended partition after detailed routing, before its ECO
+stage (`make signoff` at commit 875d749, clean clone,
+runs/training_mends.rst), from the base variant's final-report picture,
+converted as `make picture-routed` does for the ECO variant. The
+partitions are their abstracts here. Blue: M6 across the SRAM columns.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -43,31 +43,30 @@ SIGNOFF PASS with 27 checks passed: setup +29.5 ps at SS, hold +6.9 ps at
 FF, 0 router and drc markers, 0.32% static drop, 12,389 um2
 (runs/training_mends.rst).
 
-The top `link_slice` has no finished layout on this partition. The same
-run is building it, and its ECO stage now judges the nets that a round
-adds on placement estimates under the extraction, which the first func
-round of commit 4a27dd7 judged without wire. The last top that was routed
-is that of commit 45ce9ad, on the partition of the RTL of commit fb5609a,
-before the training mends: 0 router markers, and before its ECO stage the
-flow's final report read setup -43.6 ps at SS (TNS -1,061.1 ps), hold
-+6.3 ps and 234 slew and capacitance lines. Its ECO stage's first func
-round read setup -381.9 ps and 344 slew and capacitance pins on its own
-routed result, because its slew repair put BUFx2 long-wire buffers on new
-nets of up to 127 um (runs/slice_closure.rst). The nearest to closure is
-still the sixth top, on the partition before the earlier link port mends
-(ECO shift round of commit b6b2a92): SIGNOFF FAIL with 25 checks passed,
-setup -3.5 ps at SS in func mode on 4 endpoints.
+The top `link_slice` is routed on this partition by the same run, and is
+not signed off. Global routing ended with 0 overflow after 4 extra rounds
+(587,347 um), and detailed routing with 0 markers in the eighth pass (74
+minutes on 12 threads). Before the ECO stage the flow's final report reads
+setup -36.2 ps at SS (TNS -1,040.4 ps), hold -2.4 ps and 38 slew lines.
+Its ECO stage now judges the nets that a round adds on placement
+estimates under the extraction, which the first func round of commit
+4a27dd7 judged without wire (setup -381.9 ps on the earlier top,
+runs/slice_closure.rst). That stage was running when this commit was
+made, so the top has no ECO layout and no sign-off on this partition. The
+nearest to closure is still the sixth top, on the partition before the
+earlier link port mends (ECO shift round of commit b6b2a92): SIGNOFF FAIL
+with 25 checks passed, setup -3.5 ps at SS in func mode on 4 endpoints.
 
-The top's flow SDC limits clock-path slew to 50 ps. On this routed top
-before its ECO stage, 4 of 8,858 clock-network pins are over at SS in func
-mode (worst 82.3 ps, `clock_slew_9/A`) and 5 of 8,716 in shift mode
-(83.5 ps, `clkbuf_0_scan_clk/A`), against 17 and 18 on the top of commit
-b6afc68. In each mode three are hclk leaf buffers at 50.4 to 50.5 ps, and the
-two large misses are two-pin nets of the post-tree slew step that the
-router took round the SRAM columns. Rules that route the upper tree nets
-at double width or at double spacing were tried: double width is no legal
-width in ASAP7, and the detailed router did not converge with double
-spacing, so the flow has no such rule (runs/top_clock_slew.rst).
+The top's flow SDC limits clock-path slew to 50 ps. On the routed top of
+the mended partition, before its ECO stage, 19 of 8,880 clock-network pins
+are over at SS in func mode (worst 62.3 ps, `clkbuf_leaf_85_hclk_root/A`)
+and 21 of 8,744 in shift mode (82.4 ps, `clkbuf_0_scan_clk/A`), against 4
+and 5 on the top of commit 45ce9ad. Most are inputs of hclk tree buffers
+at 51 to 62 ps, on nets that the post-tree slew step left at 40 to 51 ps
+on its placement estimates. Rules that route the upper tree nets at double
+width or at double spacing were tried: double width is no legal width in
+ASAP7, and the detailed router did not converge with double spacing, so
+the flow has no such rule (runs/top_clock_slew.rst).
 
 The top's own utilization (52%) and its die area (at most 71,800 um2) are
 open after three different arrangements: the upright SRAM columns route
@@ -91,8 +90,8 @@ paper in a 43.2 um strip, failed in the router's pin access
 | lclk insertion inside the partition | 330 ps (share of 595 ps) | 289.9 to 315.6 ps from the cells behind the pin in the partition-level check; 283.5 to 324.9 ps on the first top's flat layout | `make clock-budget CHECK_LEVEL=flat` and `port` |
 | Gray buses of the partition (16) | spread at most 100 ps, delay within 0.8 of the faster period | pass at SS and FF | `make gray-report CHECK_LEVEL=port` |
 | Gray buses of the top (16) | spread at most 100 ps, delay within 0.8 of the faster period | final top (last repair stage, commit 08dd682): pass at SS and FF (80 buses of both levels); second top: 1 bus over at SS (102.9 ps) | `make gray-report CHECK_LEVEL=flat` |
-| top setup at SS, hold at FF, both modes | met | top of commit 45ce9ad on this partition, routed, before its ECO stage: -43.6 ps setup, +6.3 ps hold (flow's final report); sixth top, shift round of commit b6b2a92 (working build, variant `ecotrial`): **-3.5 ps** setup (func SS, 4 endpoints), every hold check passes (shift +15.4 ps, func +17.7 ps at FF); clean checkout, ECO stage of f8112ab: -300.4 ps after its func round (its own view); final top of commit 08dd682: -1.5 ps setup; flat: -1.8 ps setup, -26.3 ps shift hold at `scan_out[11]` (commit 08dd682) | sign-off of link_slice, `make flat-timing` |
-| top routing, LVS | clean | top of commit 45ce9ad: 0 router markers before its ECO stage; sixth top after the ECO stage (stage of a710958, and the trial of b6b2a92): routing, drc and lvs pass, 0 open nets, 509,860 um of wire | sign-off of link_slice |
+| top setup at SS, hold at FF, both modes | met | top on the mended partition (`make signoff` at commit 875d749), routed, before its ECO stage: -36.2 ps setup, -2.4 ps hold (flow's final report); top of commit 45ce9ad on the partition of fb5609a, routed, before its ECO stage: -43.6 ps setup, +6.3 ps hold (flow's final report); sixth top, shift round of commit b6b2a92 (working build, variant `ecotrial`): **-3.5 ps** setup (func SS, 4 endpoints), every hold check passes (shift +15.4 ps, func +17.7 ps at FF); clean checkout, ECO stage of f8112ab: -300.4 ps after its func round (its own view); final top of commit 08dd682: -1.5 ps setup; flat: -1.8 ps setup, -26.3 ps shift hold at `scan_out[11]` (commit 08dd682) | sign-off of link_slice, `make flat-timing` |
+| top routing, LVS | clean | top on the mended partition (commit 875d749): 0 router markers before its ECO stage, 513,297 um of wire; top of commit 45ce9ad: 0 router markers before its ECO stage; sixth top after the ECO stage (stage of a710958, and the trial of b6b2a92): routing, drc and lvs pass, 0 open nets, 509,860 um of wire | sign-off of link_slice |
 | static IR drop of both levels | 2.5% per rail | final top (last repair stage, commit 08dd682): 1.525% VDD, 1.514% VSS together; the top alone 1.240% and 1.267% against its 1.5% share | `make ir-report` on both sign-off runs |
 | top own utilization of the strip | 52% | **41.6%** (final top (last repair stage, commit 08dd682): 5,759.1 of 13,859.7 um2): three strips sized for 52% or near it did not converge in global routing | `make targets-slice`, runs/slice_route.rst, runs/slice_regions.rst |
 | hclk insertion and skew | 350 ps, 80 ps | final top (last repair stage, commit 08dd682): 290.9 to 341.6 ps, 50.6 ps; second top: 285.0 to 455.3 ps, 170.3 ps | `make clock-budget CHECK_LEVEL=flat` |
@@ -104,7 +103,7 @@ paper in a 43.2 um strip, failed in the router's pin access
 | mutants, top's draw | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (survivors 27 and 107) | `signoff run --only lock,design,bench,mutants,coverage` on link_slice (CI run, clean clone of commit 134c06d), runs/training_mends.rst |
 | mutants, partition's draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 (survivors 6, 27, 29, 90, 92, 97, 103, 107) | sign-off of link_port, `make signoff` at commit 875d749 |
 | coverage of lines and branches | 90% each | 99.45% and 98.77% | `signoff run --only coverage` on link_slice (CI run, clean clone of commit 134c06d) |
-| clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top of commit 45ce9ad, routed before its ECO stage: **4** of 8,858 pins over at SS in func mode (worst 82.3 ps) and **5** of 8,716 in shift mode (83.5 ps), 1 in each at FF, none on a PHY lane clock | `make clock-slew`, runs/top_clock_slew.rst |
+| clock slew at every clock-network pin, SS and FF, both modes | 50 ps on the top (its flow SDC), no limit set on the partition | partition: pass (no limit); top on the mended partition, routed before its ECO stage (`make signoff` at commit 875d749): **19** of 8,880 pins over at SS in func mode (worst 62.3 ps) and **21** of 8,744 in shift mode (82.4 ps), 16 and 18 at FF, none on a PHY lane clock; top of commit 45ce9ad: 4 and 5 at SS | `make clock-slew`, runs/training_mends.rst, runs/top_clock_slew.rst |
 | Murphi models | no error | credit 3.0 M states, pointers 5,256 states, no error | `make model` |
 | sign-off | SIGNOFF PASS at both levels in both modes | link_port: **SIGNOFF PASS** (27 pass, `make signoff` at commit 875d749, RTL of cd11a37); link_slice: not signed off (no finished layout on this partition); top of 45ce9ad on the partition before the training mends: routed, no ECO layout; sixth top, trial of b6b2a92, on the partition before the mends: SIGNOFF FAIL (25 pass; failed: routing, whose pending row no longer applied, and record; open: slack, electrical, goals) | `signoff run` on each level |
 
@@ -123,8 +122,9 @@ Known open points:
   placement, which no routed top has run yet. The best top misses setup by
   3.5 ps, so the top is not signed off.
 - The top's clock trees miss the 50 ps clock-path slew limit after
-  routing on a few upper tree nets (4 and 5 pins at SS), and the trunk
-  rules tried against it did not route (runs/top_clock_slew.rst).
+  routing on upper tree nets (19 and 21 pins at SS on the top of the
+  mended partition), and the trunk rules tried against it did not route
+  (runs/top_clock_slew.rst).
 - Inside the partition, which sets no clock-path limit, the lane clock
   root nets from each lane's clock mux read 51 to 147 ps at SS on the
   layout of commit b6afc68 (runs/port_lane_clocks.rst).
