@@ -116,8 +116,8 @@ and finish 7 minutes.
 figure                          top of commit 45ce9ad            top of commit 875d749
                                 (partition of fb5609a)           (partition of cd11a37)
 ==============================  ===============================  ===============================
-global routing                  0 overflow after 17 to 22        0 overflow after 4 extra
-                                extra rounds, 631,069 um         rounds, 587,347 um
+global routing                  0 overflow, 631,069 um           0 overflow after 4 extra
+                                                                 rounds, 587,347 um
 repair at global route          +40.2 ps                         +40.2 ps (margin 40)
 detailed routing markers        22,938, 5,543, 5,006, 500,       20,626, 4,611, 3,701, 185,
                                 53, 29, 0 (114 min, 8 threads)   5, 2, 2, 0 (61 min, 12 threads)
