@@ -660,3 +660,13 @@ as the record of what each run decided.
      - 0 (router and drc)
      - 33,965 synthesized / cell area 5,150.4
      - training_mends
+   * - make signoff at commit 875d749, top on the partition of the training mends, before its ECO stage
+     - link_slice
+     - routed and finished: detailed routing 0 markers in the eighth pass (20,626, 4,611, 3,701, 185, 5, 2, 2, 0; 61 minutes on 12 threads)
+     - -36.2 (final report, extracted)
+     - -1,040.4
+     - -2.4 (final report)
+     - 0 (587,347 um)
+     - 0 (router)
+     - design area 59,749
+     - training_mends

@@ -325,3 +325,31 @@ Sign-off's electrical check on the routed top before its ECO stage
 read 234 slew pins over at SS in each mode (worst 409.8 ps on
 ``g_port[3].u_split/_0821_/A2``, against 320 ps), 8 and 9 at FF and TT,
 and port_buffers again on the same 704 PHY ports.
+
+Commit 875d749: the training mends, on a new machine
+-----------------------------------------------------
+
+The machine was replaced, so ``make signoff`` ran in a new clean clone with
+nothing kept. Its partition stages ran at commit 667fb68 and were kept when
+the clone was brought forward to 875d749, which changed only the bench and
+documents. The partition ran on 14 threads alone, its sign-off on 5 beside
+the top's flow, the top on 8 and its routing on 12, the ECO stage on 12.
+
+======================  ===========  =========================================
+step                    minutes      result
+======================  ===========  =========================================
+link_port_synth to      65           pass (route 43 minutes)
+link_port_views
+link_port_signoff       41           SIGNOFF PASS link_port: 27 passed
+link_slice_synth to     28           pass (place 7, tree 16 minutes)
+link_slice_cts
+link_slice_route        74           pass: 0 overflow (587,347 um), 0
+                                     markers in the eighth detailed pass
+link_slice_finish       7            pass: setup -36.2 ps (TNS -1,040.4 ps),
+                                     hold -2.4 ps, 38 slew lines
+link_slice_eco_func     \-           running when this record was written
+the rest                \-           not run
+======================  ===========  =========================================
+
+The figures of both levels are in runs/training_mends.rst.
+
