@@ -670,3 +670,13 @@ as the record of what each run decided.
      - 0 (router)
      - design area 59,749
      - training_mends
+   * - make signoff at commit 875d749, first func round of the top's ECO stage (placement estimates under the extraction)
+     - link_slice
+     - ECO func round routed (0 markers in the seventh pass); the second func round was running at the record
+     - -34.0 (the round's extraction, SS)
+     - -209.4
+     - +9.8 (the round's extraction, FF)
+     - n/a
+     - 0 (router)
+     - 321 cells changed, 9 slew pins
+     - training_mends

@@ -345,9 +345,12 @@ link_slice_synth to     28           pass (place 7, tree 16 minutes)
 link_slice_cts
 link_slice_route        74           pass: 0 overflow (587,347 um), 0
                                      markers in the eighth detailed pass
-link_slice_finish       7            pass: setup -36.2 ps (TNS -1,040.4 ps),
+link_slice_finish       6            pass: setup -36.2 ps (TNS -1,040.4 ps),
                                      hold -2.4 ps, 38 slew lines
-link_slice_eco_func     \-           running when this record was written
+link_slice_eco_func     60           pass as a step: setup -34.0 ps (TNS
+                                     -209.4 ps), hold +9.8 ps, 9 slew pins
+                                     on its own routed result
+link_slice_eco_func2    \-           running when this record was written
 the rest                \-           not run
 ======================  ===========  =========================================
 

@@ -110,7 +110,7 @@ Top
 The same run built the top on this partition from synthesis, on 8
 threads, with its routing on 12 after the partition's sign-off had ended.
 Stage times: synthesis 3, floorplan 2, placement 7, tree 16, routing 74
-and finish 7 minutes.
+and finish 6 minutes.
 
 ==============================  ===============================  ===============================
 figure                          top of commit 45ce9ad            top of commit 875d749
@@ -139,8 +139,36 @@ its 40 ps target and a worst of 50.9 ps on placement estimates, and
 routing added 10 to 20 ps on those nets. The earlier top had 4 and 5 pins
 over, so the count follows the placement of the hclk tree.
 
-The ECO stage's first func round began at 10:50 on 12 threads. Its own
-view of the routed top read setup -36.2 ps and hold +8.6 ps on the
-extraction, 38 slew and capacitance violations, and it put 33 delay
-buffers on 7 Gray buses (port 3's receive read bus 122.6 ps apart before,
-59.2 ps after) and split one clock leaf net.
+ECO stage
+---------
+
+The ECO rounds now estimate every net from placement and read the
+extraction over the estimates (commit 7c27bbb). The first func round ran
+for 60 minutes on 12 threads, its extraction included:
+
+==============================  ===============================  ===============================
+func round, its own view        earlier top, commit 4a27dd7      this top, commit 875d749
+                                (no estimates)                   (estimates under extraction)
+==============================  ===============================  ===============================
+before                          -43.6 ps, hold +6.3 ps,          -36.2 ps (TNS -1,040.4 ps),
+                                234 slew pins                    hold +8.6 ps, 38 slew pins
+Gray buses                      49 delay buffers on 6 buses      33 delay buffers on 7 buses
+slew repair                     273 found, 319 buffers           187 found, 209 buffers in
+                                in 267 nets                      182 nets, 6 resized
+setup and hold repair           193 endpoints, 110 resized,      363 endpoints, 68 resized,
+                                3 hold buffers                   12 buffers, 10 hold buffers
+changes                         443 cells, wires off 1,536       321 cells, wires off 1,266
+                                nets                             nets
+detailed routing markers        18,063, 1,228, 595, 24, 7,       12,778, 729, 452, 4, 1, 1,
+                                7, 0                             0
+after its routing               -381.9 ps, hold +7.8 ps,         -34.0 ps (TNS -209.4 ps),
+                                344 slew and capacitance pins    hold +9.8 ps, 9 slew pins
+==============================  ===============================  ===============================
+
+With the estimates the round no longer leaves long nets without a fitting
+driver, so it lands close to where it started and takes most of the TNS
+off. Its repair reached +30.8 ps on its own view, so about 65 ps were lost
+between that view and the routed extraction on the nets it changed. The 9
+slew pins left are on ``u_split`` of ports 2 and 3 (up to 449.5 ps at
+``g_port[3].u_split/_1227_/B``). The second func round repairs on this
+round's extraction, and it was running when this record was written.
