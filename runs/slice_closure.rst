@@ -467,3 +467,18 @@ stopped, so it has no figure yet. ``make signoff`` takes the stage up again
 at that round (step ``link_slice_eco_func2``). If that round does not
 close the nets, the fix belongs in the first round: its new long-wire
 buffers need a size chosen for the span that they drive.
+
+The func round with estimates under the extraction
+--------------------------------------------------
+
+Commit 7c27bbb gives every ECO round placement estimates of all nets
+before it reads the extraction, so the extraction stands for every net
+that the round leaves alone, and a net that it adds or changes is judged
+on its Steiner length with the layer RC values. A check on the stock gcd
+design showed both: a new long-wire buffer's net read 1.55 fF of wire in
+place of 0, and untouched nets kept their extracted values. The first
+func round on the top of the training mends (``make signoff`` at commit
+875d749) read setup -34.0 ps (TNS -209.4 ps, from -36.2 ps and -1,040.4
+ps) and 9 slew pins on its own routed result, against -381.9 ps and 344
+pins for the round without estimates on the earlier top. The figures are
+in runs/training_mends.rst.
