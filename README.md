@@ -55,10 +55,10 @@ runs/slice_closure.rst). The first func round on this top then read setup
 -34.0 ps (TNS -209.4 ps, was -1,040.4 ps), hold +9.8 ps and 9 slew pins on
 its own routed result, with 0 router markers. The second func round and
 the shift round were still to run when this commit was made, so the top
-has no ECO layout and no sign-off on this partition. The
-nearest to closure is still the sixth top, on the partition before the
-earlier link port mends (ECO shift round of commit b6b2a92): SIGNOFF FAIL
-with 25 checks passed, setup -3.5 ps at SS in func mode on 4 endpoints.
+has no ECO layout and no sign-off on this partition. The nearest to
+closure is still the sixth top, on the partition before the earlier link
+port mends (ECO shift round of commit b6b2a92): SIGNOFF FAIL with 25
+checks passed, setup -3.5 ps at SS in func mode on 4 endpoints.
 
 The top's flow SDC limits clock-path slew to 50 ps. On the routed top of
 the mended partition, before its ECO stage, 19 of 8,880 clock-network pins
