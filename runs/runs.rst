@@ -672,11 +672,21 @@ as the record of what each run decided.
      - training_mends
    * - make signoff at commit 875d749, first func round of the top's ECO stage (placement estimates under the extraction)
      - link_slice
-     - ECO func round routed (0 markers in the seventh pass); the second func round was running at the record
+     - ECO func round routed (0 markers in the seventh pass)
      - -34.0 (the round's extraction, SS)
      - -209.4
      - +9.8 (the round's extraction, FF)
      - n/a
      - 0 (router)
      - 321 cells changed, 9 slew pins
+     - training_mends
+   * - make signoff at commit 875d749, second func round of the top's ECO stage, on the first round's extraction
+     - link_slice
+     - ECO func2 round routed (0 markers in the sixth pass); the shift round was running at the record
+     - -36.4 (the round's extraction, SS)
+     - -231.3
+     - +10.1 (the round's extraction, FF)
+     - n/a
+     - 0 (router)
+     - 34 cells changed, 9 slew pins
      - training_mends

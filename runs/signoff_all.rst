@@ -350,7 +350,9 @@ link_slice_finish       6            pass: setup -36.2 ps (TNS -1,040.4 ps),
 link_slice_eco_func     60           pass as a step: setup -34.0 ps (TNS
                                      -209.4 ps), hold +9.8 ps, 9 slew pins
                                      on its own routed result
-link_slice_eco_func2    \-           running when this record was written
+link_slice_eco_func2    46           pass as a step: setup -36.4 ps (TNS
+                                     -231.3 ps), hold +10.1 ps, 9 slew pins
+link_slice_eco_shift    \-           running when this record was written
 the rest                \-           not run
 ======================  ===========  =========================================
 

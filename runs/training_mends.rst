@@ -170,5 +170,15 @@ driver, so it lands close to where it started and takes most of the TNS
 off. Its repair reached +30.8 ps on its own view, so about 65 ps were lost
 between that view and the routed extraction on the nets it changed. The 9
 slew pins left are on ``u_split`` of ports 2 and 3 (up to 449.5 ps at
-``g_port[3].u_split/_1227_/B``). The second func round repairs on this
-round's extraction, and it was running when this record was written.
+``g_port[3].u_split/_1227_/B``).
+
+The second func round (46 minutes) repaired on that extraction: 33 slew
+violations found and 14 buffers put in, 102 setup endpoints with 19 cells
+sized up to +30.3 ps on its view, 2 hold buffers, 34 cells changed and
+wires off 173 nets, then 2,013, 150, 98, 16, 16 and 0 router markers. On
+its own routed result it read setup -36.4 ps (TNS -231.3 ps), hold +10.1
+ps, and the same 9 slew pins. So a second round on the routed extraction
+gains nothing here: its view again lost about 65 ps to routing, and slew
+repair did not move the ``u_split`` pins. The shift round was running when
+this record was written, and the top's sign-off and the own checks have
+not run on this layout.

@@ -53,9 +53,11 @@ estimates under the extraction, which the first func round of commit
 4a27dd7 judged without wire (setup -381.9 ps on the earlier top,
 runs/slice_closure.rst). The first func round on this top then read setup
 -34.0 ps (TNS -209.4 ps, was -1,040.4 ps), hold +9.8 ps and 9 slew pins on
-its own routed result, with 0 router markers. The second func round and
-the shift round were still to run when this commit was made, so the top
-has no ECO layout and no sign-off on this partition. The nearest to
+its own routed result, with 0 router markers. The second func round, on
+that extraction, read setup -36.4 ps (TNS -231.3 ps), hold +10.1 ps and
+the same 9 slew pins on `u_split` of ports 2 and 3. The shift round was
+running when this commit was made, so the top has no ECO layout and no
+sign-off on this partition. The nearest to
 closure is still the sixth top, on the partition before the earlier link
 port mends (ECO shift round of commit b6b2a92): SIGNOFF FAIL with 25
 checks passed, setup -3.5 ps at SS in func mode on 4 endpoints.
